@@ -1,0 +1,221 @@
+=====================================
+Gharial-CCE interface specification
+=====================================
+
+This document gives what is seen at the ports and in the registers of Gharial-CCE, fully enough to
+write a testbench from it.
+The arithmetic that produces the update values is in the Gharial-CCE specification, sections
+Number formats, State and filter words and Arithmetic.
+
+Clocks and resets
+=================
+
+.. table:: Clock and reset ports (south edge)
+
+   ============  =====  ============================================================================
+   port          dir    function
+   ============  =====  ============================================================================
+   clk           in     core clock, 800 MHz (1.25 ns); shared with the transport engine and the
+                        scheduler
+   rst_n         in     core reset, active low, asynchronous assertion
+   ctl_rst_n     in     control reset, active low, asynchronous assertion
+   test_mode     in     1 in scan test: bypasses the reset synchronizers and makes ``ctl_clk``
+                        equal to ``clk``; 0 in functional operation
+   scan_en       in     scan shift enable, 0 in functional operation
+   scan_in       in     [15:0], scan chain inputs
+   scan_out      out    [15:0], scan chain outputs
+   ============  =====  ============================================================================
+
+The control clock ``ctl_clk`` is ``clk`` divided by two inside the block.
+It rises on every second rising edge of ``clk`` and is high for half a core cycle.
+``axi_phase`` is a ``ctl_clk`` register that toggles at every rising edge of ``ctl_clk``, so the
+AXI master sees which core edges are control edges: every AXI signal is launched and sampled on
+the core edges at which ``axi_phase`` changes.
+``axi_phase`` is cleared while both resets are asserted together.
+
+.. table:: Minimum reset lengths
+
+   =============================  ==========================  ================================
+   reset                          minimum assertion           ready again
+   =============================  ==========================  ================================
+   ``rst_n`` alone                8 core cycles               ``ack_ready`` and the AXI port
+                                                              after the sweep, 520 core cycles
+                                                              after release at most
+   ``ctl_rst_n`` alone            8 core cycles (4 control    ``axi_awready`` and
+                                  cycles)                     ``axi_arready`` 8 core cycles
+                                                              after release at most, once no
+                                                              access is pending in the core
+   both together (power-up)       16 core cycles              as for ``rst_n``
+   =============================  ==========================  ================================
+
+Both resets may assert and release in any cycle, alone or together.
+While ``rst_n`` is asserted and during the sweep that follows it, ``ack_ready`` is 0,
+``upd_valid`` is 0, and ``axi_awready`` and ``axi_arready`` are 0.
+While ``ctl_rst_n`` is asserted, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+and ``axi_rvalid`` are 0, and the ACK and update ports keep working.
+No port accepts a transfer while the logic behind it is in reset.
+
+ACK link (west edge)
+====================
+
+.. table:: ACK link
+
+   ============  =====  ======================================================================
+   port          dir    function
+   ============  =====  ======================================================================
+   ack_valid     in     an event is offered
+   ack_ready     out    the block can take an event; registered
+   ack_data      in     [127:0], the event
+   ============  =====  ======================================================================
+
+An event is accepted at a rising edge of ``clk`` at which ``ack_valid`` and ``ack_ready`` are
+both 1.
+``ack_data`` must be stable while ``ack_valid`` is 1 and ``ack_ready`` is 0.
+
+.. table:: ACK event fields
+
+   ============  ======  =============================================================
+   bits          field   meaning
+   ============  ======  =============================================================
+   [9:0]         conn    connection number; bit 0 selects the lane
+   [15:10]       --      reserved, ignored
+   [47:16]       bytes   bytes acknowledged by this ACK
+   [79:48]       deliv   bytes delivered over the RTT sample's interval
+   [99:80]       rtt     RTT sample, us; 0 means no sample
+   [119:100]     arrival arrival time, us
+   [120]         loss    a loss was detected with this ACK
+   [121]         ecn     the ACK reports ECN congestion experienced
+   [127:122]     --      reserved, ignored
+   ============  ======  =============================================================
+
+``ack_ready`` is 1 whenever both lane queues can take an event in the next cycle.
+With events that alternate between the lanes (even and odd connection numbers) and distinct
+connections, it stays 1 and the block accepts one event per core cycle.
+An event that finds its connection still in flight in its lane waits at the head of the lane
+queue, and the queue fills behind it.
+
+Update link (east edge)
+=======================
+
+.. table:: Update link
+
+   ============  =====  ======================================================================
+   port          dir    function
+   ============  =====  ======================================================================
+   upd_valid     out    an update is offered; registered
+   upd_ready     in     the scheduler takes the update
+   upd_data      out    [95:0], the update; registered
+   ============  =====  ======================================================================
+
+.. table:: Update fields
+
+   ============  ==========  ==========================================================
+   bits          field       meaning
+   ============  ==========  ==========================================================
+   [9:0]         conn        connection number
+   [10]          algorithm   0 CUBIC, 1 BBR
+   [11]          loss        copied from the event
+   [12]          ecn         copied from the event
+   [15:13]       --          0
+   [47:16]       cwnd        new congestion window, bytes
+   [71:48]       pacing      new pacing rate, UQ16.8 bytes per us; 0 for CUBIC
+   [95:72]       --          0
+   ============  ==========  ==========================================================
+
+Every ACK event produces exactly one update.
+``upd_valid`` and ``upd_data`` hold until a rising edge at which ``upd_ready`` is 1.
+The updates of one lane leave in the order in which that lane accepted its events, so the
+updates of one connection leave in ACK order; the order between the two lanes is free.
+Without backpressure and contention, an update leaves at most 30 core cycles after its ACK
+handshake, and the update of a second event on the same connection leaves at most 26 cycles after
+the first one's.
+
+AXI4-Lite control port (north edge)
+===================================
+
+The port is an AXI4-Lite slave on ``ctl_clk`` with 12-bit addresses and 32-bit data.
+``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits [1:0].
+The slave takes one write and one read at a time: ``axi_awready`` and ``axi_wready`` stay 0 from
+the acceptance of a write address or data until its response has been taken, and ``axi_arready``
+stays 0 from the acceptance of a read address until its data has been taken.
+The write address and write data may come in either order or together.
+A write and a read in progress at the same time are performed in a free order; a read of a
+register that a concurrent write changes returns either the old or the new value.
+
+.. table:: Responses
+
+   =============================================================  =========  ===========
+   case                                                           response   effect
+   =============================================================  =========  ===========
+   mapped register, allowed access                                OKAY (0)   performed
+   unmapped address                                               SLVERR (2) none; reads 0
+   write to a read-only register                                  SLVERR     none
+   ``CUBIC_C`` written as 0                                       SLVERR     none
+   ``ACCESS_CMD`` with an unknown command                         SLVERR     none
+   request accepted before a core reset and not yet answered      SLVERR     undefined
+   =============================================================  =========  ===========
+
+Byte strobes apply to the read-write registers: a byte whose strobe is 0 keeps its value.
+``CONTROL`` and ``ACCESS_CMD`` ignore the strobes.
+
+Registers
+---------
+
+.. table:: Register map
+
+   =======  ===============  ====  ==========  ===============================================
+   address  name             type  reset       fields
+   =======  ===============  ====  ==========  ===============================================
+   0x000    ID               RO    0x4343_4501 block identifier
+   0x004    STATUS           RO    --          [0] ready (out of reset, sweep done),
+                                               [1] active bank, [2] swap pending,
+                                               [3] access pending
+   0x008    CONTROL          WO    --          [0] SWAP; reads 0
+   0x010    ACCESS_CONN      RW    0           [9:0] connection of the next access
+   0x014    ACCESS_CMD       WO    --          [1:0] command: 0 READ, 1 WRITE, 2 INIT;
+                                               [8] algorithm for INIT; reads 0
+   0x020    ACCESS_STATE0-3  RW    0           state word bits [31:0] at 0x020 to [127:96]
+                                               at 0x02C
+   0x030    ACCESS_FILTER0-3 RW    0           filter word bits [31:0] at 0x030 to
+                                               [127:96] at 0x03C
+   0x100    CUBIC_C          RW    410         [9:0] UQ0.10; 0 is refused
+   0x104    CUBIC_BETA       RW    717         [9:0] UQ0.10
+   0x108    BBR_CWND_GAIN    RW    512         [9:0] UQ2.8
+   0x10C    BBR_BW_WINDOW    RW    64          [15:0] bandwidth filter window, units of 16 us
+   0x110    BBR_RTT_WINDOW   RW    1,000,000   [19:0] minimum-RTT window, us
+   0x114    MIN_CWND         RW    5,840       [31:0] BBR window floor, bytes
+   0x118    INIT_CWND        RW    14,600      [31:0] initial window, bytes
+   0x140    GAIN0-7          RW    see below   [9:0] UQ2.8 pacing gain of phase 0 at 0x140 to
+                                               phase 7 at 0x15C
+   =======  ===============  ====  ==========  ===============================================
+
+Unused bits read 0 and are ignored on writes.
+The gain table resets to 320 (1.25), 192 (0.75) and then 256 (1.0) for phases 2 to 7.
+
+The registers from 0x100 (constants) exist in two banks.
+Reads and writes at these addresses reach the inactive bank; the active bank is not visible.
+A core reset sets both banks to their reset values and makes bank 0 active.
+A write of 1 to ``CONTROL.SWAP`` makes the inactive bank active for every event issued after it.
+Its response is given once every event issued under the old bank has committed, and
+``STATUS.swap pending`` is 1 until then.
+Events issued before the swap use the old bank; the order between a swap and ACK events that are
+accepted around it is free, but within each lane every event issued after the swap uses the new
+bank.
+
+State access
+------------
+
+A write to ``ACCESS_CMD`` starts an access to connection ``ACCESS_CONN``, and its response is
+given when the access has committed.
+
+- READ copies the connection's state and filter words into ``ACCESS_STATE0-3`` and
+  ``ACCESS_FILTER0-3``.
+- WRITE writes ``ACCESS_STATE0-3`` and ``ACCESS_FILTER0-3`` into the connection's words.
+- INIT writes the default state word of the algorithm in bit 8 (with the ``INIT_CWND`` of the
+  active bank) and a filter word of 0.
+
+An access enters the connection's lane queue and is ordered with the ACK events of that lane by
+its place in the queue: it sees the state left by every event ahead of it and every later event
+sees its result.
+The order between an access and ACK events accepted while the access is pending is free.
+An access produces no update.

@@ -1,0 +1,63 @@
+package cce_pkg;
+
+  // sizing
+  localparam int NUM_LANES = 2;
+  localparam int CONN_BITS = 10;
+  localparam int ADDR_BITS = 8;
+
+  // pipeline offsets from the issue decision (s0)
+  localparam int STAGE_STATE = 3;
+  localparam int STAGE_RESULT = 23;
+  localparam int STAGE_COMMIT = 24;
+  localparam int FORWARD_AGE = 22;
+
+  // shared resources
+  localparam int EGRESS_CREDITS = 14;
+  localparam int LANE_QUEUE_DEPTH = 4;
+  localparam int CBRT_RESERVE = 12;
+  localparam int DIV_LATENCY = 10;
+  localparam int MUL_LATENCY = 2;
+
+  // access commands
+  localparam logic [1:0] ACCESS_READ = 2'd0;
+  localparam logic [1:0] ACCESS_WRITE = 2'd1;
+  localparam logic [1:0] ACCESS_INIT = 2'd2;
+
+  typedef struct packed {
+    logic [9:0]  conn;
+    logic [31:0] bytes;
+    logic [31:0] delivered;
+    logic [19:0] rtt;
+    logic [19:0] arrival;
+    logic        loss;
+    logic        ecn;
+  } ack_t;
+
+  typedef struct packed {
+    logic        access;
+    logic [1:0]  command;
+    logic        init_algorithm;
+    ack_t        ack;
+  } lane_event_t;
+
+  typedef struct packed {
+    logic [9:0]      c;
+    logic [9:0]      beta;
+    logic [9:0]      cwnd_gain;
+    logic [15:0]     bw_window;
+    logic [19:0]     rtt_window;
+    logic [31:0]     min_cwnd;
+    logic [31:0]     init_cwnd;
+    logic [7:0][9:0] gain;
+  } consts_t;
+
+  typedef struct packed {
+    logic [9:0]  conn;
+    logic        algorithm;
+    logic        loss;
+    logic        ecn;
+    logic [31:0] cwnd;
+    logic [23:0] pacing;
+  } update_t;
+
+endpackage
