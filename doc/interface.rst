@@ -183,7 +183,7 @@ Registers
    0x108    BBR_CWND_GAIN    RW    512         [9:0] UQ2.8
    0x10C    BBR_BW_WINDOW    RW    64          [15:0] bandwidth filter window, units of 16 us
    0x110    BBR_RTT_WINDOW   RW    1,000,000   [19:0] minimum-RTT window, us
-   0x114    MIN_CWND         RW    5,840       [31:0] BBR window floor, bytes
+   0x114    MIN_CWND         RW    5,840       [31:0] window floor, bytes
    0x118    INIT_CWND        RW    14,600      [31:0] initial window, bytes
    0x140    GAIN0-7          RW    see below   [9:0] UQ2.8 pacing gain of phase 0 at 0x140 to
                                                phase 7 at 0x15C

@@ -143,23 +143,24 @@ The sweep writes the CUBIC default with the reset value of ``INIT_CWND`` (14,600
 Arithmetic
 ==========
 
-In this section ``e`` is the event (bytes, delivered, rtt, arrival, loss, ecn_ce), ``s`` the
-state word read for the event, ``f`` the filter word, and ``k`` the constants bank that the event
-carries from issue.
+In this section ``e`` is the event (bytes, delivered, rtt, arrival, loss, ecn), ``s`` the
+state word read for the event, ``f`` the filter word, and ``cfg`` the constants bank that the
+event carries from issue.
 Primed names are the values written back.
 
 CUBIC
 -----
 
-An event with ``loss`` or ``ecn_ce`` set is a congestion event:
+An event with ``loss`` or ``ecn`` set is a congestion event:
 
 .. code-block:: none
 
    w_max'       = s.cwnd
-   cwnd'        = floor(s.cwnd * k.beta / 1024)
+   cwnd'        = max(cfg.min_cwnd, floor(s.cwnd * cfg.beta / 1024))
    ssthresh'    = cwnd'
    epoch_start' = e.arrival
-   k'           = the largest q in 0..1023 with  k.c * q^3 <= (w_max' - cwnd') * 2^19
+   dw           = w_max' - cwnd'    if w_max' > cwnd',  else 0
+   k'           = the largest q in 0..1023 with  cfg.c * q^3 <= dw * 2^19
 
 Otherwise, while ``s.cwnd < s.ssthresh`` (slow start), ``cwnd' = sat32(s.cwnd + e.bytes)``.
 
@@ -170,7 +171,7 @@ Otherwise (congestion avoidance), with every other field unchanged:
    t      = (e.arrival - s.epoch_start) mod 2^20
    tu     = floor(t / 1024)
    d      = |tu - s.k|
-   term   = floor(k.c * d^3 / 2^19)
+   term   = floor(cfg.c * d^3 / 2^19)
    target = sat32(s.w_max + term)        if tu >= s.k
             max(0, s.w_max - term)       if tu <  s.k
    if target > s.cwnd:
@@ -181,12 +182,14 @@ Otherwise (congestion avoidance), with every other field unchanged:
    else:
        cwnd' = s.cwnd
 
+The window floor ``MIN_CWND`` keeps a run of congestion events from driving the window to 0;
+the zero-divisor rule above then only applies to a state word written with a window of 0.
 The time unit of the cubic term is 1024 us and the product is shifted right by 19 bits, so
 ``CUBIC_C`` = 410 (0.4) gives a cubic term of about 711 bytes per second cubed, that is
 C = 0.4 segments per second cubed for a segment of about 1,780 bytes.
 ``CUBIC_BETA`` = 717 is beta = 0.7.
-A ``CUBIC_C`` of 0 is refused by the control port, so the root is always defined; the model
-still defines it as 1023.
+A ``CUBIC_C`` of 0 is refused by the control port; the definition above still gives 1023 for
+it.
 
 The update record of a CUBIC event carries cwnd' and a pacing rate of 0 (not paced).
 
@@ -207,12 +210,12 @@ Minimum RTT filter:
 
 .. code-block:: none
 
-   expired = ((e.arrival - s.min_rtt_stamp) mod 2^20) > k.rtt_window
+   expired = ((e.arrival - s.min_rtt_stamp) mod 2^20) > cfg.rtt_window
    if valid and (e.rtt < s.min_rtt or expired):
        min_rtt' = e.rtt,  min_rtt_stamp' = e.arrival
 
 Bandwidth filter, only when ``valid``: the three-sample running maximum of the Linux kernel's
-windowed min/max filter (lib/win_minmax.c, minmax_running_max), with ``win = k.bw_window`` in
+windowed min/max filter (lib/win_minmax.c, minmax_running_max), with ``win = cfg.bw_window`` in
 stamp units and all stamp differences modulo 2^16.
 With ``n = (rate, ts)`` and samples ``s0, s1, s2``:
 
@@ -228,7 +231,7 @@ With ``n = (rate, ts)`` and samples ``s0, s1, s2``:
            if (ts - s0.t) > win:  s0 = s1;  s1 = s2;  s2 = n
        elif s1.t == s0.t and dt > floor(win / 4):   s1 = s2 = n
        elif s2.t == s1.t and dt > floor(win / 2):   s2 = n
-   btl_bw = s0.v  (after the update)
+   btl_bw = s0.v  (after the update; the s0 read in when there is no sample)
 
 Gain cycle and outputs:
 
@@ -236,9 +239,12 @@ Gain cycle and outputs:
 
    if ((e.arrival - s.cycle_stamp) mod 2^20) > min_rtt':
        cycle_index' = (s.cycle_index + 1) mod 8,  cycle_stamp' = e.arrival
-   pacing_rate' = sat24(floor(btl_bw * k.gain[cycle_index'] / 256))
+   pacing_rate' = sat24(floor(btl_bw * cfg.gain[cycle_index'] / 256))
    bdp          = sat32(floor(btl_bw * min_rtt' / 256))
-   cwnd'        = max(k.min_cwnd, sat32(floor(bdp * k.cwnd_gain / 256)))
+   cwnd'        = max(cfg.min_cwnd, sat32(floor(bdp * cfg.cwnd_gain / 256)))
+
+Until the first RTT sample, min_rtt is 0xFFFFF, so the gain phase cannot advance.
+A BBR event writes the reserved bits of both words as 0, also when it takes no sample.
 
 The loss and ECN flags do not change BBR state; they are copied into the update record like
 those of every event.
@@ -301,7 +307,7 @@ Credits and the cube root
 
 Each lane has 14 egress credits, one for each entry of its output FIFO.
 An ACK event needs a credit to issue, and the credit comes back when its update leaves the FIFO.
-The issue decision also needs the shared cube-root unit for an event with ``loss`` or ``ecn_ce``
+The issue decision also needs the shared cube-root unit for an event with ``loss`` or ``ecn``
 set: such an event reserves the unit at issue for 12 cycles, and another congestion event of
 either lane waits until the reservation ends.
 The algorithm is not known at issue, so a BBR event with a flag set also reserves the unit.
