@@ -49,6 +49,7 @@ the core edges at which ``axi_phase`` changes.
    =============================  ==========================  ================================
 
 Both resets may assert and release in any cycle, alone or together.
+The ports follow a reset pin within 5 core cycles of its fall, the delay of the synchronizers.
 While ``rst_n`` is asserted and during the sweep that follows it, ``ack_ready`` is 0,
 ``upd_valid`` is 0, and ``axi_awready`` and ``axi_arready`` are 0.
 While ``ctl_rst_n`` is asserted, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
@@ -124,6 +125,7 @@ Update link (east edge)
 
 Every ACK event produces exactly one update.
 ``upd_valid`` and ``upd_data`` hold until a rising edge at which ``upd_ready`` is 1.
+``upd_data`` is undefined while ``upd_valid`` is 0, also after reset.
 The updates of one lane leave in the order in which that lane accepted its events, so the
 updates of one connection leave in ACK order; the order between the two lanes is free.
 Without backpressure and contention, an update leaves at most 30 core cycles after its ACK
@@ -135,10 +137,12 @@ AXI4-Lite control port (north edge)
 
 The port is an AXI4-Lite slave on ``ctl_clk`` with 12-bit addresses and 32-bit data.
 ``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits [1:0].
-The slave takes one write and one read at a time: ``axi_awready`` and ``axi_wready`` stay 0 from
-the acceptance of a write address or data until its response has been taken, and ``axi_arready``
-stays 0 from the acceptance of a read address until its data has been taken.
+The slave takes one write and one read at a time.
+``axi_awready`` stays 0 from the acceptance of a write address, and ``axi_wready`` from the
+acceptance of write data, until the write's response has been taken.
+``axi_arready`` stays 0 from the acceptance of a read address until its data has been taken.
 The write address and write data may come in either order or together.
+``CUBIC_C`` is refused when its value after the byte strobes is 0.
 A write and a read in progress at the same time are performed in a free order; a read of a
 register that a concurrent write changes returns either the old or the new value.
 

@@ -1,0 +1,41 @@
+module cce_rst_sync (
+  input  logic clk,
+  input  logic ctl_clk,
+  input  logic test_mode,
+  input  logic rst_n,
+  input  logic ctl_rst_n,
+  output logic core_rst,
+  output logic ctl_rst,
+  output logic joint_rst
+);
+
+  import cce_pkg::*;
+
+  logic [1:0] core_sync_n;
+  logic [1:0] control_sync_n;
+  logic       control_retimed;
+
+  // core reset synchronizer
+  always_ff @(posedge clk) begin
+    core_sync_n[0] <= rst_n;
+    core_sync_n[1] <= core_sync_n[0];
+  end
+
+  // control reset synchronizer, on the core clock, which runs through every reset
+  always_ff @(posedge clk) begin
+    control_sync_n[0] <= ctl_rst_n;
+    control_sync_n[1] <= control_sync_n[0];
+  end
+
+  // control reset retimed into the control domain
+  always_ff @(posedge ctl_clk) begin
+    control_retimed <= ~control_sync_n[1];
+  end
+
+  // In test mode the resets come straight from the pins and act as plain
+  // synchronous inputs, so that scan can control them.
+  assign core_rst = test_mode ? ~rst_n : ~core_sync_n[1];
+  assign ctl_rst = test_mode ? ~ctl_rst_n : control_retimed;
+  assign joint_rst = test_mode ? ~(rst_n | ctl_rst_n) : ~(core_sync_n[1] | control_sync_n[1]);
+
+endmodule
