@@ -23,7 +23,7 @@ Clocks and resets
                         equal to ``clk``; 0 in functional operation
    scan_en       in     scan shift enable, 0 in functional operation
    scan_in       in     [15:0], scan chain inputs
-   scan_out      out    [15:0], scan chain outputs
+   scan_out      out    [15:0], scan chain outputs; undefined in functional operation
    ============  =====  ============================================================================
 
 The control clock ``ctl_clk`` is ``clk`` divided by two inside the block.

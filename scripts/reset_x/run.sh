@@ -1,0 +1,68 @@
+#!/bin/sh
+# Usage: scripts/reset_x/run.sh [NETLIST.v] [+joint_cycles=N] [+core_cycles=N] [+control_cycles=N]
+# Without a netlist it runs the RTL of design.json. Environment: VERIF_BUILD (build folder),
+# VERIF_THREADS (simulation threads), FLOW_HOME.
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/scripts/reset_x
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+threads=${VERIF_THREADS:-3}
+cd "$root" || exit 2
+
+netlist=
+case "${1:-}" in
+  +*|"") ;;
+  *) netlist=$1; shift ;;
+esac
+if [ -n "$netlist" ] && [ ! -f "$netlist" ]; then
+  echo "RESET X FAIL: no netlist $netlist"
+  exit 2
+fi
+if [ -n "$netlist" ]; then
+  build=${VERIF_BUILD:-$root/build/verif}/reset_x_$(basename "${netlist%.*}")
+else
+  build=${VERIF_BUILD:-$root/build/verif}/reset_x_rtl
+fi
+rm -rf "$build"
+mkdir -p "$build/cells"
+
+# The kit's cell models carry RVT names only, so each Vt gets a renamed copy
+stdcell=$flow_home/platforms/asap7/verilog/stdcell
+if [ ! -d "$stdcell" ]; then
+  echo "RESET X FAIL: no cell models in $stdcell"
+  exit 2
+fi
+for file in "$stdcell"/asap7sc7p5t_*.v "$stdcell/empty.v"; do
+  for vt in R L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file" > "$build/cells/$(basename "$file" .v)_$vt.v"
+  done
+done
+
+{
+  if [ -n "$netlist" ]; then
+    realpath "$netlist"
+  else
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+      while read -r file; do realpath "$file"; done
+  fi
+  realpath model/fakeram_256x128.sv
+  ls "$build"/cells/*.v
+  echo "$here/gharial_cce_reset_x_tb.sv"
+} > "$build/files.f"
+
+options="--timescale 1ns/1ps"
+if [ -n "$netlist" ]; then
+  options="$options -nospecify"
+fi
+
+# shellcheck disable=SC2086
+poppy sim -f "$build/files.f" --top gharial_cce_reset_x_tb --threads "$threads" --seed 1 \
+  $options "$@" > "$build/sim.log" 2>&1
+code=$?
+grep -E '^(ERROR|control outputs|reset lengths|RESET X)|ready after release' "$build/sim.log"
+if [ $code -ne 0 ] || ! grep -q '^RESET X PASS' "$build/sim.log"; then
+  grep -q '^RESET X' "$build/sim.log" || tail -n 5 "$build/sim.log"
+  echo "RESET X FAIL (exit $code; log $build/sim.log)"
+  exit 1
+fi
+echo "RESET X PASS ($build/sim.log)"
