@@ -1,0 +1,117 @@
+DESIGN := gharial_cce
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build/flow
+
+RTL := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/gharial_cce_func.sdc
+SDC_SHIFT := constraints/gharial_cce_shift.sdc
+
+.PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
+	route fill eco final views gds image handoff ci ci-flow signoff-early signoff-ci clean-flow
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include scripts/measure.mk
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_TOOL_TCL) $(SDC_FUNC)
+
+all: handoff
+
+synth: $(BUILD)/synth.v
+equiv-synth: $(EQ_SYNTH)/pass
+
+# Layout stages, each from the database of the one before
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan_swap.odb
+global_place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+global_route: $(BUILD)/7_global_route.odb
+route: $(BUILD)/8_detail_route.odb
+fill: $(BUILD)/9_fill.odb
+eco: $(BUILD)/10_eco.odb
+final: $(BUILD)/final.def
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON)
+	$(call run_pnr,flow/floorplan.tcl,1_floorplan)
+
+$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/pdn.tcl,2_pdn)
+
+$(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/scan_swap.tcl,3_scan_swap)
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/global_place.tcl,4_global_place)
+
+$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb flow/place.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/place.tcl,5_place)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/cts.tcl,6_cts)
+
+$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/global_route.tcl,7_global_route)
+
+$(BUILD)/8_detail_route.odb: $(BUILD)/7_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/detail_route.tcl,8_detail_route)
+
+$(BUILD)/9_fill.odb: $(BUILD)/8_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/fill.tcl,9_fill)
+
+$(BUILD)/10_eco.odb: $(BUILD)/9_fill.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/eco.tcl,10_eco)
+
+$(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN).lef &: \
+		$(BUILD)/10_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/final.tcl,final)
+
+# Liberty of the block, one corner a session
+views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/views.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$*)
+
+# GDS: the DEF merged with the cells' layouts; the SRAM abstracts have none
+gds: $(BUILD)/$(DESIGN).gds
+$(BUILD)/$(DESIGN).gds: $(BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+# Layout picture
+image: $(BUILD)/$(DESIGN).png
+$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail -20 $(BUILD)/logs/image.log; exit 1)
+
+handoff: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).lef views $(BUILD)/$(DESIGN).v \
+	$(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc image
+
+# Continuous integration: the sign-off command's lock, design and bench checks; the flow
+# through global placement, which stops on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal SRAM or an unconnected supply; the equivalence of its
+# netlist with the RTL; the placed design held to the floorplan and scan targets; and
+# the sign-off command's early checks on that layout
+ci: signoff-ci ci-flow check-floorplan signoff-early
+ci-flow: $(BUILD)/4_global_place.def $(EQ_PLACE)/pass
+$(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_place.odb flow/check_placed.tcl $(FLOW_COMMON)
+	$(call run_pnr,flow/check_placed.tcl,check_placed)
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+signoff-early: $(BUILD)/4_global_place.def
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
+
+clean-flow:
+	rm -rf $(BUILD)

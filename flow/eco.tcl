@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Timing ECO on the routed layout
+set ::clock_tree_built 1
+load_stage 9_fill
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/10_eco_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $results/10_eco_before.spef
+}
+report_stage 10_eco_before
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "ECO: setup %.1f ps, hold %.1f ps before repair" $setup_slack $hold_slack]
+
+# Repair from the extracted parasitics, then route again only the nets whose cells
+# changed or moved
+if {$setup_slack < 0 || $hold_slack < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin $setup_margin {*}[tool_args eco_repair]
+    }
+    if {$hold_slack < 0} {
+        repair_hold {*}[tool_args eco_repair]
+    }
+    detailed_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt
+    puts "ECO: [dict size $touched] nets routed again"
+    detailed_route -output_drc $reports/10_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+save_stage 10_eco

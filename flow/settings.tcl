@@ -1,0 +1,69 @@
+# Layout settings of gharial_cce, by stage (lengths in um, times in ps)
+
+# Floorplan. Until the outline is frozen, the core is sized from the netlist at the
+# starting utilization; core_size {width height} then holds it.
+set utilization 0.53
+set aspect_ratio 1.5
+set core_size {}
+set core_margin 2.16
+set sram_master fakeram_256x128
+# Channel between the face-to-face SRAMs of a bank, and the gap in the middle
+# of the row that carries the AXI wires; the channels take the rest of the width.
+set channel_min 14.0
+set axi_gap 26.0
+set sram_halo_x 1.08
+set sram_halo_y 1.62
+set tap_distance 25
+set pin_layer_ns M5
+set pin_layer_we M4
+set pin_pitch_ns 0.192
+set pin_pitch_we 0.384
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m8_strap_width 1.6
+set m8_strap_pitch 20.0
+set m9_strap_width 1.6
+set m9_strap_pitch 20.0
+set sram_strap_width 0.12
+set sram_strap_pitch 2.7
+
+# Scan
+set scan_chains 16
+set scan_excluded {u_rst_sync.* u_clk_div.*}
+
+# Placement
+set place_density 0.60
+set cell_padding 1
+set hold_margin 0
+set setup_margin 0
+
+# Clock tree
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_cluster 32
+set clock_sink_diameter 40
+set clock_max_skew 40
+set clock_max_slew 50
+set clock_layer M5
+set sram_clock_levels 2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+
+# Fill, in each threshold flavour, since a row's implant must match its neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
