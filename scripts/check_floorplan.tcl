@@ -1,0 +1,532 @@
+# Floorplan and scan targets of gharial_cce, checked on the placed DEF and the flow's settings.
+# Environment: DEF_FILE, PLATFORM_DIR; FLOW_DIR (default ../flow beside this script).
+
+set script_dir [file dirname [file normalize [info script]]]
+set flow_dir [file join [file dirname $script_dir] flow]
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set flow_dir $::env(FLOW_DIR)
+}
+
+# Targets of the specification
+set target_aspect 1.5
+set aspect_tolerance 0.01
+set target_utilization 0.53
+set utilization_tolerance 0.01
+set top_signal_layer 7
+set target_chains 16
+set chain_excluded {u_rst_sync.* u_clk_div.*}
+set clk_centre_tolerance 0.05
+set legal_orientations {R0 MY R180 MX}
+set edge_of_group {ack west upd east axi north}
+set south_pins {clk rst_n ctl_rst_n test_mode scan_en scan_in scan_out}
+
+set failures {}
+proc fail {text} {
+    lappend ::failures $text
+}
+proc figure {name value} {
+    puts "$name $value"
+}
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+proc in_patterns {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [plain $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} {
+        error "layer $name is not a metal layer"
+    }
+    return $number
+}
+
+proc check_settings {} {
+    global flow_dir target_aspect target_utilization target_chains chain_excluded top_signal_layer
+    namespace eval ::settings {}
+    namespace eval ::settings [list source [file join $flow_dir settings.tcl]]
+
+    # Floorplan and scan settings
+    if {abs($::settings::aspect_ratio - $target_aspect) > 1e-6} {
+        fail "settings: aspect_ratio $::settings::aspect_ratio, target $target_aspect"
+    }
+    if {abs($::settings::utilization - $target_utilization) > 1e-6} {
+        fail "settings: utilization $::settings::utilization, target $target_utilization"
+    }
+    if {$::settings::scan_chains != $target_chains} {
+        fail "settings: scan_chains $::settings::scan_chains, target $target_chains"
+    }
+    if {[lsort $::settings::scan_excluded] ne [lsort $chain_excluded]} {
+        fail "settings: scan_excluded is {$::settings::scan_excluded}, only {$chain_excluded} may stay out of the chains"
+    }
+
+    # Routing layers: ranges such as M2-M7, all on M1 to the top signal layer
+    set highest 0
+    foreach variable {signal_layers clock_layers} {
+        set range [set ::settings::$variable]
+        if {![regexp {^(M\d+)-(M\d+)$} $range -> bottom top]} {
+            fail "settings: $variable is '$range', not a range of metal layers"
+            continue
+        }
+        set highest [expr {max($highest, [layer_number $top])}]
+        if {[layer_number $top] > $top_signal_layer || [layer_number $bottom] < 1} {
+            fail "settings: $variable $range leaves M1 to M$top_signal_layer"
+        }
+    }
+    foreach variable {pin_layer_ns pin_layer_we} {
+        set layer [set ::settings::$variable]
+        set highest [expr {max($highest, [layer_number $layer])}]
+        if {[layer_number $layer] > $top_signal_layer} {
+            fail "settings: $variable $layer is above M$top_signal_layer"
+        }
+    }
+    figure settings_top_signal_layer M$highest
+}
+
+proc check_outline {} {
+    global target_aspect aspect_tolerance
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    set aspect [expr {$die_width / $die_height}]
+    figure die_um [format "%.3fx%.3f" $die_width $die_height]
+    figure core_um [format "%.3fx%.3f" [microns [$core dx]] [microns [$core dy]]]
+    figure outline_aspect [format %.4f $aspect]
+    figure core_aspect [format %.4f [expr {double([$core dx]) / [$core dy]}]]
+    if {abs($aspect / $target_aspect - 1.0) > $aspect_tolerance} {
+        fail [format "outline %.3f x %.3f um is %.4f:1, target %.2f:1 within %.0f%%" \
+            $die_width $die_height $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
+    }
+}
+
+# Standard cells and macros over the core; tap cells, fill and decap are counted apart,
+# since the floorplan is sized for the cells that carry the function.
+proc check_utilization {} {
+    global target_utilization utilization_tolerance
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set physical_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} \
+                || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]] \
+                || [string match FILLER* [$master getName]]} {
+            set physical_area [expr {$physical_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set utilization [expr {($cell_area + $macro_area) / $core_area}]
+    figure cell_area_um2 [format %.1f $cell_area]
+    figure macro_area_um2 [format %.1f $macro_area]
+    figure tap_fill_area_um2 [format %.1f $physical_area]
+    figure utilization_pct [format %.2f [expr {100 * $utilization}]]
+    figure utilization_with_taps_pct [format %.2f [expr {100 * ($cell_area + $macro_area + $physical_area) / $core_area}]]
+    if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+        fail [format "utilization %.2f%%, target %.0f%% within %.0f points" [expr {100 * $utilization}] \
+            [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+    }
+}
+
+proc track_set {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    set tracks [dict create]
+    foreach coordinate [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}] {
+        dict set tracks $coordinate 1
+    }
+    return $tracks
+}
+
+proc check_macros {} {
+    global legal_orientations
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set halo_x [expr {round($::settings::sram_halo_x * [$block getDbUnitsPerMicron])}]
+    set halo_y [expr {round($::settings::sram_halo_y * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    set tracks [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [plain [$inst getName]]
+        set box [$inst getBBox]
+        lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+        if {[$inst getOrient] ni $legal_orientations} {
+            fail "macro $name is placed [$inst getOrient], only N, FN, S or FS are allowed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            fail "macro $name origin ($x, $y) is off the manufacturing grid"
+        }
+
+        # Clock pin at the south end, and every signal pin on a track of its layer
+        set clock_pin [$inst findITerm clk]
+        if {$clock_pin eq "NULL"} {
+            fail "macro $name has no clk pin"
+        } else {
+            set pin_box [$clock_pin getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+            if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+                fail "macro $name has its clock pin at the north end"
+            }
+        }
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+                    set key "[$layer getName] $axis"
+                    if {![dict exists $tracks $key]} {
+                        dict set tracks $key [track_set $layer $axis]
+                    }
+                    set pin_box [$iterm getBBox]
+                    set centre [expr {$axis eq "y" ? ([$pin_box yMin] + [$pin_box yMax]) / 2 : ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                    if {![dict exists [dict get $tracks $key] $centre]} {
+                        incr off_track
+                    }
+                    break
+                }
+                break
+            }
+        }
+        if {$off_track > 0} {
+            fail "macro $name has $off_track signal pins off their layer's tracks"
+        }
+    }
+    figure macros [llength $macros]
+    if {[llength $macros] == 0} {
+        fail "no macro found"
+        return
+    }
+
+    # Keep-outs: no placement row reaches into the halo around a macro
+    set intruders 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach macro $macros {
+            lassign $macro name x0 y0 x1 y1
+            if {[$box xMin] < $x1 + $halo_x && [$box xMax] > $x0 - $halo_x && [$box yMin] < $y1 + $halo_y && [$box yMax] > $y0 - $halo_y} {
+                if {$intruders < 5} {
+                    fail "row [$row getName] reaches into the keep-out of $name"
+                }
+                incr intruders
+            }
+        }
+    }
+    figure rows_in_keepouts $intruders
+    if {$intruders > 5} {
+        fail "[expr {$intruders - 5}] more rows reach into macro keep-outs"
+    }
+}
+
+proc pin_order {} {
+    global flow_dir
+    set order [dict create]
+    set file [open [file join $flow_dir pin_order.txt] r]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line edge pin
+        dict lappend order $edge $pin
+    }
+    close $file
+    return $order
+}
+
+proc stated_edge {pin} {
+    global edge_of_group south_pins
+    regexp {^([a-z]+)_} $pin -> group
+    if {[info exists group] && [dict exists $edge_of_group $group]} {
+        return [dict get $edge_of_group $group]
+    }
+    set base [regsub {\[\d+\]$} $pin {}]
+    if {$base in $south_pins} {
+        return south
+    }
+    return ""
+}
+
+proc check_pins {} {
+    global clk_centre_tolerance
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set order [pin_order]
+    set listed [dict create]
+    dict for {edge pins} $order {
+        foreach pin $pins {
+            dict set listed $pin $edge
+            set rule [stated_edge $pin]
+            if {$rule ne $edge} {
+                fail "pin order puts $pin on the $edge edge, the specification on the [expr {$rule eq {} ? {(no rule)} : $rule}] edge"
+            }
+        }
+    }
+
+    set wrong 0
+    set placed [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set name [plain [$bterm getName]]
+        set box [$bterm getBBox]
+        set edges {}
+        if {[$box xMin] <= [$die xMin]} { lappend edges west }
+        if {[$box xMax] >= [$die xMax]} { lappend edges east }
+        if {[$box yMin] <= [$die yMin]} { lappend edges south }
+        if {[$box yMax] >= [$die yMax]} { lappend edges north }
+        if {[llength $edges] != 1} {
+            fail "pin $name touches [llength $edges] edges"
+            incr wrong
+            continue
+        }
+        set edge [lindex $edges 0]
+        if {![dict exists $listed $name]} {
+            fail "pin $name is not in the pin order"
+            incr wrong
+            continue
+        }
+        if {$edge ne [dict get $listed $name]} {
+            fail "pin $name is on the $edge edge, the pin order says [dict get $listed $name]"
+            incr wrong
+        }
+        set coordinate [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+        dict lappend placed $edge [list $coordinate $name]
+        if {$name eq "clk"} {
+            set offset [expr {abs(($coordinate / 2.0) - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+            figure clk_offset_from_centre_pct [format %.2f [expr {100 * $offset}]]
+            if {$offset > $clk_centre_tolerance} {
+                fail [format "clk lies %.1f%% of the width from the middle of the south edge" [expr {100 * $offset}]]
+            }
+        }
+    }
+    set out_of_order 0
+    dict for {edge pins} $placed {
+        set found [lmap entry [lsort -integer -index 0 $pins] { lindex $entry 1 }]
+        set stated {}
+        foreach pin [dict get $order $edge] {
+            if {$pin in $found} {
+                lappend stated $pin
+            }
+        }
+        foreach pin $found expected $stated {
+            if {$pin ne $expected} {
+                incr out_of_order
+            }
+        }
+        figure pins_$edge [llength $pins]
+    }
+    dict for {pin edge} $listed {
+        if {[$block findBTerm $pin] eq "NULL"} {
+            fail "pin order names $pin, which the design lacks"
+            incr wrong
+        }
+    }
+    figure pins_on_wrong_edge $wrong
+    figure pins_out_of_order $out_of_order
+    if {$out_of_order > 0} {
+        fail "$out_of_order pins are out of the stated order along their edge"
+    }
+}
+
+proc is_flop {master} {
+    return [regexp {^(DFF|SDF)} [$master getName]]
+}
+proc is_scan_flop {master} {
+    return [string match SDF* [$master getName]]
+}
+proc is_buffer {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# The next stop of a chain from a net: the scan input it feeds, or the chain's output
+# port, through any buffers or inverters that repair inserted.
+proc chain_targets {net port} {
+    set targets {}
+    set nets [list $net]
+    set visited [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $visited [$net getId]]} continue
+        dict set visited [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[plain [$bterm getName]] eq $port} {
+                lappend targets $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_scan_flop $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend targets $iterm
+            } elseif {[is_buffer $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+proc check_chains {} {
+    global target_chains chain_excluded
+    set block [ord::get_db_block]
+    set flops 0
+    set excluded_flops 0
+    set scan_flops [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![is_flop $master]} continue
+        incr flops
+        if {[in_patterns [$inst getName] $chain_excluded]} {
+            incr excluded_flops
+        } elseif {![is_scan_flop $master]} {
+            fail "flop [plain [$inst getName]] ([$master getName]) is not a scan flop"
+        }
+        if {[is_scan_flop $master]} {
+            dict set scan_flops [$inst getId] 0
+        }
+    }
+    figure flops $flops
+    figure flops_kept_out $excluded_flops
+    figure scan_flops [dict size $scan_flops]
+
+    set lengths {}
+    set chains 0
+    for {set chain 0} {$chain < $target_chains} {incr chain} {
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set output "scan_out\[$chain\]"
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            fail "chain $chain: no net on scan_in\[$chain\]"
+            continue
+        }
+        set net [$input getNet]
+        set length 0
+        set closed 0
+        while {1} {
+            set targets [chain_targets $net $output]
+            if {[llength $targets] != 1} {
+                fail "chain $chain: [llength $targets] stops after $length flops, one expected"
+                break
+            }
+            set target [lindex $targets 0]
+            if {[string match *dbBTerm* $target]} {
+                set closed 1
+                break
+            }
+            set inst [$target getInst]
+            if {[in_patterns [$inst getName] $chain_excluded]} {
+                fail "chain $chain: holds [plain [$inst getName]], which must stay out of the chains"
+            }
+            if {[dict get $scan_flops [$inst getId]] != 0} {
+                fail "chain $chain: reaches [plain [$inst getName]] a second time"
+                break
+            }
+            dict set scan_flops [$inst getId] [expr {$chain + 1}]
+            incr length
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                fail "chain $chain: [plain [$inst getName]] drives nothing"
+                break
+            }
+        }
+        if {$closed} {
+            incr chains
+            lappend lengths $length
+        }
+    }
+    set unchained 0
+    dict for {id chain} $scan_flops {
+        if {$chain == 0} {
+            incr unchained
+        }
+    }
+    figure scan_chains $chains
+    if {$chains != $target_chains} {
+        fail "$chains complete scan chains, target $target_chains"
+    }
+    if {[llength $lengths] > 0} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        figure chain_length_min $shortest
+        figure chain_length_max $longest
+        if {$longest - $shortest > 1} {
+            fail "chains of $shortest to $longest flops, balanced to one flop expected"
+        }
+    }
+    figure scan_flops_unchained $unchained
+    if {$unchained > 0} {
+        fail "$unchained scan flops are in no chain"
+    }
+}
+
+proc check {} {
+    global script_dir
+    foreach variable {DEF_FILE PLATFORM_DIR} {
+        if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+            error "$variable is not set"
+        }
+    }
+    foreach file [list $::env(DEF_FILE) [file join $::flow_dir settings.tcl] [file join $::flow_dir pin_order.txt]] {
+        if {![file readable $file]} {
+            error "$file is missing"
+        }
+    }
+    check_settings
+    set lef_dir [file join $::env(PLATFORM_DIR) lef]
+    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+    foreach vt {L R SL} {
+        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+    }
+    read_lef [file join $lef_dir $::settings::sram_master.lef]
+    read_def $::env(DEF_FILE)
+    puts "design [file tail $::env(DEF_FILE)]"
+
+    check_outline
+    check_utilization
+    check_macros
+    check_pins
+    check_chains
+}
+
+if {[catch check message]} {
+    puts "error: $message"
+    puts "FAIL floorplan: the check could not run"
+    exit 1
+}
+if {[llength $failures] > 0} {
+    foreach failure $failures {
+        puts "  $failure"
+    }
+    puts "FAIL floorplan: [llength $failures] faults"
+    exit 1
+}
+puts "PASS floorplan: outline, utilization, macros, pins, routing layers and scan chains on target"
+exit 0

@@ -1,0 +1,42 @@
+# Measurements of the targets that the sign-off command does not check. Included by the
+# Makefile after tools/tools.mk, which names OPENROAD; each target fails on a miss.
+
+MEASURE ?= build/measure
+MEASURE_THREADS ?= 4
+MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: check-floorplan check-pin-order cell-mix clock-report power power-early measure
+
+# $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
+define measure_run
+	@mkdir -p $(MEASURE)
+	@$(2) > $(MEASURE)/$(1).log 2>&1; status=$$?; grep -v '^\[INFO' $(MEASURE)/$(1).log; exit $$status
+endef
+
+# Floorplan and scan targets on the placed design, in continuous integration
+check-floorplan: $(BUILD)/4_global_place.def
+	$(call measure_run,check_floorplan,$(MEASURE_ENV) DEF_FILE=$< \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
+
+check-pin-order: $(BUILD)/$(DESIGN).lef flow/pin_order.txt
+	$(call measure_run,check_pin_order,python3 scripts/check_pin_order.py $^)
+
+cell-mix: $(BUILD)/$(DESIGN).v $(BUILD)/final.def
+	$(call measure_run,cell_mix,python3 scripts/cell_mix.py $< --def $(BUILD)/final.def --platform $(PLATFORM_DIR))
+
+clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
+	$(call measure_run,clock_report,$(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef \
+	    SDC_FILE=$(SDC_FUNC) REPORT_FILE=$(MEASURE)/clock_levels.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/clock_report.tcl)
+
+power: $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef
+	$(call measure_run,power,OPENROAD=$(OPENROAD) python3 scripts/power_ratios.py $< \
+	    --spef $(BUILD)/$(DESIGN).spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power \
+	    --jobs $(MEASURE_THREADS))
+
+# The same table on the synthesized netlist, without parasitics, as soon as it exists
+power-early: $(BUILD)/synth.v
+	$(call measure_run,power_early,OPENROAD=$(OPENROAD) python3 scripts/power_ratios.py $< \
+	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --jobs $(MEASURE_THREADS))
+
+measure: check-pin-order cell-mix clock-report power
