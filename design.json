@@ -58,7 +58,8 @@
       "+test=workload",
       "+test=latency",
       "+test=forward",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=axi",
       "+test=cbrt",
       "+test=resets +verilator+rand+reset+2",

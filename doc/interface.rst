@@ -49,7 +49,8 @@ the core edges at which ``axi_phase`` changes.
    =============================  ==========================  ================================
 
 Both resets may assert and release in any cycle, alone or together.
-The ports follow a reset pin within 5 core cycles of its fall, the delay of the synchronizers.
+The ports follow a reset pin within 6 core cycles of its fall, the delay of the synchronizers and, for
+the control reset, of the ``ctl_clk`` register after them.
 While ``rst_n`` is asserted and during the sweep that follows it, ``ack_ready`` is 0,
 ``upd_valid`` is 0, and ``axi_awready`` and ``axi_arready`` are 0.
 While ``ctl_rst_n`` is asserted, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``

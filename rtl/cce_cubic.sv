@@ -184,15 +184,16 @@ module cce_cubic (
     .product(cube_s8)
   );
 
-  // slot file
-  logic [SLOTS-1:0][31:0] slot_cwnd;
-  logic [SLOTS-1:0][31:0] slot_ssthresh;
-  logic [SLOTS-1:0][31:0] slot_w_max;
-  logic [SLOTS-1:0][19:0] slot_epoch;
-  logic [SLOTS-1:0][9:0]  slot_k;
-  logic [SLOTS-1:0][31:0] slot_bytes;
-  logic [SLOTS-1:0]       slot_congestion;
-  logic [SLOTS-1:0]       slot_slow_start;
+  // slot file, padded to the reach of its 4-bit index with constant entries so that
+  // no read of an unused index is undefined
+  logic [15:0][31:0] slot_cwnd;
+  logic [15:0][31:0] slot_ssthresh;
+  logic [15:0][31:0] slot_w_max;
+  logic [15:0][19:0] slot_epoch;
+  logic [15:0][9:0]  slot_k;
+  logic [15:0][31:0] slot_bytes;
+  logic [15:0]       slot_congestion;
+  logic [15:0]       slot_slow_start;
 
   // congestion event: cwnd * beta, s3-s4
   logic [41:0] beta_product_s5;
@@ -323,6 +324,17 @@ module cce_cubic (
     assign slot_slow_start[i] = slow_start_register;
     assign slot_ssthresh[i] = ssthresh_register;
     assign slot_k[i] = k_register;
+  end
+
+  for (genvar i = SLOTS; i < 16; i++) begin : g_unused_slot
+    assign slot_cwnd[i] = '0;
+    assign slot_w_max[i] = '0;
+    assign slot_epoch[i] = '0;
+    assign slot_bytes[i] = '0;
+    assign slot_congestion[i] = 1'b0;
+    assign slot_slow_start[i] = 1'b0;
+    assign slot_ssthresh[i] = '0;
+    assign slot_k[i] = '0;
   end
 
   // s8: target window

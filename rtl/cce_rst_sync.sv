@@ -14,6 +14,9 @@ module cce_rst_sync (
   logic [1:0] core_sync_n;
   logic [1:0] control_sync_n;
   logic       control_retimed;
+  logic       test_mode_n;
+  logic       core_pin_n;
+  logic       control_pin_n;
 
   // core reset synchronizer
   always_ff @(posedge clk) begin
@@ -33,9 +36,28 @@ module cce_rst_sync (
   end
 
   // In test mode the resets come straight from the pins and act as plain
-  // synchronous inputs, so that scan can control them.
-  assign core_rst = test_mode ? ~rst_n : ~core_sync_n[1];
-  assign ctl_rst = test_mode ? ~ctl_rst_n : control_retimed;
-  assign joint_rst = test_mode ? ~(rst_n | ctl_rst_n) : ~(core_sync_n[1] | control_sync_n[1]);
+  // synchronous inputs, so that scan can control them. The pins pass through
+  // kit gates that synthesis keeps: with test_mode at 0 their outputs are
+  // constant, so in functional mode the raw pins reach only the synchronizers.
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  OR2x2_ASAP7_75t_L u_core_pin_gate (
+    .A(rst_n),
+    .B(test_mode_n),
+    .Y(core_pin_n)
+  );
+
+  OR2x2_ASAP7_75t_L u_control_pin_gate (
+    .A(ctl_rst_n),
+    .B(test_mode_n),
+    .Y(control_pin_n)
+  );
+
+  assign core_rst = test_mode ? ~core_pin_n : ~core_sync_n[1];
+  assign ctl_rst = test_mode ? ~control_pin_n : control_retimed;
+  assign joint_rst = test_mode ? ~(core_pin_n | control_pin_n) : ~(core_sync_n[1] | control_sync_n[1]);
 
 endmodule

@@ -2,10 +2,13 @@ include = "signoff/gharial_cce.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/gharial_cce.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/gharial_cce.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +28,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["upd_data[13]", "upd_data[14]", "upd_data[15]", "upd_data[72]", "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]", "upd_data[79]", "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]", "upd_data[85]", "upd_data[86]", "upd_data[87]", "upd_data[88]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]"]
+reason = "reserved bits of the update record, driven 0 as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[10]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[122]", "ack_data[123]", "ack_data[124]", "ack_data[125]", "ack_data[126]", "ack_data[127]", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "reserved ACK bits, AXI protection and the byte offset of a word address are ignored, as the interface specification states"
 
 [[crossing]]
 scheme = "reset"

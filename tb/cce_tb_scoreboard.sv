@@ -33,13 +33,13 @@ module cce_tb_scoreboard
 );
 
   // The falling edge of clk is the sampling point: inputs change a quarter period after the
-  // rising edge, so everything sampled here is what the next rising edge takes. Reset effects
-  // pass the synchronizers first, so port values are judged only after these many samples with
-  // the reset pin asserted.
-  localparam int CORE_GRACE = 4;
-  localparam int CORE_AXI_GRACE = 8;
-  localparam int CTL_GRACE = 7;
-  localparam int BOTH_GRACE = 7;
+  // rising edge, so everything sampled here is what the next rising edge takes. The ports
+  // follow a reset pin within 6 core cycles, so they are judged from the seventh sample with the
+  // pin asserted.
+  localparam int CORE_GRACE = 6;
+  localparam int CORE_AXI_GRACE = 6;
+  localparam int CTL_GRACE = 6;
+  localparam int BOTH_GRACE = 6;
   localparam int SWEEP_LIMIT = 520;
   localparam int CTL_READY_LIMIT = 8;
   localparam int LATENCY_LIMIT = 30;

@@ -644,7 +644,7 @@ module gharial_cce_tb;
   // Writes the registers of the inactive bank that differ from k
   task automatic write_inactive(input consts_t k);
     logic [11:0] addr;
-    // gains first: after a swap they are the constants that events still in flight read last
+    // gains first, so that a write right after a swap changes a constant of every BBR event
     for (int i = 14; i >= 0; i--) begin
       addr = const_address(i);
       if (register_map::const_read(register_map::inactive_bank(scoreboard.regs), addr) != register_map::const_read(k, addr)) begin
@@ -666,6 +666,24 @@ module gharial_cce_tb;
     drain();
     write_inactive(k);
     swap_banks();
+  endtask
+
+  // Reads every readable register; the scoreboard checks each value
+  task automatic read_registers();
+    int tickets[$];
+    logic [31:0] data;
+    int resp;
+    tickets.push_back(post_read(ADDR_ID));
+    tickets.push_back(post_read(ADDR_STATUS));
+    tickets.push_back(post_read(ADDR_ACCESS_CONN));
+    for (int i = 0; i < 4; i++) begin
+      tickets.push_back(post_read(ADDR_ACCESS_STATE + 12'(4 * i)));
+      tickets.push_back(post_read(ADDR_ACCESS_FILTER + 12'(4 * i)));
+    end
+    for (int i = 0; i < 15; i++) begin
+      tickets.push_back(post_read(const_address(i)));
+    end
+    wait_read(tickets[tickets.size() - 1], data, resp);
   endtask
 
   // waiting
@@ -1169,6 +1187,17 @@ module gharial_cce_tb;
     write_reg(ADDR_STATUS, 32'hF);
     write_reg(ADDR_CUBIC_C, 32'h0);
     write_reg(ADDR_CUBIC_C, 32'hFFFF_FC00);
+
+    // CUBIC_C is refused when its value after the strobes is 0
+    write_reg(ADDR_CUBIC_C, 32'h0000_0155);
+    write_reg(ADDR_CUBIC_C, 32'h0000_0000, 4'b0010);
+    write_reg(ADDR_CUBIC_C, 32'h0000_0100, 4'b0001);
+    write_reg(ADDR_CUBIC_C, 32'h0000_0100, 4'b0010);
+    write_reg(ADDR_CUBIC_C, 32'h0000_0300, 4'b0001);
+    write_reg(ADDR_CUBIC_C, 32'h0000_00FF, 4'b0010);
+    check_reg(ADDR_CUBIC_C, 32'h0000_0100, "CUBIC_C after strobed writes");
+    write_reg(ADDR_CUBIC_C, 32'h0000_0000, 4'b0010);
+    check_reg(ADDR_CUBIC_C, 32'h0000_0100, "CUBIC_C after a refused write");
     write_reg(ADDR_ACCESS_CONN, 32'd77);
     write_reg(ADDR_ACCESS_CMD, 32'h3);
     write_reg(ADDR_ACCESS_CMD, 32'h103);
@@ -1408,7 +1437,7 @@ module gharial_cce_tb;
     final_checks(6 * 48, 100);
   endtask
 
-  // Runs traffic on a random pool with random backpressure for the given number of cycles
+  // Traffic on a random pool with random backpressure, until traffic_stop
   task automatic traffic_start();
     set_random_pool(32);
     source.loss_percent = 5;
@@ -1452,6 +1481,7 @@ module gharial_cce_tb;
       cycles(150);
       pulse_reset(1'b1, 1'b0, 8, 0.15 + 0.3 * round);
       wait_ready();
+      read_registers();
       cycles(100);
       acks_before = scoreboard.acks_accepted;
       updates_before = scoreboard.updates_checked;
@@ -1508,11 +1538,20 @@ module gharial_cce_tb;
     swap_banks();
     write_inactive(k);
     check_reg(ADDR_STATUS, 32'h3, "bank 1 active");
+    write_reg(ADDR_ACCESS_CONN, 32'h3FF);
+    for (int i = 0; i < 4; i++) begin
+      write_reg(ADDR_ACCESS_STATE + 12'(4 * i), rng.next());
+      write_reg(ADDR_ACCESS_FILTER + 12'(4 * i), rng.next());
+    end
     pulse_reset(1'b1, 1'b0, 8, 0.45);
     wait_ready();
     check_reg(ADDR_CUBIC_C, 32'd410, "constant after a core reset");
     check_reg(ADDR_CUBIC_BETA, 32'd717, "constant after a core reset");
     check_reg(ADDR_STATUS, 32'h1, "bank 0 active after a core reset");
+    read_registers();
+    swap_banks();
+    read_registers();
+    swap_banks();
     for (int i = 0; i < 8; i++) begin
       event_data = source.next_event(10'(i), 1'b0);
       event_data[120] = 1'b1;

@@ -9,25 +9,25 @@ period=${PERIOD_NS:-1.25}
 mkdir -p "$build"
 cd "$root" || exit 2
 
-# The kit's clock-gate cells get a behavioural model in the build folder only; sign-off takes
-# its cell models from the Liberty.
-cat > "$build/kit_cells.sv" <<'CELLS'
-module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-module ICGx2_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-module ICGx4_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-CELLS
+# Kit cells that the RTL instantiates get zero-delay models, made in the build folder from the
+# kit's Liberty; sign-off brings its own models.
+python3 - "$build/kit_cells.sv" rtl/*.sv <<'MODELS'
+import os
+import re
+import sys
+sys.path.insert(0, "scripts")
+import cell_models
+import design_files
+cells = design_files.read_liberty(design_files.kit_liberty(os.environ["FLOW_HOME"] + "/platforms/asap7", "TT", with_macros=False))
+used = set()
+for path in sys.argv[2:]:
+    used.update(re.findall(r"\b(\w+_ASAP7_75t_(?:L|R|SL|SRAM))\b", open(path).read()))
+cell_models.write_models(cells, used & cells.keys(), sys.argv[1])
+MODELS
+if [ $? -ne 0 ]; then
+  echo "kit cell models could not be made"
+  exit 2
+fi
 
 rtl=$(ls rtl/*.sv | grep -v '^rtl/cce_pkg.sv$')
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
