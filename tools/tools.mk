@@ -17,7 +17,7 @@ SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(sort $(wildcard 
 	$(LIB_DIR)/fakeram_256x128.lib
 
 # Synthesis, with the stages that guide the equivalence checker
-$(BUILD)/synth.v: tools/synth.tcl $(RTL) $(SDC_FUNC)
+$(BUILD)/synth.v: $(call content,tools/synth.tcl $(RTL) $(SDC_FUNC))
 	@mkdir -p $(BUILD)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(GATESYN) --run-record $(BUILD)/synth.run.json tools/synth.tcl $(BUILD) $(SDC_FUNC) $(RTL) \
