@@ -12,6 +12,17 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
+# Sources count by content, not by date, so that a fresh checkout redoes only the
+# stages whose sources changed: each source has a stamp that is rewritten only when
+# the file's hash changes, and the stages depend on the stamps.
+STAMPS := $(BUILD)/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@; }
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include scripts/measure.mk
 
@@ -35,43 +46,43 @@ fill: $(BUILD)/9_fill.odb
 eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/final.def
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(call content,flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON))
 	$(call run_pnr,flow/floorplan.tcl,1_floorplan)
 
-$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(call content,flow/pdn.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/pdn.tcl,2_pdn)
 
-$(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb $(call content,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/scan_swap.tcl,3_scan_swap)
 
-$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(call content,flow/global_place.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/global_place.tcl,4_global_place)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb flow/place.tcl $(FLOW_COMMON)
+$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(call content,flow/place.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/place.tcl,5_place)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call content,flow/cts.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/cts.tcl,6_cts)
 
-$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(call content,flow/global_route.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/global_route.tcl,7_global_route)
 
-$(BUILD)/8_detail_route.odb: $(BUILD)/7_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(BUILD)/8_detail_route.odb: $(BUILD)/7_global_route.odb $(call content,flow/detail_route.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/detail_route.tcl,8_detail_route)
 
-$(BUILD)/9_fill.odb: $(BUILD)/8_detail_route.odb flow/fill.tcl $(FLOW_COMMON)
+$(BUILD)/9_fill.odb: $(BUILD)/8_detail_route.odb $(call content,flow/fill.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/fill.tcl,9_fill)
 
-$(BUILD)/10_eco.odb: $(BUILD)/9_fill.odb flow/eco.tcl $(FLOW_COMMON)
+$(BUILD)/10_eco.odb: $(BUILD)/9_fill.odb $(call content,flow/eco.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/eco.tcl,10_eco)
 
 $(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN).lef &: \
-		$(BUILD)/10_eco.odb flow/final.tcl $(FLOW_COMMON)
+		$(BUILD)/10_eco.odb $(call content,flow/final.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/final.tcl,final)
 
 # Liberty of the block, one corner a session
 views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
-$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def flow/views.tcl $(FLOW_COMMON)
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$*)
 
 # GDS: the DEF merged with the cells' layouts; the SRAM abstracts have none
@@ -104,7 +115,7 @@ handoff: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).lef views $(BUILD)/$(DESIGN).
 # the sign-off command's early checks on that layout
 ci: signoff-ci ci-flow check-floorplan signoff-early
 ci-flow: $(BUILD)/4_global_place.def $(EQ_PLACE)/pass
-$(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_place.odb flow/check_placed.tcl $(FLOW_COMMON)
+$(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_place.odb $(call content,flow/check_placed.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/check_placed.tcl,check_placed)
 
 signoff-ci:
