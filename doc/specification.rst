@@ -364,3 +364,253 @@ at the core rate.
    ================  =======================================================================
 
 The minimum lengths and what each port shows during a reset are in the interface specification.
+
+Floorplan
+=========
+
+The block is a 3:2 rectangle, wide east-west, with the eight SRAMs in one row along the north
+edge and the logic in a strip below them.
+Events flow from the ACK pins on the west edge to the update pins on the east edge, and the
+control port enters from the north over the middle of the row.
+The figures in this section are from layout run 1, whose record is in runs/.
+
+The outline is sized from the synthesized netlist at 53% utilization.
+Synthesis gives 12,257 um2 of standard cells, and counting the chained flops at the size of their
+scan twins raises this to 13,975 um2.
+With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 47,568 um2, and a 3:2
+rectangle of that area is 178.1 um high.
+Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 660 rows of 4,950 sites,
+267.30 x 178.20 um, at 52.9%.
+A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 271.62 x 182.52 um.
+The floorplan script computes these figures on every run until the outline is frozen, and after
+that ``core_size`` in the layout settings holds them.
+
+SRAM row
+--------
+
+Each SRAM has its 267 signal pins along one long edge, on M4 at a pitch of 0.288 um, with the
+clock pin at one end.
+The macros are placed in S and FS orientation, so every clock pin is at the south end next to the
+logic strip, and the state and filter SRAMs of one bank face each other across a pin channel.
+The two SRAMs of a bank share address and enables, so a channel collects 534 pins on 524 nets.
+These wires turn south on the vertical signal layers M3, M5 and M7, whose pitches of 36, 48 and
+64 nm give about 64 tracks per micrometre.
+With a quarter of that held back for the router and for the M5 supply straps, a 14 um channel
+still has about 650 tracks, and 14 um is the narrowest channel that the floorplan script accepts.
+
+Lane 0 fills the west half of the row from the west edge (state 0, channel, filter 0, state 1,
+channel, filter 1), and lane 1 mirrors it in the east half.
+A gap of 26 um in the middle of the row carries the 113 AXI pins, which take 21.7 um at their
+pitch of 0.192 um.
+The four channels share the rest of the width, (267.30 - 8 x 16.72 - 26) / 4 = 26.89 um each.
+The row is held 0.1 um below the core edge, and with its halo of 1.62 um it leaves a logic strip
+92.5 um high.
+Global placement keeps out of the channels (a soft blockage), and in layout run 1 only about 750
+cells ended up there.
+The middle gap took 5,535 cells, mostly slot-buffer, commit and BBR cells of both lanes.
+
+Units and pins
+--------------
+
+The units are arranged along the data flow.
+The ingress sits at the west edge beside the ACK pins, and each lane sits under its own SRAMs
+with its commit and slot buffer next to the SRAM pins.
+The control registers, the AXI slave and the shared cube root belong in the centre, under the AXI
+gap and between the two lanes that use them, and the egress sits at the east edge beside the
+update pins.
+The paths that cross half the die (ingress to lane 1, lane 0 to egress) run between pipeline
+registers that the Pipeline section already counts.
+
+The floorplan script fixes the SRAMs and the pins, and timing-driven placement places the
+standard cells without region bounds.
+In layout run 1 the placer kept the ingress in the west part of the strip, and the control
+registers, the egress and most of lane 0 where the data flow puts them.
+It moved lane 1's divider to the south-west corner and the cube root to the south-east.
+The run met timing with this placement, and the flow has no region bounds for the lanes yet.
+
+.. table:: Centre of each unit's cells in layout run 1 (um from the south-west corner)
+
+   =========================  ==================  ===================
+   unit                       intended position   x, y
+   =========================  ==================  ===================
+   cce_ingress                west edge           79, 42
+   lane 0 CUBIC and BBR       south-west          85, 46 and 121, 50
+   lane 0 divider             south-west          23, 73
+   lane 1 CUBIC and BBR       south-east          155, 21 and 205, 56
+   lane 1 divider             south-east          30, 18
+   cce_cbrt                   centre              245, 18
+   cce_axi and cce_csr        centre              145, 72 and 158, 72
+   cce_egress                 east edge           254, 58
+   =========================  ==================  ===================
+
+The pins are placed from the committed pin order, which the Gharial-CCE integration notes publish
+with the edge, layer and pitch of each group.
+
+Power grid
+==========
+
+The grid is a mesh on M8 and M9 that carries the block's supply pins, straps on M5 and M6, and
+rails on M1 and M2 along the rows.
+
+.. table:: Power grid (widths and pitches in um)
+
+   ===========  ===========  =======================  ======  ============================
+   layer        direction    width                    pitch   role
+   ===========  ===========  =======================  ======  ============================
+   M1, M2       east-west    0.018                    0.270   rails along the rows
+   M5           north-south  0.12, pair 0.072 apart   5.4     straps over the core
+   M6           east-west    0.288, pair 0.096 apart  5.4     straps over the core
+   M8           east-west    1.6                      20      mesh
+   M9           north-south  1.6                      20      mesh and supply pins
+   M5 (SRAMs)   north-south  0.12                     2.7     straps over each SRAM
+   ===========  ===========  =======================  ======  ============================
+
+The M5 straps tie the rails down through via stacks wherever they cross them.
+They are on M5 rather than M3 because M3 is the dense vertical layer for pin access, and a pair
+every 5.4 um (20 rows) takes 6% of the M5 tracks, while the M6 pairs take 12% of M6.
+M6 and M8 both run east-west and never cross, so the mesh reaches down to the M5 straps through
+stacks on M6 and M7, and M7 carries nothing else of the grid.
+The upper stacks use a cut pitch of 0.114 um, which keeps the cuts at the rule deck's spacing.
+The SRAMs have their supply pins on M4 across the macro, and M5 straps every 2.7 um over each
+macro join them and meet the core's M6 straps.
+The static IR drop of this grid is held to 3% per rail, with 3 mW assumed for each SRAM, and is
+measured by the sign-off run.
+
+Clocking
+========
+
+The block has one clock input, ``clk`` (1.25 ns).
+The control clock ``ctl_clk`` is ``clk`` divided by two inside ``cce_clk_div``, by one clock
+gate whose enable is a phase register that toggles every core cycle.
+The SDC defines ``ctl_clk`` on the gate's output as a generated clock of ``clk`` with edges
+{1 2 5}, and every path between the two domains is a timed one-core-cycle path.
+In test mode the gate's test enable, tied to ``test_mode``, makes it pass ``clk``, so the
+control flops shift on the scan clock with the rest.
+
+``clk`` enters at the centre of the south edge, and the tree builder puts the root buffer
+(BUFx16f) next to the pin.
+The tree is built from BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with leaf buffers that drive
+at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of slew at the registers.
+There is one level of clock gating, so no flop is behind two gates, and each of the 275 gates of
+the flops sits at the root of the subtree that it drives, with the buffers after it.
+The 105 control flops hang below the divider gate without a gate of their own.
+The divider gate was meant to sit beside the root buffer.
+In layout run 1 it was placed near the control registers, about 70 um north of the root buffer,
+and is fed from a branch of the trunk, which explains the long ``ctl_clk`` trunk in the table.
+
+The SRAM clock pins are taken off the tree while it is built.
+Each then joins the tree two levels above the leaf buffer of its nearest flop, through a BUFx8 at
+the pin.
+Its edge thus comes 40 to 50 ps before the flops' edge, which gives hold margin on the SRAM
+inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
+
+.. table:: Clock arrival by tree level in layout run 1, SS with derates, late, rising edge (ps)
+
+   ===========================  ===================  ===================  ========
+   level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
+                                max                  mean, max
+   ===========================  ===================  ===================  ========
+   root buffer                  37.1                 37.1
+   trunk                        90.3, 152.7, 237.8   204.1
+   gate                         17.6, 26.3, 60.2     21.1
+   leaf buffers                 0.0, 73.8, 132.3     38.1, 40.3, 41.6
+   insertion, registers         258.6, 289.3, 308.0  300.4, 302.5, 303.9  350, 420
+   insertion, SRAM clock pins   239.1, 243.5, 248.9
+   skew                         68.9                 3.5                  80
+   ===========================  ===================  ===================  ========
+
+Each row is taken over all sinks, so the rows do not add up.
+The ``clk`` skew includes the early SRAM pins, and the flops alone lie within 49.4 ps.
+The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
+
+Scan
+====
+
+Scan has 16 chains, shifted at 100 MHz (``clk`` at 10 ns) with ``test_mode`` and ``scan_en``
+held high.
+After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
+DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
+The reset synchronizers and the divider's phase register (6 flops) stay out of the chains, so
+23,571 flops are chained, and in test mode the resets bypass their synchronizers.
+
+The chains are stitched by location after global placement.
+The flops are cut into 16 vertical strips of equal count, one chain each from west to east.
+A chain runs north through the west half of its strip and back south through the east half, so
+both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
+Within a half strip the flops of one gate follow each other, so that few links cross between
+gated branches of the tree, where skew would need hold cells.
+In layout run 1 the chains hold 1,473 or 1,474 flops.
+``scan_en`` is buffered as a tree by the electrical repair after placement.
+The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
+In functional mode the scan ports keep a budget of half the core period, so that the layout also
+times and repairs the shift paths.
+
+Budgets
+=======
+
+.. table:: Budgets and results (layout run 1, and the testbench for cycles and rate)
+
+   ======================  ============================  ==================================
+   item                    target                        result
+   ======================  ============================  ==================================
+   placed standard cells   at most 100,000               83,842 (synthesis 72,311)
+   standard-cell area      outline at 53%                12,257 um2 synthesized, 15,039 um2
+                                                         placed (55.2% of the core with
+                                                         the SRAMs)
+   setup slack at SS       at least 0 with 40 ps         +37.0 ps placed, +21.2 ps routed
+                           uncertainty (75 on ctl_clk)
+   hold slack              at least 0 with 10 ps         +4.7 ps routed
+   SLVT cells              at most 25%                   6.7%
+   gated flops             at least 90%                  97.6%
+   clock insertion         350 ps (clk), 420 ps          308.0 ps, 303.9 ps
+                           (ctl_clk)
+   clock skew              at most 80 ps                 68.9 ps, 3.5 ps
+   event rate              800 per us                    800.0 per us (workload run)
+   latency                 at most 30 cycles             29 (latency run)
+   same-connection gap     at most 26 cycles             22 (latency run)
+   idle power              at most 15% of full load      not yet measured
+   quarter-load power      at most 40% of full load      not yet measured
+   static IR drop          at most 3% per rail           to be filled from the sign-off run
+   ======================  ============================  ==================================
+
+The slacks are from the flow's own extraction in functional mode at both corners.
+After routing the block holds 1,499 clock buffers and 3,298 hold buffers.
+Figures that rest on the SRAM model are estimates, because its views are abstract and typical
+only.
+
+.. table:: First synthesis by unit (area in um2, standard cells only)
+
+   ==================================  ======  ======  =======
+   unit                                cells   flops   area
+   ==================================  ======  ======  =======
+   cce_ingress                         1,405   1,084   346.3
+   lane 0 (cce_lane), in all           30,180  9,688   5,108.2
+   lane 0 cce_cubic                    9,526   2,598   1,623.2
+   lane 0 cce_bbr                      8,498   2,877   1,364.6
+   lane 0 cce_div                      6,168   1,332   936.2
+   lane 0 slot buffer (11 entries)     1,606   1,595   468.6
+   lane 0 cce_commit                   1,782   312     279.6
+   lane 0 cce_issue and cce_inflight   633     248     115.8
+   lane 0 s3 registers and the rest    1,961   726     319.6
+   lane 1 (cce_lane), in all           29,902  9,688   5,094.5
+   cce_cbrt                            2,863   202     367.8
+   cce_csr                             2,673   730     413.1
+   cce_axi                             295     104     47.2
+   cce_egress                          3,341   2,075   772.4
+   cce_clk_div and cce_rst_sync        7       6       2.1
+   top-level logic                     1,645   0       105.3
+   total                               72,311  23,577  12,256.9
+   ==================================  ======  ======  =======
+
+``NUM_LANES`` is 2.
+A lane issues at most one event every two cycles, that is 400 million events per second at
+800 MHz, so 800 million events per second need both lanes.
+With two lanes the count is well above the first estimate of 50,000 placed cells, because each
+lane's arithmetic carries its operands through about twenty stages (s3 to s23).
+The BBR datapath passes its carried values through nine register banks, the CUBIC datapath keeps
+them in a ten-entry slot file, and the divider holds a carry-save remainder, the divisor and the
+partial quotients in each of its eight digit stages.
+A lane therefore has 9,688 flops against the 7,000 first estimated.
+Both algorithms also have a datapath of their own in each lane, since the algorithm is only known
+once the state word has been read.
+The placed count of 83,842 cells stays within the ceiling of 100,000.
