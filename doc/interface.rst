@@ -19,8 +19,9 @@ Clocks and resets
                         scheduler
    rst_n         in     core reset, active low, asynchronous assertion
    ctl_rst_n     in     control reset, active low, asynchronous assertion
-   test_mode     in     1 in scan test: bypasses the reset synchronizers and makes ``ctl_clk``
-                        equal to ``clk``; 0 in functional operation
+   test_mode     in     1 in scan test: bypasses the reset synchronizers, so a reset pin acts
+                        at the next rising edge, and makes ``ctl_clk`` equal to ``clk``, so
+                        ``axi_phase`` toggles at every core edge; 0 in functional operation
    scan_en       in     scan shift enable, 0 in functional operation
    scan_in       in     [15:0], scan chain inputs
    scan_out      out    [15:0], scan chain outputs; undefined in functional operation
@@ -49,8 +50,11 @@ the core edges at which ``axi_phase`` changes.
    =============================  ==========================  ================================
 
 Both resets may assert and release in any cycle, alone or together.
-The ports follow a reset pin within 6 core cycles of its fall, the delay of the synchronizers and, for
-the control reset, of the ``ctl_clk`` register after them.
+A reset reaches the ports at the earliest on the third and at the latest on the sixth rising edge
+of ``clk`` after the pin falls: the synchronizers take two edges, and the control reset passes one
+more ``ctl_clk`` register.
+After a control reset, ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are 0 until the first
+response.
 While ``rst_n`` is asserted and during the sweep that follows it, ``ack_ready`` is 0,
 ``upd_valid`` is 0, and ``axi_awready`` and ``axi_arready`` are 0.
 While ``ctl_rst_n`` is asserted, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
