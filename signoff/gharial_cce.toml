@@ -18,6 +18,48 @@ sdc = ["constraints/gharial_cce_func.sdc"]
 name = "shift"
 sdc = ["constraints/gharial_cce_shift.sdc"]
 
+# Port budgets that the locked limits leave open. The ready signals take the budgets of
+# the data they travel with; scan ports are timed at half the core period in the
+# functional mode, so that the layout repairs their paths; in the shift mode every
+# port has a fifth of the 10 ns period.
+[[timing.port]]
+name = "ack_ready"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "upd_ready"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
