@@ -86,35 +86,7 @@ def verilog(expression):
     return Expression(expression).convert()
 
 
-def activity_counter(pin):
-    """Toggles of a pin and its time high. The simulator's own activity dump does not build
-    with the bench, so each model counts for itself."""
-    return [
-        f"  longint unsigned {pin}_toggles = 0;",
-        f"  real {pin}_high_ns = 0.0;",
-        f"  real {pin}_since_ns = 0.0;",
-        f"  always @({pin}) begin",
-        f"    {pin}_toggles = {pin}_toggles + 1;",
-        f"    if (!{pin}) {pin}_high_ns = {pin}_high_ns + ($realtime - {pin}_since_ns);",
-        f"    {pin}_since_ns = $realtime;",
-        "  end",
-    ]
-
-
-def activity_window(pins):
-    """Counts restart when the bench wrapper opens its window, and are printed at the end of the run."""
-    lines = ["  always @(posedge power_window.counting) begin"]
-    for pin in pins:
-        lines += [f"    {pin}_toggles = 0;", f"    {pin}_high_ns = 0.0;", f"    {pin}_since_ns = $realtime;"]
-    lines += ["  end", "  final begin", "    if (power_window.counting) begin"]
-    for pin in pins:
-        lines.append(f'      $display("ACTIVITY %m {pin} %0d %0.4f", {pin}_toggles, '
-                     f"{pin}_high_ns + ({pin} ? $realtime - {pin}_since_ns : 0.0));")
-    lines += ["    end", "  end"]
-    return lines
-
-
-def model(cell, activity=False):
+def model(cell):
     ports = [f"input {pin}" for pin in cell.inputs()] + [f"output {pin}" for pin in cell.outputs()]
     lines = [f"module {cell.name} ({', '.join(ports)});"]
     if cell.clock_gate:
@@ -150,40 +122,14 @@ def model(cell, activity=False):
             if pin not in cell.functions:
                 raise ValueError(f"{cell.name}: output {pin} has no function")
             lines.append(f"  assign {pin} = {verilog(cell.functions[pin])};")
-    if activity:
-        lines.insert(1, "  /*verilator no_inline_module*/")
-        for pin in cell.outputs():
-            lines += activity_counter(pin)
-        lines += activity_window(cell.outputs())
     lines.append("endmodule")
     return "\n".join(lines)
 
 
-def port_probes(netlist, scope):
-    """A module that counts the activity of the design's input ports, one probe a bit."""
-    lines = ["module power_port_probes;"]
-    names = []
-    for port, (direction, vector) in sorted(netlist.ports.items()):
-        if direction != "input":
-            continue
-        if vector:
-            high, low = vector
-            step = -1 if high >= low else 1
-            bits = [f"{port}[{index}]" for index in range(high, low + step, step)]
-        else:
-            bits = [port]
-        for bit in bits:
-            lines.append(f"  power_probe probe_{len(names)} (.value({scope}.{bit}));")
-            names.append(bit)
-    lines.append("endmodule")
-    probe = ["module power_probe (input value);"] + activity_counter("value") + activity_window(["value"]) + ["endmodule"]
-    return "\n".join(probe) + "\n\n" + "\n".join(lines) + "\n", names
-
-
-def write_models(cells, names, path, activity=False):
+def write_models(cells, names, path):
     with open(path, "w") as handle:
         for name in sorted(names):
-            handle.write(model(cells[name], activity) + "\n\n")
+            handle.write(model(cells[name]) + "\n\n")
 
 
 def main():
@@ -191,12 +137,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--activity", action="store_true", help="count each output's toggles and time high")
     arguments = parser.parse_args()
     cells = design_files.read_liberty(design_files.kit_liberty(arguments.platform, "TT", with_macros=False))
     netlist = design_files.read_netlist(arguments.netlist, cells)
     used = {cell for cell, connections in netlist.instances.values() if cell in cells}
-    write_models(cells, used, arguments.output, arguments.activity)
+    write_models(cells, used, arguments.output)
     print(f"models {len(used)}")
     return 0
 

@@ -4,6 +4,8 @@
 MEASURE ?= build/measure
 MEASURE_THREADS ?= 4
 MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
+BENCH_ACTIVITY ?= tools/bench_activity.sh
 
 .PHONY: check-floorplan check-pin-order cell-mix clock-report power power-early measure
 
@@ -19,10 +21,10 @@ check-floorplan: $(BUILD)/4_global_place.def
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
 
 check-pin-order: $(BUILD)/$(DESIGN).lef flow/pin_order.txt
-	$(call measure_run,check_pin_order,python3 scripts/check_pin_order.py $^)
+	$(call measure_run,check_pin_order,$(MEASURE_PYTHON) scripts/check_pin_order.py $^)
 
 cell-mix: $(BUILD)/$(DESIGN).v $(BUILD)/final.def
-	$(call measure_run,cell_mix,python3 scripts/cell_mix.py $< --def $(BUILD)/final.def --platform $(PLATFORM_DIR))
+	$(call measure_run,cell_mix,$(MEASURE_PYTHON) scripts/cell_mix.py $< --def $(BUILD)/final.def --platform $(PLATFORM_DIR))
 
 clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
 	$(call measure_run,clock_report,$(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef \
@@ -30,13 +32,14 @@ clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/clock_report.tcl)
 
 power: $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef
-	$(call measure_run,power,OPENROAD=$(OPENROAD) python3 scripts/power_ratios.py $< \
+	$(call measure_run,power,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
 	    --spef $(BUILD)/$(DESIGN).spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power \
-	    --jobs $(MEASURE_THREADS))
+	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
 # The same table on the synthesized netlist, without parasitics, as soon as it exists
 power-early: $(BUILD)/synth.v
-	$(call measure_run,power_early,OPENROAD=$(OPENROAD) python3 scripts/power_ratios.py $< \
-	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --jobs $(MEASURE_THREADS))
+	$(call measure_run,power_early,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
+	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --bench-hook $(BENCH_ACTIVITY) \
+	    --jobs $(MEASURE_THREADS))
 
 measure: check-pin-order cell-mix clock-report power
