@@ -27,14 +27,24 @@ module cce_bbr (
   // bank n is loaded at the end of stage 3 + 2n
   localparam int BANKS = 9;
 
-  // valid bits by stage
+  // valid bits by stage, clocked while an event is in the pipeline
   logic [21:4]  stage_valid;
   logic [13:4]  sample_valid;
   logic         sample;
+  logic         valid_enable;
+  logic         valid_clk;
 
   assign sample = in_valid && (in_ack.rtt != 20'd0);
+  assign valid_enable = core_rst | in_valid | (|stage_valid) | (|sample_valid);
 
-  always_ff @(posedge clk) begin
+  cce_icg #(.DRIVE(2)) u_valid_gate (
+    .clk(clk),
+    .enable(valid_enable),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       stage_valid <= '0;
       sample_valid <= '0;

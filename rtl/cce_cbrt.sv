@@ -20,10 +20,23 @@ module cce_cbrt (
 
   localparam int STEPS = 5;
 
-  // reservation
+  // reservation and step counters, clocked only while a root is reserved or running
   logic [3:0] reserve_count;
+  logic [2:0] steps_left;
+  logic       running;
+  logic       count_enable;
+  logic       count_clk;
 
-  always_ff @(posedge clk) begin
+  assign count_enable = core_rst | (|reserve) | (|reserve_count) | start | running;
+
+  cce_icg #(.DRIVE(1)) u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (core_rst) begin
       reserve_count <= '0;
     end else if (reserve != 2'b00) begin
@@ -36,11 +49,9 @@ module cce_cbrt (
   assign free = (reserve_count == '0);
 
   // step counter
-  logic [2:0] steps_left;
-  logic       running;
   logic       first_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (core_rst) begin
       steps_left <= '0;
     end else if (start) begin

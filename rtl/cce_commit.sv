@@ -53,10 +53,24 @@ module cce_commit #(parameter logic LANE = 1'b0) (
   logic       sweep_active;
   logic [7:0] sweep_address;
   logic       sweep_load;
+  logic       commit_load;
+  logic       control_enable;
+  logic       control_clk;
 
   assign sweep_load = sweep_active & load_cycle;
+  assign commit_load = result_valid | sweep_load;
 
-  always_ff @(posedge clk) begin
+  // sweep and commit control, clocked only while a commit loads or drains
+  assign control_enable = core_rst | commit_load | commit_valid | write_valid;
+
+  cce_icg #(.DRIVE(1)) u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       sweep_active <= 1'b1;
       sweep_address <= '0;
@@ -153,15 +167,12 @@ module cce_commit #(parameter logic LANE = 1'b0) (
   end
 
   // commit register
-  logic       commit_load;
   logic       commit_clk;
   logic       commit_access;
   logic [9:1] commit_conn;
   logic       commit_loss;
   logic       commit_ecn;
   logic       commit_algorithm;
-
-  assign commit_load = result_valid | sweep_load;
 
   cce_icg #(.DRIVE(4)) u_commit_gate (
     .clk(clk),
@@ -183,7 +194,7 @@ module cce_commit #(parameter logic LANE = 1'b0) (
     commit_bank <= select_bank;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       commit_valid <= 1'b0;
       write_valid <= 1'b0;

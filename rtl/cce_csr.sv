@@ -153,8 +153,22 @@ module cce_csr (
   assign access_start = write_start & hit_command & ~command_refused;
   assign write_short = write_start & ~swap_start & ~access_start;
 
+  // Handshake, swap and access state, clocked only while a request or an operation is
+  // open, or while core_ready follows the sweeps.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = core_rst | write_request | write_busy | read_request | read_done | (core_ready != (&sweep_done));
+
+  cce_icg #(.DRIVE(1)) u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // core ready: out of reset and both sweeps finished
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       core_ready <= 1'b0;
     end else begin
@@ -169,7 +183,7 @@ module cce_csr (
   // the swap looks at, so it is never missed.
   assign swap_finish = swap_pending & ~old_bank_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       active_bank <= 1'b0;
       swap_pending <= 1'b0;
@@ -184,7 +198,7 @@ module cce_csr (
   assign access_finish = access_pending & access_done[access_lane];
   assign read_capture = access_finish & (access_command == ACCESS_READ);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       access_valid <= 1'b0;
       access_pending <= 1'b0;
@@ -207,7 +221,7 @@ module cce_csr (
   end
 
   // write handshake: done stays up until the request falls
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       write_done <= 1'b0;
       write_error <= 1'b0;
@@ -480,7 +494,7 @@ module cce_csr (
 
   assign read_start = read_request & ~read_done & core_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_rst) begin
       read_done <= 1'b0;
     end else begin

@@ -50,14 +50,26 @@ module cce_cubic (
   assign slow_start = in_valid && !congestion && (state_cwnd < state_ssthresh);
   assign avoidance = in_valid && !congestion && !slow_start;
 
-  // valid bits by stage
+  // Valid bits by stage and the slot file pointers, which move only with them, share
+  // one gate that closes once the pipeline is empty.
   logic [22:4]  event_valid;
   logic [9:4]   avoid_valid;
   logic [11:4]  congestion_valid;
   logic [22:10] grow_valid;
   logic         grow_s9;
+  logic         valid_enable;
+  logic         valid_clk;
 
-  always_ff @(posedge clk) begin
+  assign valid_enable = core_rst | in_valid | (|event_valid) | (|avoid_valid) | (|congestion_valid) | (|grow_valid);
+
+  cce_icg #(.DRIVE(2)) u_valid_gate (
+    .clk(clk),
+    .enable(valid_enable),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       event_valid <= '0;
       avoid_valid <= '0;
@@ -75,7 +87,7 @@ module cce_cubic (
   logic [3:0] write_slot;
   logic [3:0] read_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       write_slot <= '0;
       read_slot <= '0;

@@ -79,8 +79,20 @@ module cce_div (
   assign quotient[0] = '0;
   assign quotient_minus[0] = '1;
 
-  // valid bits
-  always_ff @(posedge clk) begin
+  // valid bits, clocked while a division is in the pipeline
+  logic valid_enable;
+  logic valid_clk;
+
+  assign valid_enable = core_rst | in_valid | (|stage_valid);
+
+  cce_icg #(.DRIVE(1)) u_valid_gate (
+    .clk(clk),
+    .enable(valid_enable),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       stage_valid <= '0;
     end else begin

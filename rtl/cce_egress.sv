@@ -26,6 +26,18 @@ module cce_egress (
   logic [1:0][COUNT_BITS-1:0]   credits;
   logic [1:0][EGRESS_CREDITS-1:0] write_select;
   logic [1:0][EGRESS_CREDITS-1:0] read_select;
+  logic                         pointer_enable;
+  logic                         pointer_clk;
+
+  // pointers, occupancy and credits of both lanes, clocked only when one of them moves
+  assign pointer_enable = core_rst | (|update_valid) | (|credit_take) | (|pop);
+
+  cce_icg #(.DRIVE(4)) u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     update_t [EGRESS_CREDITS-1:0] entry;
@@ -52,7 +64,7 @@ module cce_egress (
     end
 
     // one-hot pointers, occupancy and credits
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pointer_clk) begin
       if (core_rst) begin
         count[lane] <= '0;
         credits[lane] <= COUNT_BITS'(EGRESS_CREDITS);
@@ -102,14 +114,6 @@ module cce_egress (
   assign pop[1] = pop_any & select_lane;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      last_lane <= 1'b1;
-    end else if (pop_any) begin
-      last_lane <= select_lane;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!core_rst) begin
       assert (!(pop[0] && pop[1])) else $error("egress pops both lanes in one cycle");
     end
@@ -120,7 +124,8 @@ module cce_egress (
   logic    port_enable;
   logic    port_clk;
 
-  // Valid and data of the port share one gate, open whenever either may change.
+  // Valid and data of the port and the merge's last lane share one gate, open whenever
+  // any of them may change.
   assign port_enable = core_rst | pop_any | (upd_valid & upd_ready);
 
   cce_icg #(.DRIVE(4)) u_port_gate (
@@ -137,6 +142,14 @@ module cce_egress (
       upd_valid <= pop_any;
     end
     record <= head_record[select_lane];
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (core_rst) begin
+      last_lane <= 1'b1;
+    end else if (pop_any) begin
+      last_lane <= select_lane;
+    end
   end
 
   // update record layout

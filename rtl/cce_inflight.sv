@@ -23,17 +23,10 @@ module cce_inflight (
   logic                     tag_enable;
   logic                     tag_clk;
 
-  // tag valid bits
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      tag_valid <= '0;
-    end else if (issue_cycle) begin
-      tag_valid <= {tag_valid[ENTRIES-2:0], issue};
-    end
-  end
-
-  // tag connections
-  assign tag_enable = issue_cycle & (issue | (|tag_valid));
+  // Valid bits and connections share one gate, open in issue cycles while any tag is
+  // valid or an event issues, and in reset. The connections load in reset too; no valid
+  // bit selects them then.
+  assign tag_enable = core_rst | (issue_cycle & (issue | (|tag_valid)));
 
   cce_icg #(.DRIVE(4)) u_tag_gate (
     .clk(clk),
@@ -42,6 +35,16 @@ module cce_inflight (
     .gated_clk(tag_clk)
   );
 
+  // tag valid bits
+  always_ff @(posedge tag_clk) begin
+    if (core_rst) begin
+      tag_valid <= '0;
+    end else if (issue_cycle) begin
+      tag_valid <= {tag_valid[ENTRIES-2:0], issue};
+    end
+  end
+
+  // tag connections
   always_ff @(posedge tag_clk) begin
     tag_conn <= {tag_conn[ENTRIES-2:0], head_conn};
   end

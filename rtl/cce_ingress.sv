@@ -96,6 +96,18 @@ module cce_ingress (
   logic [1:0]                  room;
   logic [1:0][POINTER_BITS-1:0] write_pointer;
   logic [1:0][POINTER_BITS-1:0] read_pointer;
+  logic                        pointer_enable;
+  logic                        pointer_clk;
+
+  // pointers and occupancy of both queues, clocked only on a push or a pop
+  assign pointer_enable = core_rst | (|push) | (|head_pop);
+
+  cce_icg #(.DRIVE(1)) u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     lane_event_t [LANE_QUEUE_DEPTH-1:0] entry;
@@ -128,7 +140,7 @@ module cce_ingress (
     end
 
     // pointers and occupancy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pointer_clk) begin
       if (core_rst) begin
         count[lane] <= '0;
         write_pointer[lane] <= '0;

@@ -70,7 +70,23 @@ module cce_issue #(parameter logic LANE = 1'b0) (
     issue_forward <= {8{forward}};
   end
 
-  always_ff @(posedge clk) begin
+  // issue valid and flight counters, clocked only while an event issues or is in flight
+  localparam int FLIGHT_BITS = $clog2(STAGE_COMMIT / 2 + 2);
+
+  logic [1:0][FLIGHT_BITS-1:0] flight_count;
+  logic                        count_enable;
+  logic                        count_clk;
+
+  assign count_enable = core_rst | head_pop | issue_valid | commit_valid;
+
+  cce_icg #(.DRIVE(1)) u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (core_rst) begin
       issue_valid <= 1'b0;
     end else begin
@@ -79,10 +95,6 @@ module cce_issue #(parameter logic LANE = 1'b0) (
   end
 
   // events in flight by constants bank
-  localparam int FLIGHT_BITS = $clog2(STAGE_COMMIT / 2 + 2);
-
-  logic [1:0][FLIGHT_BITS-1:0] flight_count;
-
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic issued;
     logic committed;
@@ -90,7 +102,7 @@ module cce_issue #(parameter logic LANE = 1'b0) (
     assign issued = head_pop & (active_bank == 1'(bank));
     assign committed = commit_valid & (commit_bank == 1'(bank));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (core_rst) begin
         flight_count[bank] <= '0;
       end else begin

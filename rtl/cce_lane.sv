@@ -159,9 +159,26 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   end
 
   // valid pipeline, s2 to s23
-  logic [STAGE_RESULT:2] stage_valid;
+  localparam int SLOT_ENTRIES = (STAGE_RESULT - STAGE_STATE) / 2 + 1;
 
-  always_ff @(posedge clk) begin
+  logic [STAGE_RESULT:2]   stage_valid;
+  logic [SLOT_ENTRIES-1:0] slot_write_select;
+  logic [SLOT_ENTRIES-1:0] slot_read_select;
+  logic                    valid_enable;
+  logic                    valid_clk;
+
+  // The slot pointers move only with stage_valid, so they share its gate, which closes
+  // once the pipeline is empty.
+  assign valid_enable = core_rst | issue_valid | (|stage_valid);
+
+  cce_icg #(.DRIVE(2)) u_valid_gate (
+    .clk(clk),
+    .enable(valid_enable),
+    .test_enable(scan_en),
+    .gated_clk(valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       stage_valid <= '0;
     end else begin
@@ -201,7 +218,6 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   assign bbr_valid = ack_s3 & state_s3[127];
 
   // slot buffer, written in s3 and read in s22 and s23
-  localparam int SLOT_ENTRIES = (STAGE_RESULT - STAGE_STATE) / 2 + 1;
 
   typedef struct packed {
     logic [127:0] filter;
@@ -218,8 +234,6 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   slot_t [SLOT_ENTRIES-1:0] slot_entry;
   slot_t                    slot_in;
   slot_t                    slot_out;
-  logic [SLOT_ENTRIES-1:0]  slot_write_select;
-  logic [SLOT_ENTRIES-1:0]  slot_read_select;
 
   assign slot_in.filter = filter_s3;
   assign slot_in.conn = event_s3.ack.conn[9:1];
@@ -253,7 +267,7 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   end
 
   // One-hot pointers, so that the read is an AND-OR tree
-  always_ff @(posedge clk) begin
+  always_ff @(posedge valid_clk) begin
     if (core_rst) begin
       slot_write_select <= SLOT_ENTRIES'(1);
       slot_read_select <= SLOT_ENTRIES'(1);
