@@ -33,7 +33,7 @@ define run_pnr
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_ENV) $(3) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(1) \
 	    > $(BUILD)/logs/$(2).log 2>&1 || (tail -40 $(BUILD)/logs/$(2).log; exit 1)
-	@grep -E '^(Floorplan|Scan|Placed design|ECO|Stage|worst slack|tns|Design area)' $(BUILD)/logs/$(2).log || true
+	@grep -E '^(Floorplan|Region|Clock root|Scan|Placed design|ECO|Stage|worst slack|tns|Design area)' $(BUILD)/logs/$(2).log || true
 endef
 
 # Equivalence of a netlist with the RTL: $(call run_eqcheck,FOLDER,NETLIST,REFERENCE OPTIONS,JOB LINES).
