@@ -27,11 +27,11 @@ set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
-set m8_strap_width 1.6
-set m8_strap_pitch 20.0
+set m8_strap_width 0.576
+set m8_strap_pitch 10.0
 set m9_strap_width 1.6
 set m9_strap_pitch 20.0
-set sram_strap_width 0.12
+set sram_strap_width 0.504
 set sram_strap_pitch 2.7
 
 # Scan
@@ -43,10 +43,13 @@ set place_density 0.60
 set cell_padding 1
 set hold_margin 0
 set setup_margin 0
+# Channel between the lane regions of the first placement
+set region_channel 8.0
 
 # Clock tree
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_divider_gate u_clk_div.u_icg.g_cell.u_cell
 set clock_sink_cluster 32
 set clock_sink_diameter 40
 set clock_max_skew 40
