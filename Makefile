@@ -8,7 +8,8 @@ SDC_FUNC := constraints/gharial_cce_func.sdc
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
-	route fill eco final views gds image handoff ci ci-flow signoff-early signoff-ci clean-flow
+	route fill eco final views gds image handoff ci ci-flow signoff-early signoff-ci clean-flow \
+	model-check reset-x reset-x-netlist scan-shift signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -108,18 +109,54 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl
 handoff: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).lef views $(BUILD)/$(DESIGN).v \
 	$(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc image
 
-# Continuous integration: the sign-off command's lock, design and bench checks; the flow
-# through global placement, which stops on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal SRAM or an unconnected supply; the equivalence of its
-# netlist with the RTL; the placed design held to the floorplan and scan targets; and
-# the sign-off command's early checks on that layout
-ci: signoff-ci ci-flow check-floorplan signoff-early
+# Own checks of the function: the reference model against the hand-checked vectors, and
+# the four-state reset simulation of the RTL and of a netlist
+model-check:
+	@mkdir -p build/model
+	verilator --binary --timing -Wno-fatal model/cce_model_pkg.sv tests/model_check_tb.sv \
+	    --top-module cce_model_check_tb -Mdir build/model/obj > build/model/build.log 2>&1 \
+	    || (tail -20 build/model/build.log; exit 1)
+	build/model/obj/Vcce_model_check_tb +cases_dir=tests/cases
+
+reset-x:
+	scripts/reset_x/run.sh
+
+reset-x-netlist: $(BUILD)/$(DESIGN).v
+	scripts/reset_x/run.sh $<
+
+scan-shift: $(BUILD)/$(DESIGN).v
+	scripts/scan_shift/run.sh $<
+
+# Continuous integration: the sign-off command's lock, design, bench, coverage and
+# mutant checks; the model and reset checks; the flow through global placement, which
+# stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
+# or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
+# design held to the floorplan and scan targets; and the sign-off command's early checks
+# on that layout. Every step runs even when an earlier one fails; the last line counts them.
+CI_STEPS := signoff-ci model-check reset-x ci-flow check-floorplan signoff-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step: PASS"; \
+	    else failed=$$((failed + 1)); echo "CI step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 ci-flow: $(BUILD)/4_global_place.def $(EQ_PLACE)/pass
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_place.odb $(call content,flow/check_placed.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/check_placed.tcl,check_placed)
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+# The whole sign-off of the layout built from this checkout, then the project's own
+# checks of what the command does not measure; the status is the worst of them
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory -k measure reset-x-netlist scan-shift || status=1; \
+	exit $$status
 
 signoff-early: $(BUILD)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
