@@ -114,8 +114,10 @@ proc place_fixed {inst x y} {
 }
 set root_x [expr {$lane0_x1 + $region_channel / 2.0}]
 set root_y [expr {($core_y0 + $strip_top) / 2.0}]
-set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clock_root]]
-$root rename clock_root
+# The root buffer and its net get different names: a netlist that gives an
+# instance and a wire one name cannot be read back.
+set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $clock_root_buffer -buffer_name clock_root_buffer -net_name clock_root]]
+$root rename clock_root_buffer
 [[$root findITerm Y] getNet] rename clock_root
 $root setDoNotTouch 1
 place_fixed $root [expr {$root_x - [microns [[$root getMaster] getWidth]]}] $root_y
