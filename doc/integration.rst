@@ -8,7 +8,7 @@ It sits between the transport engine on its west side and the packet scheduler o
 and all three run on one core clock of 800 MHz.
 These notes give what the chip must provide around the block and what the hand-off contains.
 The protocol at the ports is in the Gharial-CCE interface specification, and the figures below
-are from layout run 1 unless they are stated as limits.
+are from layout run 4 unless they are stated as limits.
 
 Edges and pins
 ==============
@@ -44,20 +44,21 @@ Clock and resets
 the scheduler use, because the ACK and update links are not retimed between the blocks.
 ``rst_n`` and ``ctl_rst_n`` are active low, may assert in any cycle and are synchronized inside
 the block, and their minimum lengths are in the interface specification.
-The SDC bounds each reset wire to its first synchronizer stage at 1,250 ps, with no hold check.
+The SDC bounds every path from a reset pin at 1,250 ps, with no hold check, which covers the wire
+to the first synchronizer stage and to the OR gate of the test-mode path.
 ``test_mode`` and ``scan_en`` must be held at 0 in operation.
 
 The block's clock insertion must be balanced with the neighbours' port registers.
 The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 80 ps of skew.
 
-.. table:: Clock insertion in layout run 1, SS with derates, late (ps)
+.. table:: Clock insertion in layout run 4, SS with derates, late (ps)
 
    =====================  =====  =====  =====
    sinks                  min    mean   max
    =====================  =====  =====  =====
-   ``clk`` flops          258.6  289.3  308.0
-   ``clk`` SRAM pins      239.1  243.5  248.9
-   ``ctl_clk`` flops      300.4  302.5  303.9
+   ``clk`` flops          257.1  274.5  312.1
+   ``clk`` SRAM pins      237.9  275.1  294.7
+   ``ctl_clk`` flops      251.2  267.9  269.3
    =====================  =====  =====  =====
 
 Port timing
@@ -66,7 +67,7 @@ Port timing
 The port budgets in the SDC count from the mean clock arrival at the block's registers, not from
 the clock pin.
 After the clock tree, the SDC takes as reference the register whose arrival is nearest to that
-mean (289.3 ps on ``clk`` and 302.5 ps on ``ctl_clk`` in layout run 1).
+mean (274.5 ps on ``clk`` and 267.9 ps on ``ctl_clk`` in layout run 4).
 An input delay of 560 ps thus means that the data must reach the pin within 560 ps of the clock
 edge at the block's registers.
 A neighbour whose port registers see the clock at the same time gets the budgets as written, and
@@ -109,7 +110,8 @@ Scan
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` through 1,473 or 1,474 flops, and the two
 pins of a chain are neighbours on the south edge.
 Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1, and the resets must be
-held inactive while shifting, since test mode bypasses their synchronizers.
+held inactive while shifting, since in test mode each reset pin reaches the registers through an
+OR gate instead of its synchronizer.
 The SRAMs are not in the chains, and only the shift mode is constrained.
 
 Supply
@@ -125,7 +127,7 @@ The block's static IR drop is limited to 3% of the supply on each rail, from the
 cells, with 3 mW assumed for each SRAM.
 In a hierarchy the chip's own drop from the bumps to these pins adds to the block's, so the chip
 level may use only what the block leaves of the 3%.
-The block's measured drop is to be filled from the sign-off run.
+The block's measured drop is in runs/, from the sign-off run.
 
 Hand-off
 ========

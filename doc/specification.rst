@@ -372,15 +372,15 @@ The block is a 3:2 rectangle, wide east-west, with the eight SRAMs in one row al
 edge and the logic in a strip below them.
 Events flow from the ACK pins on the west edge to the update pins on the east edge, and the
 control port enters from the north over the middle of the row.
-The figures in this section are from layout run 1, whose record is in runs/.
+The figures in this section are from layout run 4, whose record is in runs/.
 
 The outline is sized from the synthesized netlist at 53% utilization.
-Synthesis gives 12,257 um2 of standard cells, and counting the chained flops at the size of their
-scan twins raises this to 13,975 um2.
-With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 47,568 um2, and a 3:2
-rectangle of that area is 178.1 um high.
+Synthesis gives 12,287 um2 of standard cells, and counting the chained flops at the size of their
+scan twins raises this to 14,006 um2.
+With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 47,626 um2, and a 3:2
+rectangle of that area is 178.2 um high.
 Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 660 rows of 4,950 sites,
-267.30 x 178.20 um, at 52.9%.
+267.30 x 178.20 um, at 53.0%.
 A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 271.62 x 182.52 um.
 The floorplan script computes these figures on every run until the outline is frozen, and after
 that ``core_size`` in the layout settings holds them.
@@ -405,9 +405,10 @@ pitch of 0.192 um.
 The four channels share the rest of the width, (267.30 - 8 x 16.72 - 26) / 4 = 26.89 um each.
 The row is held 0.1 um below the core edge, and with its halo of 1.62 um it leaves a logic strip
 92.5 um high.
-Global placement keeps out of the channels (a soft blockage), and in layout run 1 only about 750
-cells ended up there.
-The middle gap took 5,535 cells, mostly slot-buffer, commit and BBR cells of both lanes.
+Global placement keeps out of the channels (a soft blockage).
+In layout run 4 the channels hold 1,437 cells, nearly three quarters of them repair buffers.
+The middle gap holds 7,290 cells, of which 5,071 are the cube root, the control registers and
+the AXI slave that belong there.
 
 Units and pins
 --------------
@@ -421,27 +422,51 @@ update pins.
 The paths that cross half the die (ingress to lane 1, lane 0 to egress) run between pipeline
 registers that the Pipeline section already counts.
 
-The floorplan script fixes the SRAMs and the pins, and timing-driven placement places the
-standard cells without region bounds.
-In layout run 1 the placer kept the ingress in the west part of the strip, and the control
-registers, the egress and most of lane 0 where the data flow puts them.
-It moved lane 1's divider to the south-west corner and the cube root to the south-east.
-The run met timing with this placement, and the flow has no region bounds for the lanes yet.
+The first global placement is bounded by one region for each unit, which the script finds by
+instance name and sizes by the unit's share of the cell area.
+Across the strip from west to east they are the ingress, lane 0, a channel of 8 um, lane 1 and
+the egress, and the control registers, the AXI slave and the cube root are held in the gap of the
+SRAM row.
+The channel between the lanes takes the cells that synthesis built across unit borders, the
+reset synchronizers and the clock root.
+The regions are removed before timing-driven placement, because the repair and the clock tree
+add buffers that belong to no region, and the placer would keep them out of every region.
 
-.. table:: Centre of each unit's cells in layout run 1 (um from the south-west corner)
+.. table:: Regions of the first global placement in layout run 4 (um from the south-west corner)
 
-   =========================  ==================  ===================
-   unit                       intended position   x, y
-   =========================  ==================  ===================
-   cce_ingress                west edge           79, 42
-   lane 0 CUBIC and BBR       south-west          85, 46 and 121, 50
-   lane 0 divider             south-west          23, 73
-   lane 1 CUBIC and BBR       south-east          155, 21 and 205, 56
-   lane 1 divider             south-east          30, 18
-   cce_cbrt                   centre              245, 18
-   cce_axi and cce_csr        centre              145, 72 and 158, 72
-   cce_egress                 east edge           254, 58
-   =========================  ==================  ===================
+   ==========================  ==============  ==============  ======
+   region                      x               y               cells
+   ==========================  ==============  ==============  ======
+   cce_ingress                 2.2 to 10.9     2.2 to 94.6     1,409
+   lane 0                      10.9 to 126.7   2.2 to 94.6     30,135
+   lane 1                      134.7 to 250.5  2.2 to 94.6     30,184
+   cce_egress                  250.5 to 269.5  2.2 to 94.6     3,336
+   cce_csr, cce_axi, cce_cbrt  122.8 to 148.8  94.6 to 180.3   5,840
+   ==========================  ==============  ==============  ======
+
+Timing-driven placement then moves cells freely.
+The table below gives the mean position of each unit's cells in the routed layout, with the cells
+found by the prefix of their instance names.
+Every unit's centre lies in its region or next to it, except that of lane 1's issue and in-flight
+logic (629 cells), which sits between the ingress and lane 0.
+
+.. table:: Centre of each unit's cells in layout run 4 (um from the south-west corner)
+
+   ===================================  ==================  ===================
+   unit                                 region              x, y
+   ===================================  ==================  ===================
+   cce_ingress                          ingress             12, 50
+   lane 0 CUBIC and BBR                 lane 0              68, 45 and 87, 49
+   lane 0 divider                       lane 0              50, 15
+   lane 0 commit and slot buffer        lane 0              78, 78 and 68, 79
+   lane 1 CUBIC and BBR                 lane 1              177, 43 and 179, 43
+   lane 1 divider                       lane 1              225, 18
+   lane 1 commit and slot buffer        lane 1              202, 77 and 224, 79
+   lane 1 cce_issue and cce_inflight    lane 1              89, 48
+   cce_cbrt                             gap                 135, 156
+   cce_axi and cce_csr                  gap                 138, 152 and 140, 117
+   cce_egress                           egress              259, 50
+   ===================================  ==================  ===================
 
 The pins are placed from the committed pin order, which the Gharial-CCE integration notes publish
 with the edge, layer and pitch of each group.
@@ -460,9 +485,9 @@ rails on M1 and M2 along the rows.
    M1, M2       east-west    0.018                    0.270   rails along the rows
    M5           north-south  0.12, pair 0.072 apart   5.4     straps over the core
    M6           east-west    0.288, pair 0.096 apart  5.4     straps over the core
-   M8           east-west    1.6                      20      mesh
+   M8           east-west    0.576                    10      mesh
    M9           north-south  1.6                      20      mesh and supply pins
-   M5 (SRAMs)   north-south  0.12                     2.7     straps over each SRAM
+   M5 (SRAMs)   north-south  0.504                    2.7     straps over each SRAM
    ===========  ===========  =======================  ======  ============================
 
 The M5 straps tie the rails down through via stacks wherever they cross them.
@@ -471,8 +496,16 @@ every 5.4 um (20 rows) takes 6% of the M5 tracks, while the M6 pairs take 12% of
 M6 and M8 both run east-west and never cross, so the mesh reaches down to the M5 straps through
 stacks on M6 and M7, and M7 carries nothing else of the grid.
 The upper stacks use a cut pitch of 0.114 um, which keeps the cuts at the rule deck's spacing.
-The SRAMs have their supply pins on M4 across the macro, and M5 straps every 2.7 um over each
-macro join them and meet the core's M6 straps.
+A stack from M5 to M8 leaves a pad on M6 as tall as the M8 stripe is wide, and M6 allows at most
+0.64 um (rule M6.W.2).
+M8 is therefore 0.576 um wide at a pitch of 10 um, where layout run 1 had 1.6 um at 20 um and
+gave 103 markers of that rule.
+
+The SRAMs have their supply pins on M4 across the macro.
+Wide M5 straps every 2.7 um over each macro join them and run by via stacks straight up to the
+M8 mesh, as well as to the core's M6 straps.
+An SRAM draws its current at one place, and in layout run 1, whose 0.12 um straps met the core
+grid only at the macro's edge, the west state SRAM dropped 4.37% on VDD.
 The static IR drop of this grid is held to 3% per rail, with 3 mW assumed for each SRAM, and is
 measured by the sign-off run.
 
@@ -487,40 +520,46 @@ The SDC defines ``ctl_clk`` on the gate's output as a generated clock of ``clk``
 In test mode the gate's test enable, tied to ``test_mode``, makes it pass ``clk``, so the
 control flops shift on the scan clock with the rest.
 
-``clk`` enters at the centre of the south edge, and the tree builder puts the root buffer
-(BUFx16f) next to the pin.
-The tree is built from BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with leaf buffers that drive
-at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of slew at the registers.
-There is one level of clock gating, so no flop is behind two gates, and each of the 275 gates of
+``clk`` enters at the centre of the south edge (x 135.8 um).
+Before the first global placement the flow fixes a BUFx16f root buffer (``clock_root_buffer``,
+driving the net ``clock_root``) in the channel between the lane regions, halfway up the logic
+strip at 129.5, 48.3 um, and the divider gate beside it at 130.8, 48.3 um.
+The tree is built from ``clock_root`` with BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with
+leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of
+slew at the registers.
+There is one level of clock gating, so no flop is behind two gates, and each of the 291 gates of
 the flops sits at the root of the subtree that it drives, with the buffers after it.
 The 105 control flops hang below the divider gate without a gate of their own.
-The divider gate was meant to sit beside the root buffer.
-In layout run 1 it was placed near the control registers, about 70 um north of the root buffer,
-and is fed from a branch of the trunk, which explains the long ``ctl_clk`` trunk in the table.
+On ``clk`` 23 flops are behind no gate: the multipliers' one-bit valid registers, the issue
+phase, the divider's phase register and the reset synchronizers.
+The tree builder still feeds the divider gate through two trunk buffers, which take 89.3 ps
+against 204.1 ps in layout run 1, where the gate stood 70 um from the root.
 
 The SRAM clock pins are taken off the tree while it is built.
 Each then joins the tree two levels above the leaf buffer of its nearest flop, through a BUFx8 at
-the pin.
-Its edge thus comes 40 to 50 ps before the flops' edge, which gives hold margin on the SRAM
-inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
+the pin, so its path usually has one buffer fewer than that flop's.
+This is meant to bring its edge before the edge of the flops around it, which gives hold margin
+on the SRAM inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
+Across the block the SRAM pins see the clock at 237.9 to 294.7 ps, against 257.1 to 312.1 ps at
+the registers.
 
-.. table:: Clock arrival by tree level in layout run 1, SS with derates, late, rising edge (ps)
+.. table:: Clock arrival by tree level in layout run 4, SS with derates, late, rising edge (ps)
 
    ===========================  ===================  ===================  ========
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   root buffer                  37.1                 37.1
-   trunk                        90.3, 152.7, 237.8   204.1
-   gate                         17.6, 26.3, 60.2     21.1
-   leaf buffers                 0.0, 73.8, 132.3     38.1, 40.3, 41.6
-   insertion, registers         258.6, 289.3, 308.0  300.4, 302.5, 303.9  350, 420
-   insertion, SRAM clock pins   239.1, 243.5, 248.9
-   skew                         68.9                 3.5                  80
+   pin to root buffer output    38.0                 38.0
+   trunk                        91.4, 153.8, 234.8   89.3
+   gate                         16.1, 26.2, 55.6     42.5
+   leaf buffers                 0.1, 56.5, 131.5     81.4, 98.2, 99.5
+   insertion, registers         257.1, 274.5, 312.1  251.2, 267.9, 269.3  350, 420
+   insertion, SRAM clock pins   237.9, 275.1, 294.7
+   skew                         74.2                 18.1                 80
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
-The ``clk`` skew includes the early SRAM pins, and the flops alone lie within 49.4 ps.
+The ``clk`` skew includes the SRAM pins, and the flops alone lie within 55.0 ps.
 The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
 
 Scan
@@ -531,15 +570,23 @@ held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
 The reset synchronizers and the divider's phase register (6 flops) stay out of the chains, so
-23,571 flops are chained, and in test mode the resets bypass their synchronizers.
+23,571 flops are chained.
+In test mode each reset pin reaches the registers through an OR gate, instead of through its
+synchronizer, so that the tester controls the reset directly.
+The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,
+so with ``test_mode`` at 0 their outputs are constant and the raw pins reach only the
+synchronizers.
 
-The chains are stitched by location after global placement.
+The chains are stitched by location after the first global placement, the one bounded by
+regions.
 The flops are cut into 16 vertical strips of equal count, one chain each from west to east.
 A chain runs north through the west half of its strip and back south through the east half, so
 both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
 Within a half strip the flops of one gate follow each other, so that few links cross between
 gated branches of the tree, where skew would need hold cells.
-In layout run 1 the chains hold 1,473 or 1,474 flops.
+In layout run 4 the chains hold 1,473 or 1,474 flops.
+A shift simulation of the routed netlist of layout run 3, which has the same chains, moves a
+single one through every chain at 10 ns.
 ``scan_en`` is buffered as a tree by the electrical repair after placement.
 The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
 In functional mode the scan ports keep a budget of half the core period, so that the layout also
@@ -548,58 +595,62 @@ times and repairs the shift paths.
 Budgets
 =======
 
-.. table:: Budgets and results (layout run 1, and the testbench for cycles and rate)
+.. table:: Budgets and results (layout run 4, and the testbench for cycles and rate)
 
    ======================  ============================  ==================================
    item                    target                        result
    ======================  ============================  ==================================
-   placed standard cells   at most 100,000               83,842 (synthesis 72,311)
-   standard-cell area      outline at 53%                12,257 um2 synthesized, 15,039 um2
-                                                         placed (55.2% of the core with
+   placed standard cells   at most 100,000               84,334 (synthesis 72,607)
+   standard-cell area      outline at 53%                12,287 um2 synthesized, 15,020 um2
+                                                         placed (55.1% of the core with
                                                          the SRAMs)
-   setup slack at SS       at least 0 with 40 ps         +37.0 ps placed, +21.2 ps routed
+   setup slack at SS       at least 0 with 40 ps         +41.5 ps placed, +26.4 ps routed
                            uncertainty (75 on ctl_clk)
-   hold slack              at least 0 with 10 ps         +4.7 ps routed
-   SLVT cells              at most 25%                   6.7%
-   gated flops             at least 90%                  97.6%
-   clock insertion         350 ps (clk), 420 ps          308.0 ps, 303.9 ps
+   hold slack              at least 0 with 10 ps         +3.8 ps routed
+   SLVT cells              at most 25%                   7.1%
+   gated flops             at least 90%                  99.5%
+   clock insertion         350 ps (clk), 420 ps          312.1 ps, 269.3 ps
                            (ctl_clk)
-   clock skew              at most 80 ps                 68.9 ps, 3.5 ps
+   clock skew              at most 80 ps                 74.2 ps, 18.1 ps
    event rate              800 per us                    800.0 per us (workload run)
    latency                 at most 30 cycles             29 (latency run)
    same-connection gap     at most 26 cycles             22 (latency run)
-   idle power              at most 15% of full load      not yet measured
-   quarter-load power      at most 40% of full load      not yet measured
-   static IR drop          at most 3% per rail           to be filled from the sign-off run
+   idle power              at most 15% of full load      12.2% (1.726 of 14.174 mW)
+   quarter-load power      at most 40% of full load      38.6% (5.471 mW)
+   static IR drop          at most 3% per rail           see runs/
    ======================  ============================  ==================================
 
 The slacks are from the flow's own extraction in functional mode at both corners.
-After routing the block holds 1,499 clock buffers and 3,298 hold buffers.
+The power figures are for the standard cells at TT, from the bench's activity on the routed
+netlist with its parasitics, and were measured on layout run 3, whose placement and wiring
+layout run 4 repeats.
+After routing the block holds 1,167 clock buffers (with the root buffer and the eight SRAM clock
+buffers) and 3,991 hold buffers.
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
-.. table:: First synthesis by unit (area in um2, standard cells only)
+.. table:: Synthesis by unit in layout run 4 (area in um2, standard cells only)
 
    ==================================  ======  ======  =======
    unit                                cells   flops   area
    ==================================  ======  ======  =======
-   cce_ingress                         1,405   1,084   346.3
-   lane 0 (cce_lane), in all           30,180  9,688   5,108.2
-   lane 0 cce_cubic                    9,526   2,598   1,623.2
-   lane 0 cce_bbr                      8,498   2,877   1,364.6
-   lane 0 cce_div                      6,168   1,332   936.2
+   cce_ingress                         1,409   1,084   347.1
+   lane 0 (cce_lane), in all           30,135  9,688   5,111.0
+   lane 0 cce_cubic                    9,494   2,598   1,623.1
+   lane 0 cce_bbr                      8,527   2,877   1,364.6
+   lane 0 cce_div                      6,159   1,332   939.1
    lane 0 slot buffer (11 entries)     1,606   1,595   468.6
-   lane 0 cce_commit                   1,782   312     279.6
-   lane 0 cce_issue and cce_inflight   633     248     115.8
-   lane 0 s3 registers and the rest    1,961   726     319.6
-   lane 1 (cce_lane), in all           29,902  9,688   5,094.5
-   cce_cbrt                            2,863   202     367.8
-   cce_csr                             2,673   730     413.1
-   cce_axi                             295     104     47.2
-   cce_egress                          3,341   2,075   772.4
-   cce_clk_div and cce_rst_sync        7       6       2.1
-   top-level logic                     1,645   0       105.3
-   total                               72,311  23,577  12,256.9
+   lane 0 cce_commit                   1,787   312     280.2
+   lane 0 cce_issue and cce_inflight   631     248     115.8
+   lane 0 s3 registers and the rest    1,931   726     319.6
+   lane 1 (cce_lane), in all           30,184  9,688   5,118.9
+   cce_cbrt                            2,878   202     367.3
+   cce_csr                             2,669   730     413.3
+   cce_axi                             293     104     47.0
+   cce_egress                          3,336   2,075   772.5
+   cce_clk_div and cce_rst_sync        10      6       2.3
+   top-level logic                     1,693   0       107.9
+   total                               72,607  23,577  12,287.3
    ==================================  ======  ======  =======
 
 ``NUM_LANES`` is 2.
@@ -613,4 +664,4 @@ partial quotients in each of its eight digit stages.
 A lane therefore has 9,688 flops against the 7,000 first estimated.
 Both algorithms also have a datapath of their own in each lane, since the algorithm is only known
 once the state word has been read.
-The placed count of 83,842 cells stays within the ceiling of 100,000.
+The placed count of 84,334 cells stays within the ceiling of 100,000.
