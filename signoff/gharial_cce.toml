@@ -87,11 +87,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-register synchronizer on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; the resets are held inactive while shifting"
 
 [power]
 mode = "func"
