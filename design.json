@@ -62,6 +62,7 @@
       "+test=random +seed=2",
       "+test=axi",
       "+test=cbrt",
+      "+test=arith",
       "+test=resets +verilator+rand+reset+2",
       "+test=idle",
       "+test=quarter",

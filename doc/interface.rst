@@ -21,7 +21,8 @@ Clocks and resets
    ctl_rst_n     in     control reset, active low, asynchronous assertion
    test_mode     in     1 in scan test: bypasses the reset synchronizers, so a reset pin acts
                         at the next rising edge, and makes ``ctl_clk`` equal to ``clk``, so
-                        ``axi_phase`` toggles at every core edge; 0 in functional operation
+                        ``axi_phase`` toggles at every core edge and the AXI port runs at the
+                        core rate; 0 in functional operation
    scan_en       in     scan shift enable, 0 in functional operation
    scan_in       in     [15:0], scan chain inputs
    scan_out      out    [15:0], scan chain outputs; undefined in functional operation
@@ -132,7 +133,8 @@ Every ACK event produces exactly one update.
 ``upd_valid`` and ``upd_data`` hold until a rising edge at which ``upd_ready`` is 1.
 ``upd_data`` is undefined while ``upd_valid`` is 0, also after reset.
 The updates of one lane leave in the order in which that lane accepted its events, so the
-updates of one connection leave in ACK order; the order between the two lanes is free.
+updates of one connection leave in ACK order.
+When both lanes have updates waiting, the port takes them from the two lanes in turn.
 Without backpressure and contention, an update leaves at most 30 core cycles after its ACK
 handshake, and the update of a second event on the same connection leaves at most 26 cycles after
 the first one's.

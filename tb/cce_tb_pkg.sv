@@ -315,6 +315,64 @@ package cce_tb_pkg;
                      data[79:48], data[99:80], data[119:100], data[120], data[121]);
   endfunction
 
+  function automatic logic [63:0] common_divisor(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] rest;
+    while (b != '0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // x with a * x = 1 modulo m, for a and m coprime and m > 1
+  function automatic logic [63:0] inverse_modulo(input logic [63:0] a, input logic [63:0] m);
+    longint r_old;
+    longint r;
+    longint x_old;
+    longint x;
+    longint q;
+    longint t;
+    r_old = longint'(a % m);
+    r = longint'(m);
+    x_old = 1;
+    x = 0;
+    while (r != 0) begin
+      q = r_old / r;
+      t = r_old - q * r;
+      r_old = r;
+      r = t;
+      t = x_old - q * x;
+      x_old = x;
+      x = t;
+    end
+    if (x_old < 0) begin
+      x_old = x_old + longint'(m);
+    end
+    return 64'(x_old);
+  endfunction
+
+  // The CUBIC target window of the Arithmetic section for an avoidance event at arrival
+  function automatic logic [31:0] cubic_target(input logic [127:0] state, input logic [9:0] c, input logic [19:0] arrival);
+    logic [19:0] elapsed;
+    logic [9:0] units;
+    logic [9:0] distance;
+    logic [63:0] term;
+    logic [63:0] sum;
+    elapsed = arrival - state[115:96];
+    units = elapsed[19:10];
+    distance = units >= state[125:116] ? units - state[125:116] : state[125:116] - units;
+    term = ({54'd0, c} * {54'd0, distance} * {54'd0, distance} * {54'd0, distance}) >> 19;
+    if (units >= state[125:116]) begin
+      sum = {32'd0, state[95:64]} + term;
+      return sum > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : sum[31:0];
+    end
+    if (term >= {32'd0, state[95:64]}) begin
+      return '0;
+    end
+    return state[95:64] - term[31:0];
+  endfunction
+
   // Random ACK events; arrival times advance per connection
   class event_source;
 

@@ -6,6 +6,7 @@ module cce_tb_scoreboard
   input logic         clk,
   input logic         rst_n,
   input logic         ctl_rst_n,
+  input logic         test_mode,
   input logic         ack_valid,
   input logic         ack_ready,
   input logic [127:0] ack_data,
@@ -43,6 +44,10 @@ module cce_tb_scoreboard
   localparam int SWEEP_LIMIT = 520;
   localparam int CTL_READY_LIMIT = 8;
   localparam int LATENCY_LIMIT = 30;
+  localparam int REPEAT_LIMIT = 26;
+  // commit to update handshake through the output FIFO and the update register, with a cycle of
+  // merge between the lanes
+  localparam int COMMIT_TO_UPDATE = 3;
 
   typedef struct {
     logic [127:0] data;
@@ -79,11 +84,15 @@ module cce_tb_scoreboard
   bit  aw_ready_after_ctl = 0;
   bit  ar_ready_after_ctl = 0;
   bit  orphan_possible = 0;
+  bit  bresp_clear = 0;
+  bit  rresp_clear = 0;
   int  core_resets = 0;
   int  ctl_resets = 0;
 
   // control-clock phase
   logic phase_seen = 0;
+  logic mode_seen = 0;
+  int   mode_quiet = 0;
   int   since_change = 1000;
   bit   control_next = 0;
   bit   parity_known = 0;
@@ -152,6 +161,10 @@ module cce_tb_scoreboard
   bit           rd_response_seen = 0;
 
   bit swap_busy = 0;
+  int     swap_gen = 0;
+  int     answered_swap_gen = 0;
+  longint swap_answer_edge = 0;
+  longint backpressure_edge = 0;
   bit access_busy = 0;
 
   // figures and counts read by the bench
@@ -200,6 +213,8 @@ module cce_tb_scoreboard
     regs = register_map::reset_regs();
     swap_busy = 0;
     access_busy = 0;
+    answered_swap_gen = 0;
+    swap_answer_edge = 0;
   endtask
 
   function automatic int current_gen();
@@ -306,7 +321,9 @@ module cce_tb_scoreboard
     int low;
     int chosen;
     int latency;
+    longint limit_edge;
     bit found;
+    bit new_bank_fits;
 
     lane = got[0];
     if (lane_items[lane].size() == 0) begin
@@ -325,6 +342,7 @@ module cce_tb_scoreboard
     filter_in = filter_mirror[conn];
     low = item.gen_min > lane_gen[lane] ? item.gen_min : lane_gen[lane];
     found = 0;
+    new_bank_fits = 0;
     chosen = low;
     for (int gen = low; gen <= item.gen_max; gen++) begin
       reference::predict(item.data, gen_consts[gen], state_in, filter_in, state_out, filter_out, expected);
@@ -332,6 +350,9 @@ module cce_tb_scoreboard
         first_expected = expected;
         first_state = state_out;
         first_filter = filter_out;
+      end
+      if (expected == got && gen >= answered_swap_gen) begin
+        new_bank_fits = 1;
       end
       if (expected == got) begin
         if (!found) begin
@@ -346,6 +367,13 @@ module cce_tb_scoreboard
     end
     if (item.gen_max > low) begin
       bank_choices++;
+    end
+    // The swap response comes once every event of the old bank has committed. An update that only
+    // the old bank explains, later than that allows without backpressure, came from a late commit.
+    if (found && !new_bank_fits && low < answered_swap_gen && backpressure_edge < swap_answer_edge - LATENCY_LIMIT
+        && edge_count + 1 > swap_answer_edge + COMMIT_TO_UPDATE) begin
+      fail($sformatf("conn %0d: update of an event under the old constants bank %0d cycles after the swap response",
+                     conn, edge_count + 1 - swap_answer_edge));
     end
     if (!found) begin
       fail($sformatf("update mismatch on conn %0d (lane %0d, accepted edge %0d, banks %0d..%0d)\n  event    %s\n  state in %h filter in %h\n  expected %s\n  got      %s",
@@ -374,12 +402,19 @@ module cce_tb_scoreboard
     end
 
     latency = int'(edge_count + 1 - item.accept_edge);
-    if (measure_latency) begin
-      if (latency > latency_max) begin
-        latency_max = latency;
+    if (measure_latency && latency > latency_max) begin
+      latency_max = latency;
+    end
+    // Without backpressure or contention an update leaves within LATENCY_LIMIT cycles of its ACK, or
+    // within REPEAT_LIMIT cycles of the previous update of its connection when that one was in flight.
+    if (strict_latency) begin
+      limit_edge = item.accept_edge + LATENCY_LIMIT;
+      if (last_out_edge[conn] != 0 && last_out_edge[conn] + REPEAT_LIMIT > limit_edge) begin
+        limit_edge = last_out_edge[conn] + REPEAT_LIMIT;
       end
-      if (strict_latency && latency > LATENCY_LIMIT) begin
-        fail($sformatf("conn %0d update %0d cycles after its ACK (limit %0d)", conn, latency, LATENCY_LIMIT));
+      if (edge_count + 1 > limit_edge) begin
+        fail($sformatf("conn %0d update %0d cycles after its ACK, %0d after the connection's previous one (limits %0d, %0d)",
+                       conn, latency, edge_count + 1 - last_out_edge[conn], LATENCY_LIMIT, REPEAT_LIMIT));
       end
     end
     last_latency[conn] = latency;
@@ -415,6 +450,7 @@ module cce_tb_scoreboard
           wr_is_swap = 1;
           swap_busy = 1;
           gen_consts.push_back(register_map::inactive_bank(regs));
+          swap_gen = current_gen();
           for (int lane = 0; lane < 2; lane++) begin
             for (int i = 0; i < lane_items[lane].size(); i++) begin
               lane_items[lane][i].gen_max = current_gen();
@@ -772,8 +808,15 @@ module cce_tb_scoreboard
       since_change++;
     end
     phase_seen = axi_phase;
-    last_edge_control = (since_change == 0);
-    control_next = (since_change == 1);
+    if (test_mode !== mode_seen) begin
+      mode_quiet = 0;
+    end else if (mode_quiet < 1000) begin
+      mode_quiet++;
+    end
+    mode_seen = test_mode;
+    // in test mode ctl_clk is clk, so every core edge is a control edge
+    last_edge_control = (since_change == 0) || test_mode === 1'b1;
+    control_next = (since_change == 1) || test_mode === 1'b1;
 
     if (!started) begin
       ack_fire = 0;
@@ -810,6 +853,9 @@ module cce_tb_scoreboard
                edge_count + 1, rst_n, ctl_rst_n, aw_fire, axi_awaddr, w_fire, axi_wdata, axi_wstrb, b_fire, axi_bresp,
                ar_fire, axi_araddr, r_fire, axi_rdata, axi_rresp);
     end
+    if (upd_ready !== 1'b1) begin
+      backpressure_edge = edge_count;
+    end
     if (upd_fire) begin
       check_update(upd_data);
     end
@@ -825,6 +871,10 @@ module cce_tb_scoreboard
     // response valids first seen
     if (wr_busy && !wr_response_seen && axi_bvalid === 1'b1) begin
       wr_response_seen = 1;
+      if (wr_is_swap && !wr_core_hit) begin
+        answered_swap_gen = swap_gen;
+        swap_answer_edge = edge_count;
+      end
       wr_response_early = (core_age <= CORE_AXI_GRACE && !sweeping);
     end
     if (rd_busy && !rd_response_seen && axi_rvalid === 1'b1) begin
@@ -986,13 +1036,37 @@ module cce_tb_scoreboard
       end
     end
 
+    // response registers read 0 after a control reset until the first response
+    if (ctl_age > CTL_GRACE) begin
+      bresp_clear = 1;
+      rresp_clear = 1;
+    end
+    if (axi_bvalid === 1'b1) begin
+      bresp_clear = 0;
+    end
+    if (axi_rvalid === 1'b1) begin
+      rresp_clear = 0;
+    end
+    if (bresp_clear && axi_bresp !== 2'b00) begin
+      fail($sformatf("axi_bresp %b after a control reset, before the first write response", axi_bresp));
+    end
+    if (rresp_clear && {axi_rresp, axi_rdata} !== '0) begin
+      fail($sformatf("axi_rresp %b axi_rdata 0x%08h after a control reset, before the first read response", axi_rresp,
+                     axi_rdata));
+    end
+
     // both resets clear the control-clock phase
     if (both_age > BOTH_GRACE && axi_phase !== 1'b0) begin
       fail("axi_phase not cleared while both resets are asserted");
     end
 
+    // in test mode axi_phase toggles at every core edge from the first edge after the joint reset
+    if (test_mode === 1'b1 && mode_quiet > 2 && both_quiet >= 2 && since_change != 0) begin
+      fail("axi_phase did not toggle at a core edge in test mode");
+    end
+
     // control-clock phase keeps its rhythm and, through a single reset, its parity
-    phase_checked = (both_quiet > 40);
+    phase_checked = (both_quiet > 40) && (mode_quiet > 40) && test_mode === 1'b0;
     if (phase_checked) begin
       if (since_change > 1) begin
         fail("axi_phase did not toggle on every second core edge");

@@ -100,6 +100,7 @@ module gharial_cce_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .ctl_rst_n   (ctl_rst_n),
+    .test_mode   (test_mode),
     .ack_valid   (ack_valid),
     .ack_ready   (ack_ready),
     .ack_data    (ack_data),
@@ -167,10 +168,12 @@ module gharial_cce_tb;
   int          loss_every = 0;
   longint      generated = 0;
   bench_random rng;
+  bench_random idle_rng;
   event_source source;
   int          ack_rate = RATE_FULL;
   int          ack_percent = 100;
   logic [127:0] ack_queue[$];
+  logic [128:0] ack_slots[$];
   int          upd_mode = UPD_ALWAYS;
   int          upd_percent = 100;
 
@@ -252,6 +255,232 @@ module gharial_cce_tb;
     return data;
   endfunction
 
+  // Operands of the divider and the bandwidth filter, shaped from the state that the event will meet
+  bit shaped_arith = 0;
+
+  function automatic logic [31:0] random_between(input logic [31:0] low, input logic [31:0] high);
+    logic [63:0] span;
+    if (high <= low) begin
+      return low;
+    end
+    span = {32'd0, high - low} + 64'd1;
+    case (rng.below(8))
+      0: return low;
+      1: return high;
+      default: return low + 32'(({rng.next(), rng.next()}) % span);
+    endcase
+  endfunction
+
+  // a window with its leading one anywhere from bit 12 to bit 31, mostly high, and random bits below
+  function automatic logic [31:0] random_window();
+    int top;
+    logic [31:0] low_bits;
+    top = rng.chance(60) ? 31 - rng.below(6) : 12 + rng.below(20);
+    low_bits = rng.next() & ((32'd1 << top) - 32'd1);
+    return (32'd1 << top) | low_bits;
+  endfunction
+
+  // CUBIC: slow-start events that set the window, congestion events, and avoidance events whose
+  // bytes leave the quotient's remainder at 0, at its largest value or anywhere
+  function automatic logic [127:0] divide_event(input logic [9:0] conn, input logic [127:0] state, input consts_t k);
+    logic [127:0] data;
+    logic [31:0] cwnd;
+    logic [31:0] target;
+    logic [31:0] desired;
+    logic [31:0] bytes;
+    logic [19:0] arrival;
+    logic [63:0] difference;
+    logic [63:0] divisor_common;
+    logic [63:0] modulus;
+    logic [63:0] reduced;
+    logic [9:0] units;
+    bit found;
+    data = source.next_event(conn, 1'b0);
+    cwnd = state[31:0];
+    if (cwnd < state[63:32]) begin
+      if (rng.chance(60)) begin
+        desired = random_window();
+        data[47:16] = desired > cwnd ? desired - cwnd : 32'(rng.below(5000));
+      end else begin
+        data[120] = 1'b1;
+      end
+      return data;
+    end
+    if (cwnd == '0 || rng.chance(12)) begin
+      data[120 + rng.below(2)] = 1'b1;
+      return data;
+    end
+    found = 0;
+    target = '0;
+    arrival = '0;
+    for (int attempt = 0; attempt < 6 && !found; attempt++) begin
+      case (rng.below(3))
+        0: units = state[125:116] + 10'(rng.below(8));
+        1: units = 10'(rng.next());
+        default: units = 10'd1023;
+      endcase
+      arrival = state[115:96] + {units, 10'(rng.next())};
+      target = cubic_target(state, k.c, arrival);
+      found = target > cwnd;
+    end
+    if (!found) begin
+      data[120] = 1'b1;
+      return data;
+    end
+    data[119:100] = arrival;
+    difference = {32'd0, target - cwnd};
+    divisor_common = common_divisor(difference, {32'd0, cwnd});
+    modulus = {32'd0, cwnd} / divisor_common;
+    reduced = (difference / divisor_common) % modulus;
+    case (rng.below(3))
+      0: bytes = 32'(modulus * (64'd1 + ({32'd0, rng.next()} % divisor_common)));
+      1: begin
+        if (modulus == 64'd1) begin
+          bytes = 32'(divisor_common);
+        end else begin
+          bytes = 32'(modulus - inverse_modulo(reduced, modulus) + modulus * ({32'd0, rng.next()} % divisor_common));
+        end
+      end
+      default: bytes = rng.chance(80) ? random_between('0, cwnd) : rng.next();
+    endcase
+    data[47:16] = bytes;
+    return data;
+  endfunction
+
+  // Bandwidth filter steps, each a rate and stamp aimed at one branch of the filter from the samples
+  // that the event will meet
+  localparam int STEP_RESET = 0;
+  localparam int STEP_STALE = 1;
+  localparam int STEP_ONE = 2;
+  localparam int STEP_TWO = 3;
+  localparam int STEP_BELOW = 4;
+  localparam int STEP_QUARTER = 5;
+  localparam int STEP_HALF = 6;
+  localparam int STEP_AGE = 7;
+  localparam int STEP_AGE_TWICE = 8;
+  localparam int STEP_PROBE = 9;
+
+  // Scripts of steps per BBR connection: a fresh filter with a high rate, a younger sample by the
+  // quarter-window rule, then the branch under test, then probes (rate 0, oldest sample just out of
+  // the window) that move the younger samples into btl_bw and so into the pacing rate of the
+  // update. The last script takes steps at random.
+  localparam int SCRIPTS = 7;
+  localparam int SCRIPT_STEPS = 7;
+
+  int script_kind[NUM_CONNS];
+  int script_step[NUM_CONNS];
+
+  function automatic int script_entry(input int kind, input int step);
+    int steps[SCRIPTS][SCRIPT_STEPS];
+    steps = '{'{STEP_RESET, STEP_QUARTER, STEP_PROBE, STEP_PROBE, -1, -1, -1},
+              '{STEP_RESET, STEP_QUARTER, STEP_ONE, STEP_PROBE, STEP_PROBE, -1, -1},
+              '{STEP_RESET, STEP_QUARTER, STEP_HALF, STEP_PROBE, STEP_PROBE, -1, -1},
+              '{STEP_RESET, STEP_QUARTER, STEP_HALF, STEP_TWO, STEP_BELOW, STEP_PROBE, STEP_PROBE},
+              '{STEP_RESET, STEP_QUARTER, STEP_HALF, STEP_AGE, STEP_PROBE, STEP_PROBE, -1},
+              '{STEP_RESET, STEP_QUARTER, STEP_HALF, STEP_AGE_TWICE, STEP_PROBE, STEP_PROBE, -1},
+              '{-2, -2, -2, -1, -1, -1, -1}};
+    return step < SCRIPT_STEPS ? steps[kind][step] : -1;
+  endfunction
+
+  function automatic int filter_step(input logic [9:0] conn);
+    int step;
+    if (script_entry(script_kind[conn], script_step[conn]) == -1) begin
+      script_kind[conn] = rng.below(SCRIPTS);
+      script_step[conn] = 0;
+    end
+    step = script_entry(script_kind[conn], script_step[conn]);
+    script_step[conn]++;
+    return step == -2 ? rng.below(STEP_PROBE + 1) : step;
+  endfunction
+
+  function automatic logic [15:0] offset_between(input logic [15:0] low, input logic [15:0] high);
+    return high > low ? low + 16'(rng.below(int'(high - low) + 1)) : low;
+  endfunction
+
+  function automatic logic [127:0] filter_event(input logic [9:0] conn, input logic [127:0] filter, input consts_t k);
+    logic [127:0] data;
+    logic [23:0] rate;
+    logic [15:0] offset;
+    logic [15:0] window;
+    logic [15:0] low;
+    logic [23:0] value[3];
+    logic [15:0] taken[3];
+    logic [15:0] age[3];
+    logic [19:0] rtt;
+    logic [63:0] product;
+    logic [63:0] limit;
+    logic [31:0] delivered;
+    data = source.next_event(conn, 1'b0);
+    window = k.bw_window < 16'd4 ? 16'd4 : k.bw_window;
+    for (int i = 0; i < 3; i++) begin
+      value[i] = filter[40 * i +: 24];
+      taken[i] = filter[40 * i + 24 +: 16];
+      age[i] = taken[i] - taken[0];
+    end
+    // stamps are chosen as offsets from the oldest sample, never before the newest one
+    case (filter_step(conn))
+      STEP_RESET: begin
+        rate = 24'(random_between(32'h10_0000, 32'hFF_FFFF));
+        offset = age[2] + window + 16'd1 + 16'(rng.below(4));
+      end
+      STEP_STALE: begin
+        rate = rng.next();
+        offset = age[2] + window + 16'd1 + 16'(rng.below(4));
+      end
+      STEP_ONE: begin
+        rate = 24'(random_between({8'd0, value[1]}, {8'd0, value[0]} - 32'd1));
+        offset = offset_between(age[2], window >> 2);
+      end
+      STEP_TWO: begin
+        rate = 24'(random_between({8'd0, value[2]}, {8'd0, value[1]} - 32'd1));
+        offset = offset_between(age[2], window >> 2);
+      end
+      STEP_BELOW: begin
+        rate = 24'(random_between('0, {8'd0, value[2]} - 32'd1));
+        offset = offset_between(age[2], window >> 2);
+      end
+      STEP_QUARTER: begin
+        rate = 24'(random_between('0, {8'd0, value[1]} - 32'd1));
+        low = (window >> 2) + 16'd1;
+        offset = offset_between(age[2] > low ? age[2] : low, window);
+      end
+      STEP_HALF: begin
+        rate = 24'(random_between('0, {8'd0, value[2]} - 32'd1));
+        low = (window >> 1) + 16'd1;
+        offset = offset_between(age[2] > low ? age[2] : low, window);
+      end
+      STEP_AGE: begin
+        rate = 24'(random_between('0, {8'd0, value[2]} - 32'd1));
+        offset = offset_between(window + 16'd1, age[1] + window);
+      end
+      STEP_AGE_TWICE: begin
+        rate = 24'(random_between('0, {8'd0, value[2]} - 32'd1));
+        offset = offset_between(age[1] + window + 16'd1, age[2] + window);
+      end
+      default: begin
+        rate = '0;
+        offset = window + 16'd1;
+      end
+    endcase
+    // An RTT of 256 us or more gives a delivered count for every rate, at the bottom or the top of
+    // the rate's interval
+    rtt = 20'd256 + 20'(rng.next() % (rng.chance(50) ? 32'd4096 : 32'hF_FE00));
+    limit = 64'd1 << 40;
+    if ({40'd0, rate} * {44'd0, rtt} >= limit) begin
+      rtt = 20'd256 + 20'((limit / ({40'd0, rate} + 64'd1) - 64'd256) % 64'd4096);
+    end
+    product = {40'd0, rate} * {44'd0, rtt};
+    if (rng.chance(50)) begin
+      delivered = 32'((product + 64'd255) >> 8);
+    end else begin
+      delivered = 32'((product + {44'd0, rtt} - 64'd1) >> 8);
+    end
+    data[79:48] = delivered;
+    data[99:80] = rtt;
+    data[119:100] = {taken[0] + offset, 4'(rng.next())};
+    return data;
+  endfunction
+
   // Next generated event, or nothing when every candidate connection is kept off
   task automatic next_generated(output logic [127:0] data, output bit found);
     logic [9:0] conn;
@@ -277,6 +506,12 @@ module gharial_cce_tb;
       return;
     end
     loss_allowed = (loss_every == 0) || (generated % loss_every == 0);
+    if (shaped_arith) begin
+      scoreboard.project_state(conn, state, filter);
+      data = state[127] ? filter_event(conn, filter, active_bank_now()) : divide_event(conn, state, active_bank_now());
+      generated++;
+      return;
+    end
     if (boundary_percent > 0 && rng.chance(boundary_percent)) begin
       scoreboard.project_state(conn, state, filter);
       data = boundary_event(conn, state, filter, active_bank_now());
@@ -303,6 +538,15 @@ module gharial_cce_tb;
     bit found;
     if (ack_valid && scoreboard.ack_fire) begin
       ack_valid = 1'b0;
+    end
+    // a schedule of one cycle per entry, with or without an event (bit 128)
+    if (!ack_valid && ack_slots.size() > 0) begin
+      if (ack_slots[0][128]) begin
+        ack_data = ack_slots[0][127:0];
+        ack_valid = 1'b1;
+      end
+      void'(ack_slots.pop_front());
+      return;
     end
     if (!ack_valid && ack_may_offer()) begin
       if (ack_queue.size() > 0) begin
@@ -375,6 +619,22 @@ module gharial_cce_tb;
       end else begin
         w_wait--;
       end
+    end
+  endtask
+
+  // A payload whose valid is low carries random bits, so that nothing can take it then
+  task automatic scramble_idle();
+    if (!axi_awvalid) begin
+      axi_awaddr = idle_rng.next();
+      axi_awprot = idle_rng.next();
+    end
+    if (!axi_wvalid) begin
+      axi_wdata = idle_rng.next();
+      axi_wstrb = idle_rng.next();
+    end
+    if (!axi_arvalid) begin
+      axi_araddr = idle_rng.next();
+      axi_arprot = idle_rng.next();
     end
   endtask
 
@@ -472,6 +732,7 @@ module gharial_cce_tb;
         end
       end
     endcase
+    scramble_idle();
   endtask
 
   // A transfer that has had a handshake is dropped by a control reset; one still waiting
@@ -709,7 +970,7 @@ module gharial_cce_tb;
   task automatic drain();
     int waited;
     waited = 0;
-    while (ack_queue.size() > 0 || ack_valid || pending_events() > 0 || gen_mode != GEN_OFF) begin
+    while (ack_queue.size() > 0 || ack_slots.size() > 0 || ack_valid || pending_events() > 0 || gen_mode != GEN_OFF) begin
       @(posedge clk);
       waited++;
       if (gen_mode != GEN_OFF) begin
@@ -1033,6 +1294,78 @@ module gharial_cce_tb;
     end
   endtask
 
+  // A second event on a connection at each issue distance in its lane's own issue slots, the
+  // slots between empty or taken by other connections, on both lanes at once and at both issue
+  // phases; with no backpressure every update is held to the latency limits
+  task automatic distance_sweep(input int fill_percent, input int variant);
+    logic [9:0] repeated[2];
+    logic [9:0] filler[2];
+    logic [127:0] data;
+    int lane;
+    int slot;
+    filler[0] = 10'd600;
+    filler[1] = 10'd601;
+    scoreboard.strict_latency = 1;
+    for (int distance = 1; distance <= 14; distance++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int i = 0; i < offset; i++) begin
+          ack_slots.push_back('0);
+        end
+        repeated[0] = 10'(400 + 2 * distance + 64 * variant);
+        repeated[1] = 10'(401 + 2 * distance + 64 * variant);
+        for (int c = 0; c < 2 * distance + 2; c++) begin
+          lane = c % 2;
+          slot = c / 2;
+          if (slot == 0 || slot == distance) begin
+            data = source.next_event(repeated[lane], 1'b0);
+            ack_slots.push_back({1'b1, data});
+          end else if (rng.chance(fill_percent)) begin
+            data = source.next_event(filler[lane], 1'b0);
+            ack_slots.push_back({1'b1, data});
+            filler[lane] = filler[lane] >= 10'd1000 ? 10'(600 + lane) : filler[lane] + 10'd2;
+          end else begin
+            ack_slots.push_back('0);
+          end
+        end
+        drain();
+        cycles(2 + rng.below(3));
+      end
+    end
+    scoreboard.strict_latency = 0;
+  endtask
+
+  // Both output FIFOs filled behind a stopped update port, then drained: fifteen events per lane
+  // move each lane's FIFO pointers on by one, so the FIFOs are full at every pointer position. The
+  // merge is round robin, so while both FIFOs hold records the lanes alternate at the port: the
+  // record in the update register and then fourteen from each FIFO.
+  task automatic egress_fill();
+    logic [9:0] conn[2];
+    conn[0] = 10'd700;
+    conn[1] = 10'd701;
+    scoreboard.log_updates = 1;
+    for (int position = 0; position < 14; position++) begin
+      upd_mode = UPD_LOW;
+      for (int i = 0; i < 15; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          ack_queue.push_back(source.next_event(conn[lane], 1'b0));
+          conn[lane] = conn[lane] >= 10'd1000 ? 10'(700 + lane) : conn[lane] + 10'd2;
+        end
+      end
+      cycles(100 + rng.below(20));
+      scoreboard.update_log.delete();
+      upd_mode = UPD_ALWAYS;
+      drain();
+      for (int i = 1; i < 29 && i < scoreboard.update_log.size(); i++) begin
+        if (scoreboard.update_log[i][0] == scoreboard.update_log[i - 1][0]) begin
+          fail($sformatf("update %0d after full FIFOs drain from lane %0d again while the other lane waits", i,
+                         scoreboard.update_log[i][0]));
+        end
+      end
+    end
+    scoreboard.log_updates = 0;
+    scoreboard.update_log.delete();
+  endtask
+
   // Full rate; then no egress credit while waiting events become due; then congestion
   // events that keep the cube root busy when the earlier event commits
   task automatic run_forward();
@@ -1057,7 +1390,59 @@ module gharial_cce_tb;
       end
       drain();
     end
+    for (int distance = 2; distance <= 14; distance += 4) begin
+      init_conn(10'(400 + 2 * distance), 1'b1);
+      init_conn(10'(401 + 2 * distance + 64), 1'b1);
+    end
+    distance_sweep(0, 0);
+    distance_sweep(100, 1);
+    distance_sweep(50, 2);
+    egress_fill();
     final_checks(3000, 10);
+  endtask
+
+  // Divider, cube root and bandwidth filter operands from the state each event meets, at full rate
+  // on 24 CUBIC and 24 BBR connections that alternate between the lanes, in eight banks of constants
+  task automatic run_arith();
+    consts_t k;
+    logic [15:0] windows[4];
+    windows[0] = 16'd64;
+    windows[1] = 16'd8;
+    windows[2] = 16'd200;
+    windows[3] = 16'd1000;
+    power_up(20);
+    set_list(100, 48);
+    for (int i = 0; i < 48; i++) begin
+      script_kind[100 + i] = 0;
+      script_step[100 + i] = 0;
+      if (i % 4 >= 2) begin
+        init_conn(10'(100 + i), 1'b1);
+      end
+    end
+    ack_rate = RATE_FULL;
+    upd_mode = UPD_ALWAYS;
+    for (int phase = 0; phase < 8; phase++) begin
+      k = register_map::spec_reset_consts();
+      if (phase > 0) begin
+        k.c = 10'd1 + 10'(rng.next() % 1023);
+        k.beta = 10'd400 + 10'(rng.below(600));
+        k.cwnd_gain = 10'(rng.next());
+        k.rtt_window = 20'(rng.next());
+        k.min_cwnd = 32'(rng.below(20000));
+        for (int g = 0; g < 8; g++) begin
+          k.gain[g] = 10'd128 + 10'(rng.below(896));
+        end
+      end
+      k.bw_window = windows[phase % 4];
+      use_constants(k);
+      shaped_arith = 1;
+      gen_mode = GEN_CYCLE;
+      cycles(2500);
+      gen_mode = GEN_OFF;
+      shaped_arith = 0;
+      drain();
+    end
+    final_checks(9000, 20);
   endtask
 
   function automatic consts_t random_constants();
@@ -1149,6 +1534,7 @@ module gharial_cce_tb;
     int resp;
     logic [11:0] unmapped[10];
     logic [11:0] rw_regs[$];
+    logic [3:0] strobes;
     power_up(20);
     axi_wait_max = 3;
 
@@ -1245,6 +1631,26 @@ module gharial_cce_tb;
       read_reg(addr, data);
     end
 
+    // The complement of the present value under byte strobes, in both banks: each byte alone
+    // and all but each byte, then none and all, so that every bit is kept at 0 and at 1 and
+    // written from 0 and from 1
+    for (int bank_pass = 0; bank_pass < 2; bank_pass++) begin
+      foreach (rw_regs[i]) begin
+        addr = rw_regs[i];
+        for (int step = 0; step < 10; step++) begin
+          case (step)
+            8: strobes = 4'h0;
+            9: strobes = 4'hF;
+            default: strobes = step[0] ? 4'(1 << (step / 2)) : ~4'(1 << (step / 2));
+          endcase
+          value = ~register_map::reg_read(scoreboard.regs, addr);
+          write_reg(addr, value, strobes);
+          read_reg(addr, data);
+        end
+      end
+      swap_banks();
+    end
+
     // a write and a read of the same register at once
     for (int i = 0; i < 12; i++) begin
       addr = rw_regs[rng.below(rw_regs.size())];
@@ -1324,9 +1730,30 @@ module gharial_cce_tb;
       write_inactive(banks[s % 4]);
       cycles(20 + rng.below(40));
     end
-    axi_wait_max = 3;
     gen_mode = GEN_OFF;
     drain();
+
+    // the same with traffic on one lane alone, so that the other lane's events in flight cannot
+    // delay the swap response
+    for (int lane = 0; lane < 2; lane++) begin
+      gen_list.delete();
+      for (int i = 0; i < 48; i++) begin
+        gen_list.push_back(10'(600 + 2 * i + lane));
+      end
+      gen_index = 0;
+      axi_wait_max = 3;
+      init_bbr_share(2);
+      axi_wait_max = 0;
+      gen_mode = GEN_CYCLE;
+      for (int s = 24 + 12 * lane; s < 36 + 12 * lane; s++) begin
+        swap_banks();
+        write_inactive(banks[s % 4]);
+        cycles(10 + rng.below(30));
+      end
+      gen_mode = GEN_OFF;
+      drain();
+    end
+    axi_wait_max = 3;
     check_reg(ADDR_STATUS, {30'd0, scoreboard.regs.active, 1'b1}, "status after swaps");
 
     // STATUS shows an access waiting behind a full egress
@@ -1359,6 +1786,40 @@ module gharial_cce_tb;
       fail("bench: no event fell near a swap");
     end
     final_checks(1000, 150);
+  endtask
+
+  // K of congestion events whose dW is the least one with a chosen root q (c * q^3 just at or
+  // below dW * 2^19), or one less, where a wrong trial most often changes the root. With BETA 0
+  // the new window is MIN_CWND, so a window of MIN_CWND + dW gives that dW; K is read back from
+  // ACCESS_STATE3.
+  task automatic cube_root_thresholds();
+    consts_t k;
+    logic [127:0] state;
+    logic [63:0] product;
+    logic [31:0] dw;
+    logic [31:0] data;
+    logic [9:0] conn;
+    logic [9:0] root;
+    for (int setting = 0; setting < 8; setting++) begin
+      k = register_map::spec_reset_consts();
+      k.c = 10'd1 + 10'(rng.next() % 1023);
+      k.beta = '0;
+      k.min_cwnd = rng.next() % 32'h4000_0000;
+      use_constants(k);
+      for (int i = 0; i < 12; i++) begin
+        conn = 10'(800 + 12 * (setting % 2) + i);
+        root = 10'd1 + 10'(rng.next() % 1023);
+        product = {54'd0, k.c} * {54'd0, root} * {54'd0, root} * {54'd0, root};
+        dw = 32'((product + 64'h7_FFFF) >> 19) - 32'(i % 3 == 2);
+        state = default_state(1'b0, k.min_cwnd + dw);
+        state[63:32] = '0;
+        write_state(conn, state, '0);
+        ack_queue.push_back(ack_encode(conn, 32'd1460, 32'd0, 20'd0, 20'(rng.next()), 1'b1, 1'b0));
+        drain();
+        access(conn, CMD_READ, 1'b0);
+        read_reg(ADDR_ACCESS_STATE + 12'hC, data);
+      end
+    end
   endtask
 
   task automatic run_cbrt();
@@ -1434,7 +1895,8 @@ module gharial_cce_tb;
       end
       drain();
     end
-    final_checks(6 * 48, 100);
+    cube_root_thresholds();
+    final_checks(6 * 48 + 96, 100);
   endtask
 
   // Traffic on a random pool with random backpressure, until traffic_stop
@@ -1456,6 +1918,130 @@ module gharial_cce_tb;
     drain();
   endtask
 
+  task automatic wait_master_idle();
+    while (write_requests.size() > 0 || read_requests.size() > 0 || write_phase != 0 || read_phase != 0) begin
+      @(posedge clk);
+    end
+    cycles(8);
+  endtask
+
+  // Ports of an idle block, edge by edge after a reset pin falls: a reset reaches them on the third
+  // rising edge of clk at the earliest and the sixth at the latest; in test mode it acts at the next
+  // edge on the registers that it resets, ack_ready for the core and the AXI ready outputs for the
+  // control side. Before a control reset the response registers are left non-zero.
+  task automatic reset_reach(input bit core, input bit control, input real phase);
+    logic [31:0] data;
+    int first;
+    int last;
+    string name;
+    name = $sformatf("%s%s reset at phase %0.2f%s", core ? "core" : "", control ? (core ? " and control" : "control") : "",
+                     phase, test_mode ? " in test mode" : "");
+    if (control) begin
+      write_reg(12'h00C, rng.next());
+      read_reg(rng.chance(50) ? ADDR_ID : ADDR_INIT_CWND, data);
+    end
+    wait_master_idle();
+    if (ack_ready !== 1'b1 || {axi_awready, axi_wready, axi_arready} !== 3'b111) begin
+      fail($sformatf("%s: the block is not idle and ready before the reset", name));
+    end
+    first = test_mode ? 1 : 3;
+    last = test_mode ? 1 : 6;
+    @(posedge clk);
+    #(period_ns * phase);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (control) begin
+      ctl_rst_n = 1'b0;
+    end
+    for (int edge_index = 1; edge_index <= 16; edge_index++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_index < first && (ack_ready !== 1'b1 || {axi_awready, axi_wready, axi_arready} !== 3'b111)) begin
+        fail($sformatf("%s: ports changed at rising edge %0d after the pin fell", name, edge_index));
+      end
+      if (edge_index >= last && core && ack_ready !== 1'b0) begin
+        fail($sformatf("%s: ack_ready still 1 at rising edge %0d after the pin fell", name, edge_index));
+      end
+      if (edge_index >= 6 && core && {axi_awready, axi_arready} !== 2'b00) begin
+        fail($sformatf("%s: AXI ready still 1 at rising edge %0d after the pin fell", name, edge_index));
+      end
+      if (edge_index >= last && control && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+        fail($sformatf("%s: AXI ready still 1 at rising edge %0d after the pin fell", name, edge_index));
+      end
+    end
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    if (core) begin
+      wait_ready();
+    end else begin
+      cycles(20);
+    end
+  endtask
+
+  // Test mode, entered and left with both resets held: ctl_clk is clk, so the AXI port runs at the
+  // core rate, and the reset pins act at the next edge
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic [127:0] state;
+    logic [127:0] filter;
+    int tickets[$];
+    int resp;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    cycles(4);
+    #(period_ns * 0.3);
+    test_mode = 1'b1;
+    cycles(16);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_ready();
+    check_reg(ADDR_ID, ID_VALUE, "test mode");
+    check_reg(ADDR_STATUS, 32'h1, "test mode");
+    for (int wait_max = 0; wait_max < 4; wait_max++) begin
+      axi_wait_max = wait_max;
+      for (int i = 0; i < 15; i++) begin
+        write_reg(const_address(i), rng.next() | 32'd1, 4'(rng.next()));
+        tickets.push_back(post_read(const_address(rng.below(15))));
+        tickets.push_back(post_read(12'h0F0));
+        tickets.push_back(post_read(ADDR_ID));
+      end
+      wait_read(tickets[tickets.size() - 1], data, resp);
+      tickets.delete();
+      write_reg(12'h018, rng.next());
+      write_reg(ADDR_CUBIC_C, 32'h0);
+    end
+    axi_wait_max = 3;
+    state = {rng.next(), rng.next(), rng.next(), rng.next()};
+    filter = {rng.next(), rng.next(), rng.next(), rng.next()};
+    write_state(10'd33, state, filter);
+    read_state(10'd33, state, filter);
+    use_constants(register_map::spec_reset_consts());
+    traffic_start();
+    cycles(400);
+    traffic_stop();
+    reset_reach(1'b1, 1'b0, 0.3);
+    reset_reach(1'b0, 1'b1, 0.7);
+    reset_reach(1'b1, 1'b1, 0.4);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    cycles(4);
+    #(period_ns * 0.3);
+    test_mode = 1'b0;
+    cycles(16);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [127:0] state;
@@ -1474,6 +2060,14 @@ module gharial_cce_tb;
     power_up(16);
     check_reg(ADDR_ID, ID_VALUE, "after power-up");
     check_reg(ADDR_CUBIC_C, 32'd410, "after power-up");
+
+    // how soon each reset reaches the ports, from pins that fall early and late in a cycle
+    for (int round = 0; round < 3; round++) begin
+      reset_reach(1'b1, 1'b0, 0.15 + 0.3 * round);
+      reset_reach(1'b0, 1'b1, 0.2 + 0.3 * round);
+      reset_reach(1'b1, 1'b1, 0.25 + 0.3 * round);
+    end
+    run_test_mode();
 
     // each reset alone and both together, at minimum length, in mid-traffic
     traffic_start();
@@ -1915,6 +2509,7 @@ module gharial_cce_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     rng = new({32'h5DEE_CE66, seed});
+    idle_rng = new({32'h7A3C_19E5, seed});
     source = new(rng);
     $display("run %s, clock period %0.3f ns, seed %0d", test_name, period_ns, seed);
     fork
@@ -1930,6 +2525,7 @@ module gharial_cce_tb;
       "random": run_random();
       "axi": run_axi();
       "cbrt": run_cbrt();
+      "arith": run_arith();
       "resets": run_resets();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run %s", test_name));
