@@ -59,8 +59,8 @@ issue.
    cce_icg           clock-gate wrapper
    ================  ==============================================================================
 
-``NUM_LANES`` is 2: the first synthesis fitted the area budget with two lanes (see the section
-Budgets).
+``NUM_LANES`` is 2, since one lane issues at most every second cycle; the section Budgets gives
+the cell count that follows.
 
 Number formats
 ==============

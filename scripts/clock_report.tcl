@@ -5,6 +5,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $script_dir]
+source [file join $script_dir kit_views.tcl]
 
 # Targets of the specification, in ps
 set insertion_max {clk 350 ctl_clk 420}
@@ -40,25 +41,8 @@ proc load_design {} {
         }
     }
 
-    set lef_dir [file join $platform lef]
-    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-    foreach vt {L R SL} {
-        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-    }
-    read_lef [file join $lef_dir fakeram_256x128.lef]
-
-    # Slow corner: SS 0.63 V 100 C; the SRAM has its one view
-    set lib_dir [file join $platform lib NLDM]
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            set files [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]]
-            if {[llength $files] == 0} {
-                error "no $group $vt SS Liberty in $lib_dir"
-            }
-            read_liberty [lindex [lsort $files] 0]
-        }
-    }
-    read_liberty [file join $lib_dir fakeram_256x128.lib]
+    # Slow corner: SS 0.63 V 100 C
+    read_kit_views $platform SS
 
     read_def $def_file
     read_sdc $sdc_file

@@ -2,6 +2,8 @@
 # Environment: NETLIST, SDC_FILE, PLATFORM_DIR, SAIF_FILE, SAIF_SCOPE, INSTANCE_FILE (JSON out);
 # SPEF_FILE where the netlist has a layout.
 
+source [file join [file dirname [file normalize [info script]]] kit_views.tcl]
+
 proc environment {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -17,25 +19,8 @@ proc run {} {
         }
     }
 
-    set lef_dir [file join $platform lef]
-    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-    foreach vt {L R SL} {
-        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-    }
-    read_lef [file join $lef_dir fakeram_256x128.lef]
-
-    # Typical corner: TT 0.7 V 25 C; the SRAM has its one view
-    set lib_dir [file join $platform lib NLDM]
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            set files [glob -nocomplain [file join $lib_dir asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]]
-            if {[llength $files] == 0} {
-                error "no $group $vt TT Liberty in $lib_dir"
-            }
-            read_liberty [lindex [lsort $files] 0]
-        }
-    }
-    read_liberty [file join $lib_dir fakeram_256x128.lib]
+    # Typical corner: TT 0.7 V 25 C
+    read_kit_views $platform TT
 
     read_verilog [environment NETLIST]
     link_design gharial_cce

@@ -1,0 +1,47 @@
+============
+Layout run 4
+============
+
+Run 4 is run 3 with the clock root buffer renamed ``clock_root_buffer`` (flow of commit
+82dc49d, RTL of 77d7572): placement, the tree, routing and timing are the same.
+It is the layout that the repository hands off.
+
+The first sign-off run on it (``signoff run signoff/gharial_cce.toml -j 4``, 40 minutes) passed
+26 checks, DRC, LVS, IR, power, slack, gate simulation and equivalence among them, and failed
+three:
+
+.. code-block:: none
+
+   FAIL  crossings  fail other/rst_n: rst_n, ctl_rst_n: matches no crossing that an earlier
+                    entry has not taken
+   FAIL  mutants    fail all: 80 % (at least 85), 24 of 30 caught
+   ERROR record     runs/signoff.csv has no row for gharial_cce
+
+The crossing entry for the shift mode matched nothing once that mode held the reset pins by
+case analysis, and was removed.
+The mutant draw fell on the gated valid chains of commit 77d7572 with the bench of that time;
+the bench of commit 78753ac catches 30 of 30 and 19 of 20 in the same draw, and 30 of 30 and
+20 of 20 with seed 2.
+The record was written by the next run, ``--record``.
+
+.. table:: Sign-off figures of run 4
+
+   ==============================  ====================
+   figure                          value
+   ==============================  ====================
+   setup slack, SS (func, shift)   +44.4 ps, +7.38 ns
+   hold slack, FF                  +3.7 ps
+   clock latency, skew (sign-off)  255 ps, 48 ps
+   port skew                       32 ps
+   static IR drop                  0.73% (5.1 mV)
+   DRC violations                  0 (107 of 532 windows)
+   router violations               0
+   power of the workload           57.1 mW, 43.1 mW of it the SRAMs
+   placed cells, utilization       84,334, 55.5%
+   ==============================  ====================
+
+The project's own measurements on the same layout (``make measure``, run 3's files and run 4's
+clock report) give idle 1.726 mW, quarter load 5.471 mW and full load 14.174 mW of standard-cell
+power (ratios 0.122 and 0.386), clk insertion 257 to 312 ps with 74 ps of skew counting the SRAM
+clock pins, ctl_clk 251 to 269 ps, SLVT 7.1% and 99.5% of flops behind a gate; the reset and
+scan shift simulations of the netlist pass.
