@@ -40,9 +40,8 @@ endef
 # eqcheck takes no path through a link and no input in its working folder, so it
 # runs in the real folder with its inputs one level below. The proof starts from
 # both resets held for 10 clocks, as every flop resets synchronously behind the
-# two-stage synchronizers. An x of the reference (reads past the end of a slot
-# file, as the reference's findings list) may take any value, and the control
-# rule is off because the control clock is gated from clk inside the block.
+# two-stage synchronizers. The control rule is off because the control clock is
+# gated from clk inside the block.
 define run_eqcheck
 	rm -rf $(1)
 	@mkdir -p $(1)/in
@@ -60,7 +59,7 @@ define run_eqcheck
 	    "mode: replace" \
 	    "reset: {rst_n: 0, ctl_rst_n: 0}" \
 	    "reset_cycles: 10" \
-	    "golden_x: dont_care" \
+	    "golden_x: free" \
 	    "control_rule: off" \
 	    "coarse_cells: true" \
 	    "clock: ['clk']" \
