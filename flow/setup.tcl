@@ -1,4 +1,4 @@
-# Kit views, corners and the helpers shared by the layout stages
+# Kit views, corners and the procedures shared by the layout stages
 
 set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(PLATFORM_DIR)

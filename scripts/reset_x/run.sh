@@ -50,14 +50,12 @@ done
   echo "$here/gharial_cce_reset_x_tb.sv"
 } > "$build/files.f"
 
-options="--timescale 1ns/1ps"
+kind=rtl
 if [ -n "$netlist" ]; then
-  options="$options -nospecify"
+  kind=netlist
 fi
 
-# shellcheck disable=SC2086
-poppy sim -f "$build/files.f" --top gharial_cce_reset_x_tb --threads "$threads" --seed 1 \
-  $options "$@" > "$build/sim.log" 2>&1
+tools/simulate.sh "$build/files.f" gharial_cce_reset_x_tb "$threads" "$kind" "$@" > "$build/sim.log" 2>&1
 code=$?
 grep -E '^(ERROR|control outputs|reset lengths|RESET X)|ready after release' "$build/sim.log"
 if [ $code -ne 0 ] || ! grep -q '^RESET X PASS' "$build/sim.log"; then

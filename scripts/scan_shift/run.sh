@@ -69,8 +69,8 @@ done
   echo "$here/gharial_cce_scan_shift_tb.sv"
 } > "$build/files.f"
 
-poppy sim -f "$build/files.f" --top gharial_cce_scan_shift_tb --threads "$threads" --seed 1 \
-  --timescale 1ns/1ps -nospecify "+chains=$build/chains.txt" > "$build/sim.log" 2>&1
+tools/simulate.sh "$build/files.f" gharial_cce_scan_shift_tb "$threads" netlist \
+  "+chains=$build/chains.txt" > "$build/sim.log" 2>&1
 code=$?
 grep -E '^(ERROR|chain [0-9]+:|[0-9]+ shift cycles|SCAN SHIFT)' "$build/sim.log"
 if [ $code -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$build/sim.log"; then
