@@ -27,7 +27,7 @@ No requirement was eased.
      - The waiter issues only when the match commits in its s2 (forward from the commit
        register) or after the commit (the SRAM then holds the word); the forward source is never
        another connection's commit (specification, Hazards and forwarding).
-     - bench run ``forward``: RESULT_O1
+     - bench run ``forward``: passes; forwarding at every issue distance from 1 to 14 lane slots with empty, half and full slots, also with the update port stopped and with loss events
    * - O2
      - With issue-to-commit even and writes driven at commit, A writes bank 0 on the edge where
        C (connection 4, same bank) reads.
@@ -35,32 +35,32 @@ No requirement was eased.
      - Reads and writes stated as offsets from issue with opposite parity (specification,
        Pipeline).
      - RTL assertion in ``cce_sram`` (no read and write on one edge), active in every bench run:
-       RESULT_O2
+       never fired in any bench run, on RTL or netlists
    * - O3
      - ``upd_ready`` low for one cycle at full rate: both FIFO heads are valid together every
        cycle after.
      - medium
      - Round-robin merge, one pop per cycle, credit returned on the pop.
-     - bench run ``random`` with backpressure; RTL assertion in ``cce_egress``: RESULT_O3
+     - bench run ``random`` with backpressure; RTL assertion in ``cce_egress``: passes, and the output FIFOs are filled and drained at every pointer position in run ``forward``
    * - O4, L4
      - BBR event issued on bank 0 just before a swap; the master rewrites bank 0 8 to 12 core
        cycles later; the event reads new gains with old constants.
      - high
      - SWAP response held, and so the next write, until every event issued under the old bank
        has committed.
-     - bench run ``axi``: RESULT_O4
+     - bench run ``axi``: passes; events near a swap are predicted with both banks, and no event of a lane may use the old bank after one has used the new
    * - O5
      - The loss event's K needs a divide by C, and the divider's slots are taken.
      - high
      - C folded into the cube-root digit test; C = 0 refused with SLVERR.
-     - bench run ``cbrt``; directed vectors in tests/cases: RESULT_O5
+     - bench run ``cbrt``; directed vectors in tests/cases: passes, including dW at exact root thresholds for eight values of C
    * - L1
      - Power-up: the control clock stopped while both resets were held, so the AXI state machine
        and ``axi_bvalid`` stay unknown; a written C survives a core reset.
      - high
      - ``ctl_clk`` runs through every reset (at the core rate while both are held); a gated
        register's enable includes its reset.
-     - bench run ``resets``; four-state simulation of the reset sequence: RESULT_L1
+     - bench run ``resets``; four-state simulation of the reset sequence: passes; the four-state reset simulation of the RTL and the routed netlist has every control output known from cycle 4
    * - L2
      - (a) State read queued in lane 0 when the core reset asserts: ``axi_rvalid`` never rises.
        (b) Control reset while a read waits behind ``upd_ready`` low: stale data is returned for
@@ -68,40 +68,40 @@ No requirement was eased.
      - high
      - Core reset answers an outstanding request with SLVERR; control reset orphans the pending
        core access and drops its response; AW and AR ready stay low until no access is pending.
-     - bench run ``resets``: RESULT_L2
+     - bench run ``resets``: passes, both cases
    * - L5
      - CUBIC: cwnd 14,600, bytes 65,536, difference 2^31: quotient 9,639,553,996 truncated to
        1,049,619,404. BBR: two ACKs in the same microsecond give an interval of 0.
      - medium
      - Quotients of 2^32 or more and a zero divisor saturate; an RTT sample of 0 takes no rate
        sample (specification, Arithmetic).
-     - directed vectors in tests/cases; bench run ``random`` with zero RTT samples: RESULT_L5
+     - directed vectors in tests/cases; bench run ``random`` with zero RTT samples: 168 hand-checked vectors pass in the model and through the design (run ``vectors``)
    * - B1
      - A restoring divider of 4 bits per stage needs about 1,120 ps against 1,050 ps in LVT, and
        in SLVT it breaks the 25% cap.
      - high
      - Radix-4 SRT with a carry-save remainder, two digits per stage.
-     - placed timing of the divider stages and the SLVT share: RESULT_B1
+     - placed timing of the divider stages and the SLVT share: layout run 4 meets 1.25 ns at SS with +44 ps at sign-off, SLVT 7.1% of cells
    * - B2
      - A control clock made by a register and a mux exceeded 420 ps of insertion; ICGx1 on large
        banks pushed core insertion past 350 ps.
      - high
      - Control clock made by one gate beside the root; gates x2 or x4 for banks over about 12
        flops; insertion table per tree level.
-     - clock report per domain after the clock tree: RESULT_B2
+     - clock report per domain after the clock tree: layout run 4: clk 257 to 312 ps, skew 74 ps; ctl_clk 251 to 269 ps (specification, Clocking)
    * - B3
      - Idle power near 16% of full with about 750 gate clock pins always running.
      - medium
      - Gates at subtree roots, one per bank, buffers after the gate.
-     - power figures from the bench's idle, quarter and full activity: RESULT_B3
+     - power figures from the bench's idle, quarter and full activity: layout run 4: idle 12.3% and quarter load 38.7% of full load; run 1 had 15.4% before the valid chains were gated
    * - B4
      - Cell count and area set low: about 24,000 cells a lane, 9,400 um2 of standard cells.
      - medium
      - Flop and cell table per unit from the first synthesis; outline sized from it.
-     - first synthesis report: RESULT_B4
+     - first synthesis report: 72,311 cells and 23,577 flops in the first synthesis, above the plan's estimate; two lanes are kept, since one lane issues at most every second cycle (specification, Budgets)
    * - B5
      - Ungated port valid and ready registers sit a gate delay away from the gated data registers
        of the same port: 50 to 117 ps from the mean arrival.
      - medium
      - All registers of one port share one gating structure.
-     - sign-off clocks check on port registers, every layout: RESULT_B5
+     - sign-off clocks check on port registers, every layout: sign-off clocks check passes on layout run 4 (port registers within 32 ps of the mean arrival)

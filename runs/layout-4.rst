@@ -22,7 +22,9 @@ case analysis, and was removed.
 The mutant draw fell on the gated valid chains of commit 77d7572 with the bench of that time;
 the bench of commit 78753ac catches 30 of 30 and 19 of 20 in the same draw, and 30 of 30 and
 20 of 20 with seed 2.
-The record was written by the next run, ``--record``.
+The next run, on commit 78753ac with ``--record``, passed every check (SIGNOFF PASS: 28
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable) and wrote
+``runs/signoff.csv``; ``runs/signoff-run4.txt`` holds its verdict lines.
 
 .. table:: Sign-off figures of run 4
 
@@ -40,8 +42,8 @@ The record was written by the next run, ``--record``.
    placed cells, utilization       84,334, 55.5%
    ==============================  ====================
 
-The project's own measurements on the same layout (``make measure``, run 3's files and run 4's
-clock report) give idle 1.726 mW, quarter load 5.471 mW and full load 14.174 mW of standard-cell
-power (ratios 0.122 and 0.386), clk insertion 257 to 312 ps with 74 ps of skew counting the SRAM
+The project's own measurements on this layout (``make measure`` with the bench of commit
+78753ac) give idle 1.750 mW, quarter load 5.495 mW and full load 14.198 mW of standard-cell
+power (ratios 0.123 and 0.387; the clock tree is 1.41 mW of the idle figure), clk insertion 257 to 312 ps with 74 ps of skew counting the SRAM
 clock pins, ctl_clk 251 to 269 ps, SLVT 7.1% and 99.5% of flops behind a gate; the reset and
 scan shift simulations of the netlist pass.

@@ -1,0 +1,82 @@
+# Gharial-CCE
+
+Gharial-CCE is the QUIC congestion-control engine of a 400 Gb/s transport-offload NIC, built
+on ASAP7 at 800 MHz.
+It takes one ACK event per core cycle from the transport engine, keeps CUBIC or BBR state for
+1,024 connections in eight 256x128 SRAMs, and sends each connection's new congestion window and
+pacing rate to the packet scheduler.
+Two update lanes issue on alternate cycles through a 24-cycle arithmetic pipeline (cube, scale,
+radix-4 SRT divide for CUBIC; delivery rate, windowed max filter and gain multiplies for BBR),
+with forwarding for events on a connection that is still in flight.
+A 32-bit AXI4-Lite port on a half-rate control clock sets the algorithm of each connection,
+the constants and the gain table.
+
+![Layout](runs/layout.png)
+
+## Targets and results
+
+Figures from layout run 4 (RTL of commit 77d7572, flow of 82dc49d) and the sign-off run on
+it at commit 78753ac; the power, clock-level and cell-mix figures come from the project's own scripts (`make
+measure`), which measure what the sign-off command does not. Power figures rest on the abstract
+SRAM model and are estimates. The record of each run is in `runs/`.
+
+| target | limit | measured | |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 40 ps uncertainty | setup slack +44.4 ps | met |
+| control clock (core clock / 2) | 2.5 ns, 75 ps uncertainty | included above | met |
+| hold, SS, TT and FF | 10 ps uncertainty | hold slack +3.7 ps (FF) | met |
+| scan shift mode | 10 ns, 16 chains | setup +7.38 ns, hold +3.7 ps; 16 chains of 1,473 to 1,474 flops shift correctly | met |
+| ACK to update latency | at most 30 cycles | 29 cycles | met |
+| second event on a connection | at most 26 cycles after the first | 22 cycles | met |
+| throughput | 800 million events per second | 800 per us | met |
+| clk insertion, skew | at most 350 ps, 80 ps | 257 to 312 ps at the flops, 238 at the SRAM pins; skew 74 ps with them | met |
+| ctl_clk insertion, skew | at most 420 ps, 80 ps | 251 to 269 ps, 18 ps | met |
+| SLVT share | at most 25% of cells | 7.1% | met |
+| flops behind clock gates | at least 90% | 99.5% | met |
+| idle power | at most 15% of full load | 1.75 of 14.20 mW, 12.3% | met |
+| quarter-load power | at most 40% of full load | 5.50 of 14.20 mW, 38.7% | met |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% (5.1 mV) | met |
+| outline | 3:2, wide east-west, 53% start | core 267.30 x 178.20 um, 53.0% | met |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used | met |
+| cells | about 50,000, ceiling 100,000 | 84,334 placed, 72,599 synthesized | above the estimate |
+| DRC, LVS, routing | no marker | 0, clean, 0 | met |
+
+**Status.** Layout run 4 is signed off: `signoff run signoff/gharial_cce.toml -j 4 --record`
+on commit 78753ac ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable). Every target above is met. The standard-cell count is above
+the statement of work's estimate of 50,000, within the 100,000 ceiling; the reason is in the
+specification, section Budgets. Open and known weak: the credit path from the ingress to the
+egress counters is one cycle across the die (met with +44 ps overall, but the RTL could register
+it); the clk skew of 74 ps counting the SRAM clock pins leaves 6 ps to the limit; hold has
+3.7 ps of margin at FF; DRC ran on 107 of the 532 windows that the sign-off command draws; the
+power figures are estimates on the abstract SRAM model. The run excerpts are in
+`runs/signoff-run4.txt` and `runs/measure-run4.txt`.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | the RTL, one module per file (`gharial_cce.sv` is the top) |
+| `model/` | the bit-exact reference model and the SRAM's behavioural model |
+| `tb/` | the self-checking testbench and its run list |
+| `tests/cases/` | hand-checked vectors for the model and the bench |
+| `constraints/` | SDC of the functional and the scan-shift mode |
+| `flow/` | the layout scripts by stage, their settings and the pin order |
+| `tools/` | everything that names a particular tool: make include, synthesis script, versions |
+| `scripts/` | the project's own measurements and checks |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface specification, integration notes, design review |
+| `runs/` | the table of layout runs, a record of each run that decided something, the picture |
+
+## Building
+
+The flow needs the tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator and the
+sign-off command `signoff`, which judges the design.
+The build folder is `build/`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design and bench checks, the model check, the flow through global placement with its checks, equivalence of that netlist with the RTL, the floorplan and scan target check, and sign-off's early checks |
+| `make handoff` | synthesis to GDS, with the LEF, Liberty per corner, netlist, SPEF, SDC and the picture |
+| `make signoff` | `make handoff`, the whole sign-off run and the project's own measurements |
+| `make measure` | pin order against the LEF, SLVT and gated-flop shares, clock insertion and skew, power ratios |
