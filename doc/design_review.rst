@@ -105,3 +105,58 @@ No requirement was eased.
      - medium
      - All registers of one port share one gating structure.
      - sign-off clocks check on port registers, every layout: sign-off clocks check passes on layout run 4 (port registers within 32 ps of the mean arrival)
+
+Second review
+=============
+
+A second reading of the plan and the requirements, with nothing run, gave five more cases.
+Each was checked on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - R1
+     - The elapsed time wraps at 1.05 s: with the usual CUBIC constant a loss at 100 segments
+       needs K of about 4.2 s, so the target would fall back at every wrap and never reach the
+       old maximum.
+     - high
+     - Open. With the scaling as built (see R2) K stays within 1.05 s for a window reduction
+       of up to about 837 KB, so the case does not arise; with the usual constant it would,
+       and the fix is a wider elapsed time in the state word (specification, Arithmetic).
+     - reasoning on the specification's formulas; no test, listed as open in the README
+   * - R2
+     - The cube root might leave out the shift of the cubic term, making K far too small.
+     - high
+     - The root uses the same 2^19 as the term (c q^3 <= dW 2^19), so K is consistent with the
+       curve: at K the term equals the reduction. The case as stated does not occur. It did show
+       that the shift of 19 makes ``CUBIC_C`` = 410 mean about 410 segments per second cubed,
+       not 0.4; that is open (specification, Arithmetic).
+     - vectors 5 and 6 of tests/cases (410 x 64^3 = 205 x 2^19): pass
+   * - R3
+     - Sixteen signed digits of -2..+2 hold at most 2,863,311,530, so a larger quotient (window
+       1,000, target 4,294,967,295, 1,000 bytes) would come out wrong.
+     - high
+     - Already handled: ``cce_div`` gives exact quotients up to 2^32 - 1.
+     - vector 41 of tests/cases through the model and the design (run ``vectors``): pass;
+       a unit run of the divider on 4,294,966,295,000 / 1,000 and five more quotients above
+       2,863,311,530: exact
+   * - R4
+     - ``axi_phase`` is timed only against ``ctl_clk`` with 1,250 ps, so a core-clock master
+       could see its toggle one core edge late and take the wrong phase.
+     - medium
+     - Open. On layout run 4 the pin toggles 426 ps after the control edge at SS (358 ps
+       at the earliest), so a budget of 650 ps against ``clk`` holds with 134 ps to spare; the
+       SDC does not yet hold it there, and the interface does not name the sampling edge.
+     - static timing of layout run 4 with that output delay added: +134 ps setup, +348 ps hold
+   * - R5
+     - In the cycle in which the synchronized core reset takes effect, ``ack_ready`` is still 1,
+       so an event can be accepted at the edge that clears the port register.
+     - high
+     - Open. The ready registers must fall a cycle before the logic behind them is reset.
+     - reasoning on the RTL; no test, listed as open in the README

@@ -184,9 +184,14 @@ Otherwise (congestion avoidance), with every other field unchanged:
 
 The window floor ``MIN_CWND`` keeps a run of congestion events from driving the window to 0;
 the zero-divisor rule above then only applies to a state word written with a window of 0.
-The time unit of the cubic term is 1024 us and the product is shifted right by 19 bits, so
-``CUBIC_C`` = 410 (0.4) gives a cubic term of about 711 bytes per second cubed, that is
-C = 0.4 segments per second cubed for a segment of about 1,780 bytes.
+The time unit of the cubic term is 1024 us and the product is shifted right by 19 bits.
+Note that the shift does not divide by the 1024 of the UQ0.10 format, so ``CUBIC_C`` = 410
+gives a cubic term of about 728,000 bytes per second cubed: about 410 segments of 1,780 bytes,
+not the 0.4 segments per second cubed of the usual CUBIC constant.
+A shift of 29 would give the usual constant, but K then exceeds the 10-bit field and the 20-bit
+elapsed time for ordinary windows (a loss at 100 segments needs K of about 4.2 s, against a time
+field that wraps at 1.05 s), so that change also needs a wider epoch time in the state word.
+The block as built keeps the shift of 19, and this is listed as open in the README.
 ``CUBIC_BETA`` = 717 is beta = 0.7.
 A ``CUBIC_C`` of 0 is refused by the control port; the definition above still gives 1023 for
 it.

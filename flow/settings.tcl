@@ -1,10 +1,10 @@
 # Layout settings of gharial_cce, by stage (lengths in um, times in ps)
 
-# Floorplan. Until the outline is frozen, the core is sized from the netlist at the
-# starting utilization; core_size {width height} then holds it.
+# Floorplan. The outline was sized from the netlist at the starting utilization and
+# is frozen with the RTL (commit 77d7572); an empty core_size sizes it again.
 set utilization 0.53
 set aspect_ratio 1.5
-set core_size {}
+set core_size {267.30 178.20}
 set core_margin 2.16
 set sram_master fakeram_256x128
 # Channel between the face-to-face SRAMs of a bank, and the gap in the middle

@@ -43,40 +43,27 @@ SRAM model and are estimates. The record of each run is in `runs/`.
 
 **Status.** Layout run 4 is signed off: `signoff run signoff/gharial_cce.toml -j 4 --record`
 on commit 78753ac ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable). Every target above is met. The standard-cell count is above
-the statement of work's estimate of 50,000, within the 100,000 ceiling; the reason is in the
-specification, section Budgets. Open and known weak: the credit path from the ingress to the
-egress counters is one cycle across the die (met with +44 ps overall, but the RTL could register
-it); the clk skew of 74 ps counting the SRAM clock pins leaves 6 ps to the limit; hold has
-3.7 ps of margin at FF; DRC ran on 107 of the 532 windows that the sign-off command draws; the
-power figures are estimates on the abstract SRAM model. The run excerpts are in
-`runs/signoff-run4.txt` and `runs/measure-run4.txt`.
+faults and record not applicable), and every target in the table is met. The run excerpts are in
+`runs/signoff-run4.txt` and `runs/measure-run4.txt`. `make ci` passed on a fresh clone of commit
+95763eb (6 passed, 0 failed, 8 minutes).
 
-## Repository
+**RTL freeze.** The RTL is frozen at commit 77d7572, and with it the outline: a die of 271.62 x
+182.52 um around a core of 267.30 x 178.20 um (3:2, 53.0% at the floorplan from the placed cell
+area and the SRAMs), held by `core_size` in `flow/settings.tcl`. After the freeze a change to
+the RTL needs a reason from a report, a review or a failing test.
 
-| folder | content |
-|---|---|
-| `rtl/` | the RTL, one module per file (`gharial_cce.sv` is the top) |
-| `model/` | the bit-exact reference model and the SRAM's behavioural model |
-| `tb/` | the self-checking testbench and its run list |
-| `tests/cases/` | hand-checked vectors for the model and the bench |
-| `constraints/` | SDC of the functional and the scan-shift mode |
-| `flow/` | the layout scripts by stage, their settings and the pin order |
-| `tools/` | everything that names a particular tool: make include, synthesis script, versions |
-| `scripts/` | the project's own measurements and checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface specification, integration notes, design review |
-| `runs/` | the table of layout runs, a record of each run that decided something, the picture |
+**Open.** These stand against the signed-off design and are recorded in `doc/design_review.rst`:
 
-## Building
-
-The flow needs the tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator and the
-sign-off command `signoff`, which judges the design.
-The build folder is `build/`.
-
-| command | what it does |
-|---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the model check, the flow through global placement with its checks, equivalence of that netlist with the RTL, the floorplan and scan target check, and sign-off's early checks |
-| `make handoff` | synthesis to GDS, with the LEF, Liberty per corner, netlist, SPEF, SDC and the picture |
-| `make signoff` | `make handoff`, the whole sign-off run and the project's own measurements |
-| `make measure` | pin order against the LEF, SLVT and gated-flop shares, clock insertion and skew, power ratios |
+- The scaling of the cubic term (a shift of 19 without the 1024 of the UQ0.10 format) makes
+  `CUBIC_C` = 410 about 410 segments per second cubed instead of the usual 0.4. The usual
+  constant needs a shift of 29, and then a wider K and epoch time than the 20-bit time field
+  allows (review cases R1 and R2).
+- `ack_ready` is still 1 in the cycle in which the synchronized core reset takes effect, so
+  an event offered then is accepted and lost (review case R5).
+- `axi_phase` is timed against `ctl_clk` only; on layout run 4 it would meet a 650 ps budget
+  against `clk` with 134 ps to spare, but the SDC does not hold it there (review case R4).
+- The cell count, 84,334 placed, is above the estimate of 50,000 (specification, Budgets).
+- The credit path from the ingress to the egress counters is one cycle across the die; it is
+  met, but the RTL could register it. The clk skew of 74 ps counting the SRAM clock pins leaves
+  6 ps, and hold at FF 3.7 ps. The sign-off DRC ran on 107 of the die's 532 windows. The power
+  figures rest on the abstract SRAM model and are estimates.
