@@ -45,7 +45,7 @@ SRAM model and are estimates. The record of each run is in `runs/`.
 on commit 78753ac ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable), and every target in the table is met. The run excerpts are in
 `runs/signoff-run4.txt` and `runs/measure-run4.txt`. `make ci` passed on a fresh clone of commit
-95763eb (6 passed, 0 failed, 8 minutes).
+56ed20a (6 passed, 0 failed, 9 minutes).
 
 **RTL freeze.** The RTL is frozen at commit 77d7572, and with it the outline: a die of 271.62 x
 182.52 um around a core of 267.30 x 178.20 um (3:2, 53.0% at the floorplan from the placed cell
