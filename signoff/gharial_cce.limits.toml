@@ -67,3 +67,10 @@ max = 30
 [[goal]]
 figure = "bench_repeat_gap_max_cycles"
 max = 26
+
+# Outline: a 3:2 die at 53% starting utilization. The RTL frozen for layout run 4 gave a die
+# of 271.62 x 182.52 um (49,576 um2); the ceiling leaves 5% for the widened CUBIC datapath,
+# after which the outline is sized again at 53% from the new synthesis.
+[[goal]]
+figure = "die_area_um2"
+max = 52000
