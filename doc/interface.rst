@@ -230,3 +230,42 @@ its place in the queue: it sees the state left by every event ahead of it and ev
 sees its result.
 The order between an access and ACK events accepted while the access is pending is free.
 An access produces no update.
+
+Connection words
+----------------
+
+READ and WRITE move a connection's 128-bit state and filter words whole: bit ``n`` of a word is
+bit ``n mod 32`` of ``ACCESS_STATE(n / 32)`` or ``ACCESS_FILTER(n / 32)``.
+Bit 127 of the state word (``ACCESS_STATE3`` bit 31) selects the algorithm, 0 for CUBIC and 1
+for BBR, and the meaning of both words follows it.
+The fields and the arithmetic that writes them are in the Gharial-CCE specification, section
+State and filter words; the CUBIC words show in the access registers as below.
+
+.. table:: CUBIC words in the access registers
+
+   ================  =======  =========  ==========================================================
+   register          bits     field      meaning
+   ================  =======  =========  ==========================================================
+   ACCESS_STATE0     [31:0]   cwnd       congestion window, bytes
+   ACCESS_STATE1     [31:0]   ssthresh   slow-start threshold, bytes
+   ACCESS_STATE2     [31:0]   w_max      window before the last congestion event, bytes
+   ACCESS_STATE3     [19:0]   last       arrival time of the connection's last event, us
+   ACCESS_STATE3     [30:20]  --         reserved: 0 after an event, ignored by it
+   ACCESS_STATE3     [31]     algorithm  0
+   ACCESS_FILTER0    [31:0]   elapsed    time since the last congestion event, us; saturates at
+                                         2^32 - 1
+   ACCESS_FILTER1    [21:0]   k          time from the last congestion event to regain w_max,
+                                         units of 1,024 us
+   ACCESS_FILTER1    [31:22]  --         reserved: 0 after a CUBIC event, ignored by it
+   ACCESS_FILTER2-3  [31:0]   --         reserved: 0 after a CUBIC event, ignored by it
+   ================  =======  =========  ==========================================================
+
+INIT with bit 8 at 0 writes cwnd = ``INIT_CWND`` of the active bank, ssthresh = 0xFFFF_FFFF and
+every other field of both words 0, so a READ then shows elapsed 0 and k 0.
+Each CUBIC event writes its own arrival time into ``last``; the next event of the connection
+adds the difference of the arrival times, modulo 2^20, to ``elapsed``, and a congestion event sets
+``elapsed`` to 0 and a new ``k``.
+A WRITE sets these fields like any other, so the next event measures its step from the written
+``last`` and adds it to the written ``elapsed``.
+A WRITE that changes a connection's algorithm should also write a filter word in the layout of
+the new algorithm; a filter word of 0 is the start of either.

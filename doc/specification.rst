@@ -70,7 +70,10 @@ Number formats
    ===============  ================  =========================================================
    quantity         format            note
    ===============  ================  =========================================================
-   time             20-bit unsigned   microseconds, wraps at 2^20 us (about 1.05 s)
+   arrival time     20-bit unsigned   microseconds, wraps at 2^20 us (about 1.05 s)
+   elapsed time     32-bit unsigned   CUBIC, microseconds since the last congestion event;
+                                      saturates at 2^32 - 1 us (about 71.6 minutes)
+   cubic time unit  22-bit unsigned   CUBIC, units of 1,024 us (``tu`` and ``k``)
    window           32-bit unsigned   bytes
    rate             UQ16.8            bytes per microsecond, 24 bits
    CUBIC constants  UQ0.10            ``CUBIC_C``, ``CUBIC_BETA``
@@ -80,11 +83,11 @@ Number formats
 
 Every product and quotient truncates toward zero, every sum saturates at the range of its
 result, and the cube root is the integer floor.
-A difference of two times is taken modulo 2^20 (modulo 2^16 for filter stamps), so an elapsed
-time is always between 0 and 2^20 - 1 us.
-An elapsed time of more than 2^20 - 1 us therefore reads short: the block keeps no epoch counter
-wider than the time field, and the transport engine is expected to deliver at least one ACK per
-connection per second for the CUBIC curve to stay exact.
+A difference of two arrival times is taken modulo 2^20 (modulo 2^16 for filter stamps), so the
+step from one event of a connection to the next is between 0 and 2^20 - 1 us.
+The CUBIC elapsed time adds up these steps from the last congestion event in 32 bits, so it does
+not wrap with the arrival time; two events of one connection more than 2^20 - 1 us apart advance
+it by their gap modulo 2^20 (section Arithmetic, CUBIC).
 ``sat32(x)`` below means ``min(x, 2^32 - 1)`` and ``sat24(x)`` means ``min(x, 2^24 - 1)``.
 
 The results of this section are defined by the reference model (model/cce_model_pkg.sv), which
@@ -98,17 +101,16 @@ Bit 127 of the state word selects the algorithm (0 for CUBIC, 1 for BBR).
 
 .. table:: CUBIC state word
 
-   ==========  ===============  =============================================
+   ==========  ===============  ==================================================
    bits        field            meaning
-   ==========  ===============  =============================================
+   ==========  ===============  ==================================================
    [31:0]      cwnd             congestion window, bytes
    [63:32]     ssthresh         slow-start threshold, bytes
    [95:64]     w_max            window before the last reduction, bytes
-   [115:96]    epoch_start      time of the last reduction, us
-   [125:116]   k                time to regain w_max, units of 1024 us
-   [126]       reserved         written as 0
+   [115:96]    last             arrival time of the connection's last event, us
+   [126:116]   reserved         written as 0
    [127]       algorithm        0
-   ==========  ===============  =============================================
+   ==========  ===============  ==================================================
 
 .. table:: BBR state word
 
@@ -125,11 +127,28 @@ Bit 127 of the state word selects the algorithm (0 for CUBIC, 1 for BBR).
    [127]       algorithm        1
    ==========  ===============  =============================================
 
-The filter word holds the three samples of the BBR bandwidth filter.
+The meaning of the filter word depends on the algorithm bit of the state word.
+For a BBR connection it holds the three samples of the bandwidth filter.
 Sample ``i`` (0 to 2) has its value (UQ16.8) in bits [40i+23:40i] and its stamp in bits
 [40i+39:40i+24].
 Bits [127:120] are reserved and written as 0 by a BBR event.
-A CUBIC event writes its filter word back unchanged.
+
+A CUBIC connection has no bandwidth filter, and its filter word holds the epoch, the time since
+its last congestion event:
+
+.. table:: CUBIC filter word
+
+   ==========  ===============  ================================================================
+   bits        field            meaning
+   ==========  ===============  ================================================================
+   [31:0]      elapsed          time since the last congestion event, us; saturates at
+                                2^32 - 1 (about 71.6 minutes)
+   [53:32]     k                time from the last congestion event to regain w_max, units of
+                                1,024 us
+   [127:54]    reserved         written as 0 by a CUBIC event
+   ==========  ===============  ================================================================
+
+Each event writes the filter word in the layout of its own algorithm.
 
 The default words, written by the initialization sweep after a core reset and by the INIT
 access, are:
@@ -151,29 +170,61 @@ Primed names are the values written back.
 CUBIC
 -----
 
-An event with ``loss`` or ``ecn`` set is a congestion event:
+The window follows the cubic function of "CUBIC for Fast and Long-Distance Networks" (RFC 9438),
+section 4.2: W(t) = C (t - K)^3 + W_max with K = cbrt(W_max (1 - beta) / C), where t is the time
+since the last congestion event in seconds, windows are in segments, C = ``CUBIC_C`` / 1024
+segments per second cubed and beta = ``CUBIC_BETA`` / 1024.
+The reset values 410 and 717 give C = 0.4004 and beta = 0.7002, the usual 0.4 and 0.7 within
+the 1/1024 of the format.
+
+The block counts windows in bytes, and the segment of the formula is fixed at 1,460 bytes (MSS).
+That is the segment in which the reset value of ``INIT_CWND`` is counted (14,600 = 10 x 1,460),
+the payload of a 1,500-byte Ethernet frame under 40 bytes of IPv4 and TCP headers, and a fixed
+value keeps the scale of the cubic term a constant multiply in the lane; it is not a register.
+Time in the cubic term counts in units of 1,024 us.
+One unit of ``CUBIC_C`` is then C * MSS * (1.024 ms)^3 = (1/1024) * 1,460 * 1.073741824e-9 =
+1.530914e-9 bytes per unit cubed, which the lane takes as 421 / 2^38 = 1.531590e-9, 0.044 %
+above it (C itself is quantized to 1/1024, 0.1 % of its usual value).
+The scale ``cs = cfg.c * 421`` (19 bits) is made in the lane from ``CUBIC_C`` as the sum of five
+shifted copies (421 = 256 + 128 + 32 + 4 + 1), with no register of its own.
+
+Every CUBIC event takes the step since the connection's last event and writes its own arrival
+time back:
 
 .. code-block:: none
 
-   w_max'       = s.cwnd
-   cwnd'        = max(cfg.min_cwnd, floor(s.cwnd * cfg.beta / 1024))
-   ssthresh'    = cwnd'
-   epoch_start' = e.arrival
-   dw           = w_max' - cwnd'    if w_max' > cwnd',  else 0
-   k'           = the largest q in 0..1023 with  cfg.c * q^3 <= dw * 2^19
+   step  = (e.arrival - s.last) mod 2^20
+   last' = e.arrival
+   cs    = cfg.c * 421
 
-Otherwise, while ``s.cwnd < s.ssthresh`` (slow start), ``cwnd' = sat32(s.cwnd + e.bytes)``.
-
-Otherwise (congestion avoidance), with every other field unchanged:
+An event with ``loss`` or ``ecn`` set is a congestion event and starts a new epoch:
 
 .. code-block:: none
 
-   t      = (e.arrival - s.epoch_start) mod 2^20
-   tu     = floor(t / 1024)
-   d      = |tu - s.k|
-   term   = floor(cfg.c * d^3 / 2^19)
-   target = sat32(s.w_max + term)        if tu >= s.k
-            max(0, s.w_max - term)       if tu <  s.k
+   w_max'    = s.cwnd
+   cwnd'     = max(cfg.min_cwnd, floor(s.cwnd * cfg.beta / 1024))
+   ssthresh' = cwnd'
+   dw        = w_max' - cwnd'    if w_max' > cwnd',  else 0
+   k'        = the largest q in 0 .. 2^22 - 1 with  cs * q^3 <= dw * 2^38
+   elapsed'  = 0
+
+Any other event advances the epoch and keeps k:
+
+.. code-block:: none
+
+   elapsed'  = min(f.elapsed + step, 2^32 - 1)
+   k'        = f.k
+
+and then, while ``s.cwnd < s.ssthresh`` (slow start), ``cwnd' = sat32(s.cwnd + e.bytes)``.
+Otherwise (congestion avoidance), with ssthresh and w_max unchanged:
+
+.. code-block:: none
+
+   tu     = floor(elapsed' / 1024)                                  (22 bits)
+   d      = min(|tu - k'|, 2^21 - 1)
+   term   = floor( floor(cs * d / 2^10) * floor(d * d / 2^10) / 2^18 )    (30 x 32 bits)
+   target = sat32(s.w_max + term)        if tu >= k'
+            max(0, s.w_max - term)       if tu <  k'
    if target > s.cwnd:
        num  = (target - s.cwnd) * e.bytes               (exact, 64 bits)
        inc  = 2^32 - 1                     if s.cwnd = 0
@@ -182,19 +233,56 @@ Otherwise (congestion avoidance), with every other field unchanged:
    else:
        cwnd' = s.cwnd
 
+The filter word written back is ``{74'b0, k', elapsed'}``.
 The window floor ``MIN_CWND`` keeps a run of congestion events from driving the window to 0;
 the zero-divisor rule above then only applies to a state word written with a window of 0.
-The time unit of the cubic term is 1024 us and the product is shifted right by 19 bits.
-Note that the shift does not divide by the 1024 of the UQ0.10 format, so ``CUBIC_C`` = 410
-gives a cubic term of about 728,000 bytes per second cubed: about 410 segments of 1,780 bytes,
-not the 0.4 segments per second cubed of the usual CUBIC constant.
-A shift of 29 would give the usual constant, but K then exceeds the 10-bit field and the 20-bit
-elapsed time for ordinary windows (a loss at 100 segments needs K of about 4.2 s, against a time
-field that wraps at 1.05 s), so that change also needs a wider epoch time in the state word.
-The block as built keeps the shift of 19, and this is listed as open in the README.
-``CUBIC_BETA`` = 717 is beta = 0.7.
-A ``CUBIC_C`` of 0 is refused by the control port; the definition above still gives 1023 for
-it.
+``term`` is C * MSS * (t - K)^3 in bytes, with t and K in time units, so the target is W(t) of
+the formula in bytes within the bounds below.
+
+The 22 bits of k cover the largest reduction of the format.
+With ``CUBIC_C`` at least 1 (cs at least 421) and dw below 2^32, a root q has
+q^3 <= dw * 2^38 / cs < 2^70 / 421, so k is at most 1,410,173 units (1,444 s), below 2^21; this
+root is that of ``CUBIC_C`` = 1, ``CUBIC_BETA`` = 0, ``MIN_CWND`` = 0 and a window of 2^32 - 1.
+A ``CUBIC_C`` of 0 is refused by the control port; the definition still gives 2^22 - 1 for it.
+
+The clamp of d at 2^21 - 1 never changes the target.
+After K, a distance above 2^21 - 1 with cs at least 421 gives floor(cs * d / 2^10) >= 862,207
+and floor(d^2 / 2^10) >= 4,294,963,200, so term >= 14,126,386,016 > 2^32 and the target
+saturates with or without the clamp.
+Before K, k - tu <= k < 2^21 for every k that a congestion event writes; the clamp can only act
+on a k above 2^21 - 1 written by a state access, and the term is then above 2^32 with or without
+it, so the target is 0.
+
+The target differs from W(t) of the formula for three reasons, each bounded:
+
+- The truncations inside ``term`` lose less than (cs * d + d^2) / 2^28 + 1 bytes, since each of
+  the two inner floors takes less than 1 off its factor and the last floor less than 1 byte:
+  under 2 bytes for d <= 1,000 units (about 1 s) with ``CUBIC_C`` = 410.
+- The time unit: tu is up to one unit below t, and k up to one unit below the exact root, so d is
+  off by less than one unit, which moves the target by up to 3 * cs * d^2 / 2^38 bytes per
+  unit (1.9 bytes at d = 1,000 with ``CUBIC_C`` = 410).
+- The scale is 0.044 % above C * MSS, which adds 0.044 % of the term and makes K a third of that
+  shorter; dw is a whole number of bytes, less than 1 byte above W_max (1 - beta).
+
+The model check (tests/model_check_tb.sv) compares the model with the formula for five values of
+``CUBIC_C``, four of ``CUBIC_BETA``, eight windows from 2 segments to 2^32 - 1 bytes and elapsed
+times from 0 to 3 K and up to 2^32 - 1 us, within the sum of these bounds.
+
+For a loss at 100 segments with the reset constants (cwnd 146,000 bytes): cwnd' =
+floor(146,000 * 717 / 1024) = 102,228, dw = 43,772 bytes (29.98 segments), and
+172,610 * 4,115^3 = 12,027,502,925,233,750 <= 43,772 * 2^38 = 12,031,955,742,752,768 <
+172,610 * 4,116^3, so k' = 4,115 units (4.214 s), against K = cbrt(29.98 / 0.4004) = 4.2149 s.
+The targets are then 102,246 bytes at t = 0 (the formula gives 102,228.5), 126,579 at 1 s
+(126,576.4), 139,656 at 2 s (139,648.4), 146,000 in the unit of k and 149,330 at 6 s
+(149,325.4).
+
+Two events of one connection more than 2^20 - 1 us apart advance the elapsed time by their gap
+modulo 2^20 us, short by whole multiples of 1,048,576 us, because the step is taken modulo 2^20:
+the block cannot see the lost periods, since arrival times are 20 bits.
+This follows the direction of "CUBIC for Fast and Long-Distance Networks" (RFC 9438),
+section 5.8, under which idle periods are not counted in t.
+A connection whose events are never more than 2^20 - 1 us apart has an exact elapsed time for
+any length of epoch, up to the saturation at 2^32 - 1 us.
 
 The update record of a CUBIC event carries cwnd' and a pacing rate of 0 (not paced).
 
@@ -315,6 +403,10 @@ An ACK event needs a credit to issue, and the credit comes back when its update 
 The issue decision also needs the shared cube-root unit for an event with ``loss`` or ``ecn``
 set: such an event reserves the unit at issue for 12 cycles, and another congestion event of
 either lane waits until the reservation ends.
+The unit takes cs (19 bits) and dw (32 bits) from the event's s5 and finds the 22-bit root two
+bits per cycle in 11 cycles; the lane takes the root in the cycle after the last step (the
+event's s17), in which the next root may already start, and holds it for the commit, so
+congestion events issue at least 11 + 1 = 12 cycles apart.
 The algorithm is not known at issue, so a BBR event with a flag set also reserves the unit.
 
 Control port and constants

@@ -93,20 +93,61 @@ package cce_model_pkg;
     return s;
   endfunction
 
-  // Largest q in 0..1023 with c * q^3 <= dw * 2^19; 1023 for c = 0
-  function automatic logic [9:0] cube_root(input logic [9:0] c, input logic [31:0] dw);
-    logic [63:0] bound;
-    logic [63:0] trial;
-    logic [9:0] q;
-    bound = {32'd0, dw} << 19;
+  // Scale of the cubic term: cs = c * CUBIC_SCALE bytes per (1,024 us)^3 in units of 2^-CUBIC_SHIFT
+  localparam int CUBIC_SCALE = 421;
+  localparam int CUBIC_SHIFT = 38;
+  localparam logic [20:0] MAX_DISTANCE = 21'h1F_FFFF;
+
+  function automatic logic [18:0] cubic_scale(input logic [9:0] c);
+    return 19'({9'd0, c} * 19'(CUBIC_SCALE));
+  endfunction
+
+  // Largest q in 0..2^22 - 1 with cs * q^3 <= dw * 2^38, by a search over the bits of q from the
+  // top; 2^22 - 1 for cs = 0
+  function automatic logic [21:0] cube_root(input logic [18:0] cs, input logic [31:0] dw);
+    logic [127:0] bound;
+    logic [127:0] trial;
+    logic [21:0] q;
+    bound = {96'd0, dw} << CUBIC_SHIFT;
     q = '0;
-    for (int b = 9; b >= 0; b--) begin
-      trial = {54'd0, q} | (64'd1 << b);
-      if ({54'd0, c} * trial * trial * trial <= bound) begin
-        q = trial[9:0];
+    for (int b = 21; b >= 0; b--) begin
+      trial = {106'd0, q} | (128'd1 << b);
+      if ({109'd0, cs} * trial * trial * trial <= bound) begin
+        q = trial[21:0];
       end
     end
     return q;
+  endfunction
+
+  // Cubic term for a distance of d time units: the three truncated products of the Arithmetic section
+  function automatic logic [63:0] cubic_term(input logic [18:0] cs, input logic [20:0] d);
+    logic [39:0] cs_d;
+    logic [41:0] d_d;
+    logic [61:0] product;
+    cs_d = {21'd0, cs} * {19'd0, d};
+    d_d = {21'd0, d} * {21'd0, d};
+    product = {32'd0, cs_d[39:10]} * {30'd0, d_d[41:10]};
+    return {2'd0, product} >> (CUBIC_SHIFT - 20);
+  endfunction
+
+  // Target window of an avoidance event at elapsed time el (us) from the epoch, with k in time units
+  function automatic logic [31:0] cubic_window(input logic [18:0] cs, input logic [31:0] w_max,
+      input logic [21:0] k_time, input logic [31:0] el);
+    logic [21:0] tu;
+    logic [21:0] distance;
+    logic [20:0] d;
+    logic [63:0] term;
+    tu = el[31:10];
+    distance = tu >= k_time ? tu - k_time : k_time - tu;
+    d = distance > {1'b0, MAX_DISTANCE} ? MAX_DISTANCE : distance[20:0];
+    term = cubic_term(cs, d);
+    if (tu >= k_time) begin
+      return sat32({64'd0, term} + {96'd0, w_max});
+    end
+    if (term >= {32'd0, w_max}) begin
+      return '0;
+    end
+    return w_max - term[31:0];
   endfunction
 
   function automatic logic [31:0] cubic_increment(input logic [31:0] target, input logic [31:0] cwnd, input logic [31:0] bytes);
@@ -128,64 +169,58 @@ package cce_model_pkg;
   endfunction
 
   function automatic void cubic_event(input ack_event_t ev, input consts_t k,
-      input logic [127:0] s, output logic [127:0] s_out);
+      input logic [127:0] s, input logic [127:0] f, output logic [127:0] s_out, output logic [127:0] f_out);
     logic [31:0] cwnd;
     logic [31:0] ssthresh;
     logic [31:0] w_max;
-    logic [19:0] epoch_start;
-    logic [9:0] k_time;
-    logic [19:0] t;
-    logic [9:0] tu;
-    logic [9:0] d;
-    logic [63:0] term;
+    logic [19:0] last;
+    logic [19:0] step;
+    logic [31:0] elapsed;
+    logic [21:0] k_time;
+    logic [18:0] cs;
     logic [31:0] target;
     cwnd = s[31:0];
     ssthresh = s[63:32];
     w_max = s[95:64];
-    epoch_start = s[115:96];
-    k_time = s[125:116];
+    last = s[115:96];
+    elapsed = f[31:0];
+    k_time = f[53:32];
+    cs = cubic_scale(k.c);
+    step = ev.arrival - last;
     if (ev.loss || ev.ecn) begin
-      // congestion event
+      // congestion event: a new epoch
       w_max = cwnd;
       cwnd = sat32({64'd0, {32'd0, cwnd} * {54'd0, k.beta}} >> 10);
       if (cwnd < k.min_cwnd) begin
         cwnd = k.min_cwnd;
       end
       ssthresh = cwnd;
-      epoch_start = ev.arrival;
       if (w_max > cwnd) begin
-        k_time = cube_root(k.c, w_max - cwnd);
+        k_time = cube_root(cs, w_max - cwnd);
       end else begin
-        k_time = cube_root(k.c, 32'd0);
+        k_time = cube_root(cs, 32'd0);
       end
-    end else if (cwnd < ssthresh) begin
-      // slow start
-      cwnd = sat32({96'd0, cwnd} + {96'd0, ev.bytes});
+      elapsed = '0;
     end else begin
-      // congestion avoidance
-      t = ev.arrival - epoch_start;
-      tu = t[19:10];
-      if (tu >= k_time) begin
-        d = tu - k_time;
+      elapsed = sat32({96'd0, elapsed} + {108'd0, step});
+      if (cwnd < ssthresh) begin
+        // slow start
+        cwnd = sat32({96'd0, cwnd} + {96'd0, ev.bytes});
       end else begin
-        d = k_time - tu;
+        // congestion avoidance
+        target = cubic_window(cs, w_max, k_time, elapsed);
+        cwnd = sat32({96'd0, cwnd} + {96'd0, cubic_increment(target, cwnd, ev.bytes)});
       end
-      term = ({54'd0, k.c} * {54'd0, d} * {54'd0, d} * {54'd0, d}) >> 19;
-      if (tu >= k_time) begin
-        target = sat32({64'd0, {32'd0, w_max} + term});
-      end else if (term >= {32'd0, w_max}) begin
-        target = '0;
-      end else begin
-        target = w_max - term[31:0];
-      end
-      cwnd = sat32({96'd0, cwnd} + {96'd0, cubic_increment(target, cwnd, ev.bytes)});
     end
+    last = ev.arrival;
     s_out = '0;
     s_out[31:0] = cwnd;
     s_out[63:32] = ssthresh;
     s_out[95:64] = w_max;
-    s_out[115:96] = epoch_start;
-    s_out[125:116] = k_time;
+    s_out[115:96] = last;
+    f_out = '0;
+    f_out[31:0] = elapsed;
+    f_out[53:32] = k_time;
   endfunction
 
   function automatic void bbr_event(input ack_event_t ev, input consts_t k,
@@ -317,8 +352,7 @@ package cce_model_pkg;
     if (algorithm) begin
       bbr_event(ev, k, state_in, filter_in, state_out, filter_out);
     end else begin
-      cubic_event(ev, k, state_in, state_out);
-      filter_out = filter_in;
+      cubic_event(ev, k, state_in, filter_in, state_out, filter_out);
     end
     update = '0;
     update[9:0] = ev.conn;

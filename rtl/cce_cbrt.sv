@@ -1,8 +1,14 @@
-// Shared integer cube root: the largest q in 0..1023 with c * q^3 <= dw * 2^19, two bits
-// per cycle in five cycles after start. We keep c*Q^3, 3c*Q^2 and 3c*Q for the root Q
-// found so far, so the three trials c*(4Q+d)^3 for d = 1, 2, 3 and the next values are
-// sums of shifted registers. The bound is consumed from the top, six bits per cycle, so
-// each trial is compared with the bound shifted right by the weight of the remaining digits.
+// Shared integer cube root: the largest q in 0..2^22-1 with cs * q^3 <= dw * 2^38, two bits
+// per cycle in eleven cycles after start. The bound dw * 2^38 is consumed from the top, six
+// bits per cycle, so each trial is compared with the bound shifted right by the weight of the
+// remaining digits. We keep that shifted bound less cs*Q^3 (the remainder), 3cs*Q^2 and 3cs*Q
+// for the root Q found so far. The next six bits of the bound extend the remainder to
+// V = 64 remainder + bits, and the trial of digit d = 1, 2, 3 passes when V is at least
+// cs*(4Q+d)^3 - 64 cs*Q^3 = 16d 3cs*Q^2 + 4d^2 3cs*Q + d^3 cs, a sum of shifted registers.
+// The scale cs is 421 times the constant c. For c >= 1 the remainder and 3cs*Q^2 stay below
+// 2^51 and 3cs*Q below 2^36 in every step whose values are used again (the values after the
+// last step are not), so the registers hold them exactly. For cs = 0 every trial subtracts 0
+// and passes, whatever the remainder wraps to, so the root is 2^22 - 1.
 // A reservation counter tells the lanes when a congestion event may issue.
 module cce_cbrt (
   input  logic        clk,
@@ -11,18 +17,16 @@ module cce_cbrt (
   input  logic [1:0]  reserve,
   output logic        free,
   input  logic        start,
-  input  logic [9:0]  c,
+  input  logic [18:0] scale,
   input  logic [31:0] dw,
-  output logic [9:0]  root
+  output logic [21:0] root
 );
 
   import cce_pkg::*;
 
-  localparam int STEPS = 5;
-
   // reservation and step counters, clocked only while a root is reserved or running
   logic [3:0] reserve_count;
-  logic [2:0] steps_left;
+  logic [3:0] steps_left;
   logic       running;
   logic       count_enable;
   logic       count_clk;
@@ -49,27 +53,24 @@ module cce_cbrt (
   assign free = (reserve_count == '0);
 
   // step counter
-  logic       first_step;
-
   always_ff @(posedge count_clk) begin
     if (core_rst) begin
       steps_left <= '0;
     end else if (start) begin
-      steps_left <= 3'(STEPS);
+      steps_left <= 4'(CBRT_STEPS);
     end else if (running) begin
-      steps_left <= steps_left - 3'd1;
+      steps_left <= steps_left - 4'd1;
     end
   end
 
   assign running = (steps_left != '0);
-  assign first_step = (steps_left == 3'(STEPS));
 
-  // multiples of c, fixed for one root
+  // multiples of cs, fixed for one root
   logic        multiple_clk;
-  logic [9:0]  c_one;
-  logic [11:0] c_three;
-  logic [13:0] c_nine;
-  logic [14:0] c_twenty_seven;
+  logic [18:0] scale_one;
+  logic [20:0] scale_three;
+  logic [22:0] scale_nine;
+  logic [23:0] scale_twenty_seven;
 
   cce_icg #(.DRIVE(2)) u_multiple_gate (
     .clk(clk),
@@ -79,81 +80,84 @@ module cce_cbrt (
   );
 
   always_ff @(posedge multiple_clk) begin
-    c_one <= c;
-    c_three <= {1'b0, c, 1'b0} + 12'(c);
-    c_nine <= {1'b0, c, 3'b000} + 14'(c);
-    c_twenty_seven <= {1'b0, c, 4'b0000} + {2'b00, c, 3'b000} + {4'b0000, c, 1'b0} + 15'(c);
+    scale_one <= scale;
+    scale_three <= {1'b0, scale, 1'b0} + 21'(scale);
+    scale_nine <= {1'b0, scale, 3'b000} + 23'(scale);
+    scale_twenty_seven <= {1'b0, scale, 4'b0000} + {2'b00, scale, 3'b000} + {4'b0000, scale, 1'b0} + 24'(scale);
   end
 
   // iteration registers
   logic        iterate_clk;
-  logic [9:0]  root_partial;
-  logic [39:0] cube;
-  logic [31:0] square_three;
-  logic [21:0] linear_three;
-  logic [39:0] window;
-  logic        window_large;
-  logic [4:0]  bound_low;
+  logic [21:0] root_partial;
+  logic [50:0] remainder;
+  logic [50:0] square_three;
+  logic [35:0] linear_three;
+  logic [27:0] bound_low;
 
-  // trials c*(4Q+d)^3 = 64 cube + 16 d square_three + 4 d^2 linear_three + d^3 c
-  logic [39:0] cube_shifted;
-  logic [39:0] trial_one;
-  logic [39:0] trial_two;
-  logic [39:0] trial_three;
-  logic [41:0] margin_one;
-  logic [41:0] margin_two;
-  logic [41:0] margin_three;
+  // V and its margins over the three trials, each in one sum so that the sign comes from one
+  // carry chain; V and every subtrahend are below 2^57
+  logic [56:0] extended;
+  logic [57:0] margin_one;
+  logic [57:0] margin_two;
+  logic [57:0] margin_three;
   logic        accept_one;
   logic        accept_two;
   logic        accept_three;
 
-  assign cube_shifted = {cube[33:0], 6'd0};
-  assign trial_one = cube_shifted + 40'({square_three, 4'd0}) + 40'({linear_three, 2'd0}) + 40'(c_one);
-  assign trial_two = cube_shifted + 40'({square_three, 5'd0}) + 40'({linear_three, 4'd0}) + 40'({c_one, 3'd0});
-  assign trial_three = cube_shifted + 40'({square_three, 5'd0}) + 40'({square_three, 4'd0}) + 40'({linear_three, 5'd0}) + 40'({linear_three, 2'd0}) + 40'(c_twenty_seven);
+  assign extended = {remainder, bound_low[27:22]};
+  assign margin_one = 58'(extended) - 58'({square_three, 4'd0}) - 58'({linear_three, 2'd0}) - 58'(scale_one);
+  assign margin_two = 58'(extended) - 58'({square_three, 5'd0}) - 58'({linear_three, 4'd0}) - 58'({scale_one, 3'd0});
+  assign margin_three = 58'(extended) - 58'({square_three, 5'd0}) - 58'({square_three, 4'd0}) - 58'({linear_three, 5'd0}) - 58'({linear_three, 2'd0}) - 58'(scale_twenty_seven);
 
-  // window minus trial, all in one sum so the sign comes from one carry chain
-  assign margin_one = 42'(window) - 42'(cube_shifted) - 42'({square_three, 4'd0}) - 42'({linear_three, 2'd0}) - 42'(c_one);
-  assign margin_two = 42'(window) - 42'(cube_shifted) - 42'({square_three, 5'd0}) - 42'({linear_three, 4'd0}) - 42'({c_one, 3'd0});
-  assign margin_three = 42'(window) - 42'(cube_shifted) - 42'({square_three, 5'd0}) - 42'({square_three, 4'd0}) - 42'({linear_three, 5'd0}) - 42'({linear_three, 2'd0}) - 42'(c_twenty_seven);
+  assign accept_one = !margin_one[57];
+  assign accept_two = !margin_two[57];
+  assign accept_three = !margin_three[57];
 
-  assign accept_one = window_large || !margin_one[41];
-  assign accept_two = window_large || !margin_two[41];
-  assign accept_three = window_large || !margin_three[41];
+  // Next values for each digit, kept to the widths of the registers. They are formed beside
+  // the margins, from the registers alone, so that the chosen digit only selects among them.
+  logic [50:0] square_three_one;
+  logic [50:0] square_three_two;
+  logic [50:0] square_three_three;
+  logic [35:0] linear_three_one;
+  logic [35:0] linear_three_two;
+  logic [35:0] linear_three_three;
 
-  // next values for the chosen digit
+  assign square_three_one = {square_three[46:0], 4'd0} + 51'({linear_three, 3'd0}) + 51'(scale_three);
+  assign square_three_two = {square_three[46:0], 4'd0} + 51'({linear_three, 4'd0}) + 51'({scale_three, 2'd0});
+  assign square_three_three = {square_three[46:0], 4'd0} + 51'({linear_three, 4'd0}) + 51'({linear_three, 3'd0}) + 51'(scale_twenty_seven);
+  assign linear_three_one = {linear_three[33:0], 2'd0} + 36'(scale_three);
+  assign linear_three_two = {linear_three[33:0], 2'd0} + 36'({scale_three, 1'b0});
+  assign linear_three_three = {linear_three[33:0], 2'd0} + 36'(scale_nine);
+
+  // The largest digit whose trial passes, one-hot. The subtrahend grows with d, so a trial
+  // that passes for d also passes for every smaller d.
+  logic        take_zero;
+  logic        take_one;
+  logic        take_two;
+  logic        take_three;
   logic [1:0]  digit;
-  logic [39:0] next_cube;
-  logic [31:0] next_square_three;
-  logic [21:0] next_linear_three;
-  logic [39:0] next_window;
+  logic [50:0] next_remainder;
+  logic [50:0] next_square_three;
+  logic [35:0] next_linear_three;
 
-  always_comb begin
-    if (accept_three) begin
-      digit = 2'd3;
-      next_cube = trial_three;
-      next_square_three = {square_three[27:0], 4'd0} + 32'({linear_three, 4'd0}) + 32'({linear_three, 3'd0}) + 32'(c_twenty_seven);
-      next_linear_three = {linear_three[19:0], 2'd0} + 22'(c_nine);
-    end else if (accept_two) begin
-      digit = 2'd2;
-      next_cube = trial_two;
-      next_square_three = {square_three[27:0], 4'd0} + 32'({linear_three, 4'd0}) + 32'({c_three, 2'd0});
-      next_linear_three = {linear_three[19:0], 2'd0} + 22'({c_three, 1'b0});
-    end else if (accept_one) begin
-      digit = 2'd1;
-      next_cube = trial_one;
-      next_square_three = {square_three[27:0], 4'd0} + 32'({linear_three, 3'd0}) + 32'(c_three);
-      next_linear_three = {linear_three[19:0], 2'd0} + 22'(c_three);
-    end else begin
-      digit = 2'd0;
-      next_cube = cube_shifted;
-      next_square_three = {square_three[27:0], 4'd0};
-      next_linear_three = {linear_three[19:0], 2'd0};
-    end
-  end
+  assign take_three = accept_three;
+  assign take_two = accept_two & ~accept_three;
+  assign take_one = accept_one & ~accept_two;
+  assign take_zero = ~accept_one;
+  assign digit = {accept_two, accept_three | take_one};
 
-  // The first step takes dw[4:0] as the next bound bits, later steps take zeros.
-  assign next_window = {window[33:0], (first_step ? {bound_low, 1'b0} : 6'd0)};
+  assign next_remainder = ({51{take_three}} & margin_three[50:0])
+                        | ({51{take_two}} & margin_two[50:0])
+                        | ({51{take_one}} & margin_one[50:0])
+                        | ({51{take_zero}} & extended[50:0]);
+  assign next_square_three = ({51{take_three}} & square_three_three)
+                           | ({51{take_two}} & square_three_two)
+                           | ({51{take_one}} & square_three_one)
+                           | ({51{take_zero}} & {square_three[46:0], 4'd0});
+  assign next_linear_three = ({36{take_three}} & linear_three_three)
+                           | ({36{take_two}} & linear_three_two)
+                           | ({36{take_one}} & linear_three_one)
+                           | ({36{take_zero}} & {linear_three[33:0], 2'd0});
 
   cce_icg #(.DRIVE(4)) u_iterate_gate (
     .clk(clk),
@@ -162,22 +166,21 @@ module cce_cbrt (
     .gated_clk(iterate_clk)
   );
 
+  // The start takes dw[31:28] as the first remainder, since no digit has been found yet, and
+  // keeps dw[27:0] to be consumed six bits per step; after the fifth step only zeros follow.
   always_ff @(posedge iterate_clk) begin
     if (start) begin
       root_partial <= '0;
-      cube <= '0;
+      remainder <= 51'(dw[31:28]);
       square_three <= '0;
       linear_three <= '0;
-      window <= 40'(dw[31:5]);
-      window_large <= 1'b0;
-      bound_low <= dw[4:0];
+      bound_low <= dw[27:0];
     end else begin
-      root_partial <= {root_partial[7:0], digit};
-      cube <= next_cube;
+      root_partial <= {root_partial[19:0], digit};
+      remainder <= next_remainder;
       square_three <= next_square_three;
       linear_three <= next_linear_three;
-      window <= next_window;
-      window_large <= window_large || (window[39:34] != 6'd0);
+      bound_low <= {bound_low[21:0], 6'd0};
     end
   end
 

@@ -1,9 +1,11 @@
 // Result select and commit register of one lane. The event's kind is decoded from its slot in
 // s22 and registered, so that in s23 the new state and filter words are chosen by registered
-// selects. In s24 the commit register drives the SRAM write of both words of the event's bank,
-// the update record of an ACK event and the answer of an access. After core reset the same
-// registers run the sweep, which writes the default CUBIC word and a zero filter word to every
-// address of both banks in the lane's write cycles.
+// selects. A CUBIC event's filter word is built here: the elapsed time that its slot carries,
+// and k, which is the new root after a congestion event and the carried k otherwise. In s24
+// the commit register drives the SRAM write of both words of the event's bank, the update
+// record of an ACK event and the answer of an access. After core reset the same registers run
+// the sweep, which writes the default CUBIC word and a zero filter word to every address of
+// both banks in the lane's write cycles.
 module cce_commit #(parameter logic LANE = 1'b0) (
   input  logic             clk,
   input  logic             core_rst,
@@ -22,6 +24,7 @@ module cce_commit #(parameter logic LANE = 1'b0) (
   input  logic [127:0]     carried_filter,
   input  logic [127:0]     carried_state,
   input  logic [127:0]     cubic_state,
+  input  logic [21:0]      cubic_root,
   input  logic [127:0]     bbr_state,
   input  logic [127:0]     bbr_filter,
   input  logic [127:0]     access_write_state,
@@ -92,6 +95,7 @@ module cce_commit #(parameter logic LANE = 1'b0) (
   logic       select_read;
   logic       select_bbr;
   logic       select_cubic;
+  logic       select_cubic_root;
   logic       default_algorithm;
   logic [9:1] select_conn;
   logic       select_loss;
@@ -116,6 +120,7 @@ module cce_commit #(parameter logic LANE = 1'b0) (
     select_read <= ~sweep_active & result_access & (result_command == ACCESS_READ);
     select_bbr <= ~sweep_active & ~result_access & result_algorithm;
     select_cubic <= ~sweep_active & ~result_access & ~result_algorithm;
+    select_cubic_root <= ~sweep_active & ~result_access & ~result_algorithm & (result_loss | result_ecn);
     default_algorithm <= ~sweep_active & result_init_algorithm;
     select_conn <= result_conn;
     select_loss <= result_loss;
@@ -151,6 +156,13 @@ module cce_commit #(parameter logic LANE = 1'b0) (
     end
   end
 
+  // CUBIC filter word: reserved bits, k and the elapsed time
+  logic [21:0]  cubic_k;
+  logic [127:0] cubic_filter;
+
+  assign cubic_k = select_cubic_root ? cubic_root : carried_filter[53:32];
+  assign cubic_filter = {74'd0, cubic_k, carried_filter[31:0]};
+
   // result select (s23)
   logic [127:0] next_state;
   logic [127:0] next_filter;
@@ -162,7 +174,8 @@ module cce_commit #(parameter logic LANE = 1'b0) (
                | ({128{select_bbr}} & bbr_state)
                | ({128{select_cubic}} & cubic_state);
     next_filter = ({128{select_write}} & access_write_filter)
-                | ({128{select_read | select_cubic}} & carried_filter)
+                | ({128{select_read}} & carried_filter)
+                | ({128{select_cubic}} & cubic_filter)
                 | ({128{select_bbr}} & bbr_filter);
   end
 

@@ -2,7 +2,8 @@
 // commit. An issued event reads its state and filter words in s1, takes them or the commit
 // register's words in s2, enters the arithmetic from the state register in s3 and commits in
 // s24. What the arithmetic does not carry (the filter word of a CUBIC event or a READ access,
-// the event's connection and flags) waits in the slot buffer from s3 to s23. The state word
+// the event's connection and flags) waits in the slot buffer from s3 to s23; for a CUBIC
+// event the filter word's elapsed time is replaced by the new one from s3. The state word
 // of a READ access waits in a register of its own, as the control port runs one access at a
 // time.
 module cce_lane #(parameter logic LANE = 1'b0) (
@@ -23,9 +24,9 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   input  logic                 cbrt_free,
   output logic                 cbrt_reserve,
   output logic                 cbrt_start,
-  output logic [9:0]           cbrt_c,
+  output logic [18:0]          cbrt_scale,
   output logic [31:0]          cbrt_dw,
-  input  logic [9:0]           cbrt_root,
+  input  logic [21:0]          cbrt_root,
   input  logic [127:0]         access_write_state,
   input  logic [127:0]         access_write_filter,
   output logic                 access_done,
@@ -234,8 +235,9 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   slot_t [SLOT_ENTRIES-1:0] slot_entry;
   slot_t                    slot_in;
   slot_t                    slot_out;
+  logic [31:0]              cubic_elapsed;
 
-  assign slot_in.filter = filter_s3;
+  assign slot_in.filter = cubic_valid ? {filter_s3[127:32], cubic_elapsed} : filter_s3;
   assign slot_in.conn = event_s3.ack.conn[9:1];
   assign slot_in.loss = event_s3.ack.loss;
   assign slot_in.ecn = event_s3.ack.ecn;
@@ -308,6 +310,7 @@ module cce_lane #(parameter logic LANE = 1'b0) (
 
   // arithmetic
   logic [127:0] cubic_state;
+  logic [21:0]  cubic_root;
   logic [127:0] bbr_state;
   logic [127:0] bbr_filter;
   logic         cubic_div_valid;
@@ -328,14 +331,17 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     .in_valid(cubic_valid),
     .in_ack(event_s3.ack),
     .in_state(state_s3),
+    .in_filter(filter_s3[53:0]),
     .in_consts(consts_s3),
     .out_state(cubic_state),
+    .out_elapsed(cubic_elapsed),
+    .out_root(cubic_root),
     .div_valid(cubic_div_valid),
     .div_dividend(cubic_div_dividend),
     .div_divisor(cubic_div_divisor),
     .div_quotient(div_quotient),
     .cbrt_start(cbrt_start),
-    .cbrt_c(cbrt_c),
+    .cbrt_scale(cbrt_scale),
     .cbrt_dw(cbrt_dw),
     .cbrt_root(cbrt_root)
   );
@@ -396,6 +402,7 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     .carried_filter(slot_out.filter),
     .carried_state(access_state),
     .cubic_state(cubic_state),
+    .cubic_root(cubic_root),
     .bbr_state(bbr_state),
     .bbr_filter(bbr_filter),
     .access_write_state(access_write_state),

@@ -14,7 +14,11 @@ package cce_pkg;
   // shared resources
   localparam int EGRESS_CREDITS = 14;
   localparam int LANE_QUEUE_DEPTH = 4;
-  localparam int CBRT_RESERVE = 12;
+  // The cube root takes CBRT_STEPS cycles after its start, and its root is read in the
+  // cycle after the last step, in which the next root may already start: congestion events
+  // therefore issue at least CBRT_STEPS + 1 cycles apart.
+  localparam int CBRT_STEPS = 11;
+  localparam int CBRT_RESERVE = CBRT_STEPS + 1;
   localparam int DIV_LATENCY = 10;
   localparam int MUL_LATENCY = 2;
 

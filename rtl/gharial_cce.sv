@@ -91,9 +91,9 @@ module gharial_cce (
   logic                   cbrt_free;
   logic [1:0]             cbrt_reserve;
   logic [1:0]             cbrt_start;
-  logic [1:0][9:0]        cbrt_c;
+  logic [1:0][18:0]       cbrt_scale;
   logic [1:0][31:0]       cbrt_dw;
-  logic [9:0]             cbrt_root;
+  logic [21:0]            cbrt_root;
 
   // The scan chains are stitched in the layout.
   assign scan_out = '0;
@@ -227,7 +227,7 @@ module gharial_cce (
     .cbrt_free(cbrt_free),
     .cbrt_reserve(cbrt_reserve[0]),
     .cbrt_start(cbrt_start[0]),
-    .cbrt_c(cbrt_c[0]),
+    .cbrt_scale(cbrt_scale[0]),
     .cbrt_dw(cbrt_dw[0]),
     .cbrt_root(cbrt_root),
     .access_write_state(access_write_state),
@@ -256,7 +256,7 @@ module gharial_cce (
     .cbrt_free(cbrt_free),
     .cbrt_reserve(cbrt_reserve[1]),
     .cbrt_start(cbrt_start[1]),
-    .cbrt_c(cbrt_c[1]),
+    .cbrt_scale(cbrt_scale[1]),
     .cbrt_dw(cbrt_dw[1]),
     .cbrt_root(cbrt_root),
     .access_write_state(access_write_state),
@@ -276,7 +276,7 @@ module gharial_cce (
     .reserve(cbrt_reserve),
     .free(cbrt_free),
     .start(cbrt_start[0] | cbrt_start[1]),
-    .c(cbrt_start[0] ? cbrt_c[0] : cbrt_c[1]),
+    .scale(cbrt_start[0] ? cbrt_scale[0] : cbrt_scale[1]),
     .dw(cbrt_start[0] ? cbrt_dw[0] : cbrt_dw[1]),
     .root(cbrt_root)
   );

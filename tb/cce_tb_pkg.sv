@@ -352,25 +352,30 @@ package cce_tb_pkg;
     return 64'(x_old);
   endfunction
 
+  // Arrival time of a CUBIC event whose elapsed time will be as near to wanted as one step allows
+  function automatic logic [19:0] cubic_arrival(input logic [127:0] state, input logic [127:0] filter,
+      input longint wanted);
+    longint step;
+    step = wanted - longint'(filter[31:0]);
+    if (step < 0) begin
+      step = 0;
+    end
+    if (step > 64'sh F_FFFF) begin
+      step = 64'sh F_FFFF;
+    end
+    return state[115:96] + 20'(step);
+  endfunction
+
   // The CUBIC target window of the Arithmetic section for an avoidance event at arrival
-  function automatic logic [31:0] cubic_target(input logic [127:0] state, input logic [9:0] c, input logic [19:0] arrival);
-    logic [19:0] elapsed;
-    logic [9:0] units;
-    logic [9:0] distance;
-    logic [63:0] term;
-    logic [63:0] sum;
-    elapsed = arrival - state[115:96];
-    units = elapsed[19:10];
-    distance = units >= state[125:116] ? units - state[125:116] : state[125:116] - units;
-    term = ({54'd0, c} * {54'd0, distance} * {54'd0, distance} * {54'd0, distance}) >> 19;
-    if (units >= state[125:116]) begin
-      sum = {32'd0, state[95:64]} + term;
-      return sum > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : sum[31:0];
-    end
-    if (term >= {32'd0, state[95:64]}) begin
-      return '0;
-    end
-    return state[95:64] - term[31:0];
+  function automatic logic [31:0] cubic_target(input logic [127:0] state, input logic [127:0] filter,
+      input logic [9:0] c, input logic [19:0] arrival);
+    logic [19:0] step;
+    logic [32:0] sum;
+    logic [31:0] elapsed;
+    step = arrival - state[115:96];
+    sum = {1'b0, filter[31:0]} + {13'd0, step};
+    elapsed = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    return cubic_window(cubic_scale(c), state[95:64], filter[53:32], elapsed);
   endfunction
 
   // Random ACK events; arrival times advance per connection

@@ -243,9 +243,12 @@ module gharial_cce_tb;
         end
       endcase
     end else begin
+      // CUBIC: an elapsed time at the start of the unit of k, one unit before or after, or anywhere
+      // in it, reached in steps of at most 2^20 - 1 us; or a congestion event
       case (rng.below(3))
-        0: arrival = state[115:96] + {state[125:116] + 10'(offset), 10'(rng.next())};
-        1: arrival = state[115:96] + {state[125:116] + 10'(offset), 10'd0};
+        0: arrival = cubic_arrival(state, filter, (longint'(filter[53:32]) + longint'(offset)) * 1024
+                                   + longint'(rng.below(1024)));
+        1: arrival = cubic_arrival(state, filter, (longint'(filter[53:32]) + longint'(offset)) * 1024);
         default: data[120] = 1'b1;
       endcase
     end
@@ -282,7 +285,8 @@ module gharial_cce_tb;
 
   // CUBIC: slow-start events that set the window, congestion events, and avoidance events whose
   // bytes leave the quotient's remainder at 0, at its largest value or anywhere
-  function automatic logic [127:0] divide_event(input logic [9:0] conn, input logic [127:0] state, input consts_t k);
+  function automatic logic [127:0] divide_event(input logic [9:0] conn, input logic [127:0] state,
+      input logic [127:0] filter, input consts_t k);
     logic [127:0] data;
     logic [31:0] cwnd;
     logic [31:0] target;
@@ -293,7 +297,6 @@ module gharial_cce_tb;
     logic [63:0] divisor_common;
     logic [63:0] modulus;
     logic [63:0] reduced;
-    logic [9:0] units;
     bit found;
     data = source.next_event(conn, 1'b0);
     cwnd = state[31:0];
@@ -314,13 +317,14 @@ module gharial_cce_tb;
     target = '0;
     arrival = '0;
     for (int attempt = 0; attempt < 6 && !found; attempt++) begin
+      // an elapsed time in the first units after k, a random step or the longest step
       case (rng.below(3))
-        0: units = state[125:116] + 10'(rng.below(8));
-        1: units = 10'(rng.next());
-        default: units = 10'd1023;
+        0: arrival = cubic_arrival(state, filter, (longint'(filter[53:32]) + longint'(rng.below(8))) * 1024
+                                   + longint'(rng.below(1024)));
+        1: arrival = state[115:96] + 20'(rng.next());
+        default: arrival = state[115:96] + 20'hF_FFFF;
       endcase
-      arrival = state[115:96] + {units, 10'(rng.next())};
-      target = cubic_target(state, k.c, arrival);
+      target = cubic_target(state, filter, k.c, arrival);
       found = target > cwnd;
     end
     if (!found) begin
@@ -508,7 +512,8 @@ module gharial_cce_tb;
     loss_allowed = (loss_every == 0) || (generated % loss_every == 0);
     if (shaped_arith) begin
       scoreboard.project_state(conn, state, filter);
-      data = state[127] ? filter_event(conn, filter, active_bank_now()) : divide_event(conn, state, active_bank_now());
+      data = state[127] ? filter_event(conn, filter, active_bank_now())
+                        : divide_event(conn, state, filter, active_bank_now());
       generated++;
       return;
     end
@@ -1445,15 +1450,11 @@ module gharial_cce_tb;
     final_checks(9000, 20);
   endtask
 
+  // Random constants but the CUBIC pair, which keeps its usual values (C 0.4, beta 0.7) so that
+  // CUBIC connections follow the usual curve; the arith and cbrt runs vary C and BETA
   function automatic consts_t random_constants();
     consts_t k;
     k = register_map::spec_reset_consts();
-    if (rng.chance(70)) begin
-      k.c = 10'd1 + 10'(rng.next() % 1023);
-    end
-    if (rng.chance(70)) begin
-      k.beta = 10'(rng.next());
-    end
     k.cwnd_gain = 10'(rng.next());
     case (rng.below(4))
       0: k.bw_window = 16'(1 + rng.below(8));
@@ -1788,36 +1789,47 @@ module gharial_cce_tb;
     final_checks(1000, 150);
   endtask
 
-  // K of congestion events whose dW is the least one with a chosen root q (c * q^3 just at or
-  // below dW * 2^19), or one less, where a wrong trial most often changes the root. With BETA 0
-  // the new window is MIN_CWND, so a window of MIN_CWND + dW gives that dW; K is read back from
-  // ACCESS_STATE3.
+  // K of congestion events whose dW is the least one with a chosen root q (cs * q^3 just at or
+  // below dW * 2^38), or one less, where a wrong trial most often changes the root. The roots have
+  // their leading one at any of the 21 bit positions that dW < 2^32 allows for the constant. With
+  // BETA 0 the new window is MIN_CWND, so a window of MIN_CWND + dW gives that dW; k is read back
+  // from ACCESS_FILTER1, and the scoreboard checks the word.
   task automatic cube_root_thresholds();
     consts_t k;
     logic [127:0] state;
-    logic [63:0] product;
+    logic [127:0] product;
     logic [31:0] dw;
     logic [31:0] data;
     logic [9:0] conn;
-    logic [9:0] root;
+    logic [21:0] root;
+    logic [21:0] largest;
+    logic [18:0] cs;
+    int top;
     for (int setting = 0; setting < 8; setting++) begin
       k = register_map::spec_reset_consts();
-      k.c = 10'd1 + 10'(rng.next() % 1023);
+      k.c = setting == 0 ? 10'd1 : 10'd1 + 10'(rng.next() % 1023);
       k.beta = '0;
-      k.min_cwnd = rng.next() % 32'h4000_0000;
+      k.min_cwnd = rng.next() % 32'h1000_0000;
       use_constants(k);
+      cs = cubic_scale(k.c);
+      // the largest root whose least dW, plus MIN_CWND, still fits in 32 bits
+      largest = cube_root(cs, 32'hFFFF_FFFE - k.min_cwnd);
       for (int i = 0; i < 12; i++) begin
         conn = 10'(800 + 12 * (setting % 2) + i);
-        root = 10'd1 + 10'(rng.next() % 1023);
-        product = {54'd0, k.c} * {54'd0, root} * {54'd0, root} * {54'd0, root};
-        dw = 32'((product + 64'h7_FFFF) >> 19) - 32'(i % 3 == 2);
+        top = rng.below(21);
+        root = (22'd1 << top) | (22'(rng.next()) & ((22'd1 << top) - 22'd1));
+        if (root > largest) begin
+          root = largest;
+        end
+        product = {109'd0, cs} * {106'd0, root} * {106'd0, root} * {106'd0, root};
+        dw = 32'((product + ((128'd1 << 38) - 128'd1)) >> 38) - 32'(i % 3 == 2);
         state = default_state(1'b0, k.min_cwnd + dw);
         state[63:32] = '0;
         write_state(conn, state, '0);
         ack_queue.push_back(ack_encode(conn, 32'd1460, 32'd0, 20'd0, 20'(rng.next()), 1'b1, 1'b0));
         drain();
         access(conn, CMD_READ, 1'b0);
-        read_reg(ADDR_ACCESS_STATE + 12'hC, data);
+        read_reg(ADDR_ACCESS_FILTER + 12'h4, data);
       end
     end
   endtask
@@ -2420,8 +2432,8 @@ module gharial_cce_tb;
       state = default_state(1'b0, word[95:64]);
       data = ack_encode(conn, 32'd1460, 32'd0, 20'd0, 20'h0_1000, 1'b1, 1'b0);
       reference::predict(data, k, state, '0, model_state, model_filter, model_update);
-      if (model_state[125:116] != word[9:0]) begin
-        fail($sformatf("cube_root vector %0d: model k %0d, hand-checked %0d", v, model_state[125:116], word[9:0]));
+      if (model_filter[53:32] != word[21:0]) begin
+        fail($sformatf("cube_root vector %0d: model k %0d, hand-checked %0d", v, model_filter[53:32], word[21:0]));
       end
       if (k.c == '0) begin
         // CUBIC_C = 0 cannot be written, so this vector checks the model alone
@@ -2433,12 +2445,12 @@ module gharial_cce_tb;
       write_state(conn, state, '0);
       one_event(data, update);
       read_state(conn, state, filter);
-      if (state[125:116] != word[9:0]) begin
-        fail($sformatf("cube_root vector %0d: k %0d, hand-checked %0d", v, state[125:116], word[9:0]));
+      if (filter[53:32] != word[21:0]) begin
+        fail($sformatf("cube_root vector %0d: k %0d, hand-checked %0d", v, filter[53:32], word[21:0]));
       end
     end
 
-    // CUBIC increment: avoidance at t = 0 with K = 0 makes the target W_max
+    // CUBIC increment: avoidance at elapsed time 0 with k = 0 makes the target W_max
     use_constants(register_map::spec_reset_consts());
     load_vectors("cubic_increment.hex", count, 1);
     for (int v = 0; v < count; v++) begin
@@ -2489,6 +2501,72 @@ module gharial_cce_tb;
     end
   endtask
 
+  // One CUBIC connection through a loss at 100 segments, two ACKs more than 2^20 - 1 us apart and
+  // the saturation of the elapsed time, with every expected value worked out by hand (reset
+  // constants: cs = 410 * 421 = 172,610) and typed in here, so that the design is checked without
+  // the model. Times of the ACK link are 20 bits, so an ACK 2^20 + 600,000 us after the previous
+  // one carries an arrival 600,000 us after it (modulo 2^20) and the elapsed time advances by
+  // 600,000 us.
+  task automatic check_cubic_words(input string step_name, input logic [9:0] conn,
+      input logic [127:0] state_expected, input logic [127:0] filter_expected);
+    logic [127:0] state;
+    logic [127:0] filter;
+    read_state(conn, state, filter);
+    if (state != state_expected || filter != filter_expected) begin
+      fail($sformatf("CUBIC epoch, %s: state %h filter %h, hand-checked %h %h", step_name, state, filter,
+                     state_expected, filter_expected));
+    end
+  endtask
+
+  task automatic cubic_epoch_event(input string step_name, input logic [127:0] data, input logic [31:0] cwnd_expected);
+    logic [95:0] update;
+    one_event(data, update);
+    if (update[47:16] != cwnd_expected) begin
+      fail($sformatf("CUBIC epoch, %s: cwnd %0d, hand-checked %0d", step_name, update[47:16], cwnd_expected));
+    end
+  endtask
+
+  task automatic run_cubic_epoch();
+    localparam logic [9:0] CONN = 10'd900;
+    logic [127:0] state;
+    logic [127:0] filter;
+    use_constants(register_map::spec_reset_consts());
+    init_conn(CONN, 1'b0);
+    // slow start: 14,600 + 131,400 = 146,000 (100 segments)
+    cubic_epoch_event("slow start", ack_encode(CONN, 32'd131_400, '0, '0, 20'h0_8000, 1'b0, 1'b0), 32'd146_000);
+    // loss: 146,000 * 717 / 1024 = 102,228.5: 102,228; dW 43,772; 172,610 * 4,115^3 =
+    // 12,027,502,925,233,750 <= 43,772 * 2^38 = 12,031,955,742,752,768 < 172,610 * 4,116^3: k 4,115
+    cubic_epoch_event("loss", ack_encode(CONN, 32'd1460, '0, '0, 20'h1_0000, 1'b1, 1'b0), 32'd102_228);
+    check_cubic_words("after the loss", CONN, {12'h000, 20'h1_0000, 32'd146_000, 32'd102_228, 32'd102_228},
+                      {74'd0, 22'd4_115, 32'd0});
+    // 0.5 s later (arrival 0x8A120), one window acknowledged: elapsed 500,000, tu 488, d 3,627;
+    // floor(172,610 * 3,627 / 1024) = 611,383, floor(3,627^2 / 1024) = 12,846,
+    // term floor(611,383 * 12,846 / 2^18) = 29,959: target and cwnd 146,000 - 29,959 = 116,041
+    cubic_epoch_event("0.5 s", ack_encode(CONN, 32'd102_228, '0, '0, 20'h8_A120, 1'b0, 1'b0), 32'd116_041);
+    // 2^20 + 600,000 us later: arrival 0x8A120 + 1,648,576 mod 2^20 = 0x1C8E0, below the previous
+    // arrival, so the step is 0x1C8E0 - 0x8A120 + 2^20 = 600,000 and the elapsed time 1,100,000
+    // (0x10C8E0, above 2^20; not 2,148,576); tu 1,074, d 3,041; floor(172,610 * 3,041 / 1024) =
+    // 512,604, floor(3,041^2 / 1024) = 9,030, term floor(512,604 * 9,030 / 2^18) = 17,657:
+    // target 128,343; inc (128,343 - 116,041) * 116,041 / 116,041 = 12,302: cwnd 128,343
+    cubic_epoch_event("gap", ack_encode(CONN, 32'd116_041, '0, '0, 20'h1_C8E0, 1'b0, 1'b0), 32'd128_343);
+    check_cubic_words("after the gap", CONN, {12'h000, 20'h1_C8E0, 32'd146_000, 32'd102_228, 32'd128_343},
+                      {74'd0, 22'd4_115, 32'd1_100_000});
+    // elapsed written as 0xFFFFF000; a step of 0x2000 saturates it at 2^32 - 1; tu 4,194,303,
+    // d clamped at 2^21 - 1, term floor(353,505,111 * 4,294,963,200 / 2^18) > 2^32: target 2^32 - 1;
+    // inc (4,294,967,295 - 128,343) * 1,460 / 128,343 = 48,857,085.1: cwnd 48,985,428
+    state = {12'h000, 20'h1_C8E0, 32'd146_000, 32'd102_228, 32'd128_343};
+    filter = {74'd0, 22'd4_115, 32'hFFFF_F000};
+    write_state(CONN, state, filter);
+    cubic_epoch_event("saturation", ack_encode(CONN, 32'd1460, '0, '0, 20'h1_E8E0, 1'b0, 1'b0), 32'd48_985_428);
+    check_cubic_words("elapsed saturated", CONN, {12'h000, 20'h1_E8E0, 32'd146_000, 32'd102_228, 32'd48_985_428},
+                      {74'd0, 22'd4_115, 32'hFFFF_FFFF});
+    // one more microsecond: elapsed stays 2^32 - 1, target 2^32 - 1;
+    // inc (4,294,967,295 - 48,985,428) * 1,460 / 48,985,428 = 126,550.6: cwnd 49,111,978
+    cubic_epoch_event("held", ack_encode(CONN, 32'd1460, '0, '0, 20'h1_E8E1, 1'b0, 1'b0), 32'd49_111_978);
+    check_cubic_words("elapsed held", CONN, {12'h000, 20'h1_E8E1, 32'd146_000, 32'd102_228, 32'd49_111_978},
+                      {74'd0, 22'd4_115, 32'hFFFF_FFFF});
+  endtask
+
   task automatic run_vectors();
     void'($value$plusargs("cases_dir=%s", cases_dir));
     scoreboard.log_updates = 1;
@@ -2496,6 +2574,7 @@ module gharial_cce_tb;
     run_sequence_vectors();
     run_event_vectors();
     run_unit_vectors();
+    run_cubic_epoch();
     final_checks(80, 200);
   endtask
 

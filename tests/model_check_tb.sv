@@ -1,4 +1,6 @@
-// Checks cce_model_pkg against the hand-checked vectors in tests/cases.
+// Checks cce_model_pkg against the hand-checked vectors in tests/cases, and the model's CUBIC
+// window against the formulas of "CUBIC for Fast and Long-Distance Networks" (RFC 9438),
+// section 4.2, within the truncation bound of the specification's Arithmetic section.
 // Run from the repository root, or give +cases_dir=DIR.
 
 module cce_model_check_tb;
@@ -38,7 +40,7 @@ module cce_model_check_tb;
     int count;
     count = 0;
     for (int i = 0; i < PIECE_WORDS && cube_mem[i] !== EMPTY; i++) begin
-      check("cube_root", i, {118'd0, cube_root(cube_mem[i][105:96], cube_mem[i][95:64])},
+      check("cube_root", i, {106'd0, cube_root(cubic_scale(cube_mem[i][105:96]), cube_mem[i][95:64])},
           {96'd0, cube_mem[i][31:0]});
       count++;
     end
@@ -132,6 +134,165 @@ module cce_model_check_tb;
     end
   endtask
 
+
+  // The CUBIC window against W(t) = C (t - K)^3 + W_max and K = cbrt(W_max (1 - beta) / C), with
+  // W_max in segments of 1,460 bytes, C = c / 1024 segments per s^3 and beta = b / 1024. For each
+  // constant pair and window, a congestion event gives k, then avoidance events at elapsed times
+  // from 0 to 3 K and up to 2^32 - 1 us give the target (cwnd 1 and bytes 1, so that the new
+  // window is the target; a target of 0 shows as 1). With a = tu - k and x = t - K in units of
+  // 1,024 us, the target differs from W(t) by at most
+  //   (cs |a| + a^2) / 2^28 + 1                 truncations inside the term
+  // + 3 (cs / 2^38) max(|a|, |x|)^2 |a - x|     time unit: |a - x| < 1 + |k - K|
+  // + |cs / 2^38 - C * 1460 * (1.024 ms)^3| |x|^3  the scale, 0.044 % above C * MSS
+  // and k is within 1 + 0.00015 K + K / (3 dW) units of K: the floor, the scale (which moves K by a
+  // third of 0.044 %) and the reduced window, which is a whole number of bytes (dW off by under 1).
+  localparam real MSS = 1460.0;
+  localparam real UNIT_S = 1.024e-3;
+  localparam real MAX32_REAL = 4294967295.0;
+
+  real formula_worst_ratio;
+  real formula_worst_bytes_usual;
+  int formula_checks;
+
+  function automatic real to_real(input logic [63:0] x);
+    return real'(longint'(x));
+  endfunction
+
+  function automatic real absolute(input real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
+  task automatic check_formula_window(input logic [9:0] c, input logic [9:0] beta, input logic [31:0] window);
+    consts_t k;
+    ack_event_t ev;
+    logic [127:0] state;
+    logic [127:0] filter;
+    logic [127:0] state_out;
+    logic [127:0] filter_out;
+    logic [21:0] k_units;
+    logic [31:0] elapsed;
+    logic [31:0] model;
+    logic [21:0] tu;
+    logic [63:0] a_abs;
+    real c_real;
+    real scale_model;
+    real scale_formula;
+    real dw_segments;
+    real k_formula;
+    real x;
+    real a;
+    real m;
+    real w_formula;
+    real expected;
+    real bound;
+    real error;
+    real times[$];
+    k = reset_consts();
+    k.c = c;
+    k.beta = beta;
+    k.min_cwnd = '0;
+    c_real = real'(c);
+    scale_model = real'(cubic_scale(c)) / (2.0 ** 38);
+    scale_formula = c_real / 1024.0 * MSS * UNIT_S * UNIT_S * UNIT_S;
+    dw_segments = to_real({32'd0, window}) / MSS * (1.0 - real'(beta) / 1024.0);
+    k_formula = $pow(dw_segments / (c_real / 1024.0), 1.0 / 3.0) / UNIT_S;
+
+    // the congestion event
+    ev = decode_ack('0);
+    ev.loss = 1'b1;
+    ev.arrival = 20'h0_1000;
+    state = default_state(1'b0, window);
+    cubic_event(ev, k, state, '0, state_out, filter_out);
+    k_units = filter_out[53:32];
+    formula_checks++;
+    if (absolute(real'(k_units) - k_formula) > 1.0 + 0.00015 * k_formula + k_formula / (3.0 * dw_segments * MSS) + 0.001) begin
+      failed++;
+      $display("FAIL formula K: c %0d beta %0d w_max %0d: k %0d units, K %f units", c, beta, window, k_units,
+               k_formula);
+    end else begin
+      passed++;
+    end
+
+    // avoidance events
+    for (int i = 0; i <= 30; i++) begin
+      times.push_back(k_formula * UNIT_S * 1.0e6 * real'(i) / 10.0);
+    end
+    times.push_back(1.0e3);
+    times.push_back(1.0e5);
+    times.push_back(1.0e6);
+    times.push_back(1.0e7);
+    times.push_back(1.0e8);
+    times.push_back(1.0e9);
+    times.push_back(MAX32_REAL);
+    foreach (times[i]) begin
+      if (times[i] > MAX32_REAL) begin
+        continue;
+      end
+      elapsed = 32'(longint'($floor(times[i])));
+      state = state_out;
+      state[31:0] = 32'd1;
+      state[63:32] = 32'd1;
+      filter = filter_out;
+      filter[31:0] = elapsed;
+      ev.loss = 1'b0;
+      ev.bytes = 32'd1;
+      ev.arrival = state[115:96];
+      cubic_event(ev, k, state, filter, state, filter);
+      model = state[31:0];
+      tu = elapsed[31:10];
+      a = real'(tu) - real'(k_units);
+      a_abs = tu >= k_units ? {42'd0, tu - k_units} : {42'd0, k_units - tu};
+      if (a_abs > 64'h1F_FFFF) begin
+        a_abs = 64'h1F_FFFF;
+      end
+      x = real'(elapsed) / 1024.0 - k_formula;
+      m = absolute(a) > absolute(x) ? absolute(a) : absolute(x);
+      w_formula = to_real({32'd0, window}) + c_real / 1024.0 * MSS * $pow(x * UNIT_S, 3.0);
+      expected = w_formula < 1.0 ? 1.0 : (w_formula > MAX32_REAL ? MAX32_REAL : w_formula);
+      bound = (real'(cubic_scale(c)) * to_real(a_abs) + to_real(a_abs) * to_real(a_abs)) / (2.0 ** 28) + 1.0
+              + 3.0 * scale_model * m * m * (1.0 + absolute(real'(k_units) - k_formula))
+              + absolute(scale_model - scale_formula) * absolute(x * x * x) + 0.01;
+      error = absolute(to_real({32'd0, model}) - expected);
+      formula_checks++;
+      if (error > bound) begin
+        failed++;
+        $display("FAIL formula W: c %0d beta %0d w_max %0d t %0d us: window %0d, formula %f, bound %f", c, beta,
+                 window, elapsed, model, expected, bound);
+      end else begin
+        passed++;
+      end
+      if (error / bound > formula_worst_ratio) begin
+        formula_worst_ratio = error / bound;
+      end
+      if (c == 10'd410 && beta == 10'd717 && window == 32'd146_000 && i <= 30
+          && error > formula_worst_bytes_usual) begin
+        formula_worst_bytes_usual = error;
+      end
+    end
+  endtask
+
+  task automatic run_formula();
+    logic [9:0] cs_list[5];
+    logic [9:0] beta_list[4];
+    logic [31:0] windows[$];
+    cs_list = '{10'd410, 10'd1, 10'd4, 10'd100, 10'd1023};
+    beta_list = '{10'd717, 10'd512, 10'd0, 10'd1000};
+    windows = '{32'd2_920, 32'd14_600, 32'd146_000, 32'd1_000_003, 32'd14_600_000, 32'd146_000_000,
+                32'd1_460_000_000, 32'hFFFF_FFFF};
+    formula_checks = 0;
+    formula_worst_ratio = 0.0;
+    formula_worst_bytes_usual = 0.0;
+    foreach (cs_list[i]) begin
+      foreach (beta_list[j]) begin
+        foreach (windows[w]) begin
+          check_formula_window(cs_list[i], beta_list[j], windows[w]);
+        end
+      end
+    end
+    $display("formula: %0d checks, largest error %0.3f of its bound, largest error %0.1f bytes up to 3 K after a loss at 100 segments with C 410 and BETA 717",
+             formula_checks, formula_worst_ratio, formula_worst_bytes_usual);
+  endtask
+
   initial begin
     if (!$value$plusargs("cases_dir=%s", cases_dir)) begin
       cases_dir = "tests/cases";
@@ -157,6 +318,7 @@ module cce_model_check_tb;
     run_pieces();
     run_events();
     run_sequence();
+    run_formula();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "model check failed");
