@@ -8,8 +8,9 @@ SDC_FUNC := constraints/gharial_cce_func.sdc
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
-	route fill eco final views gds image handoff ci ci-flow signoff-early signoff-ci clean-flow \
-	model-check reset-x reset-x-netlist scan-shift signoff
+	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
+	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
+	reset-x-netlist scan-shift signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -77,7 +78,7 @@ $(BUILD)/9_fill.odb: $(BUILD)/8_detail_route.odb $(call content,flow/fill.tcl $(
 $(BUILD)/10_eco.odb: $(BUILD)/9_fill.odb $(call content,flow/eco.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/eco.tcl,10_eco)
 
-$(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(BUILD)/$(DESIGN).lef &: \
+$(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).lef &: \
 		$(BUILD)/10_eco.odb $(call content,flow/final.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/final.tcl,final)
 
@@ -85,6 +86,16 @@ $(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIG
 views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$*)
+
+# Constraints of each mode as timed on the layout
+sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
+$(BUILD)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(call content,flow/sdc.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+	$(call run_pnr,flow/sdc.tcl,sdc_$*,SDC_FILE=constraints/$(DESIGN)_$*.sdc FLOW_MODE=$*)
+
+# Pins by edge and order, with layer and position, as the LEF abstract places them
+pins: $(BUILD)/$(DESIGN)_pins.txt
+$(BUILD)/$(DESIGN)_pins.txt: $(BUILD)/$(DESIGN).lef scripts/check_pin_order.py
+	python3 scripts/check_pin_order.py $< --write $@
 
 # GDS: the DEF merged with the cells' layouts; the SRAM abstracts have none
 gds: $(BUILD)/$(DESIGN).gds
@@ -106,8 +117,38 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail -20 $(BUILD)/logs/image.log; exit 1)
 
-handoff: $(BUILD)/$(DESIGN).gds $(BUILD)/$(DESIGN).lef views $(BUILD)/$(DESIGN).v \
-	$(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc image
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib \
+	$(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.txt
+handoff: $(addprefix $(BUILD)/,$(HANDOFF_VIEWS)) image
+
+# The small views that chip integration reads first, committed in views/; the sign-off
+# configuration lists each under [[rebuilt]], so every run proves them equal to the ones
+# it has just built. Run on the layout that is released, and commit the folder.
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc \
+	$(DESIGN)_shift.sdc $(DESIGN)_pins.txt
+handoff-commit: $(addprefix $(BUILD)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# Every view built a second time from the same routed database, in a folder of its own,
+# and the table of sizes, SHA-256 sums and differences for the release notes. The copy
+# of the database keeps make from building it again there.
+REPEAT ?= build/repeat
+handoff-repeat: $(BUILD)/10_eco.odb
+	rm -rf $(REPEAT)
+	@mkdir -p $(REPEAT)
+	cp $< $(REPEAT)/10_eco.odb
+	$(MAKE) --no-print-directory BUILD=$(REPEAT) -o $(REPEAT)/10_eco.odb $(addprefix $(REPEAT)/,$(HANDOFF_VIEWS))
+
+release-views: handoff handoff-repeat
+	@mkdir -p build/release
+	python3 scripts/view_digest.py $(BUILD) $(REPEAT) --output build/release/views.rst
+
+# Targets against results, from the last whole sign-off run and the measurement logs
+release-figures:
+	@mkdir -p build/release
+	python3 scripts/release_figures.py --report build/signoff/$(DESIGN)/report.json --measure $(MEASURE) \
+	    --output build/release/figures.rst
 
 # Own checks of the function: the reference model against the hand-checked vectors, and
 # the four-state reset simulation of the RTL and of a netlist
@@ -151,7 +192,8 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # The whole sign-off of the layout built from this checkout, then the project's own
-# checks of what the command does not measure; the status is the worst of them
+# checks of what the command does not measure (the pin order and the LEF abstract among
+# them); the status is the worst of them
 signoff: handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \

@@ -6,9 +6,12 @@ Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard blo
 271.62 x 182.52 um on ASAP7.
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
-These notes give what the chip must provide around the block and what the hand-off contains.
-The protocol at the ports is in the Gharial-CCE interface specification, and the figures below
-are from layout run 4 unless they are stated as limits.
+These notes give what the chip must provide around the block and what the hand-off contains, so
+that the block can be placed, clocked, powered and timed from the hand-off views and this
+document alone.
+The protocol at the ports is in the Gharial-CCE interface specification.
+Figures that come from a layout name the layout run they were taken from; limits are stated as
+limits.
 
 Edges and pins
 ==============
@@ -16,10 +19,10 @@ Edges and pins
 Every port group has an edge of its own.
 The west, east and north groups are packed around the middle of their span, and the south pins
 are spread over the core width.
-Signals route on M1 to M7, and the LEF abstract marks M1 to M9 as occupied over the whole outline,
-so no chip wire may cross the block.
+Signals route on M1 to M7, and the LEF abstract blocks M1 to M9 over the whole outline, so no chip
+wire may cross the block.
 
-.. table:: Pin groups
+.. table:: Pin groups in layout run 4
 
    ======  =======================================  ====  =====  ========  =======================
    edge    ports                                    pins  layer  pitch     span (um)
@@ -31,50 +34,76 @@ so no chip wire may cross the block.
            ``scan_en``, ``scan_in``, ``scan_out``                          ``clk`` at 135.8
    ======  =======================================  ====  =====  ========  =======================
 
-The floorplan script places the pins from the list below, and ``make check-pin-order`` compares
-the LEF abstract with it.
+The pin order below is the one that the floorplan script places.
+Each line gives an edge and a port, and the ports of an edge are listed by increasing coordinate
+(x on the north and south edges, y on the west and east edges).
+``make check-pin-order`` compares the LEF abstract with this list as published here, and fails on
+a missing or extra pin, a pin on another edge or a pin out of order.
+The committed view ``views/gharial_cce_pins.txt`` gives the same order with the layer and the
+centre of each pin shape, as the LEF abstract of the released layout places them.
 
 .. include:: ../flow/pin_order.txt
    :literal:
 
-Clock and resets
-================
+Clocks
+======
 
 ``clk`` comes from the chip's clock tree and is the same clock that the transport engine and
 the scheduler use, because the ACK and update links are not retimed between the blocks.
-``rst_n`` and ``ctl_rst_n`` are active low, may assert in any cycle and are synchronized inside
-the block, and their minimum lengths are in the interface specification.
-The SDC bounds every path from a reset pin at 1,250 ps, with no hold check, which covers the wire
-to the first synchronizer stage and to the OR gate of the test-mode path.
-``test_mode`` and ``scan_en`` must be held at 0 in operation.
+The control clock ``ctl_clk`` is made inside the block by a clock gate beside the clock root,
+which passes every second ``clk`` pulse, so the chip provides ``clk`` alone.
 
-The block's clock insertion must be balanced with the neighbours' port registers.
+Insertion delay
+---------------
+
+The block's insertion delay must be balanced with the neighbours' port registers.
 The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 80 ps of skew.
+The table gives the late arrival of the rising edge at every register clock pin, from the ``clk``
+pin, at SS with the SDC's derates (``make clock-report``).
 
 .. table:: Clock insertion in layout run 4, SS with derates, late (ps)
 
-   =====================  =====  =====  =====
-   sinks                  min    mean   max
-   =====================  =====  =====  =====
-   ``clk`` flops          257.1  274.5  312.1
-   ``clk`` SRAM pins      237.9  275.1  294.7
-   ``ctl_clk`` flops      251.2  267.9  269.3
-   =====================  =====  =====  =====
+   =====================  ======  =====  =====  =====  =====
+   sinks                  count   min    mean   max    limit
+   =====================  ======  =====  =====  =====  =====
+   ``clk`` flops          23,472  257.1  274.5  312.1  350
+   ``clk`` SRAM pins      8       237.9  275.1  294.7  350
+   ``ctl_clk`` flops      105     251.2  267.9  269.3  420
+   =====================  ======  =====  =====  =====  =====
 
-Port timing
-===========
+The skew is 74.2 ps on ``clk`` counting the SRAM clock pins, 55.0 ps over the flops alone, and
+18.1 ps on ``ctl_clk``.
+For balancing at other corners, the sign-off run gives the mean arrival at the registers, midway
+between the early and the late edge and without derates.
+
+.. table:: Mean clock arrival at the registers in the sign-off run of layout run 4 (ps)
+
+   ===========  =====  =====  =====
+   clock        SS     TT     FF
+   ===========  =====  =====  =====
+   ``clk``      254.8  190.6  154.9
+   ``ctl_clk``  253.0  188.7  152.5
+   ===========  =====  =====  =====
+
+Port budgets
+------------
 
 The port budgets in the SDC count from the mean clock arrival at the block's registers, not from
 the clock pin.
 After the clock tree, the SDC takes as reference the register whose arrival is nearest to that
-mean (274.5 ps on ``clk`` and 267.9 ps on ``ctl_clk`` in layout run 4).
+mean, so the written SDC of each mode names one register clock pin as ``-reference_pin``.
 An input delay of 560 ps thus means that the data must reach the pin within 560 ps of the clock
-edge at the block's registers.
-A neighbour whose port registers see the clock at the same time gets the budgets as written, and
-any difference moves from one side's budget to the other's.
-The SDC assumes a BUFx2 driving each input and a load of 5 fF on each output.
+edge at the block's registers, and an output delay of 650 ps leaves the neighbour 650 ps from the
+pin to its own registers.
+A neighbour whose port registers see the clock at the block's mean arrival gets the budgets as
+written, and any difference moves from one side's budget to the other's.
+For example, a scheduler whose port registers are clocked 30 ps after the block's mean arrival
+has 680 ps from the update pins instead of 650 ps, and gives up 30 ps of hold margin.
+The sign-off run of layout run 4 finds every port register within 32 ps of the mean arrival.
+The minimum delays of 0 ps ask each side to hold its outputs until the clock edge has reached the
+other side's registers.
 
-.. table:: Port budgets (ps)
+.. table:: Port budgets (ps), functional mode
 
    ===========================  ===========  ==================  ===================
    ports                        clock        input delay         output delay
@@ -90,32 +119,150 @@ The SDC assumes a BUFx2 driving each input and a load of 5 fF on each output.
    ``scan_out``                 ``clk``                          625, 0
    ===========================  ===========  ==================  ===================
 
-In shift mode the scan ports have 2,000 ps against the 10 ns scan clock.
+Every input is timed as driven by a BUFx2 and every output with a load of 5 fF.
+The clock uncertainty is 40 ps for setup on ``clk``, 75 ps on ``ctl_clk`` and 10 ps for hold,
+with derates of 5% on cells and wires and 10% on the SRAMs.
+The reset pins are bounded at 1,250 ps from the pin to the first synchronizer stage, with no hold
+check, since they are asynchronous.
+The scan ports keep half the core period in the functional mode only so that the layout also
+repairs the shift paths, and ``test_mode`` and ``scan_en`` must be held at 0 in operation.
 
 Control clock and ``axi_phase``
 -------------------------------
 
 ``ctl_clk`` exists only inside the block, so the AXI master runs on ``clk`` and finds the control
 edges from ``axi_phase``.
-``axi_phase`` is a ``ctl_clk`` register that toggles at every control edge, and the master
-launches and samples the AXI signals on the core edges at which it changes.
+A control edge is a rising edge of ``clk`` at which ``ctl_clk`` rises, and every second core edge
+is one.
+``axi_phase`` is a ``ctl_clk`` register that toggles at every control edge.
+The master samples ``axi_phase`` on every rising edge of ``clk`` and compares it with the value
+it sampled one edge earlier.
+At the core edge that follows a control edge the two differ, and the next core edge is then a
+control edge.
+The master launches its AXI signals on control edges only and captures the block's AXI outputs on
+control edges only.
+
+.. table:: Example (core edges numbered from a control edge)
+
+   ==========  ============  ========================  ========================================
+   core edge   control edge  ``axi_phase`` sampled     master
+   ==========  ============  ========================  ========================================
+   0           yes           0                         phase not known yet
+   1           no            1 (changed)               next edge is a control edge
+   2           yes           1                         launches AXI inputs, captures AXI outputs
+   3           no            0 (changed)               next edge is a control edge
+   4           yes           0                         launches AXI inputs, captures AXI outputs
+   ==========  ============  ========================  ========================================
+
 The AXI budgets of 1,250 ps are half of the 2.5 ns control period, so the master has a full core
 cycle for its side of each transfer.
+``axi_phase`` itself is timed only against ``ctl_clk`` with 1,250 ps, which allows it to change
+as late as the next core edge.
+In layout run 4 it changes at most 426 ps after the control edge at SS (358 ps at the earliest),
+which would meet an output budget of 650 ps against ``clk`` with 134 ps to spare, but the SDC does
+not yet hold the pin to that budget (see the release notes).
 While both resets are asserted together, ``ctl_clk`` runs at the core rate and ``axi_phase`` is
 held at 0, and the AXI ready and valid outputs are low.
 
+Reset sequence
+==============
+
+.. The minimum lengths in this section are those of the interface specification, table of
+   minimum reset lengths, and of the specification's section Resets; change them together.
+
+``rst_n`` (core) and ``ctl_rst_n`` (control) are active low.
+Each may be asserted in any cycle, asynchronously, and is synchronized inside the block by two
+``clk`` registers.
+The control reset then passes one more ``ctl_clk`` register.
+A reset therefore reaches the ports on the third to the sixth rising edge of ``clk`` after the
+pin falls, and ``clk`` must run through every reset.
+
+.. table:: Minimum reset lengths, with ``clk`` running
+
+   =============================  ===================  ==========================================
+   reset                          minimum assertion    ready again after the release
+   =============================  ===================  ==========================================
+   ``rst_n`` alone                8 core cycles        ``ack_ready`` and the AXI port after the
+                                                       SRAM initialization sweep, within 520 core
+                                                       cycles
+   ``ctl_rst_n`` alone            8 core cycles        ``axi_awready`` and ``axi_arready`` within
+                                  (4 control cycles)   8 core cycles, once no access is pending in
+                                                       the core
+   both together (power-up)       16 core cycles       as for ``rst_n``
+   =============================  ===================  ==========================================
+
+At power-up both resets are held low together, with ``clk`` running, ``test_mode`` and
+``scan_en`` at 0, for at least 16 core cycles, and they may then be released in any order.
+The block takes no ACK event until ``ack_ready`` rises, and no AXI request until
+``axi_awready`` or ``axi_arready`` does, so the neighbours need no count of their own.
+While ``rst_n`` is low and during the sweep, ``ack_ready`` and ``upd_valid`` are 0, and while
+``ctl_rst_n`` is low the AXI ready and valid outputs are 0.
+A core reset alone empties the lanes and loses the events in flight, and an AXI request that it
+interrupts is answered with SLVERR.
+A control reset alone leaves the event traffic running.
+
 Scan
-----
+====
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` through 1,473 or 1,474 flops, and the two
-pins of a chain are neighbours on the south edge.
-Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1, and the resets must be
-held inactive while shifting, since in test mode each reset pin reaches the registers through an
-OR gate instead of its synchronizer.
-The SRAMs are not in the chains, and only the shift mode is constrained.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the two pins of a chain are
+neighbours on the south edge.
+The six registers of the reset synchronizers and the clock divider, and the SRAMs, are not in the
+chains.
+Each link goes from a flop's ``QN`` to the next flop's ``SI``, so the data can leave a chain
+inverted.
+The last column of the table says whether it does, counting the ``QN`` outputs and any inverter
+that the repair placed on a link.
 
-Supply
-======
+.. table:: Scan chains of layout run 4 (pin x in um on the south edge)
+
+   =====  ===============  ================  ======  =========
+   chain  ``scan_in`` x    ``scan_out`` x    flops   inverting
+   =====  ===============  ================  ======  =========
+   0      5.772            13.020            1,473   yes
+   1      20.220           27.468            1,473   yes
+   2      34.668           41.916            1,473   yes
+   3      49.116           56.364            1,473   yes
+   4      63.564           70.812            1,473   yes
+   5      78.012           85.260            1,474   no
+   6      92.460           99.708            1,473   yes
+   7      106.908          114.156           1,473   yes
+   8      157.500          164.700           1,473   yes
+   9      171.948          179.148           1,473   yes
+   10     186.396          193.596           1,474   no
+   11     200.844          208.044           1,473   yes
+   12     215.292          222.492           1,473   yes
+   13     229.740          236.940           1,473   yes
+   14     244.188          251.388           1,473   yes
+   15     258.636          265.836           1,474   no
+   =====  ===============  ================  ======  =========
+
+Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
+The resets must be held inactive (1) while shifting, because in test mode each reset pin reaches
+the registers through an OR gate instead of its synchronizer.
+Only the shift mode is constrained for test, by ``constraints/gharial_cce_shift.sdc``, and its
+written form ``gharial_cce_shift.sdc`` is a hand-off view.
+
+.. table:: Shift-mode constraints
+
+   ===========================  =========================================================
+   item                         value
+   ===========================  =========================================================
+   clock                        ``clk``, 10 ns, uncertainty 40 ps setup and 10 ps hold
+   held by case analysis        ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1,
+                                ``ctl_rst_n`` = 1
+   every other input            2,000 ps max, 0 min, from the mean clock arrival
+   every output                 2,000 ps max, 0 min, from the mean clock arrival
+   drivers and loads            BUFx2 on each input, 5 fF on each output
+   derates                      5% on cells and wires, 10% on the SRAMs
+   ===========================  =========================================================
+
+In test mode the clock gate of the divider passes ``clk``, so the control flops shift on ``clk``
+with the others and the mode has a single clock.
+The sign-off run of layout run 4 gives +7.38 ns of setup slack in shift mode at SS and +3.7 ps of
+hold slack at FF.
+
+Supply and IR drop
+==================
 
 ``VDD`` and ``VSS`` are pins on M9, 13 stripes each, 1.6 um wide and 20 um apart for each net,
 so a stripe of one net or the other comes every 10 um.
@@ -123,46 +270,134 @@ The first ``VSS`` stripe starts at x = 11.36 um and the first ``VDD`` stripe at 
 and all run the full core height (y 2.15 to 180.37 um).
 The chip's grid must land on every stripe.
 
-The block's static IR drop is limited to 3% of the supply on each rail, from the M9 pins to the
-cells, with 3 mW assumed for each SRAM.
-In a hierarchy the chip's own drop from the bumps to these pins adds to the block's, so the chip
-level may use only what the block leaves of the 3%.
-The block's measured drop is in runs/, from the sign-off run.
+The static IR drop is limited to 3% of the 0.7 V supply on each rail, from the bumps to the cells,
+with 3 mW assumed for each SRAM.
+The drops of the chip's grid and the block's grid add, so the block's share is measured from its
+M9 pins with ideal supplies there, and the chip may use only what the block leaves.
+
+.. table:: Static IR drop of the block in the sign-off run of layout run 4 (workload power)
+
+   =====  ==================  ============================  ===================================
+   rail   block drop          worst place                   left for the levels above
+   =====  ==================  ============================  ===================================
+   VDD    0.73% (5.13 mV)     west state SRAM of lane 0     2.27% (15.9 mV)
+   VSS    0.67% (4.66 mV)     a clock leaf buffer of lane   2.33% (16.3 mV)
+                              0 at the west edge
+   =====  ==================  ============================  ===================================
+
+The drop rests on the abstract SRAM model (3 mW for each SRAM), so it is an estimate.
+
+Macros
+======
+
+The block contains eight SRAMs, fakeram_256x128 (16.72 x 84 um), in one row along the north edge
+with their pins facing south.
+They are abstract models: a LEF abstract, a Liberty view at the typical corner only (0.7 V,
+25 C), used at every corner with a derate of 10%, and no layout.
+The GDS holds each as an empty cell of that name, which the chip replaces with the real macro's
+layout, and the chip's DRC and LVS must be run after that replacement.
+
+.. table:: SRAM instances in layout run 4 (origin of the placed cell, um)
+
+   =================================  =======  ======  ===========
+   instance                           x        y       orientation
+   =================================  =======  ======  ===========
+   ``u_lane0.u_state_ram0.u_macro``   2.160    96.264  S
+   ``u_lane0.u_filter_ram0.u_macro``  45.765   96.264  FS
+   ``u_lane0.u_state_ram1.u_macro``   62.485   96.264  S
+   ``u_lane0.u_filter_ram1.u_macro``  106.090  96.264  FS
+   ``u_lane1.u_filter_ram1.u_macro``  148.810  96.264  S
+   ``u_lane1.u_state_ram1.u_macro``   192.415  96.264  FS
+   ``u_lane1.u_filter_ram0.u_macro``  209.135  96.264  S
+   ``u_lane1.u_state_ram0.u_macro``   252.740  96.264  FS
+   =================================  =======  ======  ===========
+
+Power
+=====
+
+The power targets count standard cells only.
+They are measured by ``make power``.
+The testbench runs on the routed netlist without delays, so glitches are left out, and OpenSTA
+reads its activity over a window of 2,000 core cycles (2.5 us) at TT (0.7 V, 25 C) with the
+parasitics of the layout.
+
+.. table:: Workloads of the power figures
+
+   ===========  ==============  ====================================================================
+   workload     events per us   traffic
+   ===========  ==============  ====================================================================
+   full load    800             one ACK event every core cycle on connections 0 to 127 in turn, so
+                                the lanes alternate; every third connection (43 of 128) runs BBR,
+                                the others CUBIC; every 48th event carries the loss flag (16.7
+                                losses per us); no ECN marks; 2% of the events carry no RTT
+                                sample; ``upd_ready`` always 1
+   quarter      200             as at full load, with an event offered every fourth core cycle and
+                                the loss flag on every 12th event, so the loss rate per microsecond
+                                is the same
+   idle         0               both resets released and the sweep done, clocks running, no events
+                                and no AXI transfer; the AXI payload inputs toggle at random with
+                                their valid signals low
+   ===========  ==============  ====================================================================
+
+Every workload uses the reset values of the constants and the gain table (interface
+specification, Registers).
+The window starts after 300 cycles of traffic (100 cycles for idle), so that the pipeline, the
+queues and the output FIFOs are in their steady state.
+
+.. table:: Standard-cell power in layout run 4, TT (mW)
+
+   ===========  =======  ==========  =============  ==========  ====
+   workload     power    clock tree  share of full  limit       met
+   ===========  =======  ==========  =============  ==========  ====
+   full load    14.20    3.01        100%
+   quarter      5.50     1.94        38.7%          40%         yes
+   idle         1.75     1.41        12.3%          15%         yes
+   ===========  =======  ==========  =============  ==========  ====
+
+The clock tree counts the buffers and inverters on the clock network, from the root buffer to
+the clock pins, and it is most of the idle power.
+The clock gates add 0.13 mW at idle.
+At least 90% of the flops must sit behind a clock gate, and 99.5% do in layout run 4.
+The sign-off run gives 57.1 mW for the whole block on the full-load workload at TT, 43.1 mW of it
+in the SRAMs, whose power comes from the abstract model and is an estimate.
 
 Hand-off
 ========
 
-``make handoff`` (the default target) builds every view into ``build/flow/``.
+``make handoff`` (the default target) builds every view into ``build/flow/`` from the routed
+layout, and ``make handoff-commit`` copies the small views that chip integration reads first into
+``views/``.
+The sign-off configuration lists each file of ``views/`` as a rebuilt view, so every sign-off
+run proves the committed copy equal to the one it has just built.
 
 .. table:: Hand-off views
 
-   ============================  ==============================  ====================
-   view                          file                            make target
-   ============================  ==============================  ====================
-   layout                        ``gharial_cce.gds``             ``gds``
-   LEF abstract                  ``gharial_cce.lef``             ``final``
-   netlist without physical      ``gharial_cce.v``               ``final``
-   cells
-   parasitics                    ``gharial_cce.spef``            ``final``
-   constraints as timed          ``gharial_cce.sdc``             ``final``
-   timing model, SS 0.63 V       ``gharial_cce_slow.lib``        ``views``
-   100 C
-   timing model, FF 0.77 V 0 C   ``gharial_cce_fast.lib``        ``views``
-   layout picture                ``gharial_cce.png``             ``image``
-   ============================  ==============================  ====================
+   ====================================  ==========================  ===========  ==============
+   view                                  file                        make target  in ``views/``
+   ====================================  ==========================  ===========  ==============
+   layout (SRAMs as empty cells)         ``gharial_cce.gds``         ``gds``
+   LEF abstract                          ``gharial_cce.lef``         ``final``    yes
+   netlist without physical cells        ``gharial_cce.v``           ``final``
+   parasitics                            ``gharial_cce.spef``        ``final``
+   timing model, SS 0.63 V 100 C         ``gharial_cce_slow.lib``    ``views``    yes
+   timing model, FF 0.77 V 0 C           ``gharial_cce_fast.lib``    ``views``    yes
+   constraints, functional mode          ``gharial_cce_func.sdc``    ``sdc``      yes
+   constraints, shift mode               ``gharial_cce_shift.sdc``   ``sdc``      yes
+   pin list with layers and positions    ``gharial_cce_pins.txt``    ``pins``     yes
+   layout picture                        ``gharial_cce.png``         ``image``
+   ====================================  ==========================  ===========  ==============
 
-The written SDC holds the budgets with the reference register of this layout.
-The constraints by mode, from which it comes, are ``constraints/gharial_cce_func.sdc`` and
-``constraints/gharial_cce_shift.sdc``.
+Each timing model is written in a session of its own, with one corner loaded, and from the
+functional constraints without the driving cell of the inputs, so that the driver is not counted
+twice at the chip level.
+The written SDC of each mode holds the budgets with the reference register of this layout, and
+comes from ``constraints/gharial_cce_func.sdc`` and ``constraints/gharial_cce_shift.sdc``.
+``make check-lef`` reads the LEF abstract back alone, places it in a test die and compares its
+size, pins and obstructions with the final DEF.
 
 Estimates
 =========
 
-The SRAMs (fakeram_256x128) are abstract models.
-They have a LEF abstract and a Liberty view at the typical corner only (0.7 V, 25 C), which is
-used at every corner with a derate of 10%, and no layout, so the GDS holds them as empty cells
-that the chip replaces with the real macro's layout.
-Every figure that rests on them is an estimate, namely the timing of paths to and from the
-SRAMs, the arcs of the block's timing models that pass them, the SRAM area and the IR drop with
-its 3 mW per SRAM.
-The power figures count standard cells only.
+Every figure that rests on the SRAM model is an estimate: the timing of paths to and from the
+SRAMs, the arcs of the block's timing models that pass them, the SRAM area and power, and the IR
+drop with its 3 mW per SRAM.

@@ -23,5 +23,4 @@ foreach net {VDD VSS} {
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/$design.v
-write_sdc -no_timestamp $results/$design.sdc
 write_abstract_lef -bloat_occupied_layers $results/$design.lef

@@ -6,7 +6,7 @@ set corner [lindex $corners 0]
 read_db $results/final.odb
 set_wire_values
 set sdc_in [open $::env(SDC_FILE) r]
-set sdc_out [open $results/views.sdc w]
+set sdc_out [open $results/views_$corner.sdc w]
 while {[gets $sdc_in line] >= 0} {
     if {![string match set_driving_cell* $line]} {
         puts $sdc_out $line
@@ -15,7 +15,7 @@ while {[gets $sdc_in line] >= 0} {
 close $sdc_in
 close $sdc_out
 set ::clock_tree_built 1
-read_sdc $results/views.sdc
+read_sdc $results/views_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/$design.spef
 write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib

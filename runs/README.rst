@@ -9,15 +9,15 @@ and the fix that followed.
 
 .. table:: Layout runs
 
-   ======  ==========  ================  =========  =======  ========  ========  ===========  ========================
-   run     commit      stage reached     WNS (ps)   TNS      hold      overflow  DRC markers  standard-cell area (um2)
+   ======  ==========  ================  =========  =======  ========  ========  ============  ========================
+   run     commit      stage reached     WNS (ps)   TNS      hold      overflow  DRC markers   standard-cell area (um2)
                                                                        (ps)
-   ======  ==========  ================  =========  =======  ========  ========  ===========  ========================
-   1       c8ebe55     GDS, sign-off     +21.2      0        +4.7      0.10      103 (M6.W.2) 15,090
-   2       b0ff861     GDS               +23.8      0        +5.1      0.0975    not run      15,226
-   3       b0ff861     GDS, sign-off     +26.4      0        +3.8      0.0971    not run      15,020
-   4       82dc49d     GDS, sign-off     +44.4      0        +3.7      0.0971    0            15,020
-   ======  ==========  ================  =========  =======  ========  ========  ===========  ========================
+   ======  ==========  ================  =========  =======  ========  ========  ============  ========================
+   1       c8ebe55     GDS, sign-off     +21.2      0        +4.7      0.10      103 (M6.W.2)  15,090
+   2       b0ff861     GDS               +23.8      0        +5.1      0.0975    not run       15,226
+   3       b0ff861     GDS, sign-off     +26.4      0        +3.8      0.0971    not run       15,020
+   4       82dc49d     GDS, sign-off     +44.4      0        +3.7      0.0971    0             15,020
+   ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
 design area less the eight SRAMs.
@@ -26,3 +26,5 @@ Run 3's sign-off stopped at the netlist reader (see its record), so it has no DR
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the
 sign-off command compares each new run against.
 ``runs/layout.png`` is the picture of the last layout.
+The release notes take their tables of figures and views from the build of the released layout
+(``make release-figures`` and ``make release-views``), not from this folder.

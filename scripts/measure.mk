@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order cell-mix clock-report power power-early measure
+.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report power power-early measure
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -20,8 +20,16 @@ check-floorplan: $(BUILD)/4_global_place.def
 	$(call measure_run,check_floorplan,$(MEASURE_ENV) DEF_FILE=$< \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
 
-check-pin-order: $(BUILD)/$(DESIGN).lef flow/pin_order.txt
-	$(call measure_run,check_pin_order,$(MEASURE_PYTHON) scripts/check_pin_order.py $^)
+# The LEF abstract against the pin order that the integration notes publish
+check-pin-order: $(BUILD)/$(DESIGN).lef doc/integration.rst flow/pin_order.txt
+	$(call measure_run,check_pin_order,$(MEASURE_PYTHON) scripts/check_pin_order.py $< doc/integration.rst)
+
+# The LEF abstract read back alone and compared with the final DEF, which another session reads
+check-lef: $(BUILD)/$(DESIGN).lef $(BUILD)/final.def
+	$(call measure_run,check_lef_def,$(MEASURE_ENV) DEF_FILE=$(BUILD)/final.def SHAPES_FILE=$(MEASURE)/def_shapes.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_lef.tcl)
+	$(call measure_run,check_lef,$(MEASURE_ENV) LEF_FILE=$< SHAPES_FILE=$(MEASURE)/def_shapes.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_lef.tcl)
 
 cell-mix: $(BUILD)/$(DESIGN).v $(BUILD)/final.def
 	$(call measure_run,cell_mix,$(MEASURE_PYTHON) scripts/cell_mix.py $< --def $(BUILD)/final.def --platform $(PLATFORM_DIR))
@@ -42,4 +50,4 @@ power-early: $(BUILD)/synth.v
 	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --bench-hook $(BENCH_ACTIVITY) \
 	    --jobs $(MEASURE_THREADS))
 
-measure: check-pin-order cell-mix clock-report power
+measure: check-pin-order check-lef cell-mix clock-report power

@@ -93,3 +93,29 @@ mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Views that chip integration reads first, committed by 'make handoff-commit' on the
+# released layout; each run proves them equal to the ones just built from it.
+[[rebuilt]]
+committed = "views/gharial_cce.lef"
+built = "$layout/gharial_cce.lef"
+
+[[rebuilt]]
+committed = "views/gharial_cce_slow.lib"
+built = "$layout/gharial_cce_slow.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_fast.lib"
+built = "$layout/gharial_cce_fast.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_func.sdc"
+built = "$layout/gharial_cce_func.sdc"
+
+[[rebuilt]]
+committed = "views/gharial_cce_shift.sdc"
+built = "$layout/gharial_cce_shift.sdc"
+
+[[rebuilt]]
+committed = "views/gharial_cce_pins.txt"
+built = "$layout/gharial_cce_pins.txt"

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Targets against results for the release notes, from the sign-off report and the logs of the
+project's own measurements, as a reStructuredText table."""
+
+import argparse
+import json
+import os
+import re
+import sys
+import tomllib
+
+
+class Missing(Exception):
+    pass
+
+
+class Sources:
+    def __init__(self, report_path, measure):
+        with open(report_path) as handle:
+            self.report = json.load(handle)
+        self.report_path = report_path
+        self.measure = measure
+        self.logs = {}
+
+    def figure(self, name):
+        figures = self.report.get("figures", {})
+        if name not in figures:
+            raise Missing(f"{self.report_path} has no figure {name}")
+        return figures[name]
+
+    def check(self, name):
+        checks = self.report.get("checks", {})
+        if name not in checks:
+            raise Missing(f"{self.report_path} has no check {name}")
+        return checks[name]
+
+    def status(self, name):
+        return {"pass": "met", "fail": "missed"}.get(self.check(name)["status"], self.check(name)["status"])
+
+    def notes(self, name):
+        return self.check(name).get("notes", [])
+
+    def log(self, name):
+        """Figures ('NAME value' lines) and the verdict of one measurement log."""
+        if name not in self.logs:
+            path = os.path.join(self.measure, f"{name}.log")
+            if not os.path.exists(path):
+                raise Missing(f"{path} is missing")
+            values = {}
+            verdict = None
+            with open(path) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) == 2 and re.fullmatch(r"[a-z_]+", fields[0]):
+                        values[fields[0]] = fields[1]
+                    if line.startswith(("PASS ", "FAIL ")):
+                        verdict = "met" if line.startswith("PASS") else "missed"
+                    if line.startswith("clock tree "):
+                        values["clock_tree_mw"] = fields[2:5]
+            if verdict is None:
+                raise Missing(f"{path} has no PASS or FAIL line")
+            self.logs[name] = (values, verdict)
+        return self.logs[name]
+
+    def value(self, log, name):
+        values, verdict = self.log(log)
+        if name not in values:
+            raise Missing(f"{log}.log has no figure {name}")
+        return values[name]
+
+
+def rows(sources, limits):
+    """(target, limit, result, status) for each target of the specification."""
+    ps = lambda name: f"{1000 * sources.figure(name):+.1f} ps"
+    table = []
+    table.append(("core clock, SS 0.63 V 100 C, 5% OCV", "1.25 ns, 40 ps setup uncertainty",
+                  f"setup slack {ps('setup_slack_func_SS_ns')}", sources.status("slack")))
+    hold = min(sources.figure(f"hold_slack_func_{corner}_ns") for corner in ("SS", "TT", "FF"))
+    table.append(("hold, SS, TT and FF", "10 ps uncertainty", f"hold slack {1000 * hold:+.1f} ps",
+                  sources.status("slack")))
+    shift_hold = min(sources.figure(f"hold_slack_shift_{corner}_ns") for corner in ("SS", "TT", "FF"))
+    table.append(("scan shift mode", "10 ns",
+                  f"setup {sources.figure('setup_slack_shift_SS_ns'):+.2f} ns, hold {1000 * shift_hold:+.1f} ps",
+                  sources.status("slack")))
+    table.append(("ACK to update latency", "at most 30 cycles",
+                  f"{sources.figure('bench_latency_max_cycles'):.0f} cycles", sources.status("goals")))
+    table.append(("second event on a connection", "at most 26 cycles after the first",
+                  f"{sources.figure('bench_repeat_gap_max_cycles'):.0f} cycles", sources.status("goals")))
+    table.append(("throughput", "800 events per us", f"{sources.figure('bench_events_per_us'):.0f} per us",
+                  sources.status("goals")))
+
+    clock, clock_status = sources.log("clock_report")
+    table.append(("clk insertion, skew", "at most 350 ps, 80 ps",
+                  f"{sources.value('clock_report', 'clk_insertion_min_ps')} to "
+                  f"{sources.value('clock_report', 'clk_insertion_max_ps')} ps, skew "
+                  f"{sources.value('clock_report', 'clk_skew_ps')} ps", clock_status))
+    table.append(("ctl_clk insertion, skew", "at most 420 ps, 80 ps",
+                  f"{sources.value('clock_report', 'ctl_clk_insertion_min_ps')} to "
+                  f"{sources.value('clock_report', 'ctl_clk_insertion_max_ps')} ps, skew "
+                  f"{sources.value('clock_report', 'ctl_clk_skew_ps')} ps", clock_status))
+
+    mix, mix_status = sources.log("cell_mix")
+    table.append(("SLVT share", "at most 25% of cells", f"{float(sources.value('cell_mix', 'slvt_share_pct')):.1f}%",
+                  mix_status))
+    table.append(("flops behind clock gates", "at least 90%",
+                  f"{float(sources.value('cell_mix', 'gated_flop_share_pct')):.1f}%", mix_status))
+
+    power, power_status = sources.log("power")
+    full = float(sources.value("power", "full_mw"))
+    table.append(("idle power, TT", "at most 15% of full load",
+                  f"{float(sources.value('power', 'idle_mw')):.2f} of {full:.2f} mW, "
+                  f"{100 * float(sources.value('power', 'idle_ratio')):.1f}%", power_status))
+    table.append(("quarter-load power, TT", "at most 40% of full load",
+                  f"{float(sources.value('power', 'quarter_mw')):.2f} of {full:.2f} mW, "
+                  f"{100 * float(sources.value('power', 'quarter_ratio')):.1f}%", power_status))
+
+    table.append(("static IR drop", f"at most {limits['limits']['ir_drop_pct']}% per rail",
+                  f"{sources.figure('ir_drop_pct'):.2f}% ({sources.figure('ir_drop_mv'):.2f} mV)",
+                  sources.status("ir")))
+    die_goal = [goal for goal in limits.get("goal", []) if goal["figure"] == "die_area_um2"]
+    if die_goal:
+        table.append(("die area", f"at most {die_goal[0]['max']:,} um2", f"{sources.figure('die_area_um2'):,.0f} um2",
+                      sources.status("goals")))
+    ceiling = limits["cells"]
+    placed = sources.figure("placed_cells")
+    table.append(("cells", f"at most {ceiling:,} placed", f"{placed:,.0f} placed, "
+                  f"{sources.figure('synth_cells'):,.0f} synthesized",
+                  "met" if placed <= ceiling and sources.status("size") == "met" else "missed"))
+    windows = [note for note in sources.notes("drc") if "windows" in note]
+    drc_text = f"{sources.figure('drc_violations'):.0f} markers"
+    if windows:
+        match = re.search(r"(\d+) of the die's (\d+) windows", windows[0])
+        if match:
+            drc_text += f" on {match.group(1)} of {match.group(2)} windows"
+    table.append(("DRC", "no marker beyond a stock block's", drc_text, sources.status("drc")))
+    table.append(("LVS, routing", "no open or short", f"LVS {sources.check('lvs')['status']}, "
+                  f"{sources.figure('router_violations'):.0f} router violations",
+                  "met" if sources.status("lvs") == "met" and sources.status("routing") == "met" else "missed"))
+    table.append(("pin order", "the published order in the LEF",
+                  f"{sources.value('check_pin_order', 'pins_lef')} pins, "
+                  f"{sources.value('check_pin_order', 'pins_wrong_edge')} on another edge, "
+                  f"{sources.value('check_pin_order', 'pins_out_of_order')} out of order",
+                  sources.log("check_pin_order")[1]))
+    table.append(("LEF abstract", "equal to the final DEF",
+                  f"{sources.value('check_lef', 'pins_differing')} of {sources.value('check_lef', 'lef_pins')} pins "
+                  f"and {sources.value('check_lef', 'obstructions_differing')} of "
+                  f"{sources.value('check_lef', 'obstruction_layers')} obstruction layers differ",
+                  sources.log("check_lef")[1]))
+    return table
+
+
+def rst_table(table, title):
+    headings = ("target", "limit", "measured", "status")
+    widths = [max(len(headings[column]), *(len(row[column]) for row in table)) for column in range(len(headings))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines = [f".. table:: {title}", "", rule,
+             "   " + "  ".join(text.ljust(width) for text, width in zip(headings, widths)).rstrip(), rule]
+    for row in table:
+        lines.append("   " + "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", default="build/signoff/gharial_cce/report.json")
+    parser.add_argument("--measure", default="build/measure")
+    parser.add_argument("--limits", default="signoff/gharial_cce.limits.toml")
+    parser.add_argument("--output", help="reStructuredText table for the release notes")
+    arguments = parser.parse_args()
+
+    try:
+        sources = Sources(arguments.report, arguments.measure)
+        with open(arguments.limits, "rb") as handle:
+            limits = tomllib.load(handle)
+        table = rows(sources, limits)
+        verdict = sources.report["verdict"]
+    except (Missing, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+        print(f"error: {error}")
+        print("FAIL release figures: an input is missing or unreadable")
+        return 1
+
+    for row in table:
+        print(" | ".join(row))
+    print(f"signoff_verdict {verdict}")
+    if arguments.output:
+        lines = [f".. Generated by scripts/release_figures.py from {arguments.report} and {arguments.measure}."
+                 " Do not edit.", ""]
+        lines += rst_table(table, f"Targets and results (sign-off verdict {verdict})")
+        with open(arguments.output, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"wrote {arguments.output}")
+    missed = [row[0] for row in table if row[3] != "met"]
+    if verdict != "PASS" or missed:
+        print(f"FAIL release figures: verdict {verdict}, {len(missed)} targets not met")
+        return 1
+    print("PASS release figures: every target met and the sign-off run passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

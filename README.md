@@ -52,6 +52,13 @@ faults and record not applicable), and every target in the table is met. The run
 area and the SRAMs), held by `core_size` in `flow/settings.tcl`. After the freeze a change to
 the RTL needs a reason from a report, a review or a failing test.
 
+**Hand-off.** `make handoff` builds the GDS, LEF abstract, netlist, SPEF, a Liberty view at
+SS and at FF, the SDC of each mode and a pin list from the routed layout, and `make
+handoff-commit` copies the small views into `views/`, which every sign-off run compares with
+the views it has just built. `doc/integration.rst` tells chip integration how to clock, reset,
+power and time the block, and `doc/release.rst` holds the release notes, whose tables are
+written from the build by `make release-views` and `make release-figures`.
+
 **Open.** These stand against the signed-off design and are recorded in `doc/design_review.rst`:
 
 - The scaling of the cubic term (a shift of 19 without the 1024 of the UQ0.10 format) makes
