@@ -7,6 +7,7 @@
     "rtl/cce_cbrt.sv",
     "rtl/cce_clk_div.sv",
     "rtl/cce_commit.sv",
+    "rtl/cce_credit.sv",
     "rtl/cce_csr.sv",
     "rtl/cce_cubic.sv",
     "rtl/cce_div.sv",

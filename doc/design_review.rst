@@ -40,7 +40,9 @@ No requirement was eased.
      - ``upd_ready`` low for one cycle at full rate: both FIFO heads are valid together every
        cycle after.
      - medium
-     - Round-robin merge, one pop per cycle, credit returned on the pop.
+     - Round-robin merge, one pop per cycle, credit returned through a register one cycle after
+       the pop; 14 credits still cover the loop at full rate (specification, Credits and the cube
+       root).
      - bench run ``random`` with backpressure; RTL assertion in ``cce_egress``: passes, and the output FIFOs are filled and drained at every pointer position in run ``forward``
    * - O4, L4
      - BBR event issued on bank 0 just before a swap; the master rewrites bank 0 8 to 12 core
@@ -60,7 +62,7 @@ No requirement was eased.
      - high
      - ``ctl_clk`` runs through every reset (at the core rate while both are held); a gated
        register's enable includes its reset.
-     - bench run ``resets``; four-state simulation of the reset sequence: passes; the four-state reset simulation of the RTL and the routed netlist has every control output known from cycle 4
+     - bench run ``resets``; four-state simulation of the reset sequence: passes; the four-state reset simulation of the RTL has every control output known from cycle 5 (cycle 4 on the routed netlist of layout run 4, which predates the added core reset stages)
    * - L2
      - (a) State read queued in lane 0 when the core reset asserts: ``axi_rvalid`` never rises.
        (b) Control reset while a read waits behind ``upd_ready`` low: stale data is returned for
@@ -156,7 +158,16 @@ Each was checked on the design as it stands.
      - static timing of layout run 4 with that output delay added: +134 ps setup, +348 ps hold
    * - R5
      - In the cycle in which the synchronized core reset takes effect, ``ack_ready`` is still 1,
-       so an event can be accepted at the edge that clears the port register.
+       so an event can be accepted at the edge that clears the port register. The AXI ready
+       registers fall only after the core logic has taken the core reset, and the AXI ready and
+       valid registers at the same edge as the control logic.
      - high
-     - Open. The ready registers must fall a cycle before the logic behind them is reset.
-     - reasoning on the RTL; no test, listed as open in the README
+     - The core reset passes two more registers after its synchronizer, and a port reset from the
+       synchronizer's output clears ``ack_ready`` two edges and the AXI ready registers at least
+       one control edge before the core logic takes the reset. The AXI ready and valid registers
+       are cleared from the control synchronizer's output, one control edge before the control
+       logic (specification, Resets).
+     - bench run ``resets``: an assertion in the testbench that no handshake completes at an edge
+       at which the logic behind its port takes a reset, with the core reset in each cycle of ACK
+       transfers and each reset in each cycle of an AXI write and read at both ``axi_phase``
+       values. It passes, and on the RTL without the fix it fails on ACK, AW, W, AR, B and R

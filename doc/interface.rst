@@ -40,27 +40,66 @@ the core edges at which ``axi_phase`` changes.
    =============================  ==========================  ================================
    reset                          minimum assertion           ready again
    =============================  ==========================  ================================
-   ``rst_n`` alone                8 core cycles               ``ack_ready`` and the AXI port
+   ``rst_n`` alone                10 core cycles              ``ack_ready`` and the AXI port
                                                               after the sweep, 520 core cycles
                                                               after release at most
    ``ctl_rst_n`` alone            8 core cycles (4 control    ``axi_awready`` and
                                   cycles)                     ``axi_arready`` 8 core cycles
                                                               after release at most, once no
                                                               access is pending in the core
-   both together (power-up)       16 core cycles              as for ``rst_n``
+   both together (power-up)       18 core cycles              as for ``rst_n``
    =============================  ==========================  ================================
 
 Both resets may assert and release in any cycle, alone or together.
-A reset reaches the ports at the earliest on the third and at the latest on the sixth rising edge
-of ``clk`` after the pin falls: the synchronizers take two edges, and the control reset passes one
-more ``ctl_clk`` register.
+Each pin enters a two-register synchronizer on ``clk``.
+In the table below, edge n is the n-th rising edge of ``clk`` after the pin changes, and a
+control edge is a rising edge of ``clk`` at which ``ctl_clk`` also rises.
+A pin that changes close to a rising edge may be taken one edge later, and every edge number then
+moves by one.
+
+.. table:: Reset timing, in edges after the pin falls
+
+   ================  ====================================  ====================================
+   reset             ready and valid outputs fall          the logic behind the ports takes
+                                                           the reset
+   ================  ====================================  ====================================
+   ``rst_n``         ``ack_ready`` at edge 3;              the core logic at every edge from
+                     ``axi_awready``, ``axi_wready`` and   edge 5 to edge 4 after the pin
+                     ``axi_arready`` at the first control  rises; ``upd_valid`` is 0 from
+                     edge from edge 3 on (edge 3 or 4)     edge 5
+   ``ctl_rst_n``     ``axi_awready``, ``axi_wready``,      the control logic at every control
+                     ``axi_arready``, ``axi_bvalid`` and   edge after the one at which the
+                     ``axi_rvalid`` at the first control   outputs fall, up to the first
+                     edge from edge 3 on (edge 3 or 4)     control edge from edge 3 after the
+                                                           pin rises; ``axi_bresp``,
+                                                           ``axi_rresp`` and ``axi_rdata`` are
+                                                           0 from the first (edge 5 or 6)
+   both together     as for each alone                     as for each alone, except that
+                                                           ``ctl_clk`` runs at the core rate
+                                                           from edge 4, so the control logic
+                                                           takes the reset from edge 4 or 5
+   ================  ====================================  ====================================
+
+No port completes a transfer at an edge at which the logic behind it takes the reset.
+The ACK port and the AXI channels AW, W and AR stand in front of the core logic, and all five AXI
+channels stand in front of the control logic.
+Their ready and valid outputs fall at least one edge earlier, and those of the AXI port at least
+one control edge earlier.
+A transfer completed before that is cut by the reset like the rest of the block's work: an ACK
+event produces no update, an AXI request taken before a core reset is answered SLVERR, and one
+taken before a control reset is never answered, so the master must drop it.
+A response offered before a control reset can be taken until ``axi_bvalid`` or ``axi_rvalid``
+falls.
+
 After a control reset, ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are 0 until the first
 response.
 While ``rst_n`` is asserted and during the sweep that follows it, ``ack_ready`` is 0,
-``upd_valid`` is 0, and ``axi_awready`` and ``axi_arready`` are 0.
+``upd_valid`` is 0, and ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0, from the edges
+of the table on.
 While ``ctl_rst_n`` is asserted, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
-and ``axi_rvalid`` are 0, and the ACK and update ports keep working.
-No port accepts a transfer while the logic behind it is in reset.
+and ``axi_rvalid`` are 0 from the edge of the table on, and the ACK and update ports keep working.
+In test mode each pin acts at the next rising edge on the ports and the logic together, so no
+transfer may be offered while a reset pin is low in test mode.
 
 ACK link (west edge)
 ====================
@@ -81,19 +120,19 @@ both 1.
 
 .. table:: ACK event fields
 
-   ============  ======  =============================================================
-   bits          field   meaning
-   ============  ======  =============================================================
-   [9:0]         conn    connection number; bit 0 selects the lane
-   [15:10]       --      reserved, ignored
-   [47:16]       bytes   bytes acknowledged by this ACK
-   [79:48]       deliv   bytes delivered over the RTT sample's interval
-   [99:80]       rtt     RTT sample, us; 0 means no sample
-   [119:100]     arrival arrival time, us
-   [120]         loss    a loss was detected with this ACK
-   [121]         ecn     the ACK reports ECN congestion experienced
-   [127:122]     --      reserved, ignored
-   ============  ======  =============================================================
+   ============  =======  =============================================================
+   bits          field    meaning
+   ============  =======  =============================================================
+   [9:0]         conn     connection number; bit 0 selects the lane
+   [15:10]       --       reserved, ignored
+   [47:16]       bytes    bytes acknowledged by this ACK
+   [79:48]       deliv    bytes delivered over the RTT sample's interval
+   [99:80]       rtt      RTT sample, us; 0 means no sample
+   [119:100]     arrival  arrival time, us
+   [120]         loss     a loss was detected with this ACK
+   [121]         ecn      the ACK reports ECN congestion experienced
+   [127:122]     --       reserved, ignored
+   ============  =======  =============================================================
 
 ``ack_ready`` is 1 whenever both lane queues can take an event in the next cycle.
 With events that alternate between the lanes (even and odd connection numbers) and distinct
@@ -155,16 +194,16 @@ register that a concurrent write changes returns either the old or the new value
 
 .. table:: Responses
 
-   =============================================================  =========  ===========
-   case                                                           response   effect
-   =============================================================  =========  ===========
-   mapped register, allowed access                                OKAY (0)   performed
-   unmapped address                                               SLVERR (2) none; reads 0
-   write to a read-only register                                  SLVERR     none
-   ``CUBIC_C`` written as 0                                       SLVERR     none
-   ``ACCESS_CMD`` with an unknown command                         SLVERR     none
-   request accepted before a core reset and not yet answered      SLVERR     undefined
-   =============================================================  =========  ===========
+   =============================================================  ===========  ===========
+   case                                                           response     effect
+   =============================================================  ===========  ===========
+   mapped register, allowed access                                OKAY (0)     performed
+   unmapped address                                               SLVERR (2)   none; reads 0
+   write to a read-only register                                  SLVERR       none
+   ``CUBIC_C`` written as 0                                       SLVERR       none
+   ``ACCESS_CMD`` with an unknown command                         SLVERR       none
+   request accepted before a core reset and not yet answered      SLVERR       undefined
+   =============================================================  ===========  ===========
 
 Byte strobes apply to the read-write registers: a byte whose strobe is 0 keeps its value.
 ``CONTROL`` and ``ACCESS_CMD`` ignore the strobes.
@@ -174,31 +213,31 @@ Registers
 
 .. table:: Register map
 
-   =======  ===============  ====  ==========  ===============================================
-   address  name             type  reset       fields
-   =======  ===============  ====  ==========  ===============================================
-   0x000    ID               RO    0x4343_4501 block identifier
-   0x004    STATUS           RO    --          [0] ready (out of reset, sweep done),
-                                               [1] active bank, [2] swap pending,
-                                               [3] access pending
-   0x008    CONTROL          WO    --          [0] SWAP; reads 0
-   0x010    ACCESS_CONN      RW    0           [9:0] connection of the next access
-   0x014    ACCESS_CMD       WO    --          [1:0] command: 0 READ, 1 WRITE, 2 INIT;
-                                               [8] algorithm for INIT; reads 0
-   0x020    ACCESS_STATE0-3  RW    0           state word bits [31:0] at 0x020 to [127:96]
-                                               at 0x02C
-   0x030    ACCESS_FILTER0-3 RW    0           filter word bits [31:0] at 0x030 to
-                                               [127:96] at 0x03C
-   0x100    CUBIC_C          RW    410         [9:0] UQ0.10; 0 is refused
-   0x104    CUBIC_BETA       RW    717         [9:0] UQ0.10
-   0x108    BBR_CWND_GAIN    RW    512         [9:0] UQ2.8
-   0x10C    BBR_BW_WINDOW    RW    64          [15:0] bandwidth filter window, units of 16 us
-   0x110    BBR_RTT_WINDOW   RW    1,000,000   [19:0] minimum-RTT window, us
-   0x114    MIN_CWND         RW    5,840       [31:0] window floor, bytes
-   0x118    INIT_CWND        RW    14,600      [31:0] initial window, bytes
-   0x140    GAIN0-7          RW    see below   [9:0] UQ2.8 pacing gain of phase 0 at 0x140 to
-                                               phase 7 at 0x15C
-   =======  ===============  ====  ==========  ===============================================
+   =======  ================  ====  ===========  ===============================================
+   address  name              type  reset        fields
+   =======  ================  ====  ===========  ===============================================
+   0x000    ID                RO    0x4343_4501  block identifier
+   0x004    STATUS            RO    --           [0] ready (out of reset, sweep done),
+                                                 [1] active bank, [2] swap pending,
+                                                 [3] access pending
+   0x008    CONTROL           WO    --           [0] SWAP; reads 0
+   0x010    ACCESS_CONN       RW    0            [9:0] connection of the next access
+   0x014    ACCESS_CMD        WO    --           [1:0] command: 0 READ, 1 WRITE, 2 INIT;
+                                                 [8] algorithm for INIT; reads 0
+   0x020    ACCESS_STATE0-3   RW    0            state word bits [31:0] at 0x020 to [127:96]
+                                                 at 0x02C
+   0x030    ACCESS_FILTER0-3  RW    0            filter word bits [31:0] at 0x030 to
+                                                 [127:96] at 0x03C
+   0x100    CUBIC_C           RW    410          [9:0] UQ0.10; 0 is refused
+   0x104    CUBIC_BETA        RW    717          [9:0] UQ0.10
+   0x108    BBR_CWND_GAIN     RW    512          [9:0] UQ2.8
+   0x10C    BBR_BW_WINDOW     RW    64           [15:0] bandwidth filter window, units of 16 us
+   0x110    BBR_RTT_WINDOW    RW    1,000,000    [19:0] minimum-RTT window, us
+   0x114    MIN_CWND          RW    5,840        [31:0] window floor, bytes
+   0x118    INIT_CWND         RW    14,600       [31:0] initial window, bytes
+   0x140    GAIN0-7           RW    see below    [9:0] UQ2.8 pacing gain of phase 0 at 0x140 to
+                                                 phase 7 at 0x15C
+   =======  ================  ====  ===========  ===============================================
 
 Unused bits read 0 and are ignored on writes.
 The gain table resets to 320 (1.25), 192 (0.75) and then 256 (1.0) for phases 2 to 7.

@@ -50,12 +50,15 @@ issue.
    cce_mul           two-stage pipelined multiplier
    cce_commit        per lane: result select, saturation, commit register, SRAM write, update record
    cce_cbrt          shared iterative integer cube root
-   cce_egress        per-lane output FIFOs with credits, round-robin merge, update port register
+   cce_credit        per lane: egress credit counter and credit return register, beside the
+                     lane's issue logic
+   cce_egress        per-lane output FIFOs, round-robin merge, update port register
    cce_axi           AXI4-Lite slave on ``ctl_clk``
    cce_csr           core-domain registers: constants, gain table, swap, state access, status
    cce_lane          one lane: issue, in-flight tags, SRAMs, arithmetic and commit
    cce_clk_div       control-clock divider (one clock gate beside the clock root)
-   cce_rst_sync      reset synchronizers
+   cce_rst_sync      reset synchronizers, the core reset's two further stages and the port
+                     resets
    cce_icg           clock-gate wrapper
    ================  ==============================================================================
 
@@ -312,6 +315,27 @@ Credits and the cube root
 
 Each lane has 14 egress credits, one for each entry of its output FIFO.
 An ACK event needs a credit to issue, and the credit comes back when its update leaves the FIFO.
+The issue decision starts from the lane queue beside the ingress, and the FIFOs sit in the
+egress at the east edge, about 230 um away.
+The credits are therefore counted beside the lane's issue logic (``cce_credit``), and the FIFO's
+pop comes back through a register beside the counter, the credit return register.
+The issue decision then reads only a local counter, and the one wire across the die runs from the
+pop to that register.
+
+The register makes the credit usable one cycle later, and 14 credits still just cover the loop at
+full rate.
+An event issued in cycle t commits in t + 24, its record enters the FIFO at the end of that cycle
+and leaves it in t + 25, the return register holds the pop in t + 26, and the counter has the
+credit back from t + 27.
+The lane issues in every second cycle, so its issues from t to t + 26, fourteen of them, hold a
+credit each, and the issue at t + 28 takes the credit of the event issued at t.
+At full rate the records of the two lanes reach the merge in alternate cycles, so none waits in its
+FIFO and no credit comes back later than this.
+The workload run measures 800 events per us, and the latency run 29 cycles and a repeat gap of
+22, as without the register.
+No credit is spare: with 13 credits the same run falls to 742 events per us, so any further cycle
+in the loop needs another FIFO entry and credit per lane.
+
 The issue decision also needs the shared cube-root unit for an event with ``loss`` or ``ecn``
 set: such an event reserves the unit at issue for 12 cycles, and another congestion event of
 either lane waits until the reservation ends.
@@ -339,8 +363,11 @@ Resets
 ======
 
 Both reset inputs are asynchronous at the pins and synchronized to ``clk`` by two-register
-synchronizers; the control reset then passes one more register clocked by ``ctl_clk``.
+synchronizers.
+The core reset then passes two more registers on ``clk`` before it reaches the core logic, and
+the control reset passes one register clocked by ``ctl_clk``.
 All flip-flops reset synchronously.
+
 ``ctl_clk`` runs through every reset.
 The divider phase register is held at the value that opens the divider gate while both
 synchronized resets are asserted, and otherwise toggles, so neither reset alone moves the
@@ -351,6 +378,51 @@ since the phase register itself has no other reset; a divider that started from 
 would leave the control domain unknown in a four-state simulation.
 The control logic only loads reset values in that time, so its 2.5 ns paths are never exercised
 at the core rate.
+
+The ready and valid registers of the ports are cleared earlier than the logic behind them, so
+that no transfer completes at the edge at which its logic takes the reset.
+They are cleared by a port reset, which is taken from the synchronizer's output and spans every
+later stage, so it has no gap between its start and the end of the logic's reset.
+The table gives the sequence after a pin falls, with edge 1 the first rising edge of ``clk``.
+
+.. table:: Reset sequence
+
+   ======  ==========================================  ==========================================
+   edge    core reset                                  control reset
+   ======  ==========================================  ==========================================
+   1       first synchronizer stage takes the pin      first synchronizer stage takes the pin
+   2       second stage, port reset asserted           second stage, port reset asserted
+   3       third stage; ``ack_ready`` cleared; AXI     ``ctl_clk`` register takes the reset and
+           ready registers cleared at the first        the AXI ready and valid registers are
+           control edge from here on (edge 3 or 4)     cleared, at the first control edge from
+                                                       here on (edge 3 or 4)
+   4       fourth stage                                --
+   5       core logic takes the reset                  control logic takes the reset at the next
+                                                       control edge (edge 5 or 6)
+   ======  ==========================================  ==========================================
+
+When both resets fall together, ``ctl_clk`` runs at the core rate from edge 4, and the control
+logic takes the reset at edge 4 or 5.
+The AXI ready registers move only at control edges, so for the core reset they fall at edge 3 or
+edge 4, depending on the phase of ``ctl_clk``.
+The core logic must therefore take the reset no earlier than edge 5, which is why the core reset
+passes two registers after the synchronizer.
+``ack_ready`` could fall an edge later than it does, but one port reset serves both ports.
+The control reset needs no added register: the ``ctl_clk`` register already stands between the
+synchronizer and the control logic, and the control ports' registers are cleared at the control
+edge at which it takes the reset.
+After release the same stages delay the end of each reset, so the core logic takes its last reset
+at edge 4 after the pin rises, and the sweep begins after it.
+In test mode the pins bypass all of these stages and act at the next edge on the ports and the
+logic together.
+
+A pulse that the first stage takes passes through the later stages whole, so the length of the
+chain sets no minimum length of its own.
+The minimum lengths in the interface specification hold each pin until its logic has taken the
+reset, also when the first stage resolves one edge late: ``rst_n`` for 10 core cycles, four more
+than the core logic's edge 6, ``ctl_rst_n`` for 8, one more than the control logic's edge 7, and
+both together for 18, which from an unknown power-up state also gives the divider phase and every
+control register known values before the release.
 
 .. table:: Reset behaviour
 
@@ -432,6 +504,8 @@ instance name and sizes by the unit's share of the cell area.
 Across the strip from west to east they are the ingress, lane 0, a channel of 8 um, lane 1 and
 the egress, and the control registers, the AXI slave and the cube root are held in the gap of the
 SRAM row.
+Each lane's region also takes its credit counter and credit return register (``cce_credit``),
+which the lane's issue decision reads.
 The channel between the lanes takes the cells that synthesis built across unit borders, the
 reset synchronizers and the clock root.
 The regions are removed before timing-driven placement, because the repair and the clock tree
@@ -532,11 +606,13 @@ strip at 129.5, 48.3 um, and the divider gate beside it at 130.8, 48.3 um.
 The tree is built from ``clock_root`` with BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with
 leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of
 slew at the registers.
-There is one level of clock gating, so no flop is behind two gates, and each of the 291 gates of
-the flops sits at the root of the subtree that it drives, with the buffers after it.
+There is one level of clock gating, so no flop is behind two gates, and each gate of the flops
+(291 in layout run 4) sits at the root of the subtree that it drives, with the buffers after it.
 The 105 control flops hang below the divider gate without a gate of their own.
-On ``clk`` 23 flops are behind no gate: the multipliers' one-bit valid registers, the issue
-phase, the divider's phase register and the reset synchronizers.
+On ``clk`` 27 flops are behind no gate: the multipliers' one-bit valid registers, the issue
+phase, the divider's phase register, the reset synchronizers with the core reset's two further
+stages, and the two credit return registers.
+Layout run 4 predates the last four and had 23.
 The tree builder still feeds the divider gate through two trunk buffers, which take 89.3 ps
 against 204.1 ps in layout run 1, where the gate stood 70 um from the root.
 
@@ -574,8 +650,8 @@ Scan has 16 chains, shifted at 100 MHz (``clk`` at 10 ns) with ``test_mode`` and
 held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
-The reset synchronizers and the divider's phase register (6 flops) stay out of the chains, so
-23,571 flops are chained.
+The reset synchronizers with the core reset's further stages and the divider's phase register
+(8 flops) stay out of the chains; in layout run 4, which had 6 of them, 23,571 flops were chained.
 In test mode each reset pin reaches the registers through an OR gate, instead of through its
 synchronizer, so that the tester controls the reset directly.
 The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,

@@ -35,10 +35,12 @@ foreach inst [$block getInsts] {
 
 # Unit regions along the data flow, across the strip from west to east: the ingress
 # beside the ACK pins, lane 0, a channel, lane 1 and the egress beside the update
-# pins, each as wide as its share of the units' cell area. The channel takes the cells
-# of no unit, which synthesis built across unit borders, with the reset synchronizers
-# and the clock root. The control registers, the AXI slave and the cube root fill the
-# gap of the SRAM row, between the lanes and under the AXI pins.
+# pins, each as wide as its share of the units' cell area. Each lane's credit counter
+# and return register join its region, since the lane's issue decision reads them, so
+# the wire that crosses the die is the egress's pop into the return register. The
+# channel takes the cells of no unit, which synthesis built across unit borders, with
+# the reset synchronizers and the clock root. The control registers, the AXI slave and
+# the cube root fill the gap of the SRAM row, between the lanes and under the AXI pins.
 set strip_units {u_ingress u_lane0 u_lane1 u_egress}
 set strip_area 0
 foreach unit $strip_units {
@@ -52,8 +54,8 @@ set lane0_x1 [expr {$ingress_x1 + $lane_width}]
 set lane1_x0 [expr {$lane0_x1 + $region_channel}]
 set regions [list \
     ingress [list $core_x0 $core_y0 $ingress_x1 $strip_top] {u_ingress.*} \
-    lane0 [list $ingress_x1 $core_y0 $lane0_x1 $strip_top] {u_lane0.*} \
-    lane1 [list $lane1_x0 $core_y0 $egress_x0 $strip_top] {u_lane1.*} \
+    lane0 [list $ingress_x1 $core_y0 $lane0_x1 $strip_top] {u_lane0.* u_credit0.*} \
+    lane1 [list $lane1_x0 $core_y0 $egress_x0 $strip_top] {u_lane1.* u_credit1.*} \
     egress [list $egress_x0 $core_y0 $core_x1 $strip_top] {u_egress.*} \
     gap [list $gap_x0 $strip_top $gap_x1 $core_y1] {u_csr.* u_axi.* u_cbrt.*}]
 foreach {name box patterns} $regions {

@@ -16,7 +16,7 @@ set view {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
-    foreach {pattern colour} {u_ingress.* 0 u_lane0.* 1 u_lane1.* 2 u_egress.* 3 u_csr.* 4 u_axi.* 6 u_cbrt.* 7} {
+    foreach {pattern colour} {u_ingress.* 0 u_lane0.* 1 u_credit0.* 1 u_lane1.* 2 u_credit1.* 2 u_egress.* 3 u_csr.* 4 u_axi.* 6 u_cbrt.* 7} {
         select -type Inst -name $pattern -highlight $colour
     }
     save_image -width 800 $::env(IMAGE_FILE)

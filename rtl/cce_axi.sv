@@ -6,6 +6,8 @@
 module cce_axi (
   input  logic        ctl_clk,
   input  logic        ctl_rst,
+  input  logic        ctl_port_rst,
+  input  logic        core_port_rst,
   input  logic        joint_rst,
 
   input  logic        axi_awvalid,
@@ -106,17 +108,26 @@ module cce_axi (
       data_held <= 1'b0;
       write_failed <= 1'b0;
       write_request <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
       write_failed <= (write_failed | ((address_present | data_present) & ~core_ready)) & ~write_refuse;
       write_request <= write_request_next;
+    end
+  end
+
+  // The handshake registers fall one control edge before the control logic takes its
+  // reset, and the ready registers also before the core logic takes the core reset, so
+  // that no transfer completes at the edge that resets the logic behind it.
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_port_rst) begin
+      axi_bvalid <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+    end else begin
       axi_bvalid <= bvalid_next;
-      axi_awready <= ~address_held_next & ~write_request_next & ~bvalid_next & core_ready & core_settled_next & ~write_busy;
-      axi_wready <= ~data_held_next & ~write_request_next & ~bvalid_next & core_ready & core_settled_next & ~write_busy;
+      axi_awready <= ~address_held_next & ~write_request_next & ~bvalid_next & core_ready & ~core_port_rst & core_settled_next & ~write_busy;
+      axi_wready <= ~data_held_next & ~write_request_next & ~bvalid_next & core_ready & ~core_port_rst & core_settled_next & ~write_busy;
     end
   end
 
@@ -152,12 +163,18 @@ module cce_axi (
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
       read_request <= 1'b0;
+    end else begin
+      read_request <= read_request_next;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_port_rst) begin
       axi_rvalid <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      read_request <= read_request_next;
       axi_rvalid <= rvalid_next;
-      axi_arready <= ~read_request_next & ~rvalid_next & core_ready & core_settled_next & ~read_done;
+      axi_arready <= ~read_request_next & ~rvalid_next & core_ready & ~core_port_rst & core_settled_next & ~read_done;
     end
   end
 

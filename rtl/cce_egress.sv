@@ -1,15 +1,14 @@
 // Output FIFO per lane, one entry per egress credit, and a round-robin merge into the update
-// port register. A lane takes a credit when it issues an ACK event and gets it back when that
-// event's record leaves its FIFO, so a commit always finds a free entry. The merge pops at
-// most one head per cycle and, when both heads wait, takes the lane that did not pop last.
+// port register. Each pop goes back to its lane's credit counter, which sits beside the lane,
+// so a commit always finds a free entry. The merge pops at most one head per cycle and, when
+// both heads wait, takes the lane that did not pop last.
 module cce_egress (
   input  logic                   clk,
   input  logic                   core_rst,
   input  logic                   scan_en,
   input  logic [1:0]             update_valid,
   input  cce_pkg::update_t [1:0] update,
-  input  logic [1:0]             credit_take,
-  output logic [1:0]             credit_available,
+  output logic [1:0]             pop,
   output logic                   upd_valid,
   input  logic                   upd_ready,
   output logic [95:0]            upd_data
@@ -21,16 +20,14 @@ module cce_egress (
 
   logic [1:0]                   head_valid;
   update_t [1:0]                head_record;
-  logic [1:0]                   pop;
   logic [1:0][COUNT_BITS-1:0]   count;
-  logic [1:0][COUNT_BITS-1:0]   credits;
   logic [1:0][EGRESS_CREDITS-1:0] write_select;
   logic [1:0][EGRESS_CREDITS-1:0] read_select;
   logic                         pointer_enable;
   logic                         pointer_clk;
 
-  // pointers, occupancy and credits of both lanes, clocked only when one of them moves
-  assign pointer_enable = core_rst | (|update_valid) | (|credit_take) | (|pop);
+  // pointers and occupancy of both lanes, clocked only when one of them moves
+  assign pointer_enable = core_rst | (|update_valid) | (|pop);
 
   cce_icg #(.DRIVE(4)) u_pointer_gate (
     .clk(clk),
@@ -63,16 +60,14 @@ module cce_egress (
       assign entry[index] = value;
     end
 
-    // one-hot pointers, occupancy and credits
+    // one-hot pointers and occupancy
     always_ff @(posedge pointer_clk) begin
       if (core_rst) begin
         count[lane] <= '0;
-        credits[lane] <= COUNT_BITS'(EGRESS_CREDITS);
         write_select[lane] <= EGRESS_CREDITS'(1);
         read_select[lane] <= EGRESS_CREDITS'(1);
       end else begin
         count[lane] <= count[lane] + COUNT_BITS'(update_valid[lane]) - COUNT_BITS'(pop[lane]);
-        credits[lane] <= credits[lane] - COUNT_BITS'(credit_take[lane]) + COUNT_BITS'(pop[lane]);
         if (update_valid[lane]) begin
           write_select[lane] <= {write_select[lane][EGRESS_CREDITS-2:0], write_select[lane][EGRESS_CREDITS-1]};
         end
@@ -90,13 +85,10 @@ module cce_egress (
     end
 
     assign head_valid[lane] = (count[lane] != '0);
-    assign credit_available[lane] = (credits[lane] != '0);
 
     always_ff @(posedge clk) begin
       if (!core_rst) begin
         assert (!(update_valid[lane] && count[lane] == COUNT_BITS'(EGRESS_CREDITS))) else $error("egress FIFO %0d overflow", lane);
-        assert (!(credit_take[lane] && credits[lane] == '0)) else $error("egress credit %0d taken while none is free", lane);
-        assert ({1'b0, credits[lane]} + {1'b0, count[lane]} <= (COUNT_BITS + 1)'(EGRESS_CREDITS)) else $error("egress credit %0d count exceeds the FIFO", lane);
       end
     end
   end

@@ -6,6 +6,7 @@
 module cce_ingress (
   input  logic                    clk,
   input  logic                    core_rst,
+  input  logic                    core_port_rst,
   input  logic                    scan_en,
   input  logic                    core_ready,
   input  logic                    ack_valid,
@@ -49,7 +50,8 @@ module cce_ingress (
   assign accept = ack_valid & ack_ready;
 
   // Data, valid and ready of the port share one gate, open whenever any of them may change.
-  assign port_enable = core_rst | accept | port_valid | (ready_next != ack_ready);
+  // The port reset spans the core reset.
+  assign port_enable = core_port_rst | accept | port_valid | (ready_next != ack_ready);
 
   cce_icg #(.DRIVE(4)) u_port_gate (
     .clk(clk),
@@ -61,12 +63,20 @@ module cce_ingress (
   always_ff @(posedge port_clk) begin
     if (core_rst) begin
       port_valid <= 1'b0;
-      ack_ready <= 1'b0;
     end else begin
       port_valid <= accept;
-      ack_ready <= ready_next;
     end
     port_ack <= ack_fields;
+  end
+
+  // ack_ready falls on the port reset, two edges before the core reset clears the port
+  // register, so that no event is taken at the edge of the core reset.
+  always_ff @(posedge port_clk) begin
+    if (core_port_rst) begin
+      ack_ready <= 1'b0;
+    end else begin
+      ack_ready <= ready_next;
+    end
   end
 
   // access event

@@ -5,13 +5,16 @@ module cce_rst_sync (
   input  logic rst_n,
   input  logic ctl_rst_n,
   output logic core_rst,
+  output logic core_port_rst,
   output logic ctl_rst,
+  output logic ctl_port_rst,
   output logic joint_rst
 );
 
   import cce_pkg::*;
 
   logic [1:0] core_sync_n;
+  logic [1:0] core_delay_n;
   logic [1:0] control_sync_n;
   logic       control_retimed;
   logic       test_mode_n;
@@ -22,6 +25,14 @@ module cce_rst_sync (
   always_ff @(posedge clk) begin
     core_sync_n[0] <= rst_n;
     core_sync_n[1] <= core_sync_n[0];
+  end
+
+  // Two more stages delay the core logic's reset behind the ports' ready registers, which
+  // are cleared from the synchronizer's output. The AXI ready registers move only at control
+  // edges, so they need two core edges to fall in every phase of ctl_clk.
+  always_ff @(posedge clk) begin
+    core_delay_n[0] <= core_sync_n[1];
+    core_delay_n[1] <= core_delay_n[0];
   end
 
   // control reset synchronizer, on the core clock, which runs through every reset
@@ -56,8 +67,13 @@ module cce_rst_sync (
     .Y(control_pin_n)
   );
 
-  assign core_rst = test_mode ? ~core_pin_n : ~core_sync_n[1];
+  // A port reset spans every stage from the synchronizer's output to the logic's reset,
+  // so it has no gap from before the logic's reset to its end. The control ports' ready
+  // and valid registers see the control reset one control edge before the control logic.
+  assign core_rst = test_mode ? ~core_pin_n : ~core_delay_n[1];
+  assign core_port_rst = test_mode ? ~core_pin_n : ~(core_sync_n[1] & core_delay_n[0] & core_delay_n[1]);
   assign ctl_rst = test_mode ? ~control_pin_n : control_retimed;
+  assign ctl_port_rst = test_mode ? ~control_pin_n : (~control_sync_n[1] | control_retimed);
   assign joint_rst = test_mode ? ~(core_pin_n | control_pin_n) : ~(core_sync_n[1] | control_sync_n[1]);
 
 endmodule

@@ -40,7 +40,9 @@ module gharial_cce (
   import cce_pkg::*;
 
   logic                   core_rst;
+  logic                   core_port_rst;
   logic                   ctl_rst;
+  logic                   ctl_port_rst;
   logic                   joint_rst;
   logic                   ctl_clk;
 
@@ -86,6 +88,7 @@ module gharial_cce (
   logic [1:0]             credit_take;
   logic [1:0]             update_valid;
   update_t [1:0]          update;
+  logic [1:0]             fifo_pop;
 
   // shared cube root
   logic                   cbrt_free;
@@ -106,7 +109,9 @@ module gharial_cce (
     .rst_n(rst_n),
     .ctl_rst_n(ctl_rst_n),
     .core_rst(core_rst),
+    .core_port_rst(core_port_rst),
     .ctl_rst(ctl_rst),
+    .ctl_port_rst(ctl_port_rst),
     .joint_rst(joint_rst)
   );
 
@@ -121,6 +126,8 @@ module gharial_cce (
   cce_axi u_axi (
     .ctl_clk(ctl_clk),
     .ctl_rst(ctl_rst),
+    .ctl_port_rst(ctl_port_rst),
+    .core_port_rst(core_port_rst),
     .joint_rst(joint_rst),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -193,6 +200,7 @@ module gharial_cce (
   cce_ingress u_ingress (
     .clk(clk),
     .core_rst(core_rst),
+    .core_port_rst(core_port_rst),
     .scan_en(scan_en),
     .core_ready(core_ready),
     .ack_valid(ack_valid),
@@ -281,6 +289,25 @@ module gharial_cce (
     .root(cbrt_root)
   );
 
+  // Egress credits, one counter beside each lane; the floorplan finds them by name
+  cce_credit u_credit0 (
+    .clk(clk),
+    .core_rst(core_rst),
+    .scan_en(scan_en),
+    .credit_take(credit_take[0]),
+    .fifo_pop(fifo_pop[0]),
+    .credit_available(credit_available[0])
+  );
+
+  cce_credit u_credit1 (
+    .clk(clk),
+    .core_rst(core_rst),
+    .scan_en(scan_en),
+    .credit_take(credit_take[1]),
+    .fifo_pop(fifo_pop[1]),
+    .credit_available(credit_available[1])
+  );
+
   // update port
   cce_egress u_egress (
     .clk(clk),
@@ -288,8 +315,7 @@ module gharial_cce (
     .scan_en(scan_en),
     .update_valid(update_valid),
     .update(update),
-    .credit_take(credit_take),
-    .credit_available(credit_available),
+    .pop(fifo_pop),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
     .upd_data(upd_data)

@@ -89,6 +89,28 @@ module cce_tb_scoreboard
   int  core_resets = 0;
   int  ctl_resets = 0;
 
+  // Edges at which the logic behind the ports takes a reset, from the pins by the timing of
+  // the interface specification. The pins are taken at every rising edge of clk, as the
+  // synchronizers take them; newest in bit 0.
+  logic [3:0] core_pin_edges = '1;
+  logic [3:0] ctl_pin_edges = '1;
+  bit  control_edge_next = 0;
+  bit  control_reset_taken = 0;
+  bit  edge_control = 0;
+  bit  edge_joint = 0;
+  bit  edge_core_reset = 0;
+  bit  edge_ctl_reset = 0;
+  bit  core_reset_seen = 0;
+  bit  ack_offer = 0;
+  bit  aw_offer = 0;
+  bit  w_offer = 0;
+  bit  b_offer = 0;
+  bit  ar_offer = 0;
+  bit  r_offer = 0;
+  bit  ack_waiting = 0;
+  bit  request_waiting = 0;
+  bit  master_waiting = 0;
+
   // control-clock phase
   logic phase_seen = 0;
   logic mode_seen = 0;
@@ -172,6 +194,7 @@ module cce_tb_scoreboard
   longint updates_checked = 0;
   longint responses_checked = 0;
   longint flushed_items = 0;
+  longint reset_edge_offers = 0;
   longint bank_choices = 0;
   longint ambiguous_choices = 0;
   bit     measure_latency = 0;
@@ -513,6 +536,10 @@ module cce_tb_scoreboard
       if (alt_valid) begin
         regs_alt = apply_same_write(regs_alt);
       end
+      // a write repeated after a control reset gives both outcomes the same registers
+      if (alt_valid && regs_alt == regs) begin
+        alt_valid = 0;
+      end
       if (wr_is_access) begin
         for (int a = 0; a < accesses.size(); a++) begin
           if (!accesses[a].done) begin
@@ -719,9 +746,31 @@ module cce_tb_scoreboard
   always @(posedge clk) begin
     edge_count++;
     bench_report::edge_now = edge_count;
+    reset_edges();
   end
 
+  // The core logic takes the reset at the fifth rising edge after rst_n falls, four edges after
+  // the first synchronizer stage. ctl_clk passes the edges at which the divider's phase is set;
+  // the phase toggles, and is held set while both synchronized resets are asserted. The control
+  // reset is taken into the control domain at the first control edge after the second stage has
+  // taken it, and the control logic takes it at the next control edge.
+  task automatic reset_edges();
+    edge_core_reset = !core_pin_edges[3];
+    edge_control = control_edge_next;
+    edge_joint = !core_pin_edges[1] && !ctl_pin_edges[1];
+    edge_ctl_reset = control_edge_next && control_reset_taken;
+    if (control_edge_next) begin
+      control_reset_taken = !ctl_pin_edges[1];
+    end
+    control_edge_next = edge_joint ? 1'b1 : !control_edge_next;
+    core_pin_edges = {core_pin_edges[2:0], rst_n};
+    ctl_pin_edges = {ctl_pin_edges[2:0], ctl_rst_n};
+  endtask
+
   initial begin
+    // The design's own assertions judge its state, which is random until the first reset has
+    // reached it; they are switched on when the scoreboard starts.
+    $assertoff;
     for (int conn = 0; conn < NUM_CONNS; conn++) begin
       last_out_edge[conn] = 0;
       prev_out_edge[conn] = 0;
@@ -799,6 +848,7 @@ module cce_tb_scoreboard
     end
     if (!started && core_age > CORE_GRACE && ctl_age > CTL_GRACE) begin
       started = 1;
+      $asserton;
     end
 
     // control-clock phase
@@ -828,6 +878,8 @@ module cce_tb_scoreboard
       r_fire = 0;
       return;
     end
+
+    check_reset_handshakes();
 
     if (core_age == CORE_GRACE + 1) begin
       core_flush();
@@ -938,6 +990,17 @@ module cce_tb_scoreboard
       collect_read_values();
     end
 
+    // valid and ready before the coming edge, a transfer there if it is a control edge
+    ack_offer = (ack_valid === 1'b1) && (ack_ready === 1'b1);
+    aw_offer = (axi_awvalid === 1'b1) && (axi_awready === 1'b1);
+    w_offer = (axi_wvalid === 1'b1) && (axi_wready === 1'b1);
+    b_offer = (axi_bvalid === 1'b1) && (axi_bready === 1'b1);
+    ar_offer = (axi_arvalid === 1'b1) && (axi_arready === 1'b1);
+    r_offer = (axi_rvalid === 1'b1) && (axi_rready === 1'b1);
+    ack_waiting = (ack_valid === 1'b1);
+    request_waiting = (axi_awvalid === 1'b1) || (axi_wvalid === 1'b1) || (axi_arvalid === 1'b1);
+    master_waiting = (axi_bready === 1'b1) || (axi_rready === 1'b1);
+
     // remembered for the next sample
     axi_out = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
     axi_payload = {axi_bresp, axi_rdata, axi_rresp};
@@ -953,6 +1016,54 @@ module cce_tb_scoreboard
     prev_rdata = axi_rdata;
     prev_rresp = axi_rresp;
     prev_r_fire = r_fire;
+  endtask
+
+  // No transfer completes at an edge at which the logic behind its port takes a reset: the
+  // ACK port and the AXI address and write data channels stand in front of the core logic,
+  // and every AXI channel in front of the control logic. upd_valid falls without a handshake
+  // only when the core logic takes its reset, so it shows that edge too. In test mode the pins
+  // reach the ports and the logic at the same edge, and nothing is offered during a reset.
+  task automatic check_reset_handshakes();
+    bit core_dropped;
+    bit core_logic;
+    bit axi_request;
+    bit axi_any;
+    if (test_mode !== 1'b0 || mode_quiet < 8) begin
+      return;
+    end
+    if ($isunknown(axi_phase)) begin
+      fail("axi_phase unknown");
+    end else if (since_change == 0 && !edge_control) begin
+      fail("axi_phase changed at a core edge that the divider's timing does not make a control edge");
+    end else if (edge_control && !edge_joint && since_change != 0) begin
+      fail("axi_phase did not change at a control edge of the divider's timing");
+    end
+    core_dropped = (prev_upd_valid === 1'b1) && !prev_upd_fire && (upd_valid === 1'b0);
+    if (core_dropped && !edge_core_reset) begin
+      fail("upd_valid fell without a handshake at an edge at which the core logic takes no reset");
+    end
+    core_reset_seen = core_reset_seen || core_dropped;
+    core_logic = edge_core_reset || core_reset_seen;
+    axi_request = edge_control && (aw_offer || w_offer || ar_offer);
+    axi_any = edge_control && (aw_offer || w_offer || ar_offer || b_offer || r_offer);
+    if ((core_logic && (ack_waiting || (edge_control && request_waiting)))
+        || (edge_ctl_reset && (request_waiting || master_waiting))) begin
+      reset_edge_offers++;
+    end
+    assert (!(core_logic && ack_offer)) else begin
+      fail("ACK accepted at an edge at which the core logic takes its reset");
+    end
+    assert (!(core_logic && axi_request)) else begin
+      fail($sformatf("AXI request taken at an edge at which the core logic takes its reset (aw %b w %b ar %b)",
+                     aw_offer, w_offer, ar_offer));
+    end
+    assert (!(edge_ctl_reset && axi_any)) else begin
+      fail($sformatf("AXI transfer at an edge at which the control logic takes its reset (aw %b w %b b %b ar %b r %b)",
+                     aw_offer, w_offer, b_offer, ar_offer, r_offer));
+    end
+    if (rst_n === 1'b1 && core_pin_edges == '1) begin
+      core_reset_seen = 0;
+    end
   endtask
 
   task automatic check_ports(input bit last_edge_control);

@@ -23,6 +23,10 @@ module gharial_cce_tb;
   localparam int AXI_TIMEOUT = 4000;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam int READY_TIMEOUT = 700;
+  // minimum reset lengths of the interface specification, in core cycles
+  localparam int CORE_RESET_MIN = 10;
+  localparam int CONTROL_RESET_MIN = 8;
+  localparam int JOINT_RESET_MIN = 18;
   localparam logic [127:0] NO_WORD = {128{1'b1}};
 
   // ports
@@ -588,6 +592,8 @@ module gharial_cce_tb;
   logic [31:0]  read_values[int];
   int           axi_wait_max = 2;
   bit           axi_keep_valid_in_reset = 0;
+  bit           axi_through_reset = 0;
+  bit           master_cut = 0;
 
   int           write_phase = 0;
   axi_request_t write_current;
@@ -757,16 +763,21 @@ module gharial_cce_tb;
     end
   endtask
 
+  // A master that runs on through a control reset, as one with a reset of its own would, drops
+  // what the reset cut only when the pin rises.
   task automatic run_drivers();
     forever begin
       @(posedge clk);
       #(period_ns / 4.0);
       drive_ack();
       drive_upd_ready();
-      if (!ctl_rst_n) begin
+      if (!ctl_rst_n && axi_through_reset) begin
+        master_cut = 1;
+      end else if (!ctl_rst_n || master_cut) begin
         master_reset();
+        master_cut = 0;
       end
-      if (scoreboard.control_next && (ctl_rst_n || axi_keep_valid_in_reset)) begin
+      if (scoreboard.control_next && (ctl_rst_n || axi_keep_valid_in_reset || axi_through_reset)) begin
         master_step();
       end
     end
@@ -1925,14 +1936,20 @@ module gharial_cce_tb;
     cycles(8);
   endtask
 
-  // Ports of an idle block, edge by edge after a reset pin falls: a reset reaches them on the third
-  // rising edge of clk at the earliest and the sixth at the latest; in test mode it acts at the next
-  // edge on the registers that it resets, ack_ready for the core and the AXI ready outputs for the
-  // control side. Before a control reset the response registers are left non-zero.
+  // Ports of an idle block, edge by edge after a reset pin falls: ack_ready falls at the third rising
+  // edge of clk, the AXI ready outputs at the first control edge from the third on, so at the fourth
+  // at the latest. The control logic clears the response registers at the next control edge: the
+  // fifth or sixth edge, or the fourth or fifth when both resets fall together, since ctl_clk then
+  // runs at the core rate. In test mode a reset acts at the next edge on everything that it resets.
+  // Before a control reset the response registers are left non-zero.
   task automatic reset_reach(input bit core, input bit control, input real phase);
     logic [31:0] data;
     int first;
-    int last;
+    int ack_last;
+    int axi_last;
+    int logic_first;
+    int logic_last;
+    bit payload_zero;
     string name;
     name = $sformatf("%s%s reset at phase %0.2f%s", core ? "core" : "", control ? (core ? " and control" : "control") : "",
                      phase, test_mode ? " in test mode" : "");
@@ -1945,7 +1962,10 @@ module gharial_cce_tb;
       fail($sformatf("%s: the block is not idle and ready before the reset", name));
     end
     first = test_mode ? 1 : 3;
-    last = test_mode ? 1 : 6;
+    ack_last = test_mode ? 1 : 3;
+    axi_last = test_mode ? 1 : 4;
+    logic_first = test_mode ? 1 : (core ? 4 : 5);
+    logic_last = test_mode ? 1 : (core ? 5 : 6);
     @(posedge clk);
     #(period_ns * phase);
     if (core) begin
@@ -1960,14 +1980,18 @@ module gharial_cce_tb;
       if (edge_index < first && (ack_ready !== 1'b1 || {axi_awready, axi_wready, axi_arready} !== 3'b111)) begin
         fail($sformatf("%s: ports changed at rising edge %0d after the pin fell", name, edge_index));
       end
-      if (edge_index >= last && core && ack_ready !== 1'b0) begin
+      if (edge_index >= ack_last && core && ack_ready !== 1'b0) begin
         fail($sformatf("%s: ack_ready still 1 at rising edge %0d after the pin fell", name, edge_index));
       end
-      if (edge_index >= 6 && core && {axi_awready, axi_arready} !== 2'b00) begin
+      if (edge_index >= axi_last && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
         fail($sformatf("%s: AXI ready still 1 at rising edge %0d after the pin fell", name, edge_index));
       end
-      if (edge_index >= last && control && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
-        fail($sformatf("%s: AXI ready still 1 at rising edge %0d after the pin fell", name, edge_index));
+      payload_zero = {axi_bresp, axi_rresp, axi_rdata} === '0;
+      if (control && edge_index < logic_first && payload_zero) begin
+        fail($sformatf("%s: response registers cleared at rising edge %0d after the pin fell", name, edge_index));
+      end
+      if (control && edge_index >= logic_last && !payload_zero) begin
+        fail($sformatf("%s: response registers not cleared at rising edge %0d after the pin fell", name, edge_index));
       end
     end
     @(posedge clk);
@@ -2042,6 +2066,108 @@ module gharial_cce_tb;
     wait_ready();
   endtask
 
+  // An update is held at the port, so that upd_valid shows the edge at which the core logic takes
+  // its reset
+  task automatic hold_update(input logic [9:0] conn);
+    int waited;
+    upd_mode = UPD_LOW;
+    ack_queue.push_back(source.next_event(conn, 1'b0));
+    waited = 0;
+    while (upd_valid !== 1'b1 || upd_data[9:0] !== conn) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) begin
+        fail("no update came to hold at the port");
+        return;
+      end
+    end
+  endtask
+
+  // The core reset pin falls in each cycle around a stream of ACK events, from two cycles before
+  // ack_valid rises to seven after, early and late in the cycle, with ack_valid held high throughout
+  task automatic reset_in_ack_stream();
+    for (int offset = -3; offset <= 6; offset++) begin
+      for (int half = 0; half < 2; half++) begin
+        hold_update(10'd900);
+        cycles(4);
+        fork
+          begin
+            cycles(offset + 3);
+            pulse_reset(1'b1, 1'b0, CORE_RESET_MIN, 0.3 + 0.4 * half);
+          end
+          begin
+            cycles(3);
+            for (int i = 0; i < 24; i++) begin
+              ack_queue.push_back(source.next_event(10'(100 + i), 1'b0));
+            end
+          end
+        join
+        // events that were never offered are withdrawn; the one on the port stays offered
+        ack_queue.delete();
+        upd_mode = UPD_ALWAYS;
+        wait_ready();
+        drain();
+      end
+    end
+  endtask
+
+  // Waits for a control edge at which axi_phase takes the given value
+  task automatic wait_axi_phase(input logic value);
+    logic previous;
+    do begin
+      previous = axi_phase;
+      @(negedge clk);
+    end while (axi_phase !== value || previous === value);
+  endtask
+
+  // A reset pin falls in each cycle around a write and a read that start at a control edge of
+  // either axi_phase value, from seven cycles before they are posted to fourteen after. The master
+  // offers and takes every transfer at once and runs on through a control reset. Before a core
+  // reset C is moved off its reset value, so that a read answered after the reset shows, and an
+  // update is held at the port.
+  task automatic reset_in_axi_transfers(input bit core);
+    logic [31:0] data;
+    int ticket_write;
+    int ticket_read;
+    int resp;
+    int wait_max;
+    wait_max = axi_wait_max;
+    axi_wait_max = 0;
+    axi_through_reset = 1;
+    for (int value = 0; value < 2; value++) begin
+      for (int offset = -8; offset < 14; offset++) begin
+        if (core) begin
+          write_reg(ADDR_CUBIC_C, 32'(120 + offset));
+          hold_update(10'(902 + 2 * value));
+        end
+        wait_axi_phase(1'(value));
+        fork
+          begin
+            cycles(offset + 8);
+            pulse_reset(core, !core, core ? CORE_RESET_MIN : CONTROL_RESET_MIN, 0.3 + 0.3 * value);
+          end
+          begin
+            cycles(8);
+            ticket_write = post_write(ADDR_CUBIC_BETA, 32'(200 + 30 * value + offset), 4'hF);
+            ticket_read = post_read(ADDR_CUBIC_C);
+          end
+        join
+        wait_write(ticket_write, resp);
+        wait_read(ticket_read, data, resp);
+        upd_mode = UPD_ALWAYS;
+        if (core) begin
+          wait_ready();
+        end else begin
+          cycles(12);
+          read_reg(ADDR_CUBIC_C, data);
+        end
+        read_reg(ADDR_CUBIC_BETA, data);
+      end
+    end
+    axi_through_reset = 0;
+    axi_wait_max = wait_max;
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [127:0] state;
@@ -2057,7 +2183,7 @@ module gharial_cce_tb;
     watchdog_cycles = 200000;
 
     // power-up from the random start, both resets at their joint minimum
-    power_up(16);
+    power_up(JOINT_RESET_MIN);
     check_reg(ADDR_ID, ID_VALUE, "after power-up");
     check_reg(ADDR_CUBIC_C, 32'd410, "after power-up");
 
@@ -2073,20 +2199,20 @@ module gharial_cce_tb;
     traffic_start();
     for (int round = 0; round < 3; round++) begin
       cycles(150);
-      pulse_reset(1'b1, 1'b0, 8, 0.15 + 0.3 * round);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_MIN, 0.15 + 0.3 * round);
       wait_ready();
       read_registers();
       cycles(100);
       acks_before = scoreboard.acks_accepted;
       updates_before = scoreboard.updates_checked;
-      pulse_reset(1'b0, 1'b1, 8, 0.2 + 0.27 * round);
+      pulse_reset(1'b0, 1'b1, CONTROL_RESET_MIN, 0.2 + 0.27 * round);
       cycles(20);
       if (scoreboard.acks_accepted == acks_before || scoreboard.updates_checked == updates_before) begin
         fail("traffic stopped during a control reset");
       end
       check_reg(ADDR_STATUS, {30'd0, scoreboard.regs.active, 1'b1}, "after a control reset");
       cycles(100);
-      pulse_reset(1'b1, 1'b1, 16, 0.35 + 0.27 * round);
+      pulse_reset(1'b1, 1'b1, JOINT_RESET_MIN, 0.35 + 0.27 * round);
       wait_ready();
     end
 
@@ -2137,7 +2263,7 @@ module gharial_cce_tb;
       write_reg(ADDR_ACCESS_STATE + 12'(4 * i), rng.next());
       write_reg(ADDR_ACCESS_FILTER + 12'(4 * i), rng.next());
     end
-    pulse_reset(1'b1, 1'b0, 8, 0.45);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_MIN, 0.45);
     wait_ready();
     check_reg(ADDR_CUBIC_C, 32'd410, "constant after a core reset");
     check_reg(ADDR_CUBIC_BETA, 32'd717, "constant after a core reset");
@@ -2153,32 +2279,11 @@ module gharial_cce_tb;
     end
     drain();
 
-    // a control reset in each cycle of a write and a read
-    for (int offset = 0; offset < 14; offset++) begin
-      ticket_write = post_write(ADDR_CUBIC_BETA, 32'(100 + offset), 4'hF);
-      ticket_read = post_read(ADDR_CUBIC_C);
-      cycles(offset);
-      pulse_reset(1'b0, 1'b1, 8, 0.3);
-      wait_write(ticket_write, resp);
-      wait_read(ticket_read, data, resp);
-      cycles(12);
-      read_reg(ADDR_CUBIC_BETA, data);
-      read_reg(ADDR_CUBIC_C, data);
-    end
-
-    // a core reset in each cycle of a write and a read; C is first moved off its reset value
-    // so that a read answered after the reset shows
-    for (int offset = 0; offset < 12; offset++) begin
-      write_reg(ADDR_CUBIC_C, 32'(100 + offset));
-      ticket_write = post_write(ADDR_CUBIC_BETA, 32'(200 + offset), 4'hF);
-      ticket_read = post_read(ADDR_CUBIC_C);
-      cycles(offset);
-      pulse_reset(1'b1, 1'b0, 8, 0.6);
-      wait_write(ticket_write, resp);
-      wait_read(ticket_read, data, resp);
-      wait_ready();
-      read_reg(ADDR_CUBIC_BETA, data);
-    end
+    // each reset in each cycle of a write and a read, and the core reset in each cycle of ACK
+    // transfers
+    reset_in_axi_transfers(1'b0);
+    reset_in_axi_transfers(1'b1);
+    reset_in_ack_stream();
 
     // an access and an event offered in the first cycle after each reset ends
     axi_keep_valid_in_reset = 1;
@@ -2222,7 +2327,7 @@ module gharial_cce_tb;
     if (write_results.exists(ticket_write)) begin
       fail("a READ behind a full egress was answered");
     end
-    pulse_reset(1'b1, 1'b0, 8, 0.55);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_MIN, 0.55);
     wait_write(ticket_write, resp);
     if (resp != RESP_SLVERR) begin
       fail($sformatf("access cut by a core reset answered %0d, not SLVERR", resp));
@@ -2241,7 +2346,7 @@ module gharial_cce_tb;
     write_reg(ADDR_ACCESS_CONN, 32'd60);
     ticket_write = post_write(ADDR_ACCESS_CMD, {30'd0, CMD_READ}, 4'hF);
     cycles(60);
-    pulse_reset(1'b0, 1'b1, 8, 0.55);
+    pulse_reset(1'b0, 1'b1, CONTROL_RESET_MIN, 0.55);
     wait_write(ticket_write, resp);
     if (resp != -1) begin
       fail("the bench master did not drop the access cut by the control reset");
@@ -2263,6 +2368,11 @@ module gharial_cce_tb;
       read_reg(ADDR_ACCESS_STATE + 12'(4 * i), data);
     end
     read_state(10'd60, state, filter);
+    $display("run %s: %0d reset edges of the logic met a transfer offered at a port in front of it", test_name,
+             scoreboard.reset_edge_offers);
+    if (scoreboard.reset_edge_offers < 100) begin
+      fail("fewer than 100 reset edges of the logic met an offered transfer");
+    end
     final_checks(100, 80);
   endtask
 

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state power-up and single resets at the minimum lengths of doc/interface.rst
+// Four-state power-up and single resets at the minimum lengths of the interface specification
 module gharial_cce_reset_x_tb;
 
   localparam real PERIOD_NS = 1.25;
@@ -229,10 +229,10 @@ module gharial_cce_reset_x_tb;
 
   initial begin
     if (!$value$plusargs("joint_cycles=%d", joint_cycles)) begin
-      joint_cycles = 16;
+      joint_cycles = 18;
     end
     if (!$value$plusargs("core_cycles=%d", core_cycles)) begin
-      core_cycles = 8;
+      core_cycles = 10;
     end
     if (!$value$plusargs("control_cycles=%d", control_cycles)) begin
       control_cycles = 8;

@@ -52,18 +52,23 @@ faults and record not applicable), and every target in the table is met. The run
 area and the SRAMs), held by `core_size` in `flow/settings.tcl`. After the freeze a change to
 the RTL needs a reason from a report, a review or a failing test.
 
+**Since layout run 4.** Two RTL changes have not been through a layout yet. The ports' ready
+and valid registers now fall before the logic behind them takes a reset, with two more stages on
+the core reset (review case R5), and each lane's egress credits are counted beside the lane with
+the credit return registered, which takes the one-cycle path from the ingress across the die to
+the egress counters out of the design (specification, Credits and the cube root). The testbench
+and the four-state reset simulation pass on this RTL, and synthesis gives 72,575 cells with
+23,581 flops; layout and sign-off have not been run on it.
+
 **Open.** These stand against the signed-off design and are recorded in `doc/design_review.rst`:
 
 - The scaling of the cubic term (a shift of 19 without the 1024 of the UQ0.10 format) makes
   `CUBIC_C` = 410 about 410 segments per second cubed instead of the usual 0.4. The usual
   constant needs a shift of 29, and then a wider K and epoch time than the 20-bit time field
   allows (review cases R1 and R2).
-- `ack_ready` is still 1 in the cycle in which the synchronized core reset takes effect, so
-  an event offered then is accepted and lost (review case R5).
 - `axi_phase` is timed against `ctl_clk` only; on layout run 4 it would meet a 650 ps budget
   against `clk` with 134 ps to spare, but the SDC does not hold it there (review case R4).
 - The cell count, 84,334 placed, is above the estimate of 50,000 (specification, Budgets).
-- The credit path from the ingress to the egress counters is one cycle across the die; it is
-  met, but the RTL could register it. The clk skew of 74 ps counting the SRAM clock pins leaves
-  6 ps, and hold at FF 3.7 ps. The sign-off DRC ran on 107 of the die's 532 windows. The power
-  figures rest on the abstract SRAM model and are estimates.
+- The clk skew of 74 ps counting the SRAM clock pins leaves 6 ps, and hold at FF 3.7 ps. The
+  sign-off DRC ran on 107 of the die's 532 windows. The power figures rest on the abstract SRAM
+  model and are estimates.
