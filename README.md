@@ -65,12 +65,9 @@ written from the build by `make release-views` and `make release-figures`.
   `CUBIC_C` = 410 about 410 segments per second cubed instead of the usual 0.4. The usual
   constant needs a shift of 29, and then a wider K and epoch time than the 20-bit time field
   allows (review cases R1 and R2).
-- `ack_ready` is still 1 in the cycle in which the synchronized core reset takes effect, so
-  an event offered then is accepted and lost (review case R5).
 - `axi_phase` is timed against `ctl_clk` only; on layout run 4 it would meet a 650 ps budget
   against `clk` with 134 ps to spare, but the SDC does not hold it there (review case R4).
 - The cell count, 84,334 placed, is above the estimate of 50,000 (specification, Budgets).
-- The credit path from the ingress to the egress counters is one cycle across the die; it is
-  met, but the RTL could register it. The clk skew of 74 ps counting the SRAM clock pins leaves
-  6 ps, and hold at FF 3.7 ps. The sign-off DRC ran on 107 of the die's 532 windows. The power
-  figures rest on the abstract SRAM model and are estimates.
+- The clk skew of 74 ps counting the SRAM clock pins leaves 6 ps, and hold at FF 3.7 ps. The
+  sign-off DRC ran on 107 of the die's 532 windows. The power figures rest on the abstract SRAM
+  model and are estimates.
