@@ -1,10 +1,11 @@
 # Layout settings of gharial_cce, by stage (lengths in um, times in ps)
 
 # Floorplan. The outline was sized from the netlist at the starting utilization and
-# is frozen with the RTL (commit 77d7572); an empty core_size sizes it again.
+# is frozen with the RTL of the closure (synthesis of commit 9d8655d: 14,792 um2 of cells with
+# their scan twins and 11,236 um2 of SRAMs at 52.9%); an empty core_size sizes it again.
 set utilization 0.53
 set aspect_ratio 1.5
-set core_size {267.30 178.20}
+set core_size {271.78 181.17}
 set core_margin 2.16
 set sram_master fakeram_256x128
 # Channel between the face-to-face SRAMs of a bank, and the gap in the middle
