@@ -48,6 +48,11 @@ set_input_delay {*}$control -min 0 $axi_inputs
 set_output_delay {*}$control -max 1250 $axi_outputs
 set_output_delay {*}$control -min 0 $axi_outputs
 
+# The master runs on clk and samples axi_phase at the first core edge after the control
+# edge that toggles it, so the pin also keeps the update link's budget against clk.
+set_output_delay {*}$core -max 650 -add_delay [get_ports axi_phase]
+set_output_delay {*}$core -min 0 -add_delay [get_ports axi_phase]
+
 # Scan ports, left free here so that the layout times and repairs the shift paths
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max 625 $scan_inputs

@@ -33,6 +33,12 @@ It rises on every second rising edge of ``clk`` and is high for half a core cycl
 ``axi_phase`` is a ``ctl_clk`` register that toggles at every rising edge of ``ctl_clk``, so the
 AXI master sees which core edges are control edges: every AXI signal is launched and sampled on
 the core edges at which ``axi_phase`` changes.
+The master samples ``axi_phase`` on ``clk``.
+Its capturing edge is the first rising edge of ``clk`` after the control edge that toggles the
+pin, one core cycle (1.25 ns) later, and the pin is timed to that edge with the update link's
+output delay of 650 ps against the mean core clock arrival (0 ps for hold, at the control edge
+itself).
+A change seen at a core edge therefore means that the next core edge is a control edge.
 ``axi_phase`` is cleared while both resets are asserted together.
 
 .. table:: Minimum reset lengths

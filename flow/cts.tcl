@@ -76,7 +76,7 @@ report_stage 6_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
 
-repair_hold
+repair_hold {*}[tool_args hold_repair]
 
 detailed_placement
 check_placement -verbose

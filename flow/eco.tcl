@@ -30,7 +30,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         repair_timing -setup -setup_margin $setup_margin {*}[tool_args eco_repair]
     }
     if {$hold_slack < 0} {
-        repair_hold {*}[tool_args eco_repair]
+        repair_hold {*}[tool_args hold_repair] {*}[tool_args eco_repair]
     }
     detailed_placement
 

@@ -41,7 +41,9 @@ set scan_excluded {u_rst_sync.* u_clk_div.*}
 # Placement
 set place_density 0.60
 set cell_padding 1
-set hold_margin 0
+# From the global-route estimate to extraction, 99.9% of the hold ends of layout run 4
+# moved by less than 7 ps, so hold repair aims at 8 ps.
+set hold_margin 8
 set setup_margin 0
 # Channel between the lane regions of the first placement
 set region_channel 8.0

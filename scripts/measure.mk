@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order cell-mix clock-report power power-early measure
+.PHONY: check-floorplan check-pin-order cell-mix clock-report worst-paths power power-early measure
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -31,6 +31,30 @@ clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
 	    SDC_FILE=$(SDC_FUNC) REPORT_FILE=$(MEASURE)/clock_levels.txt \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/clock_report.tcl)
 
+# Worst setup path at SS and worst hold path at FF of each mode, one session a mode and corner.
+# The table in worst_paths.txt is what a run record quotes; the full paths are beside it.
+WORST_PATH_MODES := func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+worst-paths: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) scripts/worst_paths.tcl
+	@mkdir -p $(MEASURE)/worst_paths
+	@status=0; \
+	printf '%-6s %-6s %-3s %9s %5s  %-9s %-9s %s\n' mode check corner 'slack ps' cells 'from unit' 'to unit' 'startpoint -> endpoint' \
+	    > $(MEASURE)/worst_paths.txt; \
+	for entry in $(WORST_PATH_MODES); do \
+	    mode=$${entry%%:*}; \
+	    for corner in SS FF; do \
+	        log=$(MEASURE)/worst_paths/$$mode.$$corner.log; \
+	        $(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef MODE=$$mode SDC_FILE=$${entry#*:} \
+	            CORNER=$$corner REPORT_FILE=$(MEASURE)/worst_paths/$$mode.$$corner.rpt \
+	            $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(func|shift) ' $$log >> $(MEASURE)/worst_paths.txt; \
+	        grep -E '^(worst_|error|FAIL)' $$log; \
+	    done; \
+	done; \
+	cat $(MEASURE)/worst_paths.txt; \
+	if [ $$status -eq 0 ]; then echo "PASS worst paths: no negative slack in either mode"; \
+	else echo "FAIL worst paths: a session failed or found negative slack"; fi; \
+	exit $$status
+
 power: $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef
 	$(call measure_run,power,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
 	    --spef $(BUILD)/$(DESIGN).spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power \
@@ -42,4 +66,4 @@ power-early: $(BUILD)/synth.v
 	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --bench-hook $(BENCH_ACTIVITY) \
 	    --jobs $(MEASURE_THREADS))
 
-measure: check-pin-order cell-mix clock-report power
+measure: check-pin-order cell-mix clock-report worst-paths power
