@@ -194,9 +194,11 @@ signoff-ci:
 # The whole sign-off of the layout built from this checkout, then the project's own
 # checks of what the command does not measure (the pin order and the LEF abstract among
 # them); the status is the worst of them
+# SIGNOFF_FLAGS passes more options to the sign-off command, for example --release.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k measure reset-x-netlist scan-shift || status=1; \
 	exit $$status
 

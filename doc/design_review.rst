@@ -62,10 +62,10 @@ No requirement was eased.
      - high
      - ``ctl_clk`` runs through every reset (at the core rate while both are held); a gated
        register's enable includes its reset.
-     - bench run ``resets``; four-state simulation of the reset sequence: passes; the four-state reset simulation of the RTL has every control output known from cycle 5 (cycle 4 on the routed netlist of layout run 4, which predates the added core reset stages)
+     - bench run ``resets``; four-state simulation of the reset sequence: passes; the four-state reset simulation of the RTL has every control output known from cycle 5 and so has the routed netlist of layout run 6 (``make reset-x-netlist``)
    * - L2
-     - (a) State read queued in lane 0 when the core reset asserts: ``axi_rvalid`` never rises.
-       (b) Control reset while a read waits behind ``upd_ready`` low: stale data is returned for
+     - Case (a): a state read queued in lane 0 when the core reset asserts: ``axi_rvalid`` never
+       rises. Case (b): a control reset while a read waits behind ``upd_ready`` low: stale data is returned for
        the next read.
      - high
      - Core reset answers an outstanding request with SLVERR; control reset orphans the pending
@@ -128,18 +128,26 @@ Each was checked on the design as it stands.
        needs K of about 4.2 s, so the target would fall back at every wrap and never reach the
        old maximum.
      - high
-     - Open. With the scaling as built (see R2) K stays within 1.05 s for a window reduction
-       of up to about 837 KB, so the case does not arise; with the usual constant it would,
-       and the fix is a wider elapsed time in the state word (specification, Arithmetic).
-     - reasoning on the specification's formulas; no test, listed as open in the README
+     - Fixed. The elapsed time since the epoch is a 32-bit count in the filter word that
+       saturates at 2^32 - 1 us, advanced by the 20-bit step from the connection's last event on
+       each ACK; K has 22 bits and covers the largest reduction of the format (specification,
+       Arithmetic, CUBIC).
+     - the sequence on connection 6 of tests/cases (a loss at 100 segments, then ACKs 0.5 s
+       apart for 10 s: the window passes W_max at 4.5 s) and vectors 42 to 55 (targets at 0, 1,
+       2 s, K and 6 s; the largest reduction with C = 1; a gap of more than 2^20 - 1 us; the
+       saturation) through the model (make model-check) and the design (bench run vectors): pass
    * - R2
      - The cube root might leave out the shift of the cubic term, making K far too small.
      - high
-     - The root uses the same 2^19 as the term (c q^3 <= dW 2^19), so K is consistent with the
-       curve: at K the term equals the reduction. The case as stated does not occur. It did show
-       that the shift of 19 makes ``CUBIC_C`` = 410 mean about 410 segments per second cubed,
-       not 0.4; that is open (specification, Arithmetic).
-     - vectors 5 and 6 of tests/cases (410 x 64^3 = 205 x 2^19): pass
+     - Fixed. The scale is cs = 421 c with a shift of 38 and a time unit of 1,024 us, so
+       ``CUBIC_C`` = 410 means C = 0.4 segments of 1,460 bytes per second cubed, and the cube
+       root uses the same scale (cs q^3 <= dW 2^38), so that the term equals the reduction at K
+       (specification, Arithmetic, CUBIC).
+     - make model-check compares the model with W(t) = C (t - K)^3 + W_max and
+       K = cbrt(W_max (1 - beta) / C) over a range of windows and times within the stated
+       truncation bound (6,476 checks pass); a copy of the model with the old shift of 29 fails
+       4,101 of them. Vector 42 (a loss at 100 segments) gives k = 4,115 units, 4.214 s,
+       against 4.215 s from the formula.
    * - R3
      - Sixteen signed digits of -2..+2 hold at most 2,863,311,530, so a larger quotient (window
        1,000, target 4,294,967,295, 1,000 bytes) would come out wrong.
@@ -152,10 +160,13 @@ Each was checked on the design as it stands.
      - ``axi_phase`` is timed only against ``ctl_clk`` with 1,250 ps, so a core-clock master
        could see its toggle one core edge late and take the wrong phase.
      - medium
-     - Open. On layout run 4 the pin toggles 426 ps after the control edge at SS (358 ps
-       at the earliest), so a budget of 650 ps against ``clk`` holds with 134 ps to spare; the
-       SDC does not yet hold it there, and the interface does not name the sampling edge.
-     - static timing of layout run 4 with that output delay added: +134 ps setup, +348 ps hold
+     - Fixed. The functional SDC gives ``axi_phase`` the update link's output budget of 650 ps
+       against the mean ``clk`` arrival as well, and the interface names the capturing edge: the
+       first core edge after the control edge that toggles the pin. The +134 ps once estimated
+       for run 4 left out the mean-arrival reference of the budget.
+     - static timing of layout run 4 with the new SDC (sign-off parasitics): +407.1 ps setup at
+       SS, +54.5 ps hold at FF; the sign-off sdc, constrained, exceptions and slack checks pass on
+       layout run 4 with the new SDC and in the whole sign-off run of layout run 6
    * - R5
      - In the cycle in which the synchronized core reset takes effect, ``ack_ready`` is still 1,
        so an event can be accepted at the edge that clears the port register. The AXI ready
@@ -171,3 +182,69 @@ Each was checked on the design as it stands.
        at which the logic behind its port takes a reset, with the core reset in each cycle of ACK
        transfers and each reset in each cycle of an AXI write and read at both ``axi_phase``
        values. It passes, and on the RTL without the fix it fails on ACK, AW, W, AR, B and R
+
+Findings of the closure
+=======================
+
+Reading layout run 4 and the second review gave these further cases, each settled on layout
+run 6 (records in runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - C1
+     - Run 4 carried 3,991 hold cells, most of them on the BBR carried banks, while the SRAM
+       clock pins arrived 37 ps before the mean of the flops.
+     - medium
+     - The SRAM clock arrival was not the cause: the read paths meet hold at FF by about 160 ps
+       before repair. Hold repair padded ends that already met hold. It now repairs only ends
+       that miss an 8 ps margin (layout settings and tool options).
+     - layout run 5 (run 4's placement) and layout run 6: 1,354 hold cells against 3,991; clk
+       skew with the SRAM pins 60.7 ps against 74.2; FF hold slack at sign-off +3.9 ps against
+       +3.7; sign-off slack and clocks checks pass
+   * - C2
+     - The credit path from the lane's issue decision to the egress credit counters was one
+       cycle across the die (about 230 um).
+     - low
+     - Each lane counts its credits in ``cce_credit`` beside it, and the FIFO pop reaches it
+       through a register; 14 credits still cover the loop (specification, Credits and the cube
+       root).
+     - bench runs ``workload`` and ``latency`` on the closure RTL: 800 events per us, latency 29,
+       repeat gap 22; with 13 credits the rate falls to 742 per us
+   * - C3
+     - Quarter load was 0.387 of full load against a limit of 0.40; the wider CUBIC datapath
+       could take the margin.
+     - medium
+     - Measured again on the closure layout, with a table by component (record of layout run 6).
+     - ``make power`` on layout run 6: idle 0.102, quarter 0.373 of full load (1.462, 5.368,
+       14.390 mW); the clock tree is 32% and the flops 39% of the quarter-load power
+   * - C4
+     - 84,334 placed cells against a plan of 50,000, mostly operands carried through the
+       pipeline.
+     - low
+     - The specification's Budgets section now states the planned size from the closure
+       synthesis (78,207 cells, 23,804 flops) with its breakdown by unit; no function was padded
+       or cut.
+     - synthesis and layout run 6: 88,657 placed cells, within the ceiling of 100,000
+   * - C5
+     - The run records did not name the worst paths of each mode.
+     - low
+     - ``make worst-paths`` writes the worst setup path at SS and hold path at FF of each mode,
+       with their start and end points, slack, depth and unit.
+     - record of layout run 6 (four paths, each with a line on what limits it)
+   * - C6
+     - The sign-off mutant check leaves two control mutants alive (101, the valid-chain term of
+       the CUBIC clock gate's enable; 105, the cube root's step counter reloaded whenever no root
+       starts). Both only open clock gates more often and change no port.
+     - low
+     - The sign-off command proves both equivalent at the ports, and the main bench may not
+       reach inside the design. The project's own test ``gate-check`` probes the clock gates
+       of the lanes and the cube root.
+     - ``make gate-check``: passes on the RTL, fails on each of the two mutants (scripts
+       README)

@@ -541,16 +541,18 @@ The block is a 3:2 rectangle, wide east-west, with the eight SRAMs in one row al
 edge and the logic in a strip below them.
 Events flow from the ACK pins on the west edge to the update pins on the east edge, and the
 control port enters from the north over the middle of the row.
-The figures in this section are from layout run 4, whose record is in runs/.
+The figures in this section are from layout run 6, whose record is in runs/, except where a
+table or sentence names layout run 4.
 
 The outline is sized from the synthesized netlist at 53% utilization.
-Synthesis gives 12,287 um2 of standard cells, and counting the chained flops at the size of their
-scan twins raises this to 14,006 um2.
-With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 47,626 um2, and a 3:2
-rectangle of that area is 178.2 um high.
-Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 660 rows of 4,950 sites,
-267.30 x 178.20 um, at 53.0%.
-A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 271.62 x 182.52 um.
+Synthesis gives 13,061 um2 of standard cells, and counting the chained flops at the size of their
+scan twins raises this to 14,796 um2.
+With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 49,118 um2, and a 3:2
+rectangle of that area is 181.0 um high.
+Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 671 rows of 5,033 sites,
+271.782 x 181.17 um, at 52.9%.
+A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 276.102 x 185.49 um
+(51,214 um2, within the limit of 52,000 um2).
 The floorplan script computes these figures on every run until the outline is frozen, and after
 that ``core_size`` in the layout settings holds them.
 
@@ -571,7 +573,7 @@ Lane 0 fills the west half of the row from the west edge (state 0, channel, filt
 channel, filter 1), and lane 1 mirrors it in the east half.
 A gap of 26 um in the middle of the row carries the 113 AXI pins, which take 21.7 um at their
 pitch of 0.192 um.
-The four channels share the rest of the width, (267.30 - 8 x 16.72 - 26) / 4 = 26.89 um each.
+The four channels share the rest of the width, (271.782 - 8 x 16.72 - 26) / 4 = 28.01 um each.
 The row is held 0.1 um below the core edge, and with its halo of 1.62 um it leaves a logic strip
 92.5 um high.
 Global placement keeps out of the channels (a soft blockage).
@@ -603,16 +605,16 @@ reset synchronizers and the clock root.
 The regions are removed before timing-driven placement, because the repair and the clock tree
 add buffers that belong to no region, and the placer would keep them out of every region.
 
-.. table:: Regions of the first global placement in layout run 4 (um from the south-west corner)
+.. table:: Regions of the first global placement in layout run 6 (um from the south-west corner)
 
    ==========================  ==============  ==============  ======
    region                      x               y               cells
    ==========================  ==============  ==============  ======
-   cce_ingress                 2.2 to 10.9     2.2 to 94.6     1,409
-   lane 0                      10.9 to 126.7   2.2 to 94.6     30,135
-   lane 1                      134.7 to 250.5  2.2 to 94.6     30,184
-   cce_egress                  250.5 to 269.5  2.2 to 94.6     3,336
-   cce_csr, cce_axi, cce_cbrt  122.8 to 148.8  94.6 to 180.3   5,840
+   cce_ingress                 2.2 to 10.7     2.2 to 97.7     1,411
+   lane 0 with its cce_credit  10.6 to 129.1   2.2 to 97.7     32,772
+   lane 1 with its cce_credit  137.2 to 255.7  2.2 to 97.7     32,686
+   cce_egress                  255.7 to 273.9  2.2 to 97.7     3,308
+   cce_csr, cce_axi, cce_cbrt  125.1 to 151.1  97.6 to 183.3   6,308
    ==========================  ==============  ==============  ======
 
 Timing-driven placement then moves cells freely.
@@ -699,7 +701,7 @@ The tree is built from ``clock_root`` with BUFx8, BUFx12f and BUFx16f cells on M
 leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of
 slew at the registers.
 There is one level of clock gating, so no flop is behind two gates, and each gate of the flops
-(291 in layout run 4) sits at the root of the subtree that it drives, with the buffers after it.
+(275 in layout run 6) sits at the root of the subtree that it drives, with the buffers after it.
 The 105 control flops hang below the divider gate without a gate of their own.
 On ``clk`` 27 flops are behind no gate: the multipliers' one-bit valid registers, the issue
 phase, the divider's phase register, the reset synchronizers with the core reset's two further
@@ -715,26 +717,26 @@ This is meant to bring its edge before the edge of the flops around it, which gi
 on the SRAM inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
 The read paths need no such margin, because the read data comes 218 ps after the SRAM's edge, so
 they meet hold at FF by about 160 ps.
-Across the block the SRAM pins see the clock at 237.9 to 294.7 ps, against 257.1 to 312.1 ps at
+In layout run 6 the SRAM pins see the clock at 238.2 to 242.6 ps, against 247.2 to 298.8 ps at
 the registers.
 
-.. table:: Clock arrival by tree level in layout run 4, SS with derates, late, rising edge (ps)
+.. table:: Clock arrival by tree level in layout run 6, SS with derates, late, rising edge (ps)
 
    ===========================  ===================  ===================  ========
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   pin to root buffer output    38.0                 38.0
-   trunk                        91.4, 153.8, 234.8   89.3
-   gate                         16.1, 26.2, 55.6     42.5
-   leaf buffers                 0.1, 56.5, 131.5     81.4, 98.2, 99.5
-   insertion, registers         257.1, 274.5, 312.1  251.2, 267.9, 269.3  350, 420
-   insertion, SRAM clock pins   237.9, 275.1, 294.7
-   skew                         74.2                 18.1                 80
+   pin to root buffer output    34.8                 34.8
+   trunk                        90.2, 144.7, 221.9   88.2
+   gate                         17.4, 25.6, 51.5     42.5
+   leaf buffers                 0.0, 62.8, 121.5     81.9, 92.8, 94.3
+   insertion, registers         247.2, 267.8, 298.8  247.5, 258.4, 259.9  350, 420
+   insertion, SRAM clock pins   238.2, 240.3, 242.6
+   skew                         60.7                 12.4                 80
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
-The ``clk`` skew includes the SRAM pins, and the flops alone lie within 55.0 ps.
+The ``clk`` skew includes the SRAM pins, and the flops alone lie within 51.6 ps.
 The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
 
 Scan
@@ -745,7 +747,7 @@ held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
 The reset synchronizers with the core reset's further stages and the divider's phase register
-(8 flops) stay out of the chains; in layout run 4, which had 6 of them, 23,571 flops were chained.
+(8 flops) stay out of the chains; in layout run 6, 23,796 flops are chained.
 In test mode each reset pin reaches the registers through an OR gate, instead of through its
 synchronizer, so that the tester controls the reset directly.
 The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,
@@ -759,9 +761,9 @@ A chain runs north through the west half of its strip and back south through the
 both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
 Within a half strip the flops of one gate follow each other, so that few links cross between
 gated branches of the tree, where skew would need hold cells.
-In layout run 4 the chains hold 1,473 or 1,474 flops.
-A shift simulation of the routed netlist of layout run 3, which has the same chains, moves a
-single one through every chain at 10 ns.
+In layout run 6 the chains hold 1,487 or 1,488 flops.
+A shift simulation of the routed netlist of layout run 6 (``make scan-shift``) moves a single one
+through every chain at 10 ns.
 ``scan_en`` is buffered as a tree by the electrical repair after placement.
 The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
 In functional mode the scan ports keep a budget of half the core period, so that the layout also
@@ -770,63 +772,74 @@ times and repairs the shift paths.
 Budgets
 =======
 
-.. table:: Budgets and results (layout run 4, and the testbench for cycles and rate)
+.. table:: Budgets and results (layout run 6 and its sign-off run, and the testbench for cycles and rate)
 
    ======================  ============================  ==================================
    item                    target                        result
    ======================  ============================  ==================================
-   placed standard cells   at most 100,000               84,334 (synthesis 72,607)
-   standard-cell area      outline at 53%                12,287 um2 synthesized, 15,020 um2
-                                                         placed (55.1% of the core with
+   placed standard cells   at most 100,000               88,657 (synthesis 78,207)
+   die area                at most 52,000 um2            51,214 um2 (276.10 x 185.49 um)
+   standard-cell area      outline at 53%                13,061 um2 synthesized, 15,796 um2
+                                                         placed (54.9% of the core with
                                                          the SRAMs)
-   setup slack at SS       at least 0 with 40 ps         +41.5 ps placed, +26.4 ps routed
+   setup slack at SS       at least 0 with 40 ps         +35.3 ps (sign-off), +23.1 ps (flow)
                            uncertainty (75 on ctl_clk)
-   hold slack              at least 0 with 10 ps         +3.8 ps routed
-   SLVT cells              at most 25%                   7.1%
-   gated flops             at least 90%                  99.5%
-   clock insertion         350 ps (clk), 420 ps          312.1 ps, 269.3 ps
+   hold slack              at least 0 with 10 ps         +3.9 ps at FF (sign-off)
+   SLVT cells              at most 25%                   6.75%
+   gated flops             at least 90%                  99.45%
+   clock insertion         350 ps (clk), 420 ps          298.8 ps, 259.9 ps
                            (ctl_clk)
-   clock skew              at most 80 ps                 74.2 ps, 18.1 ps
+   clock skew              at most 80 ps                 60.7 ps with the SRAM clock pins,
+                                                         51.6 ps at the flops; 12.4 ps
    event rate              800 per us                    800.0 per us (workload run)
    latency                 at most 30 cycles             29 (latency run)
    same-connection gap     at most 26 cycles             22 (latency run)
-   idle power              at most 15% of full load      12.2% (1.726 of 14.174 mW)
-   quarter-load power      at most 40% of full load      38.6% (5.471 mW)
-   static IR drop          at most 3% per rail           see runs/
+   idle power              at most 15% of full load      10.2% (1.462 of 14.390 mW)
+   quarter-load power      at most 40% of full load      37.3% (5.368 mW)
+   static IR drop          at most 3% per rail           0.66% (4.6 mV, sign-off)
    ======================  ============================  ==================================
 
-The slacks are from the flow's own extraction in functional mode at both corners.
+The flow's slacks are from its own extraction in functional mode; the sign-off figures are from
+``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit a9420f4.
 The power figures are for the standard cells at TT, from the bench's activity on the routed
-netlist with its parasitics, and were measured on layout run 3, whose placement and wiring
-layout run 4 repeats.
-After routing the block holds 1,167 clock buffers (with the root buffer and the eight SRAM clock
-buffers) and 3,991 hold buffers.
+netlist with its parasitics (``make measure``), and the clock figures are arrivals at SS from the
+project's clock report.
+After routing the block holds 1,243 clock buffers from the tree builder and 1,354 hold buffers (3,991 in layout run 4;
+see the record of layout run 5 for the cause and the change to the hold repair).
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
-.. table:: Synthesis by unit in layout run 4 (area in um2, standard cells only)
+.. table:: Synthesis by unit for layout run 6 (area in um2, standard cells only)
 
    ==================================  ======  ======  =======
    unit                                cells   flops   area
    ==================================  ======  ======  =======
-   cce_ingress                         1,409   1,084   347.1
-   lane 0 (cce_lane), in all           30,135  9,688   5,111.0
-   lane 0 cce_cubic                    9,494   2,598   1,623.1
-   lane 0 cce_bbr                      8,527   2,877   1,364.6
-   lane 0 cce_div                      6,159   1,332   939.1
+   cce_ingress                         1,411   1,084   347.4
+   lane 0 (cce_lane), in all           32,751  9,759   5,463.9
+   lane 0 cce_cubic                    11,887  2,668   1,952.0
+   lane 0 cce_bbr                      8,515   2,877   1,363.9
+   lane 0 cce_div                      6,138   1,332   935.3
    lane 0 slot buffer (11 entries)     1,606   1,595   468.6
-   lane 0 cce_commit                   1,787   312     280.2
-   lane 0 cce_issue and cce_inflight   631     248     115.8
-   lane 0 s3 registers and the rest    1,931   726     319.6
-   lane 1 (cce_lane), in all           30,184  9,688   5,118.9
-   cce_cbrt                            2,878   202     367.3
-   cce_csr                             2,669   730     413.3
-   cce_axi                             293     104     47.0
-   cce_egress                          3,336   2,075   772.5
-   cce_clk_div and cce_rst_sync        10      6       2.3
-   top-level logic                     1,693   0       107.9
-   total                               72,607  23,577  12,287.3
+   lane 0 cce_commit                   1,849   313     287.3
+   lane 0 cce_issue and cce_inflight   641     248     116.2
+   lane 0 s3 registers and the rest    2,115   726     340.6
+   lane 1 (cce_lane), in all           32,666  9,759   5,460.6
+   cce_cbrt                            3,288   283     439.7
+   cce_csr                             2,728   730     415.9
+   cce_axi                             292     104     47.1
+   cce_egress                          3,308   2,067   767.3
+   cce_credit (two)                    41      10      6.5
+   cce_clk_div and cce_rst_sync        16      8       3.0
+   top-level logic                     1,706   0       109.4
+   total                               78,207  23,804  13,060.8
    ==================================  ======  ======  =======
+
+The planned size of the block is this synthesis: about 78,000 cells and 23,800 flops, which the
+tree, the scan flops' larger cells, the hold buffers and the repair take to about 89,000 placed
+cells.
+Against layout run 4 (72,607 cells, 12,287 um2) the CUBIC datapath for the usual constants adds
+about 340 um2 a lane (the 21-bit distance, its square and the 30 x 32 cube product) and the cube
+root 72 um2 (22-bit root, 11 steps); the reset and credit changes add about 10 um2.
 
 ``NUM_LANES`` is 2.
 A lane issues at most one event every two cycles, that is 400 million events per second at
@@ -836,7 +849,7 @@ lane's arithmetic carries its operands through about twenty stages (s3 to s23).
 The BBR datapath passes its carried values through nine register banks, the CUBIC datapath keeps
 them in a ten-entry slot file, and the divider holds a carry-save remainder, the divisor and the
 partial quotients in each of its eight digit stages.
-A lane therefore has 9,688 flops against the 7,000 first estimated.
+A lane therefore has 9,759 flops against the 7,000 first estimated.
 Both algorithms also have a datapath of their own in each lane, since the algorithm is only known
 once the state word has been read.
-The placed count of 84,334 cells stays within the ceiling of 100,000.
+The placed count of 88,657 cells stays within the ceiling of 100,000.

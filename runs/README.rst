@@ -3,7 +3,9 @@ Runs
 ====
 
 Every layout run that decided something, with the figures of the flow's own analysis (SS for
-setup, FF for hold), or of the sign-off run where one was made (run 4).
+setup, FF for hold), or of the sign-off run where one was made (runs 4 and 6).
+Run 5 repeats run 4's placement (RTL of 77d7572) with the new hold repair; run 6 is the closure
+RTL from synthesis, and the layout that the repository hands off.
 A record of each run beside this file gives the failing paths or report lines, the diagnosis
 and the fix that followed.
 
@@ -17,6 +19,8 @@ and the fix that followed.
    2       b0ff861     GDS               +23.8      0        +5.1      0.0975    not run       15,226
    3       b0ff861     GDS, sign-off     +26.4      0        +3.8      0.0971    not run       15,020
    4       82dc49d     GDS, sign-off     +44.4      0        +3.7      0.0971    0             15,020
+   5       37e0fc7     routed            +25.4      0        +2.8      not read  not run       15,035
+   6       a9420f4     GDS, sign-off     +35.3      0        +3.9      13 tracks 0             15,796
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final

@@ -15,42 +15,52 @@ the constants and the gain table.
 
 ## Targets and results
 
-Figures from layout run 4 (RTL of commit 77d7572, flow of 82dc49d) and the sign-off run on
-it at commit 78753ac; the power, clock-level and cell-mix figures come from the project's own scripts (`make
-measure`), which measure what the sign-off command does not. Power figures rest on the abstract
-SRAM model and are estimates. The record of each run is in `runs/`.
+Figures from layout run 6 (the closure RTL, flow and hand-off views of commit a9420f4) and the
+whole sign-off run on that commit; the power, clock-level and cell-mix figures come from the
+project's own scripts (`make measure`) on the same layout, which measure what the sign-off
+command does not. Power figures rest on the abstract SRAM model and are estimates. The record of
+each run is in `runs/` (`runs/layout-6.rst`, `runs/signoff-run6.txt`, `runs/measure-run6.txt`).
 
-| target | limit | measured | |
+| target | limit | measured (layout run 6) | |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 40 ps uncertainty | setup slack +44.4 ps | met |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, 40 ps uncertainty | setup slack +35.3 ps | met |
 | control clock (core clock / 2) | 2.5 ns, 75 ps uncertainty | included above | met |
-| hold, SS, TT and FF | 10 ps uncertainty | hold slack +3.7 ps (FF) | met |
-| scan shift mode | 10 ns, 16 chains | setup +7.38 ns, hold +3.7 ps; 16 chains of 1,473 to 1,474 flops shift correctly | met |
+| hold, SS, TT and FF | 10 ps uncertainty | hold slack +3.9 ps (FF) | met |
+| scan shift mode | 10 ns, 16 chains | setup +7.41 ns, hold +3.9 ps; 16 chains of 1,487 or 1,488 flops shift correctly | met |
 | ACK to update latency | at most 30 cycles | 29 cycles | met |
 | second event on a connection | at most 26 cycles after the first | 22 cycles | met |
 | throughput | 800 million events per second | 800 per us | met |
-| clk insertion, skew | at most 350 ps, 80 ps | 257 to 312 ps at the flops, 238 at the SRAM pins; skew 74 ps with them | met |
-| ctl_clk insertion, skew | at most 420 ps, 80 ps | 251 to 269 ps, 18 ps | met |
-| SLVT share | at most 25% of cells | 7.1% | met |
-| flops behind clock gates | at least 90% | 99.5% | met |
-| idle power | at most 15% of full load | 1.75 of 14.20 mW, 12.3% | met |
-| quarter-load power | at most 40% of full load | 5.50 of 14.20 mW, 38.7% | met |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% (5.1 mV) | met |
-| outline | 3:2, wide east-west, 53% start | core 267.30 x 178.20 um, 53.0% | met |
+| clk insertion, skew | at most 350 ps, 80 ps | 247 to 299 ps at the flops, 238 to 243 at the SRAM pins; skew 60.7 ps with them | met |
+| ctl_clk insertion, skew | at most 420 ps, 80 ps | 248 to 260 ps, 12.4 ps | met |
+| SLVT share | at most 25% of cells | 6.75% | met |
+| flops behind clock gates | at least 90% | 99.45% | met |
+| idle power | at most 15% of full load | 1.46 of 14.39 mW, 10.2% | met |
+| quarter-load power | at most 40% of full load | 5.37 of 14.39 mW, 37.3% | met |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.66% (4.6 mV) | met |
+| outline | 3:2, wide east-west, 53% start; die at most 52,000 um2 | die 276.10 x 185.49 um (51,214 um2), core at 52.9% | met |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 used | met |
-| cells | about 50,000, ceiling 100,000 | 84,334 placed, 72,599 synthesized | above the estimate |
+| cells | about 50,000, ceiling 100,000 | 88,657 placed, 78,207 synthesized | above the estimate |
 | DRC, LVS, routing | no marker | 0, clean, 0 | met |
+| published pin order | equal to the LEF | 378 pins on their edges in order; LEF read back equal to the DEF | met |
 
-**Status.** Layout run 4 is signed off: `signoff run signoff/gharial_cce.toml -j 4 --record`
-on commit 78753ac ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable), and every target in the table is met. The run excerpts are in
-`runs/signoff-run4.txt` and `runs/measure-run4.txt`. `make ci` passed on a fresh clone of commit
-56ed20a (6 passed, 0 failed, 9 minutes).
+**Status.** Layout run 6 is signed off: `signoff run signoff/gharial_cce.toml -j 4 --record`
+on commit a9420f4 ended in SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and
+record not applicable), and every target in the table is met. On the same layout the project's
+own checks pass: pin order against the LEF, LEF read-back, cell mix, clock levels, worst paths,
+power ratios, the four-state reset simulation of the netlist and the scan shift of all 16
+chains.
 
-**RTL freeze.** The RTL is frozen at commit 77d7572, and with it the outline: a die of 271.62 x
-182.52 um around a core of 267.30 x 178.20 um (3:2, 53.0% at the floorplan from the placed cell
-area and the SRAMs), held by `core_size` in `flow/settings.tcl`. After the freeze a change to
-the RTL needs a reason from a report, a review or a failing test.
+**Since layout run 4.** The RTL changed for the reasons recorded in `doc/design_review.rst`
+(second review R1, R2, R5 and closure finding C2): CUBIC runs the usual constants (C = 0.4
+segments of 1,460 bytes per second cubed, beta = 0.7) with a 32-bit saturating elapsed time and
+a 22-bit K; the ports refuse transfers before the logic behind them takes a reset; and the credit
+return is registered beside each lane. `axi_phase` is now timed against `clk` as well (R4), and
+hold repair fixes only the ends that miss an 8 ps margin (C1: 1,354 hold cells against 3,991).
+
+**RTL freeze.** The RTL is frozen at commit 9d8655d, and with it the outline: a die of 276.102 x
+185.49 um around a core of 271.782 x 181.17 um (3:2, 52.9% at the floorplan), held by
+`core_size` in `flow/settings.tcl`. After the freeze a change to the RTL needs a reason from a
+report, a review or a failing test.
 
 **Hand-off.** `make handoff` builds the GDS, LEF abstract, netlist, SPEF, a Liberty view at
 SS and at FF, the SDC of each mode and a pin list from the routed layout, and `make
@@ -59,15 +69,31 @@ the views it has just built. `doc/integration.rst` tells chip integration how to
 power and time the block, and `doc/release.rst` holds the release notes, whose tables are
 written from the build by `make release-views` and `make release-figures`.
 
-**Open.** These stand against the signed-off design and are recorded in `doc/design_review.rst`:
+## Build and test
 
-- The scaling of the cubic term (a shift of 19 without the 1024 of the UQ0.10 format) makes
-  `CUBIC_C` = 410 about 410 segments per second cubed instead of the usual 0.4. The usual
-  constant needs a shift of 29, and then a wider K and epoch time than the 20-bit time field
-  allows (review cases R1 and R2).
-- `axi_phase` is timed against `ctl_clk` only; on layout run 4 it would meet a 650 ps budget
-  against `clk` with 134 ps to spare, but the SDC does not hold it there (review case R4).
-- The cell count, 84,334 placed, is above the estimate of 50,000 (specification, Budgets).
-- The clk skew of 74 ps counting the SRAM clock pins leaves 6 ps, and hold at FF 3.7 ps. The
-  sign-off DRC ran on 107 of the die's 532 windows. The power figures rest on the abstract SRAM
-  model and are estimates.
+Tools, each on `PATH` (`tools/check_installed.sh` lists them): make, python3, verilator, poppy,
+gatesyn (synthesis), laypnr (place and route), eqcheck (equivalence), openroad, klayout, and the
+machine's `signoff` command, which is the project's sign-off. Only the ASAP7 kit of the
+installed flow is used.
+
+- `make ci` is the test command (continuous integration, `.ci/run`): the sign-off command's lock,
+  design, bench, coverage and mutant checks; the model against the hand-checked vectors; the
+  four-state reset simulation; the clock-gate check; the flow to global placement with its
+  equivalence; the floorplan check; and the sign-off command's early checks. The last line
+  counts the steps that passed and failed.
+- `make final` builds the layout from synthesis; `make handoff` the hand-off views.
+- `make signoff` builds everything and runs the whole sign-off and the project's own
+  measurements (`SIGNOFF_FLAGS=--release` for the release bars).
+
+**Open.** These stand against the signed-off design and are recorded in
+`doc/design_review.rst` and `doc/release.rst`:
+
+- The cell count, 88,657 placed, is above the estimate of 50,000 (specification, Budgets),
+  within the ceiling of 100,000.
+- Hold slack at FF is +3.9 ps at sign-off, and the ECO stage had nothing to repair.
+- The sign-off DRC ran on 107 of the die's 532 windows. The power and IR figures rest on the
+  abstract SRAM model and are estimates.
+- The sign-off equivalence of the netlist with the RTL rests, for 1,171 of 72,664 compare
+  points in the cube root, on 20,000 random cycles rather than a proof.
+- Two control mutants (clock-gate enables) survive the sign-off mutant check, which proves them
+  equivalent at the ports; the own test `make gate-check` catches both.
