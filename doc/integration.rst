@@ -3,7 +3,7 @@ Gharial-CCE integration notes
 =================================
 
 Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard block of
-271.62 x 182.52 um on ASAP7.
+276.10 x 185.49 um on ASAP7 (layout run 6).
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
 These notes give what the chip must provide around the block and what the hand-off contains, so
@@ -22,17 +22,20 @@ are spread over the core width.
 Signals route on M1 to M7, and the LEF abstract blocks M1 to M9 over the whole outline, so no chip
 wire may cross the block.
 
-.. table:: Pin groups in layout run 4
+.. table:: Pin groups in layout run 6 (pin centres)
 
    ======  =======================================  ====  =====  ========  =======================
    edge    ports                                    pins  layer  pitch     span (um)
    ======  =======================================  ====  =====  ========  =======================
-   west    ACK link (``ack_*``)                     130   M4     0.384     y 23.6 to 73.2
-   east    update link (``upd_*``)                  98    M4     0.384     y 29.8 to 67.0
-   north   AXI4-Lite and ``axi_phase``              113   M5     0.192     x 125.0 to 146.5
-   south   ``clk``, resets, ``test_mode``,          37    M5     7.22      x 5.8 to 265.8,
-           ``scan_en``, ``scan_in``, ``scan_out``                          ``clk`` at 135.8
+   west    ACK link (``ack_*``)                     130   M4     0.384     y 25.1 to 74.7
+   east    update link (``upd_*``)                  98    M4     0.384     y 31.3 to 68.5
+   north   AXI4-Lite and ``axi_phase``              113   M5     0.192     x 127.3 to 148.8
+   south   ``clk``, resets, ``test_mode``,          37    M5     7.35      x 5.8 to 270.3,
+           ``scan_en``, ``scan_in``, ``scan_out``                          ``clk`` at 138.1
    ======  =======================================  ====  =====  ========  =======================
+
+The south pins are spread evenly over the core width, 7.35 um apart, and each is placed on the
+nearest M5 track, so the steps are 7.344 um, with one of 7.392 um.
 
 The pin order below is the one that the floorplan script places.
 Each line gives an edge and a port, and the ports of an edge are listed by increasing coordinate
@@ -61,28 +64,28 @@ The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 8
 The table gives the late arrival of the rising edge at every register clock pin, from the ``clk``
 pin, at SS with the SDC's derates (``make clock-report``).
 
-.. table:: Clock insertion in layout run 4, SS with derates, late (ps)
+.. table:: Clock insertion in layout run 6, SS with derates, late (ps)
 
    =====================  ======  =====  =====  =====  =====
    sinks                  count   min    mean   max    limit
    =====================  ======  =====  =====  =====  =====
-   ``clk`` flops          23,472  257.1  274.5  312.1  350
-   ``clk`` SRAM pins      8       237.9  275.1  294.7  350
-   ``ctl_clk`` flops      105     251.2  267.9  269.3  420
+   ``clk`` flops          23,699  247.2  267.8  298.8  350
+   ``clk`` SRAM pins      8       238.2  240.3  242.6  350
+   ``ctl_clk`` flops      105     247.5  258.4  259.9  420
    =====================  ======  =====  =====  =====  =====
 
-The skew is 74.2 ps on ``clk`` counting the SRAM clock pins, 55.0 ps over the flops alone, and
-18.1 ps on ``ctl_clk``.
+In layout run 6 the skew is 60.7 ps on ``clk`` counting the SRAM clock pins, 51.6 ps over the
+flops alone, and 12.4 ps on ``ctl_clk``.
 For balancing at other corners, the sign-off run gives the mean arrival at the registers, midway
 between the early and the late edge and without derates.
 
-.. table:: Mean clock arrival at the registers in the sign-off run of layout run 4 (ps)
+.. table:: Mean clock arrival at the registers in the sign-off run of layout run 6 (ps)
 
    ===========  =====  =====  =====
    clock        SS     TT     FF
    ===========  =====  =====  =====
-   ``clk``      254.8  190.6  154.9
-   ``ctl_clk``  253.0  188.7  152.5
+   ``clk``      246.7  185.5  151.8
+   ``ctl_clk``  243.8  181.2  146.7
    ===========  =====  =====  =====
 
 Port budgets
@@ -99,7 +102,8 @@ A neighbour whose port registers see the clock at the block's mean arrival gets 
 written, and any difference moves from one side's budget to the other's.
 For example, a scheduler whose port registers are clocked 30 ps after the block's mean arrival
 has 680 ps from the update pins instead of 650 ps, and gives up 30 ps of hold margin.
-The sign-off run of layout run 4 finds every port register within 32 ps of the mean arrival.
+The sign-off run of layout run 6 finds every port register within 28.3 ps of the mean arrival
+at SS (17.6 ps at TT, 14.3 ps at FF).
 The minimum delays of 0 ps ask each side to hold its outputs until the clock edge has reached the
 other side's registers.
 
@@ -115,6 +119,7 @@ other side's registers.
    ``upd_ready``                ``clk``      560, 0
    AXI inputs                   ``ctl_clk``  1,250, 0
    AXI outputs, ``axi_phase``   ``ctl_clk``                      1,250, 0
+   ``axi_phase``, also          ``clk``                          650, 0
    ``scan_en``, ``scan_in``     ``clk``      625, 0
    ``scan_out``                 ``clk``                          625, 0
    ===========================  ===========  ==================  ===================
@@ -156,11 +161,13 @@ control edges only.
 
 The AXI budgets of 1,250 ps are half of the 2.5 ns control period, so the master has a full core
 cycle for its side of each transfer.
-``axi_phase`` itself is timed only against ``ctl_clk`` with 1,250 ps, which allows it to change
-as late as the next core edge.
-In layout run 4 it changes at most 426 ps after the control edge at SS (358 ps at the earliest),
-which would meet an output budget of 650 ps against ``clk`` with 134 ps to spare, but the SDC does
-not yet hold the pin to that budget (see the release notes).
+``axi_phase`` is timed against ``clk`` as well, because the master captures it at the first core
+edge after the control edge that toggles it.
+The SDC gives it the update link's output budget of 650 ps against the mean ``clk`` arrival at
+that edge, and 0 ps for hold at the control edge itself.
+In layout run 6, timed with the sign-off run's parasitics, the pin changes at most 465 ps after
+the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +363.9 ps of setup
+slack at SS and +67.7 ps of hold slack at FF.
 While both resets are asserted together, ``ctl_clk`` runs at the core rate and ``axi_phase`` is
 held at 0, and the AXI ready and valid outputs are low.
 
@@ -171,70 +178,84 @@ Reset sequence
    minimum reset lengths, and of the specification's section Resets; change them together.
 
 ``rst_n`` (core) and ``ctl_rst_n`` (control) are active low.
-Each may be asserted in any cycle, asynchronously, and is synchronized inside the block by two
-``clk`` registers.
-The control reset then passes one more ``ctl_clk`` register.
-A reset therefore reaches the ports on the third to the sixth rising edge of ``clk`` after the
-pin falls, and ``clk`` must run through every reset.
+Each may be asserted and released in any cycle, asynchronously, and is synchronized inside the
+block by two ``clk`` registers.
+The core reset then passes two more ``clk`` registers and the control reset one ``ctl_clk``
+register, so that the ready and valid outputs of the ports fall before the logic behind them
+takes the reset.
+After the pin falls, the ready and valid outputs of the ports in front of that logic fall at the
+third rising edge of ``clk`` (``ack_ready``) or at the first control edge from the third on (the
+AXI port), and the core logic takes the reset at the fifth edge and the control logic at the
+fifth or the sixth.
+A pin that changes close to a rising edge may be taken one edge later.
+``clk`` must run through every reset.
+The interface specification gives these edges for each reset and for both together.
 
 .. table:: Minimum reset lengths, with ``clk`` running
 
    =============================  ===================  ==========================================
    reset                          minimum assertion    ready again after the release
    =============================  ===================  ==========================================
-   ``rst_n`` alone                8 core cycles        ``ack_ready`` and the AXI port after the
+   ``rst_n`` alone                10 core cycles       ``ack_ready`` and the AXI port after the
                                                        SRAM initialization sweep, within 520 core
                                                        cycles
    ``ctl_rst_n`` alone            8 core cycles        ``axi_awready`` and ``axi_arready`` within
                                   (4 control cycles)   8 core cycles, once no access is pending in
                                                        the core
-   both together (power-up)       16 core cycles       as for ``rst_n``
+   both together (power-up)       18 core cycles       as for ``rst_n``
    =============================  ===================  ==========================================
 
 At power-up both resets are held low together, with ``clk`` running, ``test_mode`` and
-``scan_en`` at 0, for at least 16 core cycles, and they may then be released in any order.
+``scan_en`` at 0, for at least 18 core cycles, and they may then be released in any order.
 The block takes no ACK event until ``ack_ready`` rises, and no AXI request until
 ``axi_awready`` or ``axi_arready`` does, so the neighbours need no count of their own.
-While ``rst_n`` is low and during the sweep, ``ack_ready`` and ``upd_valid`` are 0, and while
-``ctl_rst_n`` is low the AXI ready and valid outputs are 0.
+While ``rst_n`` is low and during the sweep, ``ack_ready``, ``upd_valid``, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are 0.
+While ``ctl_rst_n`` is low, the AXI ready and valid outputs are 0.
+No port completes a transfer at an edge at which the logic behind it takes a reset.
 A core reset alone empties the lanes and loses the events in flight, and an AXI request that it
 interrupts is answered with SLVERR.
-A control reset alone leaves the event traffic running.
+A control reset alone leaves the event traffic running, and a request that the block took
+before it is never answered, so the master must drop it.
 
 Scan
 ====
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the two pins of a chain are
 neighbours on the south edge.
-The six registers of the reset synchronizers and the clock divider, and the SRAMs, are not in the
-chains.
+The eight registers of the reset synchronizers and the clock divider, and the SRAMs, are not in
+the chains.
 Each link goes from a flop's ``QN`` to the next flop's ``SI``, so the data can leave a chain
 inverted.
 The last column of the table says whether it does, counting the ``QN`` outputs and any inverter
 that the repair placed on a link.
 
-.. table:: Scan chains of layout run 4 (pin x in um on the south edge)
+.. table:: Scan chains of layout run 6 (pin x in um on the south edge)
 
    =====  ===============  ================  ======  =========
    chain  ``scan_in`` x    ``scan_out`` x    flops   inverting
    =====  ===============  ================  ======  =========
-   0      5.772            13.020            1,473   yes
-   1      20.220           27.468            1,473   yes
-   2      34.668           41.916            1,473   yes
-   3      49.116           56.364            1,473   yes
-   4      63.564           70.812            1,473   yes
-   5      78.012           85.260            1,474   no
-   6      92.460           99.708            1,473   yes
-   7      106.908          114.156           1,473   yes
-   8      157.500          164.700           1,473   yes
-   9      171.948          179.148           1,473   yes
-   10     186.396          193.596           1,474   no
-   11     200.844          208.044           1,473   yes
-   12     215.292          222.492           1,473   yes
-   13     229.740          236.940           1,473   yes
-   14     244.188          251.388           1,473   yes
-   15     258.636          265.836           1,474   no
+   0      5.820            13.164            1,487   yes
+   1      20.508           27.852            1,487   yes
+   2      35.196           42.540            1,487   yes
+   3      49.884           57.228            1,488   no
+   4      64.620           71.964            1,487   yes
+   5      79.308           86.652            1,487   yes
+   6      93.996           101.340           1,487   yes
+   7      108.684          116.028           1,488   no
+   8      160.092          167.436           1,487   yes
+   9      174.780          182.124           1,487   yes
+   10     189.468          196.812           1,487   yes
+   11     204.156          211.500           1,488   no
+   12     218.844          226.188           1,487   yes
+   13     233.532          240.876           1,487   yes
+   14     248.220          255.564           1,487   yes
+   15     262.908          270.252           1,488   no
    =====  ===============  ================  ======  =========
+
+The chains hold 23,796 flops in all.
+The shift simulation of the netlist of layout run 6 (``make scan-shift``) shifts through every
+chain for 1,744 cycles at 10 ns and finds no mismatch.
 
 Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 The resets must be held inactive (1) while shifting, because in test mode each reset pin reaches
@@ -258,16 +279,18 @@ written form ``gharial_cce_shift.sdc`` is a hand-off view.
 
 In test mode the clock gate of the divider passes ``clk``, so the control flops shift on ``clk``
 with the others and the mode has a single clock.
-The sign-off run of layout run 4 gives +7.38 ns of setup slack in shift mode at SS and +3.7 ps of
+The sign-off run of layout run 6 gives +7.41 ns of setup slack in shift mode at SS and +3.9 ps of
 hold slack at FF.
 
 Supply and IR drop
 ==================
 
-``VDD`` and ``VSS`` are pins on M9, 13 stripes each, 1.6 um wide and 20 um apart for each net,
-so a stripe of one net or the other comes every 10 um.
-The first ``VSS`` stripe starts at x = 11.36 um and the first ``VDD`` stripe at x = 21.36 um,
-and all run the full core height (y 2.15 to 180.37 um).
+``VDD`` and ``VSS`` are pins on M9, stripes 1.6 um wide and 20 um apart for each net, so a
+stripe of one net or the other comes every 10 um.
+In layout run 6 there are 13 ``VDD`` stripes and 14 ``VSS`` stripes.
+The first ``VSS`` stripe starts at x = 11.36 um and the last at x = 271.36 um, the first ``VDD``
+stripe at x = 21.36 um and the last at x = 261.36 um, and all run the full core height
+(y 2.15 to 183.34 um).
 The chip's grid must land on every stripe.
 
 The static IR drop is limited to 3% of the 0.7 V supply on each rail, from the bumps to the cells,
@@ -275,14 +298,16 @@ with 3 mW assumed for each SRAM.
 The drops of the chip's grid and the block's grid add, so the block's share is measured from its
 M9 pins with ideal supplies there, and the chip may use only what the block leaves.
 
-.. table:: Static IR drop of the block in the sign-off run of layout run 4 (workload power)
+.. table:: Static IR drop of the block in the sign-off run of layout run 6 (workload power)
 
    =====  ==================  ============================  ===================================
    rail   block drop          worst place                   left for the levels above
    =====  ==================  ============================  ===================================
-   VDD    0.73% (5.13 mV)     west state SRAM of lane 0     2.27% (15.9 mV)
-   VSS    0.67% (4.66 mV)     a clock leaf buffer of lane   2.33% (16.3 mV)
-                              0 at the west edge
+   VDD    0.66% (4.65 mV)     west state SRAM of lane 0     2.34% (16.4 mV)
+                              (x 10.5, y 141.3 um)
+   VSS    0.62% (4.37 mV)     a clock leaf buffer in the    2.38% (16.6 mV)
+                              middle of the logic strip
+                              (x 123.6, y 67.0 um)
    =====  ==================  ============================  ===================================
 
 The drop rests on the abstract SRAM model (3 mW for each SRAM), so it is an estimate.
@@ -297,19 +322,19 @@ They are abstract models: a LEF abstract, a Liberty view at the typical corner o
 The GDS holds each as an empty cell of that name, which the chip replaces with the real macro's
 layout, and the chip's DRC and LVS must be run after that replacement.
 
-.. table:: SRAM instances in layout run 4 (origin of the placed cell, um)
+.. table:: SRAM instances in layout run 6 (origin of the placed cell, um)
 
    =================================  =======  ======  ===========
    instance                           x        y       orientation
    =================================  =======  ======  ===========
-   ``u_lane0.u_state_ram0.u_macro``   2.160    96.264  S
-   ``u_lane0.u_filter_ram0.u_macro``  45.765   96.264  FS
-   ``u_lane0.u_state_ram1.u_macro``   62.485   96.264  S
-   ``u_lane0.u_filter_ram1.u_macro``  106.090  96.264  FS
-   ``u_lane1.u_filter_ram1.u_macro``  148.810  96.264  S
-   ``u_lane1.u_state_ram1.u_macro``   192.415  96.264  FS
-   ``u_lane1.u_filter_ram0.u_macro``  209.135  96.264  S
-   ``u_lane1.u_state_ram0.u_macro``   252.740  96.264  FS
+   ``u_lane0.u_state_ram0.u_macro``   2.160    99.240  S
+   ``u_lane0.u_filter_ram0.u_macro``  46.885   99.240  FS
+   ``u_lane0.u_state_ram1.u_macro``   63.605   99.240  S
+   ``u_lane0.u_filter_ram1.u_macro``  108.331  99.240  FS
+   ``u_lane1.u_filter_ram1.u_macro``  151.051  99.240  S
+   ``u_lane1.u_state_ram1.u_macro``   195.777  99.240  FS
+   ``u_lane1.u_filter_ram0.u_macro``  212.497  99.240  S
+   ``u_lane1.u_state_ram0.u_macro``   257.222  99.240  FS
    =================================  =======  ======  ===========
 
 Power
@@ -344,22 +369,23 @@ specification, Registers).
 The window starts after 300 cycles of traffic (100 cycles for idle), so that the pipeline, the
 queues and the output FIFOs are in their steady state.
 
-.. table:: Standard-cell power in layout run 4, TT (mW)
+.. table:: Standard-cell power in layout run 6, TT (mW)
 
    ===========  =======  ==========  =============  ==========  ====
    workload     power    clock tree  share of full  limit       met
    ===========  =======  ==========  =============  ==========  ====
-   full load    14.20    3.01        100%
-   quarter      5.50     1.94        38.7%          40%         yes
-   idle         1.75     1.41        12.3%          15%         yes
+   full load    14.39    2.84        100%
+   quarter      5.37     1.71        37.3%          40%         yes
+   idle         1.46     1.13        10.2%          15%         yes
    ===========  =======  ==========  =============  ==========  ====
 
 The clock tree counts the buffers and inverters on the clock network, from the root buffer to
 the clock pins, and it is most of the idle power.
-The clock gates add 0.13 mW at idle.
-At least 90% of the flops must sit behind a clock gate, and 99.5% do in layout run 4.
-The sign-off run gives 57.1 mW for the whole block on the full-load workload at TT, 43.1 mW of it
-in the SRAMs, whose power comes from the abstract model and is an estimate.
+The clock gates add 0.13 mW at idle in layout run 6.
+At least 90% of the flops must sit behind a clock gate, and 99.45% do in layout run 6 (23,672 of
+23,804).
+The sign-off run of layout run 6 gives 57.3 mW for the whole block on the full-load workload at
+TT, 43.1 mW of it in the SRAMs, whose power comes from the abstract model and is an estimate.
 
 Hand-off
 ========

@@ -3,7 +3,7 @@ Gharial-CCE release notes
 =================================
 
 Gharial-CCE is the QUIC congestion-control engine of a 400 Gb/s transport-offload NIC, a hard
-block of 271.62 x 182.52 um on ASAP7 that handles one ACK event per cycle at 800 MHz.
+block of 276.10 x 185.49 um on ASAP7 that handles one ACK event per cycle at 800 MHz.
 Release 1.0 is the first hand-off of the block to chip integration: the routed layout, its
 abstract, timing models, netlist, parasitics and constraints, with the integration notes that
 say how to clock, reset, power and time it.
@@ -16,18 +16,20 @@ Release 1.0
    ========================  ===========================================================
    item                      release 1.0
    ========================  ===========================================================
-   commit                    78753ac
-   RTL                       commit 77d7572 (frozen)
-   layout                    layout run 4, flow of commit 82dc49d
+   commit                    the commit that adds this file
+   RTL                       commit 9d8655d (frozen)
+   layout                    layout run 6, built from commit a9420f4
    sign-off run              ``signoff run signoff/gharial_cce.toml -j 4 --record`` on
-                             commit 78753ac
-   sign-off verdict          SIGNOFF PASS: 28 checks passed; frozen, antenna, rebuilt,
-                             levels, faults and record not applicable
-   own checks                pass: pin order, LEF read-back, clock insertion, cell mix,
-                             power ratios, reset and scan shift simulations of the netlist
+                             commit a9420f4
+   sign-off verdict          SIGNOFF PASS: 29 checks passed; frozen, antenna, levels,
+                             faults and record not applicable
+   own checks                pass on layout run 6: pin order, LEF read-back, clock
+                             insertion, cell mix, worst paths, power ratios, the
+                             four-state reset simulation of the netlist, and the scan
+                             shift of all 16 chains (1,744 shift cycles at 10 ns)
    ========================  ===========================================================
 
-Every figure in these notes comes from that layout and that sign-off run, or from the
+Every figure in these notes comes from layout run 6 and its sign-off run, or from the
 project's own measurements on the same layout.
 The two tables below are written from the build by ``scripts/release_figures.py`` and
 ``scripts/view_digest.py``, and are not edited by hand.
@@ -78,47 +80,47 @@ These stand against the release, and the last column says where each is describe
    * - SRAM model
      - The eight SRAMs are abstract models: a LEF abstract, a Liberty view at the typical corner
        only, used at every corner with a 10% derate, a behavioural model and no layout. The
-       SRAM paths, the timing-model arcs through them, the SRAM area and power and the IR drop
+       SRAM paths, the timing-model arcs through them, the SRAM area, the power (43.1 of the
+       57.3 mW that the sign-off run gives for the whole block at full load) and the IR drop
        (with 3 mW assumed for each SRAM) are estimates, and the GDS holds the SRAMs as empty
        cells that the chip must replace.
      - integration notes, Macros and Estimates
    * - DRC coverage
      - The kit's DRC deck ran on 107 of the die's 532 windows (20%), chosen by the sign-off
-       command; the rest of the die was not checked by the deck. 52,350 markers lie in 15 rules
+       command; the rest of the die was not checked by the deck. 54,410 markers lie in 15 rules
        that stock blocks break too, and were not judged.
      - sign-off run, drc
    * - LVS
      - The kit has no LVS deck. The sign-off command traced the GDS's metal and vias to the
        cells' pins and found no open, short or missing label, but extracted no device.
      - sign-off run, lvs
+   * - equivalence with the RTL
+     - The final netlist is proved equal to the synthesized netlist. Against the RTL, 1,171 of
+       72,664 compare points are not proved but rest on 64 random runs of 20,000 cycles, which
+       found no difference. They are registers of the lanes' multipliers (974) and of the cube
+       root (159), and 38 others in the CUBIC, BBR and divider stages. Both checks compare with
+       ``scan_en`` at 0 only, and leave ``scan_out`` out.
+     - sign-off run, equiv and rtl
+   * - control mutants
+     - Two control mutants survive the sign-off mutant check, which proves them equivalent at
+       the ports: the valid-chain term of the CUBIC clock gate's enable, and the cube root's
+       step counter reloaded whenever no root starts. Both only open clock gates more often.
+       The project's own test ``make gate-check`` probes the clock gates and catches both.
+     - design review C6
    * - power figures
      - The activity comes from a zero-delay simulation, so glitch power is left out, and the
        figures are at TT only. They count standard cells alone and rest on the abstract SRAM
        model.
      - integration notes, Power
-   * - CUBIC constant
-     - The cubic term is scaled by a shift of 19 without the 1024 of the UQ0.10 format, so
-       ``CUBIC_C`` = 410 means about 410 segments per second cubed, not the usual 0.4. The
-       usual constant needs a shift of 29, and then a wider K and elapsed time than the 20-bit
-       time field allows.
-     - design review R1, R2
-   * - ``ack_ready`` at a core reset
-     - ``ack_ready`` is still 1 in the cycle in which the synchronized core reset takes effect,
-       so an event offered then is accepted and lost.
-     - design review R5
-   * - ``axi_phase`` budget
-     - ``axi_phase`` is timed against ``ctl_clk`` only. In layout run 4 it meets a budget of
-       650 ps against ``clk`` with 134 ps to spare, but the SDC does not hold it there.
-     - design review R4
+   * - hold margin
+     - Hold at FF has +3.9 ps at sign-off, on the scan link from
+       ``u_lane0.u_issue.issue_forward[4]`` to ``u_lane0.filter_s3[15]``. It is met, with
+       little to spare.
+     - sign-off run, slack; design review C1
    * - cell count
-     - 84,334 placed cells against the first estimate of 50,000, because each lane carries its
-       operands through about twenty stages.
-     - specification, Budgets
-   * - thin margins
-     - The ``clk`` skew of 74.2 ps, counting the SRAM clock pins, leaves 5.8 ps of the 80 ps
-       limit, and hold at FF has 3.7 ps. The credit path from the ingress to the egress counters
-       crosses the die in one cycle; it is met, but is not registered.
-     - README
+     - 88,657 placed cells against the first estimate of 50,000, because each lane carries its
+       operands through about twenty stages. The ceiling is 100,000.
+     - specification, Budgets; design review C4
    * - timing models
      - Written from the functional constraints only, one corner a session; the shift mode has
        its SDC but no timing model.

@@ -94,6 +94,7 @@ installed flow is used.
 - The sign-off DRC ran on 107 of the die's 532 windows. The power and IR figures rest on the
   abstract SRAM model and are estimates.
 - The sign-off equivalence of the netlist with the RTL rests, for 1,171 of 72,664 compare
-  points in the cube root, on 20,000 random cycles rather than a proof.
+  points (974 of them product registers of the lanes' multipliers, 159 in the cube root), on 64
+  random runs of 20,000 cycles rather than a proof.
 - Two control mutants (clock-gate enables) survive the sign-off mutant check, which proves them
   equivalent at the ports; the own test `make gate-check` catches both.
