@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff
+	reset-x-netlist scan-shift signoff gate-check
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -168,13 +168,19 @@ reset-x-netlist: $(BUILD)/$(DESIGN).v
 scan-shift: $(BUILD)/$(DESIGN).v
 	scripts/scan_shift/run.sh $<
 
+# The clock gates of the lanes and the cube root, judged by probes bound into the bench from
+# tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
+# root's step gate closed once a root has had its eleven steps
+gate-check:
+	tests/gate_check/run.sh
+
 # Continuous integration: the sign-off command's lock, design, bench, coverage and
-# mutant checks; the model and reset checks; the flow through global placement, which
+# mutant checks; the model, reset and clock-gate checks; the flow through global placement, which
 # stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
 # or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
 # design held to the floorplan and scan targets; and the sign-off command's early checks
 # on that layout. Every step runs even when an earlier one fails; the last line counts them.
-CI_STEPS := signoff-ci model-check reset-x ci-flow check-floorplan signoff-early
+CI_STEPS := signoff-ci model-check reset-x gate-check ci-flow check-floorplan signoff-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -705,6 +705,10 @@ On ``clk`` 27 flops are behind no gate: the multipliers' one-bit valid registers
 phase, the divider's phase register, the reset synchronizers with the core reset's two further
 stages, and the two credit return registers.
 Layout run 4 predates the last four and had 23.
+An idle block clocks none of its datapath registers, since no clock gate of a lane or of the cube
+root opens once the events in flight have left, and the cube root's step gate opens only while a
+root is computed, at its start and in the eleven steps after it; the project's own test
+``make gate-check`` checks both in every run of the bench.
 The tree builder still feeds the divider gate through two trunk buffers, which take 89.3 ps
 against 204.1 ps in layout run 1, where the gate stood 70 um from the root.
 

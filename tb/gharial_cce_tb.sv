@@ -138,6 +138,13 @@ module gharial_cce_tb;
   longint      watchdog_cycles = 150000;
   string       cases_dir = "tests/cases";
 
+  // Windows in which the bench offers no traffic and the block must be idle: the idle run's
+  // window, and, when +idle_tail=N asks for it, N more cycles once a run has drained (none by
+  // default). The bench itself never reads idle_window; the clock-gate check (tests/gate_check)
+  // judges the design in these windows from its own files.
+  bit          idle_window = 1'b0;
+  int          idle_tail = 0;
+
   task automatic fail(input string text);
     scoreboard.fail(text);
   endtask
@@ -1082,6 +1089,12 @@ module gharial_cce_tb;
   task automatic final_checks(input longint min_updates, input longint min_responses);
     drain();
     cycles(40);
+    if (idle_tail > 0) begin
+      wait_master_idle();
+      idle_window = 1'b1;
+      cycles(idle_tail);
+      idle_window = 1'b0;
+    end
     if (scoreboard.acks_accepted != scoreboard.updates_checked + scoreboard.flushed_items) begin
       fail($sformatf("%0d ACKs accepted, %0d updates checked, %0d lost to core resets", scoreboard.acks_accepted,
                      scoreboard.updates_checked, scoreboard.flushed_items));
@@ -1181,6 +1194,7 @@ module gharial_cce_tb;
     cycles(100);
     start_ns = $realtime;
     moved = 0;
+    idle_window = 1'b1;
     for (int i = 0; i < 2000; i++) begin
       @(negedge clk);
       if (upd_valid !== 1'b0 || ack_ready !== 1'b1 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
@@ -1188,6 +1202,7 @@ module gharial_cce_tb;
       end
     end
     @(posedge clk);
+    idle_window = 1'b0;
     end_ns = $realtime;
     if (moved) begin
       fail("an output moved while the block was idle");
@@ -2697,6 +2712,7 @@ module gharial_cce_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("idle_tail=%d", idle_tail));
     rng = new({32'h5DEE_CE66, seed});
     idle_rng = new({32'h7A3C_19E5, seed});
     source = new(rng);
