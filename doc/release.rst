@@ -16,7 +16,7 @@ Release 1.0
    ========================  ===========================================================
    item                      release 1.0
    ========================  ===========================================================
-   commit                    the commit that adds this file
+   commit                    54c1b46 (release 1.0)
    RTL                       commit 9d8655d (frozen)
    layout                    layout run 6, built from commit a9420f4
    sign-off run              ``signoff run signoff/gharial_cce.toml -j 4 --record`` on
@@ -27,6 +27,15 @@ Release 1.0
                              insertion, cell mix, worst paths, power ratios, the
                              four-state reset simulation of the netlist, and the scan
                              shift of all 16 chains (1,744 shift cycles at 10 ns)
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             54c1b46 with an empty build folder: the layout rebuilt from
+                             synthesis gives the same netlist and SPEF byte for byte,
+                             ``signoff run --release`` ends in SIGNOFF PASS (30 passed,
+                             the record among them: 21 figures within 2% of
+                             runs/signoff.csv; frozen, antenna, levels and faults not
+                             applicable), and the own checks pass again
+   continuous integration    ``.ci/run`` on a fresh clone of 54c1b46 with an empty HOME:
+                             7 passed, 0 failed, 12.6 minutes
    ========================  ===========================================================
 
 Every figure in these notes comes from layout run 6 and its sign-off run, or from the

@@ -27,6 +27,10 @@ The area is the sign-off run's standard-cell area where one was made, else the f
 design area less the eight SRAMs.
 Run 3's sign-off stopped at the netlist reader (see its record), so it has no DRC figure.
 
+``runs/signoff-release.txt`` holds the release run of commit 54c1b46: a fresh clone rebuilt
+layout run 6 from synthesis byte for byte (netlist and SPEF), and ``signoff run --release`` on it
+ended in SIGNOFF PASS with every recorded figure within 2%.
+
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the
 sign-off command compares each new run against.
 ``runs/layout.png`` is the picture of the last layout.

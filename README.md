@@ -50,6 +50,24 @@ own checks pass: pin order against the LEF, LEF read-back, cell mix, clock level
 power ratios, the four-state reset simulation of the netlist and the scan shift of all 16
 chains.
 
+**Release 1.0** is commit 54c1b46 (`doc/release.rst`). On a fresh clone of it with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layout from synthesis (the same
+netlist and SPEF byte for byte), and `signoff run --release` ended in SIGNOFF PASS (30 passed,
+the record among them: every recorded figure within 2%), with the own checks passing again
+(`runs/signoff-release.txt`). `.ci/run` (`make ci`) passed on a fresh clone of 54c1b46 with an
+empty HOME: 7 passed, 0 failed, 12.6 minutes.
+
+**Power.** Standard-cell power of layout run 6 at TT, from the bench's activity on the routed
+netlist with its parasitics over a window of 2,500 ns (2,000 core cycles) in the steady state
+(`make power`): full load 14.39 mW, quarter load 5.37 mW, idle 1.46 mW; the clock tree takes
+2.84, 1.71 and 1.13 mW of these. Full load is 800 events per us, one ACK every core cycle on
+128 connections in turn, a third of them BBR and the rest CUBIC, the loss flag on every 48th
+event (16.7 losses per us), no ECN marks, 2% of events without an RTT sample, and the reset
+values of the constants (`CUBIC_C` 410, `CUBIC_BETA` 717) and gain table. Quarter load is 200
+events per us with the loss flag on every 12th event, so the same loss rate per microsecond.
+Idle has the clocks running, both resets released and no transfer. The SRAMs add about 43 mW at
+full load, from their abstract model: an estimate. The integration notes give the details.
+
 **Since layout run 4.** The RTL changed for the reasons recorded in `doc/design_review.rst`
 (second review R1, R2, R5 and closure finding C2): CUBIC runs the usual constants (C = 0.4
 segments of 1,460 bytes per second cubed, beta = 0.7) with a 32-bit saturating elapsed time and
