@@ -20,7 +20,7 @@ and the fix that followed.
    3       b0ff861     GDS, sign-off     +26.4      0        +3.8      0.0971    not run       15,020
    4       82dc49d     GDS, sign-off     +44.4      0        +3.7      0.0971    0             15,020
    5       37e0fc7     routed            +25.4      0        +2.8      not read  not run       15,035
-   6       a9420f4     GDS, sign-off     +35.3      0        +3.9      13 tracks 0             15,796
+   6       a9420f4     GDS, sign-off     +35.3      0        +3.9      13 edges  0             15,796
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final

@@ -11,21 +11,21 @@ Results
 
 .. table:: Flow figures (the flow's own extraction, SS and FF)
 
-   ==============================  =======================
-   figure                          value
-   ==============================  =======================
-   synthesized cells, flops        72,311, 23,577
-   placed standard cells           83,842
-   core, die (um)                  267.30 x 178.20, 271.62 x 182.52
-   utilization at floorplan, final 52.9%, 55.2%
-   global-place overflow           0.10
-   setup, hold slack (final)       +21.2 ps, +4.7 ps
-   hold cells                      3,298
-   clk insertion, skew (SS)        257 to 302 ps, 45 ps
-   ctl_clk insertion, skew (SS)    283 to 299 ps, 15 ps
-   SLVT share, gated flops         6.7%, 97.6%
-   router violations               0
-   ==============================  =======================
+   ================================  ================================
+   figure                            value
+   ================================  ================================
+   synthesized cells, flops          72,311, 23,577
+   placed standard cells             83,842
+   core, die (um)                    267.30 x 178.20, 271.62 x 182.52
+   utilization at floorplan, final   52.9%, 55.2%
+   global-place overflow             0.10
+   setup, hold slack (final)         +21.2 ps, +4.7 ps
+   hold cells                        3,298
+   clk insertion, skew (SS)          257 to 302 ps, 45 ps
+   ctl_clk insertion, skew (SS)      283 to 299 ps, 15 ps
+   SLVT share, gated flops           6.7%, 97.6%
+   router violations                 0
+   ================================  ================================
 
 Sign-off
 ========

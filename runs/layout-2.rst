@@ -27,16 +27,16 @@ one netlist:
 
 .. table:: Run 1 against run 2 (the flow's own extraction)
 
-   ==============================  ==============  ==============
-   figure                          run 1           run 2
-   ==============================  ==============  ==============
-   setup, hold (final)             +21.2, +4.7 ps  +23.8, +5.1 ps
-   clk insertion, skew             257-302, 45 ps  225-270, 46 ps
-   ctl_clk insertion, trunk        283-299, 204 ps 240-248, 65 ps
-   global-route overflow (tracks)  2               14
-   router violations               0               0
-   hold cells                      3,298           3,856
-   ==============================  ==============  ==============
+   ==============================  ================  ==============
+   figure                          run 1             run 2
+   ==============================  ================  ==============
+   setup, hold (final)             +21.2, +4.7 ps    +23.8, +5.1 ps
+   clk insertion, skew             257-302, 45 ps    225-270, 46 ps
+   ctl_clk insertion, trunk        283-299, 204 ps   240-248, 65 ps
+   global-route overflow (tracks)  2                 14
+   router violations               0                 0
+   hold cells                      3,298             3,856
+   ==============================  ================  ==============
 
 The worst path at global placement became the credit path from the ingress read pointer to the
 egress credit counters, whose flops now stand about 230 um apart; timing-driven placement
