@@ -359,6 +359,9 @@ class ClockNetwork:
         self.divider_gates = set()
         self.buffers = set()
         self.other = []
+        # Where each buffer, gate and flop sits: "trunk" or "below gate" of the root's clock,
+        # or "control trunk" or "control below gate" behind a divider gate
+        self.place = {}
 
 
 def clock_network(netlist, cells, root, divider_gates):
@@ -369,32 +372,36 @@ def clock_network(netlist, cells, root, divider_gates):
     """
     network = ClockNetwork()
     loads = net_loads(netlist, cells)
-    queue = collections.deque([(netlist.net(root), False)])
+    queue = collections.deque([(netlist.net(root), False, False)])
     visited = set()
     while queue:
-        net, behind_gate = queue.popleft()
-        if (net, behind_gate) in visited:
+        net, behind_gate, control = queue.popleft()
+        if (net, behind_gate, control) in visited:
             continue
-        visited.add((net, behind_gate))
+        visited.add((net, behind_gate, control))
+        place = ("control " if control else "") + ("below gate" if behind_gate else "trunk")
         for instance, pin in loads.get(net, []):
             cell_name, connections = netlist.instances[instance]
             cell = cells[cell_name]
             if cell.flop and pin in cell.clock_pins:
                 network.flops[instance] = network.flops.get(instance, False) or behind_gate
+                network.place[instance] = place
             elif cell.clock_gate and pin in cell.clock_pins:
                 divider = any(fnmatch.fnmatch(instance, pattern) for pattern in divider_gates)
                 if divider:
                     network.divider_gates.add(instance)
                 else:
                     network.gates.add(instance)
+                network.place[instance] = place
                 for output in cell.outputs():
                     if output in connections:
-                        queue.append((connections[output], behind_gate or not divider))
+                        queue.append((connections[output], behind_gate or not divider, control or divider))
             elif cell.is_buffer():
                 network.buffers.add(instance)
+                network.place[instance] = place
                 for output in cell.outputs():
                     if output in connections:
-                        queue.append((connections[output], behind_gate))
+                        queue.append((connections[output], behind_gate, control))
             else:
                 network.other.append((instance, pin))
     return network

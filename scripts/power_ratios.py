@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Standard-cell power of gharial_cce at idle, quarter and full load, from the bench's own activity."""
+"""Standard-cell power of gharial_cce at idle, quarter and full load, from the bench's own activity,
+at the slow corner of the targets (SS 0.63 V 100 C) and at the typical corner (TT 0.7 V 25 C)."""
 
 import argparse
 import concurrent.futures
@@ -11,6 +12,7 @@ import sys
 
 import cell_models
 import design_files
+import power_breakdown
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
@@ -19,6 +21,7 @@ QUARTER_RATIO_MAX = 0.40
 ANNOTATED_MIN = 0.95
 TESTS = {"idle": "idle", "quarter": "quarter", "workload": "full"}
 COMPONENTS = ("clock tree", "clock gates", "flops", "logic")
+CORNERS = ("SS", "TT")
 
 
 class Failure(Exception):
@@ -99,8 +102,9 @@ def fix_saif(source, target, window):
     return duration
 
 
-def power_session(arguments, netlist_path, saif_path, scope, instance_path, log_path):
+def power_session(arguments, netlist_path, corner, saif_path, scope, instance_path, log_path):
     environment = dict(os.environ, NETLIST=netlist_path, SDC_FILE=arguments.sdc, PLATFORM_DIR=arguments.platform,
+                       CORNER=corner,
                        SAIF_FILE=saif_path, SAIF_SCOPE=scope, INSTANCE_FILE=instance_path,
                        SPEF_FILE=arguments.spef or "")
     with open(log_path, "w") as log:
@@ -126,7 +130,8 @@ def instance_powers(path):
     # The report leaves the escapes of instance names as they are, which JSON does not allow
     with open(path) as handle:
         entries = json.loads(handle.read().replace("\\", "\\\\"))
-    return {design_files.plain(entry["name"]): float(entry["total"]) for entry in entries}
+    return {design_files.plain(entry["name"]): (float(entry["internal"]), float(entry["switching"]),
+                                                float(entry["leakage"])) for entry in entries}
 
 
 def component(instance, cell, network):
@@ -159,31 +164,41 @@ def measure(arguments, netlist_path):
         duration = fix_saif(saif_path, saifs[test], window)
         print(f"{test}_window_ns {window['window_start_ns']:.3f} {window['window_end_ns']:.3f} ({duration} ps)")
 
+    jobs = [(test, corner) for corner in arguments.corners for test in TESTS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        sessions = {test: pool.submit(power_session, arguments, netlist_path, saifs[test], f"{top}/dut",
-                                      os.path.join(arguments.build, f"{test}_instances.json"),
-                                      os.path.join(arguments.build, f"{test}_power.log"))
-                    for test in TESTS}
-        reports = {test: future.result() for test, future in sessions.items()}
+        sessions = {job: pool.submit(power_session, arguments, netlist_path, job[1], saifs[job[0]], f"{top}/dut",
+                                     os.path.join(arguments.build, f"{job[0]}_{job[1]}_instances.json"),
+                                     os.path.join(arguments.build, f"{job[0]}_{job[1]}_power.log"))
+                    for job in jobs}
+        reports = {job: future.result() for job, future in sessions.items()}
 
     failures = []
     table = {}
-    for test, text in reports.items():
+    powers = {}
+    for job, text in reports.items():
+        test, corner = job
         counts = annotation(text)
         if counts is None:
-            failures.append(f"{test}: no activity annotation report")
+            failures.append(f"{test} at {corner}: no activity annotation report")
         else:
             share = counts[0] / max(1, sum(counts))
-            print(f"{test}_pins_annotated_pct {100 * share:.1f}")
+            print(f"{test}_{corner}_pins_annotated_pct {100 * share:.1f}")
             if share < ANNOTATED_MIN:
-                failures.append(f"{test}: only {100 * share:.1f}% of pins carry the bench's activity")
-        powers = instance_powers(os.path.join(arguments.build, f"{test}_instances.json"))
-        sums = dict.fromkeys(COMPONENTS + ("sram",), 0.0)
+                failures.append(f"{test} at {corner}: only {100 * share:.1f}% of pins carry the bench's activity")
+        powers[job] = instance_powers(os.path.join(arguments.build, f"{test}_{corner}_instances.json"))
+        # Dynamic power by component, and leakage apart
+        sums = {name: [0.0, 0.0] for name in COMPONENTS + ("sram",)}
         for instance, (cell_name, connections) in netlist.instances.items():
-            if instance not in powers:
-                raise Failure(f"{test}: the power report has no {instance}")
-            sums[component(instance, cells[cell_name], network)] += powers[instance] * 1000.0
-        table[test] = sums
+            if instance not in powers[job]:
+                raise Failure(f"{test} at {corner}: the power report has no {instance}")
+            internal, switching, leakage = powers[job][instance]
+            entry = sums[component(instance, cells[cell_name], network)]
+            entry[0] += (internal + switching) * 1000.0
+            entry[1] += leakage * 1000.0
+        table[job] = sums
+    lines = power_breakdown.report(netlist, cells, network, powers, arguments.corners, ("idle", "workload"))
+    with open(os.path.join(arguments.build, "breakdown.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
     return table, failures
 
 
@@ -200,6 +215,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--divider-gate", default="u_clk_div.*")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS,
+                        help="corners to report, each judged against the ratios; the first gives the breakdown")
     arguments = parser.parse_args()
     arguments.macro_model = arguments.macro_model or ["model/fakeram_256x128.sv"]
     arguments.sdc = os.path.abspath(arguments.sdc)
@@ -210,40 +227,48 @@ def main():
     try:
         os.makedirs(arguments.build, exist_ok=True)
         table, failures = measure(arguments, netlist_path)
-    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+    except (Failure, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
         print(f"error: {error}")
         print("FAIL power: the measurement could not run")
         return 1
 
-    totals = {TESTS[test]: sum(table[test][name] for name in COMPONENTS) for test in TESTS}
     print(f"power_stage {'layout with parasitics' if arguments.spef else 'netlist without parasitics'}")
-    print("Standard-cell power by component at TT (mW); the SRAMs are listed apart and left out")
-    print(f"{'component':<14}" + "".join(f"{test:>12}" for test in TESTS))
-    for name in COMPONENTS + ("sram",):
-        print(f"{name:<14}" + "".join(f"{table[test][name]:>12.4f}" for test in TESTS))
-    print(f"{'std cells':<14}" + "".join(f"{totals[TESTS[test]]:>12.4f}" for test in TESTS))
-
-    for name in ("idle", "quarter", "full"):
-        print(f"{name}_mw {totals[name]:.4f}")
-    if totals["full"] <= 0:
-        print("FAIL power: no power at full load")
-        return 1
-    idle_ratio = totals["idle"] / totals["full"]
-    quarter_ratio = totals["quarter"] / totals["full"]
-    print(f"idle_ratio {idle_ratio:.4f}")
-    print(f"quarter_ratio {quarter_ratio:.4f}")
+    for corner in arguments.corners:
+        totals = {TESTS[test]: sum(sum(table[(test, corner)][name]) for name in COMPONENTS) for test in TESTS}
+        print(f"Standard-cell power by component at {corner} (mW): dynamic (internal and switching), "
+              f"then leakage; the SRAMs are listed apart and left out")
+        print(f"{'component':<14}" + "".join(f"{'dyn ' + TESTS[test]:>14}" for test in TESTS)
+              + "".join(f"{'leak ' + TESTS[test]:>14}" for test in TESTS))
+        for name in COMPONENTS + ("sram",):
+            print(f"{name:<14}" + "".join(f"{table[(test, corner)][name][0]:>14.4f}" for test in TESTS)
+                  + "".join(f"{table[(test, corner)][name][1]:>14.4f}" for test in TESTS))
+        print(f"{'std cells':<14}"
+              + "".join(f"{sum(table[(test, corner)][name][0] for name in COMPONENTS):>14.4f}" for test in TESTS)
+              + "".join(f"{sum(table[(test, corner)][name][1] for name in COMPONENTS):>14.4f}" for test in TESTS))
+        for name in ("idle", "quarter", "full"):
+            print(f"{name}_{corner}_mw {totals[name]:.4f}")
+        if totals["full"] <= 0:
+            failures.append(f"no power at full load at {corner}")
+            continue
+        idle_ratio = totals["idle"] / totals["full"]
+        quarter_ratio = totals["quarter"] / totals["full"]
+        print(f"idle_ratio_{corner} {idle_ratio:.4f}")
+        print(f"quarter_ratio_{corner} {quarter_ratio:.4f}")
+        if idle_ratio > IDLE_RATIO_MAX:
+            failures.append(f"idle ratio {idle_ratio:.4f} above {IDLE_RATIO_MAX} at {corner}")
+        if quarter_ratio > QUARTER_RATIO_MAX:
+            failures.append(f"quarter ratio {quarter_ratio:.4f} above {QUARTER_RATIO_MAX} at {corner}")
+        print()
+    with open(os.path.join(arguments.build, "breakdown.txt")) as handle:
+        print(handle.read())
     print("estimate: the figures rest on the abstract SRAM model (behavioural read data, typical-only Liberty)")
-    if idle_ratio > IDLE_RATIO_MAX:
-        failures.append(f"idle ratio {idle_ratio:.4f} above {IDLE_RATIO_MAX}")
-    if quarter_ratio > QUARTER_RATIO_MAX:
-        failures.append(f"quarter ratio {quarter_ratio:.4f} above {QUARTER_RATIO_MAX}")
     for failure in failures:
         print(f"  {failure}")
     if failures:
         print(f"FAIL power: {len(failures)} faults")
         return 1
-    print(f"PASS power: idle {idle_ratio:.3f} of full (at most {IDLE_RATIO_MAX}), "
-          f"quarter {quarter_ratio:.3f} (at most {QUARTER_RATIO_MAX})")
+    print(f"PASS power: idle at most {IDLE_RATIO_MAX} and quarter load at most {QUARTER_RATIO_MAX} "
+          f"of full load at {' and '.join(arguments.corners)}")
     return 0
 
 

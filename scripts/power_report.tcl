@@ -1,6 +1,6 @@
-# Power of a gharial_cce netlist at the typical corner from a SAIF of the bench's window.
-# Environment: NETLIST, SDC_FILE, PLATFORM_DIR, SAIF_FILE, SAIF_SCOPE, INSTANCE_FILE (JSON out);
-# SPEF_FILE where the netlist has a layout.
+# Power of a gharial_cce netlist at one corner from a SAIF of the bench's window.
+# Environment: NETLIST, SDC_FILE, PLATFORM_DIR, CORNER (SS: 0.63 V 100 C, or TT: 0.7 V 25 C),
+# SAIF_FILE, SAIF_SCOPE, INSTANCE_FILE (JSON out); SPEF_FILE where the netlist has a layout.
 
 source [file join [file dirname [file normalize [info script]]] kit_views.tcl]
 
@@ -19,8 +19,12 @@ proc run {} {
         }
     }
 
-    # Typical corner: TT 0.7 V 25 C
-    read_kit_views $platform TT
+    set corner [environment CORNER]
+    if {$corner ni {SS TT}} {
+        error "CORNER is '$corner', SS or TT expected"
+    }
+    read_kit_views $platform $corner
+    puts "corner $corner"
 
     read_verilog [environment NETLIST]
     link_design gharial_cce

@@ -106,13 +106,16 @@ def rows(sources, limits):
                   f"{float(sources.value('cell_mix', 'gated_flop_share_pct')):.1f}%", mix_status))
 
     power, power_status = sources.log("power")
-    full = float(sources.value("power", "full_mw"))
-    table.append(("idle power, TT", "at most 15% of full load",
-                  f"{float(sources.value('power', 'idle_mw')):.2f} of {full:.2f} mW, "
-                  f"{100 * float(sources.value('power', 'idle_ratio')):.1f}%", power_status))
-    table.append(("quarter-load power, TT", "at most 40% of full load",
-                  f"{float(sources.value('power', 'quarter_mw')):.2f} of {full:.2f} mW, "
-                  f"{100 * float(sources.value('power', 'quarter_ratio')):.1f}%", power_status))
+    for corner, label in (("SS", "SS 0.63 V 100 C"), ("TT", "TT 0.7 V 25 C")):
+        full = float(sources.value("power", f"full_{corner}_mw"))
+        idle_ratio = float(sources.value("power", f"idle_ratio_{corner}"))
+        quarter_ratio = float(sources.value("power", f"quarter_ratio_{corner}"))
+        table.append((f"idle power, {label}", "at most 15% of full load",
+                      f"{float(sources.value('power', f'idle_{corner}_mw')):.2f} of {full:.2f} mW, "
+                      f"{100 * idle_ratio:.1f}%", "met" if idle_ratio <= 0.15 and power_status == "met" else "missed"))
+        table.append((f"quarter-load power, {label}", "at most 40% of full load",
+                      f"{float(sources.value('power', f'quarter_{corner}_mw')):.2f} of {full:.2f} mW, "
+                      f"{100 * quarter_ratio:.1f}%", "met" if quarter_ratio <= 0.40 and power_status == "met" else "missed"))
 
     table.append(("static IR drop", f"at most {limits['limits']['ir_drop_pct']}% per rail",
                   f"{sources.figure('ir_drop_pct'):.2f}% ({sources.figure('ir_drop_mv'):.2f} mV)",
