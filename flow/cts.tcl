@@ -3,6 +3,31 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_place
 set block [ord::get_db_block]
 
+# Clock gates. Each activity gate's clock pin is a load of the trunk, which toggles at idle
+# as at full load. The kit's two-clock-pin gates (ICGx2p67DC to ICGx8DC), which placement
+# repair chose to drive a gate's registers directly, load it with 5.75 fF against 2.13 fF
+# for ICGx1 to ICGx5: each becomes the single gate of nearest drive, and the tree builder
+# drives its registers through buffers below the gate. Every activity gate is LVT: SLVT
+# leaks about six times as much at SS, and RVT would lengthen the insertion delay.
+set gate_masters {ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5p33DC ICGx5 ICGx6p67DC ICGx5 ICGx8DC ICGx5}
+set gates_changed 0
+set gates 0
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    if {[get_full_name $cell] eq $clock_divider_gate} continue
+    incr gates
+    regexp {^(ICG[^_]+)_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> size flavour
+    if {[dict exists $gate_masters $size]} {
+        set size [dict get $gate_masters $size]
+    }
+    set master ${size}_ASAP7_75t_L
+    if {$master ne [get_property $cell ref_name]} {
+        replace_cell $cell $master
+        incr gates_changed
+    }
+}
+puts "Clock gates: $gates_changed of $gates activity gates changed to single-clock LVT gates"
+detailed_placement
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart
 # from their flops. Their clock pins leave the tree until it is built, and then join
 # the tree a few buffers above the leaf of the nearest flop of the same clock, through
@@ -75,6 +100,9 @@ report_clock_skew -hold >> $reports/6_cts_skew.rpt
 report_stage 6_cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Threshold plan on the built tree, before hold repair pads what it leaves
+recover_leakage 6_cts [dict get $leakage_margin cts]
 
 repair_hold {*}[tool_args hold_repair]
 

@@ -12,6 +12,9 @@ foreach corner $corners {
 }
 report_stage 10_eco_before
 
+# Threshold plan on the extracted wires: a swap keeps the footprint and pins, so no wire changes
+recover_leakage 10_eco [dict get $leakage_margin eco]
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "ECO: setup %.1f ps, hold %.1f ps before repair" $setup_slack $hold_slack]

@@ -17,6 +17,7 @@ global_route -end_incremental -congestion_report_file $reports/7_congestion_desi
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+recover_leakage 7_global_route [dict get $leakage_margin global_route]
 repair_hold {*}[tool_args hold_repair]
 global_route -start_incremental
 detailed_placement

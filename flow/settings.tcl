@@ -46,6 +46,10 @@ set cell_padding 1
 # moved by less than 7 ps, so hold repair aims at 8 ps.
 set hold_margin 8
 set setup_margin 0
+# Setup slack in ps that the threshold plan leaves to every cell it swaps to a slower flavour
+# (flow/leakage.tcl). Placement estimates and global routes read setup 5 to 15 ps below the
+# extracted wires, and the flow's extraction read 12 ps below sign-off in layout run 6.
+set leakage_margin {cts 40 global_route 30 eco 20}
 # Channel between the lane regions of the first placement
 set region_channel 8.0
 
@@ -56,7 +60,10 @@ set clock_divider_gate u_clk_div.u_icg.g_cell.u_cell
 set clock_sink_cluster 32
 set clock_sink_diameter 40
 set clock_max_skew 40
-set clock_max_slew 50
+# Clock slew at SS: the sign-off limit is 60 ps at TT, where slews are about two thirds of
+# those at SS (layout run 6: 33.7 ps at TT under a 50 ps aim). 60 ps lets the builder drive
+# the trunk, which toggles at idle, with fewer buffers.
+set clock_max_slew 60
 set clock_layer M5
 set sram_clock_levels 2
 set sram_clock_buffer BUFx8_ASAP7_75t_L

@@ -6,6 +6,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design gharial_cce
 source $flow_dir/settings.tcl
+source $flow_dir/leakage.tcl
 
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
