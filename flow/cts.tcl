@@ -3,29 +3,26 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_place
 set block [ord::get_db_block]
 
-# Clock gates. Each activity gate's clock pin is a load of the trunk, which toggles at idle
-# as at full load. The kit's two-clock-pin gates (ICGx2p67DC to ICGx8DC), which placement
-# repair chose to drive a gate's registers directly, load it with 5.75 fF against 2.13 fF
-# for ICGx1 to ICGx5: each becomes the single gate of nearest drive, and the tree builder
-# drives its registers through buffers below the gate. Every activity gate is LVT: SLVT
-# leaks about six times as much at SS, and RVT would lengthen the insertion delay.
-set gate_masters {ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5p33DC ICGx5 ICGx6p67DC ICGx5 ICGx8DC ICGx5}
-set gates_changed 0
+# Clock gates. Each activity gate's clock pin is a load of the trunk, which toggles at idle as
+# at full load. Left free, the tree builder balances the tree by sizing the gates, and chose the
+# kit's two-clock-pin gates (ICGx4DC to ICGx8DC, 5.75 fF at the clock pin) for 119 of 275 in
+# layout run 6, and SLVT for 122. Every activity gate is therefore set to ICGx5 in LVT, the
+# strongest single-clock gate (2.13 fF, like ICGx1), and held there (dont_touch), so that the
+# builder drives each gate's registers through buffers below it. SLVT leaks about six times as
+# much as LVT at SS, and RVT would lengthen the insertion delay.
 set gates 0
-foreach cell [get_cells -filter "ref_name =~ ICG*"] {
-    if {[get_full_name $cell] eq $clock_divider_gate} continue
+set gates_changed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] || [$inst getName] eq $clock_divider_gate} continue
     incr gates
-    regexp {^(ICG[^_]+)_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> size flavour
-    if {[dict exists $gate_masters $size]} {
-        set size [dict get $gate_masters $size]
-    }
-    set master ${size}_ASAP7_75t_L
-    if {$master ne [get_property $cell ref_name]} {
-        replace_cell $cell $master
+    if {$master ne $activity_gate} {
+        replace_cell [sta::db_to_sta_inst $inst] $activity_gate
         incr gates_changed
     }
+    $inst setDoNotTouch 1
 }
-puts "Clock gates: $gates_changed of $gates activity gates changed to single-clock LVT gates"
+puts "Clock gates: $gates activity gates held as $activity_gate, $gates_changed of them changed"
 detailed_placement
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart

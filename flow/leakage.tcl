@@ -117,23 +117,17 @@ proc recover_leakage {stage margin} {
     set leakage_before [standard_cell_leakage slow]
 
     # Candidates, with the most slack first
-    set untouchable [dict create]
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} {
-            dict set untouchable [$inst getName] 1
-        }
-    }
     set candidates {}
-    foreach cell [get_cells *] {
-        set name [get_full_name $cell]
-        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-        if {$master eq "NULL"} continue
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
         set flavour [vt_flavour $master]
         if {$flavour eq "" || $flavour eq "R"} continue
-        if {[dict exists $untouchable $name] || [dict exists $keep $name]} continue
+        if {[$inst isDoNotTouch] || [dict exists $keep [$inst getName]]} continue
+        if {[llength [$inst getITerms]] <= 2} continue
+        set cell [sta::db_to_sta_inst $inst]
         set slack [instance_slack $cell]
         if {$slack < $margin || $slack >= 1e30} continue
-        lappend candidates [list $slack $cell $master]
+        lappend candidates [list $slack $cell $master $inst]
     }
     set candidates [lsort -real -decreasing -index 0 $candidates]
 
@@ -142,7 +136,7 @@ proc recover_leakage {stage margin} {
     set listing [open [file join $reports leakage_$stage.txt] w]
     puts $listing "# instance  from  to  slack before (ps)  slack after (ps); margin $margin ps"
     foreach entry $candidates {
-        lassign $entry slack cell master
+        lassign $entry slack cell master inst
         set flavour [vt_flavour $master]
         set done 0
         foreach slower [lrange $leakage_flavours 0 [expr {[lsearch $leakage_flavours $flavour] - 1}]] {
@@ -152,7 +146,7 @@ proc recover_leakage {stage margin} {
             set slack_after [instance_slack $cell]
             if {$slack_after >= $margin} {
                 dict incr swapped "$flavour>$slower"
-                puts $listing [format "%s %s %s %.1f %.1f" [get_full_name $cell] [$master getName] [$twin getName] $slack $slack_after]
+                puts $listing [format "%s %s %s %.1f %.1f" [$inst getName] [$master getName] [$twin getName] $slack $slack_after]
                 set done 1
                 break
             }

@@ -57,6 +57,8 @@ set region_channel 8.0
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_divider_gate u_clk_div.u_icg.g_cell.u_cell
+# The cell of every activity clock gate (flow/cts.tcl)
+set activity_gate ICGx5_ASAP7_75t_L
 set clock_sink_cluster 32
 set clock_sink_diameter 40
 set clock_max_skew 40

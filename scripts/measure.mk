@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths power power-early measure
+.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths power power-early power-stage measure
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -73,5 +73,15 @@ power-early: $(BUILD)/synth.v
 	$(call measure_run,power_early,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
 	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --bench-hook $(BENCH_ACTIVITY) \
 	    --jobs $(MEASURE_THREADS))
+
+# The same table on a saved stage before routing (STAGE=5_place, 6_cts or 7_global_route), with
+# wires estimated from the placement or the global routes (those of the slow corner): a layout
+# change is judged there
+STAGE ?= 6_cts
+power-stage: $(BUILD)/$(STAGE).odb flow/stage_views.tcl
+	$(call run_pnr,flow/stage_views.tcl,stage_views_$(STAGE),STAGE=$(STAGE) VIEWS_DIR=$(BUILD)/stage_views)
+	$(call measure_run,power_$(STAGE),OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py \
+	    $(BUILD)/stage_views/$(STAGE).v --spef $(BUILD)/stage_views/$(STAGE)_slow.spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power_$(STAGE) \
+	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
 measure: check-pin-order check-lef cell-mix clock-report worst-paths power
