@@ -78,7 +78,10 @@ power-early: $(BUILD)/synth.v
 # wires estimated from the placement or the global routes (those of the slow corner): a layout
 # change is judged there
 STAGE ?= 6_cts
-power-stage: $(BUILD)/$(STAGE).odb flow/stage_views.tcl
+# The stage is read as it is in the build folder: this target never builds one, so that a
+# judgment never starts the layout again.
+power-stage:
+	@test -f $(BUILD)/$(STAGE).odb || { echo "FAIL power-stage: $(BUILD)/$(STAGE).odb is missing"; exit 1; }
 	$(call run_pnr,flow/stage_views.tcl,stage_views_$(STAGE),STAGE=$(STAGE) VIEWS_DIR=$(BUILD)/stage_views)
 	$(call measure_run,power_$(STAGE),OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py \
 	    $(BUILD)/stage_views/$(STAGE).v --spef $(BUILD)/stage_views/$(STAGE)_slow.spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power_$(STAGE) \
