@@ -248,3 +248,54 @@ run 6 (records in runs/).
        of the lanes and the cube root.
      - ``make gate-check``: passes on the RTL, fails on each of the two mutants (scripts
        README)
+
+Findings of release 1.0.1
+=========================
+
+Measuring release 1.0 at the corner of the targets gave these cases, each settled on layout
+run 7 (records in runs/). The RTL was not changed: the report by clock level shows 0.064 mW
+at idle at SS in the flops whose clocks run at idle, each of them for a reason that the
+specification states (Clocking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - P1
+     - The power targets hold at SS 0.63 V 100 C, and release 1.0 measured them at TT only. At
+       SS it misses two of them: idle 0.158 and quarter load 0.412 of full load (1.941, 5.072,
+       12.305 mW).
+     - high
+     - ``make power`` measures and judges both ratios at SS and at TT, with leakage apart and a
+       breakdown by threshold flavour, unit and clock level; it fails on release 1.0 at SS.
+     - ``runs/power-run6.txt`` (fails at SS); layout run 7: idle 0.105 and quarter load 0.376 at
+       SS (1.200, 4.290, 11.409 mW), 0.077 and 0.356 at TT; ``make power`` passes
+   * - P2
+     - At SS leakage is 0.878 mW of the 1.941 mW at idle, and the 5,987 SLVT cells (6.8%) leak
+       0.536 mW of it; the timing repair had left low-threshold cells on paths with slack.
+     - high
+     - A threshold plan by slack after the repair of the tree and the global routes and on the
+       extracted wires of the ECO stage (specification, Threshold flavours).
+     - layout run 7: 1,540 SLVT and 4,944 LVT cells, leakage at SS 0.381 mW; sign-off setup
+       +24.4 ps, hold +6.7 ps
+   * - P3
+     - The trunk above the clock gates, which toggles at idle, took 0.861 mW at SS in 82 buffers;
+       the tree builder had sized 119 of the 275 activity gates to two clock pins (5.75 fF) and
+       122 to SLVT.
+     - medium
+     - Every activity gate held as ICGx5 in LVT (2.13 fF) before the tree is built; a slew aim of
+       60 ps at SS (specification, Clocking).
+     - layout run 7: 63 trunk buffers, 0.637 mW; activity gates 0.101 mW against 0.192 mW at idle at SS (with leakage);
+       clk insertion up to 336.7 ps (limit 350), skew 60.3 ps
+   * - P4
+     - Layout run 7 carries 1,983 hold cells against 1,354 in run 6.
+     - low
+     - Not traced to one cause: the slower flavours move the hold of swapped flops, and the
+       gates with one clock pin lengthen their branches; both changed in the same run. Left
+       as it is, since hold and every power target are met with them.
+     - layout run 7: hold at FF +6.7 ps at sign-off; open, listed in the release notes

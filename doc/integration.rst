@@ -3,7 +3,7 @@ Gharial-CCE integration notes
 =================================
 
 Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard block of
-276.10 x 185.49 um on ASAP7 (layout run 6).
+276.10 x 185.49 um on ASAP7 (layout run 7, release 1.0.1).
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
 These notes give what the chip must provide around the block and what the hand-off contains, so
@@ -22,7 +22,7 @@ are spread over the core width.
 Signals route on M1 to M7, and the LEF abstract blocks M1 to M9 over the whole outline, so no chip
 wire may cross the block.
 
-.. table:: Pin groups in layout run 6 (pin centres)
+.. table:: Pin groups in layout runs 6 and 7 (pin centres)
 
    ======  =======================================  ====  =====  ========  =======================
    edge    ports                                    pins  layer  pitch     span (um)
@@ -64,28 +64,31 @@ The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 8
 The table gives the late arrival of the rising edge at every register clock pin, from the ``clk``
 pin, at SS with the SDC's derates (``make clock-report``).
 
-.. table:: Clock insertion in layout run 6, SS with derates, late (ps)
+.. table:: Clock insertion in layout run 7, SS with derates, late (ps)
 
    =====================  ======  =====  =====  =====  =====
    sinks                  count   min    mean   max    limit
    =====================  ======  =====  =====  =====  =====
-   ``clk`` flops          23,699  247.2  267.8  298.8  350
-   ``clk`` SRAM pins      8       238.2  240.3  242.6  350
-   ``ctl_clk`` flops      105     247.5  258.4  259.9  420
+   ``clk`` flops          23,699  282.8  300.5  336.7  350
+   ``clk`` SRAM pins      8       276.4  290.9  297.6  350
+   ``ctl_clk`` flops      105     289.1  293.7  296.6  420
    =====================  ======  =====  =====  =====  =====
 
-In layout run 6 the skew is 60.7 ps on ``clk`` counting the SRAM clock pins, 51.6 ps over the
-flops alone, and 12.4 ps on ``ctl_clk``.
+In layout run 7 the skew is 60.3 ps on ``clk`` counting the SRAM clock pins, 53.9 ps over the
+flops alone, and 7.5 ps on ``ctl_clk``.
+The insertion is about 35 ps longer than in release 1.0 (layout run 6: 247.2 to 298.8 ps at
+the ``clk`` flops), because every activity clock gate is now a gate with one clock pin, which
+drives its branch more slowly (specification, Clocking).
 For balancing at other corners, the sign-off run gives the mean arrival at the registers, midway
 between the early and the late edge and without derates.
 
-.. table:: Mean clock arrival at the registers in the sign-off run of layout run 6 (ps)
+.. table:: Mean clock arrival at the registers in the sign-off run of layout run 7 (ps)
 
    ===========  =====  =====  =====
    clock        SS     TT     FF
    ===========  =====  =====  =====
-   ``clk``      246.7  185.5  151.8
-   ``ctl_clk``  243.8  181.2  146.7
+   ``clk``      278.4  208.7  169.8
+   ``ctl_clk``  275.2  205.9  167.2
    ===========  =====  =====  =====
 
 Port budgets
@@ -102,8 +105,8 @@ A neighbour whose port registers see the clock at the block's mean arrival gets 
 written, and any difference moves from one side's budget to the other's.
 For example, a scheduler whose port registers are clocked 30 ps after the block's mean arrival
 has 680 ps from the update pins instead of 650 ps, and gives up 30 ps of hold margin.
-The sign-off run of layout run 6 finds every port register within 28.3 ps of the mean arrival
-at SS (17.6 ps at TT, 14.3 ps at FF).
+The sign-off run of layout run 7 finds every port register within 33.6 ps of the mean arrival
+at SS (23.4 ps at TT, 20.0 ps at FF).
 The minimum delays of 0 ps ask each side to hold its outputs until the clock edge has reached the
 other side's registers.
 
@@ -165,9 +168,9 @@ cycle for its side of each transfer.
 edge after the control edge that toggles it.
 The SDC gives it the update link's output budget of 650 ps against the mean ``clk`` arrival at
 that edge, and 0 ps for hold at the control edge itself.
-In layout run 6, timed with the sign-off run's parasitics, the pin changes at most 465 ps after
-the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +363.9 ps of setup
-slack at SS and +67.7 ps of hold slack at FF.
+In layout run 7, timed with the sign-off run's parasitics, the pin changes at most 517.5 ps after
+the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +348.3 ps of setup
+slack at SS and +71.6 ps of hold slack at FF.
 While both resets are asserted together, ``ctl_clk`` runs at the core rate and ``axi_phase`` is
 held at 0, and the AXI ready and valid outputs are low.
 
@@ -230,7 +233,7 @@ inverted.
 The last column of the table says whether it does, counting the ``QN`` outputs and any inverter
 that the repair placed on a link.
 
-.. table:: Scan chains of layout run 6 (pin x in um on the south edge)
+.. table:: Scan chains of layout runs 6 and 7 (pin x in um on the south edge)
 
    =====  ===============  ================  ======  =========
    chain  ``scan_in`` x    ``scan_out`` x    flops   inverting
@@ -254,7 +257,7 @@ that the repair placed on a link.
    =====  ===============  ================  ======  =========
 
 The chains hold 23,796 flops in all.
-The shift simulation of the netlist of layout run 6 (``make scan-shift``) shifts through every
+The shift simulation of the netlist of layout run 7 (``make scan-shift``) shifts through every
 chain for 1,744 cycles at 10 ns and finds no mismatch.
 
 Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
@@ -279,7 +282,7 @@ written form ``gharial_cce_shift.sdc`` is a hand-off view.
 
 In test mode the clock gate of the divider passes ``clk``, so the control flops shift on ``clk``
 with the others and the mode has a single clock.
-The sign-off run of layout run 6 gives +7.41 ns of setup slack in shift mode at SS and +3.9 ps of
+The sign-off run of layout run 7 gives +7.35 ns of setup slack in shift mode at SS and +6.7 ps of
 hold slack at FF.
 
 Supply and IR drop
@@ -287,7 +290,7 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are pins on M9, stripes 1.6 um wide and 20 um apart for each net, so a
 stripe of one net or the other comes every 10 um.
-In layout run 6 there are 13 ``VDD`` stripes and 14 ``VSS`` stripes.
+In layout runs 6 and 7 there are 13 ``VDD`` stripes and 14 ``VSS`` stripes.
 The first ``VSS`` stripe starts at x = 11.36 um and the last at x = 271.36 um, the first ``VDD``
 stripe at x = 21.36 um and the last at x = 261.36 um, and all run the full core height
 (y 2.15 to 183.34 um).
@@ -298,16 +301,16 @@ with 3 mW assumed for each SRAM.
 The drops of the chip's grid and the block's grid add, so the block's share is measured from its
 M9 pins with ideal supplies there, and the chip may use only what the block leaves.
 
-.. table:: Static IR drop of the block in the sign-off run of layout run 6 (workload power)
+.. table:: Static IR drop of the block in the sign-off run of layout run 7 (workload power)
 
    =====  ==================  ============================  ===================================
    rail   block drop          worst place                   left for the levels above
    =====  ==================  ============================  ===================================
    VDD    0.66% (4.65 mV)     west state SRAM of lane 0     2.34% (16.4 mV)
                               (x 10.5, y 141.3 um)
-   VSS    0.62% (4.37 mV)     a clock leaf buffer in the    2.38% (16.6 mV)
-                              middle of the logic strip
-                              (x 123.6, y 67.0 um)
+   VSS    0.63% (4.43 mV)     a clock leaf buffer at the    2.37% (16.6 mV)
+                              west edge of the logic strip
+                              (x 3.0, y 67.5 um)
    =====  ==================  ============================  ===================================
 
 The drop rests on the abstract SRAM model (3 mW for each SRAM), so it is an estimate.
@@ -322,7 +325,7 @@ They are abstract models: a LEF abstract, a Liberty view at the typical corner o
 The GDS holds each as an empty cell of that name, which the chip replaces with the real macro's
 layout, and the chip's DRC and LVS must be run after that replacement.
 
-.. table:: SRAM instances in layout run 6 (origin of the placed cell, um)
+.. table:: SRAM instances in layout runs 6 and 7 (origin of the placed cell, um)
 
    =================================  =======  ======  ===========
    instance                           x        y       orientation
@@ -343,8 +346,8 @@ Power
 The power targets count standard cells only.
 They are measured by ``make power``.
 The testbench runs on the routed netlist without delays, so glitches are left out, and OpenSTA
-reads its activity over a window of 2,000 core cycles (2.5 us) at TT (0.7 V, 25 C) with the
-parasitics of the layout.
+reads its activity over a window of 2,000 core cycles (2.5 us) with the parasitics of the
+layout, at SS (0.63 V, 100 C), the corner of the targets, and at TT (0.7 V, 25 C).
 
 .. table:: Workloads of the power figures
 
@@ -369,22 +372,29 @@ specification, Registers).
 The window starts after 300 cycles of traffic (100 cycles for idle), so that the pipeline, the
 queues and the output FIFOs are in their steady state.
 
-.. table:: Standard-cell power in layout run 6, TT (mW)
+.. table:: Standard-cell power in layout run 7 (release 1.0.1), mW
 
-   ===========  =======  ==========  =============  ==========  ====
-   workload     power    clock tree  share of full  limit       met
-   ===========  =======  ==========  =============  ==========  ====
-   full load    14.39    2.84        100%
-   quarter      5.37     1.71        37.3%          40%         yes
-   idle         1.46     1.13        10.2%          15%         yes
-   ===========  =======  ==========  =============  ==========  ====
+   ===========  ======  ==========  =============  =====  ==========  =============  =====
+   workload     SS      clock tree  share of full  TT     clock tree  share of full  limit
+                        at SS       at SS                 at TT       at TT
+   ===========  ======  ==========  =============  =====  ==========  =============  =====
+   full load    11.41   2.13        100%           13.92  2.60        100%
+   quarter      4.29    1.22        37.6%          4.96   1.46        35.6%          40%
+   idle         1.20    0.73        10.5%          1.07   0.84        7.7%           15%
+   ===========  ======  ==========  =============  =====  ==========  =============  =====
 
 The clock tree counts the buffers and inverters on the clock network, from the root buffer to
-the clock pins, and it is most of the idle power.
-The clock gates add 0.13 mW at idle in layout run 6.
-At least 90% of the flops must sit behind a clock gate, and 99.45% do in layout run 6 (23,672 of
-23,804).
-The sign-off run of layout run 6 gives 57.3 mW for the whole block on the full-load workload at
+the clock pins, with their leakage; at idle only the trunk above the clock gates toggles
+(0.637 mW at SS in 63 buffers).
+Leakage is 0.38 mW of the full-load figure at SS and 0.04 mW at TT.
+Release 1.0 (layout run 6) met both ratios at TT (0.102 and 0.373) but not at SS, where idle was
+0.158 and quarter load 0.412 of full load (1.94, 5.07 and 12.30 mW): its SLVT cells and the trunk
+above the gates took most of the idle power. Release 1.0.1 moves cells with slack to slower
+threshold flavours and holds the clock gates at one clock pin in LVT (specification, Threshold
+flavours and Clocking).
+The clock gates add 0.10 mW at idle at SS in layout run 7.
+At least 90% of the flops must sit behind a clock gate, and 99.45% do (23,672 of 23,804).
+The sign-off run of layout run 7 gives 56.8 mW for the whole block on the full-load workload at
 TT, 43.1 mW of it in the SRAMs, whose power comes from the abstract model and is an estimate.
 
 Hand-off

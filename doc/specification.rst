@@ -542,7 +542,8 @@ edge and the logic in a strip below them.
 Events flow from the ACK pins on the west edge to the update pins on the east edge, and the
 control port enters from the north over the middle of the row.
 The figures in this section are from layout run 6, whose record is in runs/, except where a
-table or sentence names layout run 4.
+table or sentence names layout run 4; layout run 7 keeps run 6's floorplan and placement, and
+changes the clock tree and later stages.
 
 The outline is sized from the synthesized netlist at 53% utilization.
 Synthesis gives 13,061 um2 of standard cells, and counting the chained flops at the size of their
@@ -698,21 +699,46 @@ Before the first global placement the flow fixes a BUFx16f root buffer (``clock_
 driving the net ``clock_root``) in the channel between the lane regions, halfway up the logic
 strip at 129.5, 48.3 um, and the divider gate beside it at 130.8, 48.3 um.
 The tree is built from ``clock_root`` with BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with
-leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 50 ps of
-slew at the registers.
-There is one level of clock gating, so no flop is behind two gates, and each gate of the flops
-(275 in layout run 6) sits at the root of the subtree that it drives, with the buffers after it.
-The 105 control flops hang below the divider gate without a gate of their own.
-On ``clk`` 27 flops are behind no gate: the multipliers' one-bit valid registers, the issue
-phase, the divider's phase register, the reset synchronizers with the core reset's two further
-stages, and the two credit return registers.
-Layout run 4 predates the last four and had 23.
+leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 60 ps of
+slew at SS.
+The sign-off limit on clock slew is 60 ps at TT, where slews are about two thirds of those at SS
+(layout run 6: 33.7 ps at TT under an aim of 50 ps at SS); the aim of 60 ps lets the builder
+drive the trunk with fewer buffers.
+There is one level of clock gating, so no flop is behind two gates, and each of the 275 gates of
+the flops sits at the root of the subtree that it drives, with the buffers after it.
+
+Everything above the gates toggles at idle as at full load: the root and trunk buffers and the
+gates' clock pins.
+Every activity gate is therefore an ICGx5 in LVT, set before the tree is built and held there
+(dont_touch).
+Left free, the tree builder balances the tree by sizing the gates, and in layout run 6 it chose
+the kit's gates with two clock pins (ICGx4DC to ICGx8DC, 5.75 fF at the clock pin) for 119 of the
+275 gates and SLVT for 122; ICGx5 is the strongest gate with one clock pin (2.13 fF, as ICGx1),
+and SLVT leaks about six times as much as LVT at SS.
+In layout run 7 the trunk has 63 buffers (82 in run 6), and at idle at SS the trunk buffers take
+0.637 mW and the gates 0.087 mW, against 0.861 and 0.140 mW in run 6 (``make power``).
+
+Clock pins that run at idle, each for a reason:
+
+- the 105 flops of the control domain (``cce_axi``'s 104 and the control reset synchronizer's
+  second stage) on ``ctl_clk``, behind the divider gate and no activity gate, because the AXI
+  port must take a transfer in any cycle;
+- on ``clk``, 27 flops behind no gate: the reset synchronizers with the core reset's two further
+  stages (6, which must see a reset in any cycle), the divider's phase register, the issue phase
+  of each lane and the one-bit valid registers of the sixteen multipliers (which decide whether
+  the multipliers' gates open), and the two credit return registers (one a lane, which return a
+  credit in the cycle after a pop at the egress);
+- the eight SRAM clock pins, which are behind the gates of their lanes.
+
+In layout run 7 these flops take 0.064 mW of the 1.200 mW at idle at SS.
+Layout run 4 predates the core reset's two further stages and the credit return registers, and
+had 23 flops behind no gate on ``clk``.
 An idle block clocks none of its datapath registers, since no clock gate of a lane or of the cube
 root opens once the events in flight have left, and the cube root's step gate opens only while a
 root is computed, at its start and in the eleven steps after it; the project's own test
 ``make gate-check`` checks both in every run of the bench.
-The tree builder still feeds the divider gate through two trunk buffers, which take 89.3 ps
-against 204.1 ps in layout run 1, where the gate stood 70 um from the root.
+The tree builder feeds the divider gate through trunk buffers, which take 134.2 ps in layout
+run 7 (88.2 ps in run 6, 204.1 ps in run 1, where the gate stood 70 um from the root).
 
 The SRAM clock pins are taken off the tree while it is built.
 Each then joins the tree two levels above the leaf buffer of its nearest flop, through a BUFx8 at
@@ -721,27 +747,70 @@ This is meant to bring its edge before the edge of the flops around it, which gi
 on the SRAM inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
 The read paths need no such margin, because the read data comes 218 ps after the SRAM's edge, so
 they meet hold at FF by about 160 ps.
-In layout run 6 the SRAM pins see the clock at 238.2 to 242.6 ps, against 247.2 to 298.8 ps at
+In layout run 7 the SRAM pins see the clock at 276.4 to 297.6 ps, against 282.8 to 336.7 ps at
 the registers.
 
-.. table:: Clock arrival by tree level in layout run 6, SS with derates, late, rising edge (ps)
+.. table:: Clock arrival by tree level in layout run 7, SS with derates, late, rising edge (ps)
 
    ===========================  ===================  ===================  ========
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   pin to root buffer output    34.8                 34.8
-   trunk                        90.2, 144.7, 221.9   88.2
-   gate                         17.4, 25.6, 51.5     42.5
-   leaf buffers                 0.0, 62.8, 121.5     81.9, 92.8, 94.3
-   insertion, registers         247.2, 267.8, 298.8  247.5, 258.4, 259.9  350, 420
-   insertion, SRAM clock pins   238.2, 240.3, 242.6
-   skew                         60.7                 12.4                 80
+   pin to root buffer output    32.1                 32.1
+   trunk                        105.9, 158.9, 251.2  134.2
+   gate                         28.7, 38.2, 50.2     40.9
+   leaf buffers                 0.1, 71.4, 131.7     81.9, 86.5, 89.4
+   insertion, registers         282.8, 300.5, 336.7  289.1, 293.7, 296.6  350, 420
+   insertion, SRAM clock pins   276.4, 290.9, 297.6
+   skew                         60.3                 7.5                  80
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
-The ``clk`` skew includes the SRAM pins, and the flops alone lie within 51.6 ps.
+The ``clk`` skew includes the SRAM pins, and the flops alone lie within 53.9 ps.
+Against layout run 6 (247.2 to 298.8 ps at the registers) the insertion is about 35 ps longer,
+because the gates with one clock pin drive their subtrees more slowly; 13 ps remain to the
+target of 350 ps.
 The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
+
+Threshold flavours
+==================
+
+The kit's cells come in three flavours of one footprint, RVT, LVT and SLVT, which differ only in
+their implant layers.
+At SS an SLVT cell of this block leaks on average about 64 nW, an LVT cell 24 nW and an RVT
+cell 2 nW (layout run 7, ``make power``).
+A cell keeps a low threshold only where its timing needs it:
+
+- synthesis maps to all three flavours, and the timing repair of placement, tree and global
+  routes may take any of them;
+- after the repair of the tree stage and of the global routes, and on the extracted wires of the
+  ECO stage, ``flow/leakage.tcl`` swaps each LVT or SLVT logic cell and flop to the slowest
+  flavour of the same cell that keeps at least 40, 30 and 20 ps of setup slack through it
+  (``leakage_margin`` in ``flow/settings.tcl``), one cell at a time from the most slack down,
+  and puts it back where no slower flavour keeps it; hold repair follows;
+- the clock network keeps the flavours that the tree builder balanced it with (LVT buffers),
+  and the activity clock gates are LVT (Clocking).
+
+Each stage's log gives the cells swapped by flavour, the leakage at SS before and after, and the
+setup and hold slack left, and ``reports/leakage_STAGE.txt`` lists every swap with the slack
+before and after.
+
+.. table:: The threshold plan in layout run 7 (leakage at SS as the flow estimates it)
+
+   ===============  ==========  =========================  ==================  ===============
+   stage            candidates  swapped                    leakage (uW)        setup left (ps)
+   ===============  ==========  =========================  ==================  ===============
+   tree (6_cts)     17,036      10,561 (SLVT to RVT        659.3 to 416.3      27.0
+                                2,690, LVT to RVT 7,102,
+                                SLVT to LVT 769)
+   global route     11,315      5,817                      458.3 to 347.3      28.1
+   ECO, extracted   5,826       1,103                      347.3 to 332.3      18.7
+   ===============  ==========  =========================  ==================  ===============
+
+The timing repair between the stages takes some cells back to faster flavours, which the next
+stage sees as candidates again.
+In the routed layout 82,875 cells are RVT, 4,944 LVT and 1,540 SLVT (1.72%, against at most
+25%), and the standard cells leak 0.381 mW at SS against 0.878 mW in layout run 6.
 
 Scan
 ====
@@ -751,7 +820,7 @@ held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
 The reset synchronizers with the core reset's further stages and the divider's phase register
-(8 flops) stay out of the chains; in layout run 6, 23,796 flops are chained.
+(8 flops) stay out of the chains; in layout runs 6 and 7, 23,796 flops are chained.
 In test mode each reset pin reaches the registers through an OR gate, instead of through its
 synchronizer, so that the tester controls the reset directly.
 The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,
@@ -765,8 +834,8 @@ A chain runs north through the west half of its strip and back south through the
 both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
 Within a half strip the flops of one gate follow each other, so that few links cross between
 gated branches of the tree, where skew would need hold cells.
-In layout run 6 the chains hold 1,487 or 1,488 flops.
-A shift simulation of the routed netlist of layout run 6 (``make scan-shift``) moves a single one
+In layout runs 6 and 7 the chains hold 1,487 or 1,488 flops.
+A shift simulation of the routed netlist of layout run 7 (``make scan-shift``) moves a single one
 through every chain at 10 ns.
 ``scan_en`` is buffered as a tree by the electrical repair after placement.
 The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
@@ -776,44 +845,49 @@ times and repairs the shift paths.
 Budgets
 =======
 
-.. table:: Budgets and results (layout run 6 and its sign-off run, and the testbench for cycles and rate)
+.. table:: Budgets and results (layout run 7 and its sign-off run, and the testbench for cycles and rate)
 
    ======================  ============================  ==================================
    item                    target                        result
    ======================  ============================  ==================================
-   placed standard cells   at most 100,000               88,657 (synthesis 78,207)
+   placed standard cells   at most 100,000               89,359 (synthesis 78,207)
    die area                at most 52,000 um2            51,214 um2 (276.10 x 185.49 um)
-   standard-cell area      outline at 53%                13,061 um2 synthesized, 15,796 um2
+   standard-cell area      outline at 53%                13,061 um2 synthesized, 15,818 um2
                                                          placed (54.9% of the core with
                                                          the SRAMs)
-   setup slack at SS       at least 0 with 40 ps         +35.3 ps (sign-off), +23.1 ps (flow)
+   setup slack at SS       at least 0 with 40 ps         +24.4 ps (sign-off), +18.7 ps (flow)
                            uncertainty (75 on ctl_clk)
-   hold slack              at least 0 with 10 ps         +3.9 ps at FF (sign-off)
-   SLVT cells              at most 25%                   6.75%
+   hold slack              at least 0 with 10 ps         +6.7 ps at FF (sign-off)
+   SLVT cells              at most 25%                   1.72%
    gated flops             at least 90%                  99.45%
-   clock insertion         350 ps (clk), 420 ps          298.8 ps, 259.9 ps
+   clock insertion         350 ps (clk), 420 ps          336.7 ps, 296.6 ps
                            (ctl_clk)
-   clock skew              at most 80 ps                 60.7 ps with the SRAM clock pins,
-                                                         51.6 ps at the flops; 12.4 ps
+   clock skew              at most 80 ps                 60.3 ps with the SRAM clock pins,
+                                                         53.9 ps at the flops; 7.5 ps
    event rate              800 per us                    800.0 per us (workload run)
    latency                 at most 30 cycles             29 (latency run)
    same-connection gap     at most 26 cycles             22 (latency run)
-   idle power              at most 15% of full load      10.2% (1.462 of 14.390 mW)
-   quarter-load power      at most 40% of full load      37.3% (5.368 mW)
+   idle power              at most 15% of full load      SS: 10.5% (1.200 of 11.409 mW);
+                                                         TT: 7.7% (1.069 of 13.922 mW)
+   quarter-load power      at most 40% of full load      SS: 37.6% (4.290 mW);
+                                                         TT: 35.6% (4.960 mW)
    static IR drop          at most 3% per rail           0.66% (4.6 mV, sign-off)
    ======================  ============================  ==================================
 
 The flow's slacks are from its own extraction in functional mode; the sign-off figures are from
-``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit a9420f4.
-The power figures are for the standard cells at TT, from the bench's activity on the routed
-netlist with its parasitics (``make measure``), and the clock figures are arrivals at SS from the
-project's clock report.
-After routing the block holds 1,243 clock buffers from the tree builder and 1,354 hold buffers (3,991 in layout run 4;
-see the record of layout run 5 for the cause and the change to the hold repair).
+``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit 2ce6eec.
+The power figures are for the standard cells at SS 0.63 V 100 C, the corner of the targets, and
+at TT, from the bench's activity on the routed netlist with its parasitics (``make measure``).
+Release 1.0 (layout run 6) met both power ratios at TT (0.102 and 0.373) but missed them at SS
+(0.158 and 0.412); the threshold plan and the clock gates of layout run 7 closed them (see the
+release notes).
+The clock figures are arrivals at SS from the project's clock report.
+After routing the block holds 1,202 clock buffers from the tree builder and 1,983 hold buffers
+(1,354 in layout run 6, 3,991 in layout run 4; see the record of layout run 7).
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
-.. table:: Synthesis by unit for layout run 6 (area in um2, standard cells only)
+.. table:: Synthesis by unit for layout runs 6 and 7 (area in um2, standard cells only)
 
    ==================================  ======  ======  =======
    unit                                cells   flops   area
@@ -856,4 +930,4 @@ partial quotients in each of its eight digit stages.
 A lane therefore has 9,759 flops against the 7,000 first estimated.
 Both algorithms also have a datapath of their own in each lane, since the algorithm is only known
 once the state word has been read.
-The placed count of 88,657 cells stays within the ceiling of 100,000.
+The placed count of 89,359 cells (layout run 7) stays within the ceiling of 100,000.

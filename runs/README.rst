@@ -3,9 +3,11 @@ Runs
 ====
 
 Every layout run that decided something, with the figures of the flow's own analysis (SS for
-setup, FF for hold), or of the sign-off run where one was made (runs 4 and 6).
+setup, FF for hold), or of the sign-off run where one was made (runs 4, 6 and 7).
 Run 5 repeats run 4's placement (RTL of 77d7572) with the new hold repair; run 6 is the closure
-RTL from synthesis, and the layout that the repository hands off.
+RTL from synthesis, the layout of release 1.0; run 7 keeps run 6's placement and changes the
+clock gates, the clock slew aim and the threshold flavours for power at SS, and is the layout of
+release 1.0.1, which the repository hands off.
 A record of each run beside this file gives the failing paths or report lines, the diagnosis
 and the fix that followed.
 
@@ -21,6 +23,7 @@ and the fix that followed.
    4       82dc49d     GDS, sign-off     +44.4      0        +3.7      0.0971    0             15,020
    5       37e0fc7     routed            +25.4      0        +2.8      not read  not run       15,035
    6       a9420f4     GDS, sign-off     +35.3      0        +3.9      13 edges  0             15,796
+   7       2ce6eec     GDS, sign-off     +24.4      0        +6.7      13 edges  0             15,818
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
@@ -30,6 +33,9 @@ Run 3's sign-off stopped at the netlist reader (see its record), so it has no DR
 ``runs/signoff-release.txt`` holds the release run of commit 54c1b46: a fresh clone rebuilt
 layout run 6 from synthesis byte for byte (netlist and SPEF), and ``signoff run --release`` on it
 ended in SIGNOFF PASS with every recorded figure within 2%.
+
+``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
+fails at SS.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off run, which the
 sign-off command compares each new run against.

@@ -51,7 +51,7 @@ class Sources:
             with open(path) as handle:
                 for line in handle:
                     fields = line.split()
-                    if len(fields) == 2 and re.fullmatch(r"[a-z_]+", fields[0]):
+                    if len(fields) == 2 and re.fullmatch(r"[A-Za-z_]+", fields[0]):
                         values[fields[0]] = fields[1]
                     if line.startswith(("PASS ", "FAIL ")):
                         verdict = "met" if line.startswith("PASS") else "missed"
