@@ -293,7 +293,8 @@ specification states (Clocking).
      - layout run 7: 63 trunk buffers, 0.637 mW; activity gates 0.101 mW against 0.192 mW at idle at SS (with leakage);
        clk insertion up to 336.7 ps (limit 350), skew 60.3 ps
    * - P4
-     - Layout run 7 carries 1,983 hold cells against 1,354 in run 6.
+     - Layout run 7 carries 1,983 hold cells against 1,356 in run 6 (cells of the HB kinds in
+       the final netlist; the hold repair inserted 2,043 in run 7 and 1,354 in run 6).
      - low
      - Not traced to one cause: the slower flavours move the hold of swapped flops, and the
        gates with one clock pin lengthen their branches; both changed in the same run. Left

@@ -19,8 +19,7 @@ Release 1.0.1
    ========================  ===========================================================
    item                      release 1.0.1
    ========================  ===========================================================
-   commit                    the commit that first carries this section; the README
-                             names it, with the release run made on it
+   commit                    7b18a13 (release 1.0.1)
    RTL                       commit 9d8655d (frozen, unchanged since release 1.0)
    layout                    layout run 7, built from commit 2ce6eec
    sign-off run              ``signoff run signoff/gharial_cce.toml -j 4 --record`` on
@@ -31,6 +30,16 @@ Release 1.0.1
                              insertion, cell mix, worst paths, power ratios at SS and TT,
                              the four-state reset simulation of the netlist, and the scan
                              shift of all 16 chains
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             7b18a13 with an empty build folder: the layout rebuilt from
+                             synthesis gives the netlist and SPEF of layout run 7 byte for
+                             byte, ``signoff run --release`` ends in SIGNOFF PASS (30
+                             passed, the record among them: 21 figures within 2% of
+                             runs/signoff.csv; frozen, antenna, levels and faults not
+                             applicable), and the own checks pass again with the same
+                             power figures (``runs/signoff-release-1.0.1.txt``)
+   continuous integration    ``.ci/run`` on a fresh clone of 7b18a13 with an empty HOME:
+                             7 passed, 0 failed, 10.7 minutes
    ========================  ===========================================================
 
 What changed from 1.0, and why
@@ -80,7 +89,7 @@ The layout changes, all in one run (layout run 7):
    clk insertion at the registers              247.2 to 298.8 ps     282.8 to 336.7 ps
    clk skew with the SRAM pins                 60.7 ps               60.3 ps
    ctl_clk insertion, skew                     247.5 to 259.9, 12.4  289.1 to 296.6, 7.5
-   hold cells                                  1,354                 1,983
+   hold cells in the final netlist             1,356                 1,983
    placed cells                                88,657                89,359
    static IR drop                              0.66%                 0.66%
    ==========================================  ====================  ====================
@@ -90,7 +99,7 @@ parasitics; the SRAMs are left out, and their model is abstract.
 The 1.0 column at SS was measured after the release, on a rebuild of it with the same scripts.
 
 The release costs 10.9 ps of setup slack, 38 ps of clock insertion (13 ps remain to the target
-of 350 ps), and 629 more hold cells. The hold cells were not traced to one cause: the slower
+of 350 ps), and 627 more hold cells. The hold cells were not traced to one cause: the slower
 flavours move the hold of the swapped flops, and the gates with one clock pin lengthen the
 insertion of their branches; both came in together.
 
@@ -217,7 +226,7 @@ These stand against the release, and the last column says where each is describe
        typical view only, so their power is the same at SS and TT.
      - integration notes, Power
    * - hold margin and hold cells
-     - Hold at FF has +6.7 ps at sign-off. Layout run 7 carries 1,983 hold cells against 1,354
+     - Hold at FF has +6.7 ps at sign-off. Layout run 7 carries 1,983 hold cells against 1,356
        in release 1.0; the cause is not separated (see above).
      - sign-off run, slack; runs/layout-7.rst
    * - clock insertion

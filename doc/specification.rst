@@ -883,7 +883,8 @@ Release 1.0 (layout run 6) met both power ratios at TT (0.102 and 0.373) but mis
 release notes).
 The clock figures are arrivals at SS from the project's clock report.
 After routing the block holds 1,202 clock buffers from the tree builder and 1,983 hold buffers
-(1,354 in layout run 6, 3,991 in layout run 4; see the record of layout run 7).
+(1,356 in layout run 6; the repair inserted 2,043 and 1,354; 3,991 in layout run 4; see the
+record of layout run 7).
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 

@@ -34,6 +34,10 @@ Run 3's sign-off stopped at the netlist reader (see its record), so it has no DR
 layout run 6 from synthesis byte for byte (netlist and SPEF), and ``signoff run --release`` on it
 ended in SIGNOFF PASS with every recorded figure within 2%.
 
+``runs/signoff-release-1.0.1.txt`` holds the release run of commit 7b18a13 (release 1.0.1): a
+fresh clone rebuilt layout run 7 from synthesis byte for byte (netlist and SPEF), and
+``signoff run --release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
+
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.
 

@@ -74,7 +74,7 @@ Results
    hold slack, FF (sign-off)            +3.9 ps                 +6.7 ps
    hold slack, FF (flow extraction)     +5.0 ps                 +8.05 ps
    shift mode, setup and hold           +7.41 ns, +3.9 ps       +7.35 ns, +6.7 ps
-   hold cells                           1,354                   1,983
+   hold cells in the final netlist      1,356                   1,983
    clk insertion, registers             247.2 to 298.8 ps       282.8 to 336.7 ps
    clk insertion, SRAM clock pins       238.2 to 242.6 ps       276.4 to 297.6 ps
    clk skew with the SRAM pins          60.7 ps                 60.3 ps

@@ -46,13 +46,18 @@ each run is in `runs/` (`runs/layout-7.rst`, `runs/signoff-run7.txt`, `runs/meas
 | DRC, LVS, routing | no marker | 0, clean, 0 | met |
 | published pin order | equal to the LEF | 378 pins on their edges in order; LEF read back equal to the DEF | met |
 
-**Status.** Release 1.0.1 is the commit that first carries the release notes' section of that
-name; the figures above come from layout run 7, signed off by `signoff run
-signoff/gharial_cce.toml -j 4 --record` on commit 2ce6eec with SIGNOFF PASS (29 checks passed;
-frozen, antenna, levels, faults and record not applicable), and every target in the table is
-met. On the same layout the project's own checks pass: pin order against the LEF, LEF
-read-back, cell mix, clock levels, worst paths, power ratios at SS and TT, the four-state reset
-simulation of the netlist and the scan shift of all 16 chains.
+**Status.** Release 1.0.1 is commit 7b18a13 (`doc/release.rst`), and the figures above come
+from layout run 7, signed off by `signoff run signoff/gharial_cce.toml -j 4 --record` on commit
+2ce6eec with SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not
+applicable); every target in the table is met. On the same layout the project's own checks
+pass: pin order against the LEF, LEF read-back, cell mix, clock levels, worst paths, power ratios
+at SS and TT, the four-state reset simulation of the netlist and the scan shift of all 16
+chains. On a fresh clone of 7b18a13 with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the layout from synthesis (the same netlist and SPEF byte for
+byte), `signoff run --release` ended in SIGNOFF PASS (30 passed, the record among them: all 21
+recorded figures within 2%), and every own check passed again with the same power figures
+(`runs/signoff-release-1.0.1.txt`). `.ci/run` passed on a fresh clone of 7b18a13 with an empty
+HOME: 7 passed, 0 failed, 10.7 minutes. Later commits change only documents and run records.
 
 **Release 1.0.1 against 1.0.** Release 1.0 (commit 54c1b46, layout run 6) measured power at TT
 only, and misses two power targets at SS, the corner of the targets: idle 0.158 and quarter load
@@ -62,7 +67,7 @@ mW at idle. Release 1.0.1 swaps every cell with setup slack to the slowest thres
 keeps a margin (`flow/leakage.tcl`), holds every activity clock gate as a one-clock-pin ICGx5
 in LVT, and aims the tree at 60 ps of slew: leakage at SS is 0.381 mW (LVT 0.117, RVT 0.165,
 SLVT 0.099, against 0.200, 0.143 and 0.536), the trunk takes 0.64 mW, and both ratios are met
-at both corners. It costs 10.9 ps of setup slack, 38 ps of clock insertion and 629 hold cells.
+at both corners. It costs 10.9 ps of setup slack, 38 ps of clock insertion and 627 hold cells.
 Release 1.0 stays buildable: `git checkout 54c1b46` and `make signoff` (`doc/release.rst`).
 
 **Power.** Standard-cell power of layout run 7 from the bench's activity on the routed netlist
@@ -119,7 +124,7 @@ installed flow is used.
 
 - The cell count, 89,359 placed, is above the estimate of 50,000 (specification, Budgets),
   within the ceiling of 100,000.
-- Layout run 7 carries 1,983 hold cells against 1,354 in release 1.0; the cause is not
+- Layout run 7 carries 1,983 hold cells against 1,356 in release 1.0; the cause is not
   separated between the slower threshold flavours and the new clock gates (review P4). Hold
   slack at FF is +6.7 ps at sign-off.
 - The `clk` insertion reaches 336.7 ps at SS, 13 ps inside the target of 350 ps.
