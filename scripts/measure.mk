@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths power power-early power-stage measure
+.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths hold-cells power power-early power-stage measure
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -62,6 +62,13 @@ worst-paths: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT)
 	if [ $$status -eq 0 ]; then echo "PASS worst paths: no negative slack in either mode"; \
 	else echo "FAIL worst paths: a session failed or found negative slack"; fi; \
 	exit $$status
+
+# Hold cells of the final layout traced to the ends they delay, by unit (LEVELS=2 for units
+# inside the lanes): a diagnosis of the hold repair, with no target of its own
+LEVELS ?= 1
+hold-cells: $(BUILD)/final.def scripts/hold_cells.tcl
+	$(call measure_run,hold_cells,$(MEASURE_ENV) DEF_FILE=$< LEVELS=$(LEVELS) REPORT_FILE=$(MEASURE)/hold_cells.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/hold_cells.tcl)
 
 power: $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef
 	$(call measure_run,power,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
