@@ -296,7 +296,10 @@ specification states (Clocking).
      - Layout run 7 carries 1,983 hold cells against 1,356 in run 6 (cells of the HB kinds in
        the final netlist; the hold repair inserted 2,043 in run 7 and 1,354 in run 6).
      - low
-     - Not traced to one cause: the slower flavours move the hold of swapped flops, and the
-       gates with one clock pin lengthen their branches; both changed in the same run. Left
-       as it is, since hold and every power target are met with them.
-     - layout run 7: hold at FF +6.7 ps at sign-off; open, listed in the release notes
+     - Traced by layout runs that leave out one change each: the held activity gates add the
+       cells (1,296 without them, 1,979 and 1,983 with them at either slew aim), on the data
+       inputs of lane 0's BBR unit and the ingress registers; the threshold plan adds none (43
+       fewer without it). Kept, since the held gates serve the idle power at SS and hold and
+       every power target are met with the cells.
+     - ``runs/hold-cause.rst`` (flow analysis of four runs, ``make hold-cells``); layout run 7:
+       hold at FF +6.7 ps at sign-off

@@ -37,9 +37,13 @@ Release 1.0.1
                              passed, the record among them: 21 figures within 2% of
                              runs/signoff.csv; frozen, antenna, levels and faults not
                              applicable), and the own checks pass again with the same
-                             power figures (``runs/signoff-release-1.0.1.txt``)
+                             power figures (``runs/signoff-release-1.0.1.txt``); repeated
+                             on a second machine on a fresh clone of 02adadf with the same
+                             netlist, SPEF, verdicts and figures
+                             (``runs/signoff-release-1.0.1-02adadf.txt``)
    continuous integration    ``.ci/run`` on a fresh clone of 7b18a13 with an empty HOME:
-                             7 passed, 0 failed, 10.7 minutes
+                             7 passed, 0 failed, 10.7 minutes; on a second machine on a
+                             fresh clone of 02adadf: 7 passed, 0 failed, about 9 minutes
    ========================  ===========================================================
 
 What changed from 1.0, and why
@@ -99,9 +103,9 @@ parasitics; the SRAMs are left out, and their model is abstract.
 The 1.0 column at SS was measured after the release, on a rebuild of it with the same scripts.
 
 The release costs 10.9 ps of setup slack, 38 ps of clock insertion (13 ps remain to the target
-of 350 ps), and 627 more hold cells. The hold cells were not traced to one cause: the slower
-flavours move the hold of the swapped flops, and the gates with one clock pin lengthen the
-insertion of their branches; both came in together.
+of 350 ps), and 627 more hold cells. Layout runs that each leave out one of the changes trace
+the hold cells to the activity gates held at one clock pin (1,296 without them), not to the
+threshold plan or the slew aim (``runs/hold-cause.rst``).
 
 Building release 1.0
 --------------------
@@ -227,8 +231,8 @@ These stand against the release, and the last column says where each is describe
      - integration notes, Power
    * - hold margin and hold cells
      - Hold at FF has +6.7 ps at sign-off. Layout run 7 carries 1,983 hold cells against 1,356
-       in release 1.0; the cause is not separated (see above).
-     - sign-off run, slack; runs/layout-7.rst
+       in release 1.0, added by the held activity gates (see above).
+     - sign-off run, slack; runs/layout-7.rst; runs/hold-cause.rst
    * - clock insertion
      - ``clk`` reaches its registers at up to 336.7 ps at SS, 13 ps inside the target of
        350 ps, since the activity gates with one clock pin drive their branches more slowly.

@@ -37,6 +37,11 @@ ended in SIGNOFF PASS with every recorded figure within 2%.
 ``runs/signoff-release-1.0.1.txt`` holds the release run of commit 7b18a13 (release 1.0.1): a
 fresh clone rebuilt layout run 7 from synthesis byte for byte (netlist and SPEF), and
 ``signoff run --release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
+``runs/signoff-release-1.0.1-02adadf.txt`` holds the same run repeated on a second machine on a
+fresh clone of 02adadf, with the same netlist, SPEF, verdicts and figures.
+
+``runs/hold-cause.rst`` traces the 627 hold cells that layout run 7 added to its changes, with
+three runs that each leave one change out (flow analysis only, not signed off).
 
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.

@@ -57,7 +57,11 @@ SIGNOFF_FLAGS=--release` rebuilt the layout from synthesis (the same netlist and
 byte), `signoff run --release` ended in SIGNOFF PASS (30 passed, the record among them: all 21
 recorded figures within 2%), and every own check passed again with the same power figures
 (`runs/signoff-release-1.0.1.txt`). `.ci/run` passed on a fresh clone of 7b18a13 with an empty
-HOME: 7 passed, 0 failed, 10.7 minutes. Later commits change only documents and run records.
+HOME: 7 passed, 0 failed, 10.7 minutes. Both were repeated on a second machine on fresh clones
+of 02adadf: the same netlist and SPEF, SIGNOFF PASS with 30 passed and the same own figures
+(`runs/signoff-release-1.0.1-02adadf.txt`), and `.ci/run` with 7 passed, 0 failed in about 9
+minutes. Later commits change only documents, run records and the diagnosis script
+`scripts/hold_cells.tcl`.
 
 **Release 1.0.1 against 1.0.** Release 1.0 (commit 54c1b46, layout run 6) measured power at TT
 only, and misses two power targets at SS, the corner of the targets: idle 0.158 and quarter load
@@ -124,9 +128,10 @@ installed flow is used.
 
 - The cell count, 89,359 placed, is above the estimate of 50,000 (specification, Budgets),
   within the ceiling of 100,000.
-- Layout run 7 carries 1,983 hold cells against 1,356 in release 1.0; the cause is not
-  separated between the slower threshold flavours and the new clock gates (review P4). Hold
-  slack at FF is +6.7 ps at sign-off.
+- Layout run 7 carries 1,983 hold cells against 1,356 in release 1.0. Runs that leave out one
+  change each trace them to the activity gates held at one clock pin, not to the threshold plan
+  (`runs/hold-cause.rst`, review P4); they are kept for the idle power. Hold slack at FF is
+  +6.7 ps at sign-off.
 - The `clk` insertion reaches 336.7 ps at SS, 13 ps inside the target of 350 ps.
 - The sign-off DRC ran on 107 of the die's 532 windows. The power and IR figures rest on the
   abstract SRAM model and are estimates, and the activity leaves glitches out.
