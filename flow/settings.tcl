@@ -5,7 +5,7 @@
 # their scan twins and 11,236 um2 of SRAMs at 52.9%); an empty core_size sizes it again.
 set utilization 0.53
 set aspect_ratio 1.5
-set core_size {271.782 181.17}
+set core_size {}
 set core_margin 2.16
 set sram_master fakeram_256x128
 # Channel between the face-to-face SRAMs of a bank, and the gap in the middle

@@ -1,35 +1,47 @@
-// BBR update, from the state register (s3) to the result registers (s23).
+// BBR update, from the state register (s3) to the result registers (s22).
 // In s3 the delivery-rate divide starts, and the minimum-RTT filter, the gain cycle and all
 // stamp comparisons of the bandwidth filter are done, since none of them needs the rate.
-// In s13 the rate is compared with the three samples and the filter is updated; the gain
-// multiplies follow in s14-s15 and s16-s17, and the window floor in s18.
+// The new minimum RTT, its stamp, the cycle stamp and index leave in s3 for the lane's slot
+// buffer, which also takes the samples read in. The rate arrives in s13 and is registered;
+// in s14 it is compared with the three samples read back from the slot, the new samples are
+// written to the slot, and the gain is chosen by the new cycle index. The gain multiplies
+// follow in s15-s16 and s17-s18, and the window floor in s19.
 // Events of one lane are at least two cycles apart, so a register loaded at the end of a
-// stage holds its event for two stages; each carried value passes one bank every two stages.
+// stage holds its event in the two stages that follow; each carried value passes one
+// register every two stages. The constants are read from the event's bank in the stage
+// that uses them.
 module cce_bbr (
-  input  logic         clk,
-  input  logic         core_rst,
-  input  logic         scan_en,
-  input  logic         in_valid,
-  input  cce_pkg::ack_t in_ack,
-  input  logic [127:0] in_state,
-  input  logic [127:0] in_filter,
-  input  cce_pkg::consts_t in_consts,
-  output logic [127:0] out_state,
-  output logic [127:0] out_filter,
-  output logic         div_valid,
-  output logic [63:0]  div_dividend,
-  output logic [31:0]  div_divisor,
-  input  logic [31:0]  div_quotient
+  input  logic               clk,
+  input  logic               core_rst,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  cce_pkg::ack_t      in_ack,
+  input  logic [127:0]       in_state,
+  input  logic [119:0]       in_filter,
+  input  logic               in_bank,
+  input  cce_pkg::consts_t   consts_bank0,
+  input  cce_pkg::consts_t   consts_bank1,
+  output logic [62:0]        slot_time,
+  input  cce_pkg::bbr_slot_t sample_read,
+  output logic               samples_write,
+  output logic [119:0]       new_samples,
+  output logic [23:0]        out_pacing,
+  output logic [31:0]        out_cwnd,
+  output logic               div_valid,
+  output logic [63:0]        div_dividend,
+  output logic [31:0]        div_divisor,
+  input  logic [31:0]        div_quotient
 );
 
   import cce_pkg::*;
 
-  // bank n is loaded at the end of stage 3 + 2n
-  localparam int BANKS = 9;
+  // carried register n is loaded at the end of stage 3 + 2n
+  localparam int CARRIED = 6;
+  localparam int SAMPLE_STAGE = 3 + 2 * CARRIED - 1;
 
   // valid bits by stage, clocked while an event is in the pipeline
   logic [21:4]  stage_valid;
-  logic [13:4]  sample_valid;
+  logic [SAMPLE_STAGE:4] sample_valid;
   logic         sample;
   logic         valid_enable;
   logic         valid_clk;
@@ -50,7 +62,7 @@ module cce_bbr (
       sample_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[20:4], in_valid};
-      sample_valid <= {sample_valid[12:4], sample};
+      sample_valid <= {sample_valid[SAMPLE_STAGE-1:4], sample};
     end
   end
 
@@ -58,6 +70,10 @@ module cce_bbr (
   assign div_valid = sample;
   assign div_dividend = {24'd0, in_ack.delivered, 8'd0};
   assign div_divisor = {12'd0, in_ack.rtt};
+
+  consts_t consts;
+
+  assign consts = in_bank ? consts_bank1 : consts_bank0;
 
   // s3: minimum RTT
   logic [19:0] state_min_rtt;
@@ -76,7 +92,7 @@ module cce_bbr (
   assign state_cycle_index = in_state[118:116];
 
   assign rtt_age = in_ack.arrival - state_min_rtt_stamp;
-  assign rtt_expired = (rtt_age > in_consts.rtt_window);
+  assign rtt_expired = (rtt_age > consts.rtt_window);
   assign take_rtt = sample && ((in_ack.rtt < state_min_rtt) || rtt_expired);
   assign new_min_rtt = take_rtt ? in_ack.rtt : state_min_rtt;
   assign new_min_rtt_stamp = take_rtt ? in_ack.arrival : state_min_rtt_stamp;
@@ -86,16 +102,12 @@ module cce_bbr (
   logic        advance;
   logic [2:0]  new_cycle_index;
   logic [19:0] new_cycle_stamp;
-  logic [9:0]  gain_same;
-  logic [9:0]  gain_next;
 
   assign phase_age = in_ack.arrival - state_cycle_stamp;
   assign advance = take_rtt ? (phase_age > in_ack.rtt) : (phase_age > state_min_rtt);
   assign new_cycle_index = state_cycle_index + 3'(advance);
   assign new_cycle_stamp = advance ? in_ack.arrival : state_cycle_stamp;
-  // both gains are carried, and the advance selects one after the first bank
-  assign gain_same = in_consts.gain[state_cycle_index];
-  assign gain_next = in_consts.gain[state_cycle_index + 3'd1];
+  assign slot_time = {new_cycle_index, new_cycle_stamp, new_min_rtt_stamp, new_min_rtt};
 
   // s3: stamp comparisons of the bandwidth filter
   logic [15:0] now;
@@ -109,7 +121,7 @@ module cce_bbr (
   logic [8:0]  stamp_flags;
 
   assign now = in_ack.arrival[19:4];
-  assign window = in_consts.bw_window;
+  assign window = consts.bw_window;
   assign stamp0 = in_filter[39:24];
   assign stamp1 = in_filter[79:64];
   assign stamp2 = in_filter[119:104];
@@ -137,138 +149,61 @@ module cce_bbr (
   assign stamp_flags[FLAG_TWO_ONE] = (stamp2 == stamp1);
   assign stamp_flags[FLAG_NOW_ONE] = (now == stamp1);
 
-  // carried banks
-  logic [BANKS-1:0][62:0]  time_bank;
-  logic [BANKS-1:0][31:0]  min_cwnd_bank;
-  logic [BANKS-1:0][9:0]   gain_bank;
-  logic [BANKS-1:0][9:0]   cwnd_gain_bank;
-  logic [BANKS-1:0][119:0] filter_bank;
-  logic [BANKS-1:0][8:0]   flags_bank;
-  logic [BANKS-1:0][15:0]  now_bank;
-  logic [119:0]            new_filter;
-  logic [23:0]             new_bandwidth;
-  logic [23:0]             bandwidth_s14;
+  // now, the stamp flags and the bank, carried to s14
+  logic [CARRIED-1:0][25:0] carried_bank;
 
-  for (genvar n = 0; n < BANKS; n++) begin : g_bank
+  for (genvar n = 0; n < CARRIED; n++) begin : g_carried
     localparam int STAGE = 3 + 2 * n;
-    logic bank_clk;
-    logic bank_enable;
+    logic        carried_clk;
+    logic        carried_enable;
+    logic [25:0] carried_register;
 
     if (n == 0) begin : g_first_enable
-      assign bank_enable = in_valid;
+      assign carried_enable = in_valid;
     end else begin : g_stage_enable
-      assign bank_enable = stage_valid[STAGE];
+      assign carried_enable = stage_valid[STAGE];
     end
 
-    cce_icg #(.DRIVE(4)) u_gate (
+    cce_icg #(.DRIVE(1)) u_gate (
       .clk(clk),
-      .enable(bank_enable),
+      .enable(carried_enable),
       .test_enable(scan_en),
-      .gated_clk(bank_clk)
+      .gated_clk(carried_clk)
     );
 
-    // minimum RTT, its stamp, cycle stamp and index, to the result in s21
-    logic [62:0] time_register;
-
-    always_ff @(posedge bank_clk) begin
-      time_register <= (n == 0) ? {new_cycle_index, new_cycle_stamp, new_min_rtt_stamp, new_min_rtt} : time_bank[(n == 0) ? 0 : n - 1];
+    always_ff @(posedge carried_clk) begin
+      carried_register <= (n == 0) ? {in_bank, stamp_flags, now} : carried_bank[(n == 0) ? 0 : n - 1];
     end
 
-    assign time_bank[n] = time_register;
-
-    // window floor to s18, window gain to s16, pacing gain to s14
-    if (STAGE <= 17) begin : g_floor
-      logic [31:0] min_cwnd_register;
-
-      always_ff @(posedge bank_clk) begin
-        min_cwnd_register <= (n == 0) ? in_consts.min_cwnd : min_cwnd_bank[(n == 0) ? 0 : n - 1];
-      end
-
-      assign min_cwnd_bank[n] = min_cwnd_register;
-    end else begin : g_no_floor
-      assign min_cwnd_bank[n] = '0;
-    end
-
-    if (STAGE <= 15) begin : g_cwnd_gain
-      logic [9:0] cwnd_gain_register;
-
-      always_ff @(posedge bank_clk) begin
-        cwnd_gain_register <= (n == 0) ? in_consts.cwnd_gain : cwnd_gain_bank[(n == 0) ? 0 : n - 1];
-      end
-
-      assign cwnd_gain_bank[n] = cwnd_gain_register;
-    end else begin : g_no_cwnd_gain
-      assign cwnd_gain_bank[n] = '0;
-    end
-
-    if (n == 0) begin : g_gain_first
-      logic [20:0] gain_choice_register;
-
-      always_ff @(posedge bank_clk) begin
-        gain_choice_register <= {advance, gain_next, gain_same};
-      end
-
-      assign gain_bank[n] = gain_choice_register[20] ? gain_choice_register[19:10] : gain_choice_register[9:0];
-    end else if (STAGE <= 13) begin : g_gain
-      logic [9:0] gain_register;
-
-      always_ff @(posedge bank_clk) begin
-        gain_register <= gain_bank[n-1];
-      end
-
-      assign gain_bank[n] = gain_register;
-    end else begin : g_no_gain
-      assign gain_bank[n] = '0;
-    end
-
-    // samples read in and their stamp comparisons to s13, then the new samples to s21
-    logic [119:0] filter_register;
-
-    if (STAGE <= 11) begin : g_filter_read
-      logic [8:0]  flags_register;
-      logic [15:0] now_register;
-
-      always_ff @(posedge bank_clk) begin
-        filter_register <= (n == 0) ? in_filter[119:0] : filter_bank[(n == 0) ? 0 : n - 1];
-        flags_register <= (n == 0) ? stamp_flags : flags_bank[(n == 0) ? 0 : n - 1];
-        now_register <= (n == 0) ? now : now_bank[(n == 0) ? 0 : n - 1];
-      end
-
-      assign flags_bank[n] = flags_register;
-      assign now_bank[n] = now_register;
-    end else if (STAGE == 13) begin : g_filter_update
-      logic [23:0] bandwidth_register;
-
-      always_ff @(posedge bank_clk) begin
-        filter_register <= new_filter;
-        bandwidth_register <= new_bandwidth;
-      end
-
-      assign bandwidth_s14 = bandwidth_register;
-      assign flags_bank[n] = '0;
-      assign now_bank[n] = '0;
-    end else begin : g_filter_new
-      always_ff @(posedge bank_clk) begin
-        filter_register <= filter_bank[n-1];
-      end
-
-      assign flags_bank[n] = '0;
-      assign now_bank[n] = '0;
-    end
-
-    assign filter_bank[n] = filter_register;
+    assign carried_bank[n] = carried_register;
   end
 
-  // s13: the rate against the three samples
-  localparam int READ_BANK = 4;
-  localparam int UPDATE_BANK = 5;
+  // s13: the rate is registered, with a flag for a quotient of 2^24 or more
+  logic        rate_clk;
+  logic        rate_large;
+  logic [23:0] rate_low;
 
+  cce_icg #(.DRIVE(2)) u_rate_gate (
+    .clk(clk),
+    .enable(sample_valid[SAMPLE_STAGE-1]),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate_large <= (div_quotient[31:24] != 8'd0);
+    rate_low <= div_quotient[23:0];
+  end
+
+  // s14: the rate against the three samples read back from the slot
+  logic [15:0] now_s14;
+  logic [8:0]  flags;
+  logic        bank_s14;
   logic [23:0] rate;
   logic [39:0] rate_sample;
   logic [39:0] sample0;
   logic [39:0] sample1;
   logic [39:0] sample2;
-  logic [8:0]  flags;
   logic        above0;
   logic        above1;
   logic        above2;
@@ -277,18 +212,21 @@ module cce_bbr (
   logic [39:0] next0;
   logic [39:0] next1;
   logic [39:0] next2;
+  logic [23:0] new_bandwidth;
+  consts_t     consts_s14;
 
-  assign rate = (div_quotient[31:24] != 8'd0) ? 24'hFF_FFFF : div_quotient[23:0];
-  assign rate_sample = {now_bank[READ_BANK], rate};
-  assign sample0 = filter_bank[READ_BANK][39:0];
-  assign sample1 = filter_bank[READ_BANK][79:40];
-  assign sample2 = filter_bank[READ_BANK][119:80];
-  assign flags = flags_bank[READ_BANK];
+  assign {bank_s14, flags, now_s14} = carried_bank[CARRIED-1];
+  assign consts_s14 = bank_s14 ? consts_bank1 : consts_bank0;
+  assign rate = rate_large ? 24'hFF_FFFF : rate_low;
+  assign rate_sample = {now_s14, rate};
+  assign sample0 = sample_read.samples[39:0];
+  assign sample1 = sample_read.samples[79:40];
+  assign sample2 = sample_read.samples[119:80];
 
   // the unsaturated quotient compares alike, since no sample exceeds 2^24 - 1
-  assign above0 = (div_quotient >= {8'd0, sample0[23:0]});
-  assign above1 = (div_quotient >= {8'd0, sample1[23:0]});
-  assign above2 = (div_quotient >= {8'd0, sample2[23:0]});
+  assign above0 = rate_large || (rate_low >= sample0[23:0]);
+  assign above1 = rate_large || (rate_low >= sample1[23:0]);
+  assign above2 = rate_large || (rate_low >= sample2[23:0]);
 
   // samples 1 and 2 after the replacement by value
   assign kept1 = above1 ? rate_sample : sample1;
@@ -324,32 +262,72 @@ module cce_bbr (
     end
   end
 
-  assign new_filter = sample_valid[13] ? {next2, next1, next0} : filter_bank[READ_BANK];
-  assign new_bandwidth = sample_valid[13] ? next0[23:0] : sample0[23:0];
+  // an event without a rate sample keeps the samples that its slot already holds
+  assign samples_write = sample_valid[SAMPLE_STAGE];
+  assign new_samples = {next2, next1, next0};
+  assign new_bandwidth = sample_valid[SAMPLE_STAGE] ? next0[23:0] : sample0[23:0];
 
-  // s14-s15: pacing and bdp products
+  // operands of the gain multiplies, loaded at the end of s14 and held in s15 and s16
+  logic        operand_clk;
+  logic [23:0] bandwidth_s15;
+  logic [9:0]  gain_s15;
+  logic [19:0] min_rtt_s15;
+  logic        bank_s15;
+
+  cce_icg #(.DRIVE(2)) u_operand_gate (
+    .clk(clk),
+    .enable(stage_valid[SAMPLE_STAGE]),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    bandwidth_s15 <= new_bandwidth;
+    gain_s15 <= consts_s14.gain[sample_read.cycle_index];
+    min_rtt_s15 <= sample_read.min_rtt;
+    bank_s15 <= bank_s14;
+  end
+
+  // s15-s16: pacing and bdp products
   logic [33:0] pacing_product;
   logic [43:0] bdp_product;
 
   cce_mul #(.A_WIDTH(24), .B_WIDTH(10)) u_mul_pacing (
     .clk(clk),
     .scan_en(scan_en),
-    .in_valid(stage_valid[14]),
-    .a(bandwidth_s14),
-    .b(gain_bank[UPDATE_BANK]),
+    .in_valid(stage_valid[15]),
+    .a(bandwidth_s15),
+    .b(gain_s15),
     .product(pacing_product)
   );
 
   cce_mul #(.A_WIDTH(24), .B_WIDTH(20)) u_mul_bdp (
     .clk(clk),
     .scan_en(scan_en),
-    .in_valid(stage_valid[14]),
-    .a(bandwidth_s14),
-    .b(time_bank[UPDATE_BANK][19:0]),
+    .in_valid(stage_valid[15]),
+    .a(bandwidth_s15),
+    .b(min_rtt_s15),
     .product(bdp_product)
   );
 
-  // s16: saturations, and bdp times the window gain in s16-s17
+  // the window gain of the event's bank, loaded at the end of s16 and held in s17 and s18
+  logic       window_gain_clk;
+  logic [9:0] cwnd_gain_s17;
+  logic       bank_s17;
+
+  cce_icg #(.DRIVE(1)) u_window_gain_gate (
+    .clk(clk),
+    .enable(stage_valid[16]),
+    .test_enable(scan_en),
+    .gated_clk(window_gain_clk)
+  );
+
+  always_ff @(posedge window_gain_clk) begin
+    cwnd_gain_s17 <= bank_s15 ? consts_bank1.cwnd_gain : consts_bank0.cwnd_gain;
+    bank_s17 <= bank_s15;
+  end
+
+  // s17: saturations, and bdp times the window gain in s17-s18
   logic [23:0] pacing;
   logic [31:0] bdp;
   logic [41:0] window_product;
@@ -360,90 +338,71 @@ module cce_bbr (
   cce_mul #(.A_WIDTH(32), .B_WIDTH(10)) u_mul_window (
     .clk(clk),
     .scan_en(scan_en),
-    .in_valid(stage_valid[16]),
+    .in_valid(stage_valid[17]),
     .a(bdp),
-    .b(cwnd_gain_bank[6]),
+    .b(cwnd_gain_s17),
     .product(window_product)
   );
 
-  // s18: window with its floor
+  // pacing from s17, held in s18 and s19 with the bank
+  logic        late17_clk;
+  logic [23:0] pacing_s18;
+  logic        bank_s18;
+
+  cce_icg #(.DRIVE(2)) u_late17_gate (
+    .clk(clk),
+    .enable(stage_valid[17]),
+    .test_enable(scan_en),
+    .gated_clk(late17_clk)
+  );
+
+  always_ff @(posedge late17_clk) begin
+    pacing_s18 <= pacing;
+    bank_s18 <= bank_s17;
+  end
+
+  // s19: window with the floor of the event's bank
+  logic [31:0] min_cwnd;
   logic [31:0] scaled_window;
   logic [31:0] new_cwnd;
 
+  assign min_cwnd = bank_s18 ? consts_bank1.min_cwnd : consts_bank0.min_cwnd;
   assign scaled_window = (window_product[41:40] != 2'd0) ? 32'hFFFF_FFFF : window_product[39:8];
-  assign new_cwnd = (scaled_window < min_cwnd_bank[7]) ? min_cwnd_bank[7] : scaled_window;
+  assign new_cwnd = (scaled_window < min_cwnd) ? min_cwnd : scaled_window;
 
-  // pacing from s16 and window from s18, to s21
-  logic        late16_clk;
-  logic        late18_clk;
-  logic        late20_clk;
-  logic [23:0] pacing_s17;
-  logic [23:0] pacing_s19;
-  logic [23:0] pacing_s21;
-  logic [31:0] cwnd_s19;
-  logic [31:0] cwnd_s21;
+  // pacing and window to the result registers, loaded at the end of s19 and s21
+  logic        late19_clk;
+  logic        late21_clk;
+  logic [23:0] pacing_s20;
+  logic [31:0] cwnd_s20;
 
-  cce_icg #(.DRIVE(2)) u_late16_gate (
+  cce_icg #(.DRIVE(4)) u_late19_gate (
     .clk(clk),
-    .enable(stage_valid[16]),
+    .enable(stage_valid[19]),
     .test_enable(scan_en),
-    .gated_clk(late16_clk)
+    .gated_clk(late19_clk)
   );
 
-  always_ff @(posedge late16_clk) begin
-    pacing_s17 <= pacing;
+  always_ff @(posedge late19_clk) begin
+    pacing_s20 <= pacing_s18;
+    cwnd_s20 <= new_cwnd;
   end
 
-  cce_icg #(.DRIVE(4)) u_late18_gate (
-    .clk(clk),
-    .enable(stage_valid[18]),
-    .test_enable(scan_en),
-    .gated_clk(late18_clk)
-  );
-
-  always_ff @(posedge late18_clk) begin
-    pacing_s19 <= pacing_s17;
-    cwnd_s19 <= new_cwnd;
-  end
-
-  cce_icg #(.DRIVE(4)) u_late20_gate (
-    .clk(clk),
-    .enable(stage_valid[20]),
-    .test_enable(scan_en),
-    .gated_clk(late20_clk)
-  );
-
-  always_ff @(posedge late20_clk) begin
-    pacing_s21 <= pacing_s19;
-    cwnd_s21 <= cwnd_s19;
-  end
-
-  // Result registers, loaded at the end of s21: the words are valid in s22 and s23 and
+  // Result registers, loaded at the end of s21: the fields are valid in s22 and s23 and
   // are replaced by the next event at the end of its s21, at the earliest our s23.
-  logic        result_clk;
-  logic [62:0] result_time;
-  logic [23:0] result_pacing;
-  logic [31:0] result_cwnd;
-  logic [119:0] result_filter;
-
-  cce_icg #(.DRIVE(4)) u_result_gate (
+  cce_icg #(.DRIVE(4)) u_late21_gate (
     .clk(clk),
     .enable(stage_valid[21]),
     .test_enable(scan_en),
-    .gated_clk(result_clk)
+    .gated_clk(late21_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    result_time <= time_bank[8];
-    result_pacing <= pacing_s21;
-    result_cwnd <= cwnd_s21;
-    result_filter <= filter_bank[8];
+  always_ff @(posedge late21_clk) begin
+    out_pacing <= pacing_s20;
+    out_cwnd <= cwnd_s20;
   end
 
-  assign out_state = {1'b1, 8'd0, result_time, result_pacing, result_cwnd};
-  assign out_filter = {8'd0, result_filter};
-
-  // the banks hold an event for two stages only
+  // the carried registers hold an event for two stages only
   always_ff @(posedge clk) begin
     if (!core_rst) begin
       assert (!(in_valid && stage_valid[4])) else $error("BBR events less than two cycles apart");

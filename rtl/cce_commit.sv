@@ -1,7 +1,8 @@
 // Result select and commit register of one lane. The event's kind is decoded from its slot in
 // s22 and registered, so that in s23 the new state and filter words are chosen by registered
-// selects. A CUBIC event's filter word is built here: the elapsed time that its slot carries,
-// and k, which is the new root after a congestion event and the carried k otherwise. In s24
+// selects. The words are built here from the slot payload and the few fields that the
+// arithmetic registers late: a CUBIC event's window, and k, which is the new root after a
+// congestion event and the carried k otherwise; a BBR event's pacing rate and window. In s24
 // the commit register drives the SRAM write of both words of the event's bank, the update
 // record of an ACK event and the answer of an access. After core reset the same registers run
 // the sweep, which writes the default CUBIC word and a zero filter word to every address of
@@ -21,12 +22,12 @@ module cce_commit #(parameter logic LANE = 1'b0) (
   input  logic [1:0]       result_command,
   input  logic             result_init_algorithm,
   input  logic             result_bank,
-  input  logic [127:0]     carried_filter,
+  input  logic [cce_pkg::SLOT_PAYLOAD_BITS-1:0] payload,
   input  logic [127:0]     carried_state,
-  input  logic [127:0]     cubic_state,
+  input  logic [31:0]      cubic_cwnd,
   input  logic [21:0]      cubic_root,
-  input  logic [127:0]     bbr_state,
-  input  logic [127:0]     bbr_filter,
+  input  logic [23:0]      bbr_pacing,
+  input  logic [31:0]      bbr_cwnd,
   input  logic [127:0]     access_write_state,
   input  logic [127:0]     access_write_filter,
   input  logic [31:0]      init_cwnd_bank0,
@@ -156,12 +157,24 @@ module cce_commit #(parameter logic LANE = 1'b0) (
     end
   end
 
-  // CUBIC filter word: reserved bits, k and the elapsed time
+  // words of an ACK event, from the slot payload; reserved bits are 0
+  cubic_slot_t  cubic_fields;
+  bbr_slot_t    bbr_fields;
   logic [21:0]  cubic_k;
+  logic [127:0] cubic_state;
   logic [127:0] cubic_filter;
+  logic [127:0] bbr_state;
+  logic [127:0] bbr_filter;
+  logic [127:0] carried_filter;
 
-  assign cubic_k = select_cubic_root ? cubic_root : carried_filter[53:32];
-  assign cubic_filter = {74'd0, cubic_k, carried_filter[31:0]};
+  assign cubic_fields = payload;
+  assign bbr_fields = payload;
+  assign cubic_k = select_cubic_root ? cubic_root : cubic_fields.k;
+  assign cubic_state = {12'd0, cubic_fields.last, cubic_fields.w_max, cubic_fields.ssthresh, cubic_cwnd};
+  assign cubic_filter = {74'd0, cubic_k, cubic_fields.elapsed};
+  assign bbr_state = {1'b1, 8'd0, bbr_fields.cycle_index, bbr_fields.cycle_stamp, bbr_fields.min_rtt_stamp, bbr_fields.min_rtt, bbr_pacing, bbr_cwnd};
+  assign bbr_filter = {8'd0, bbr_fields.samples};
+  assign carried_filter = payload[127:0];
 
   // result select (s23)
   logic [127:0] next_state;

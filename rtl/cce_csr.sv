@@ -96,6 +96,7 @@ module cce_csr (
   logic              hit_min_cwnd;
   logic              hit_init_cwnd;
   logic              hit_gain;
+  logic              hit_constant;
   logic              hit_writable;
   logic [9:0]        merged_c;
   logic              command_refused;
@@ -140,6 +141,7 @@ module cce_csr (
   assign hit_init_cwnd = write_address == ADDRESS_INIT_CWND[11:2];
   assign hit_gain = write_address[9:3] == ADDRESS_GAIN[11:5];
 
+  assign hit_constant = hit_c | hit_beta | hit_cwnd_gain | hit_bw_window | hit_rtt_window | hit_min_cwnd | hit_init_cwnd | hit_gain;
   assign hit_writable = hit_control | hit_conn | hit_command | hit_state | hit_filter | hit_c | hit_beta | hit_cwnd_gain | hit_bw_window | hit_rtt_window | hit_min_cwnd | hit_init_cwnd | hit_gain;
 
   // C is checked after the strobes, so the bank never holds a C of 0. The check
@@ -322,6 +324,14 @@ module cce_csr (
     logic             init_cwnd_clk;
 
     assign selected = write_start & (active_bank != 1'(bank));
+
+    // The lanes read a bank's constants from an event's issue to its commit, so a constant
+    // is never written while an event under its bank is in flight.
+    always_ff @(posedge clk) begin
+      if (!core_rst) begin
+        assert (!(selected && hit_constant && (bank_in_flight[0][bank] || bank_in_flight[1][bank]))) else $error("constants bank %0d written with an event under it in flight", bank);
+      end
+    end
 
     cce_icg #(.DRIVE(1)) u_c_gate (
       .clk(clk),

@@ -1,50 +1,61 @@
 // CUBIC window update, from the state register (s3) to the result register (s23).
 // In s3 every event adds the time since the connection's last event to the elapsed time of
 // the filter word, which saturates, and forms the distance of the elapsed time in units of
-// 1,024 us from k. Congestion avoidance then runs the cubic term by three multiplies, the
-// target window, the window difference times the bytes acked, and the divide by cwnd.
-// A congestion event multiplies cwnd by beta, applies the window floor and starts the
-// shared cube root in s5; its root k arrives in s17 and is held for the commit in s23.
-// The fields that an event carries to its result wait in a ten-entry slot file, written
-// in s3 and read in order in s22, since events of one lane are at least two cycles apart.
-// The new elapsed time leaves in s3 for the lane's slot buffer, which carries the filter
-// word to the commit, and k leaves from the hold register.
+// 1,024 us from k. The fields that the commit needs leave in s3 for the lane's slot buffer:
+// the new elapsed time, k, the new w_max, the arrival time, ssthresh, and a window that
+// already holds the slow-start sum. Congestion avoidance then runs the cubic term by three
+// multiplies, the target window from the w_max and window that it reads back from the slot
+// in s8, the window difference times the bytes acked, and the divide by the window.
+// A congestion event multiplies cwnd by beta, applies the window floor, starts the shared
+// cube root in s5 and writes the floored window as the new ssthresh to its slot in s6; its
+// root k arrives in s17 and is held for the commit in s23.
+// Events of one lane are at least two cycles apart, so a register loaded at the end of a
+// stage holds its event in the two stages that follow; the carried values of an avoidance
+// event pass one register every two stages.
 module cce_cubic (
-  input  logic         clk,
-  input  logic         core_rst,
-  input  logic         scan_en,
-  input  logic         in_valid,
-  input  cce_pkg::ack_t in_ack,
-  input  logic [127:0] in_state,
-  input  logic [53:0]  in_filter,
-  input  cce_pkg::consts_t in_consts,
-  output logic [127:0] out_state,
-  output logic [31:0]  out_elapsed,
-  output logic [21:0]  out_root,
-  output logic         div_valid,
-  output logic [63:0]  div_dividend,
-  output logic [31:0]  div_divisor,
-  input  logic [31:0]  div_quotient,
-  output logic         cbrt_start,
-  output logic [18:0]  cbrt_scale,
-  output logic [31:0]  cbrt_dw,
-  input  logic [21:0]  cbrt_root
+  input  logic                 clk,
+  input  logic                 core_rst,
+  input  logic                 scan_en,
+  input  logic                 in_valid,
+  input  cce_pkg::ack_t        in_ack,
+  input  logic [127:0]         in_state,
+  input  logic [53:0]          in_filter,
+  input  logic                 in_bank,
+  input  cce_pkg::consts_t     consts_bank0,
+  input  cce_pkg::consts_t     consts_bank1,
+  output cce_pkg::cubic_slot_t slot_data,
+  output logic                 floor_write,
+  output logic [31:0]          floor_cwnd,
+  input  cce_pkg::cubic_slot_t target_read,
+  input  logic                 result_valid,
+  input  cce_pkg::cubic_slot_t result_read,
+  output logic [31:0]          out_cwnd,
+  output logic [21:0]          out_root,
+  output logic                 div_valid,
+  output logic [63:0]          div_dividend,
+  output logic [31:0]          div_divisor,
+  input  logic [31:0]          div_quotient,
+  output logic                 cbrt_start,
+  output logic [18:0]          cbrt_scale,
+  output logic [31:0]          cbrt_dw,
+  input  logic [21:0]          cbrt_root
 );
 
   import cce_pkg::*;
 
-  localparam int SLOTS = 10;
   localparam int START_STAGE = 5;
+  localparam int FLOOR_STAGE = 6;
   localparam int ROOT_STAGE = START_STAGE + CBRT_STEPS + 1;
   localparam int NEAREST_CONGESTION = STAGE_STATE + CBRT_RESERVE;
 
-  // state and filter fields
+  // state and filter fields, and the constants of the event's bank
   logic [31:0] state_cwnd;
   logic [31:0] state_ssthresh;
   logic [31:0] state_w_max;
   logic [19:0] state_last;
   logic [31:0] filter_elapsed;
   logic [21:0] filter_k;
+  consts_t     consts;
 
   assign state_cwnd = in_state[31:0];
   assign state_ssthresh = in_state[63:32];
@@ -52,6 +63,7 @@ module cce_cubic (
   assign state_last = in_state[115:96];
   assign filter_elapsed = in_filter[31:0];
   assign filter_k = in_filter[53:32];
+  assign consts = in_bank ? consts_bank1 : consts_bank0;
 
   // event kind
   logic congestion;
@@ -62,17 +74,15 @@ module cce_cubic (
   assign slow_start = in_valid && !congestion && (state_cwnd < state_ssthresh);
   assign avoidance = in_valid && !congestion && !slow_start;
 
-  // Valid bits by stage and the slot file pointers, which move only with them, share
-  // one gate that closes once the pipeline is empty.
-  logic [22:4]  event_valid;
-  logic [9:4]   avoid_valid;
+  // Valid bits by stage share one gate that closes once the pipeline is empty.
+  logic [9:4]          avoid_valid;
   logic [ROOT_STAGE:4] congestion_valid;
-  logic [22:10] grow_valid;
-  logic         grow_s9;
-  logic         valid_enable;
-  logic         valid_clk;
+  logic [22:10]        grow_valid;
+  logic                grow_s9;
+  logic                valid_enable;
+  logic                valid_clk;
 
-  assign valid_enable = core_rst | in_valid | (|event_valid) | (|avoid_valid) | (|congestion_valid) | (|grow_valid);
+  assign valid_enable = core_rst | in_valid | (|avoid_valid) | (|congestion_valid) | (|grow_valid);
 
   cce_icg #(.DRIVE(2)) u_valid_gate (
     .clk(clk),
@@ -83,33 +93,13 @@ module cce_cubic (
 
   always_ff @(posedge valid_clk) begin
     if (core_rst) begin
-      event_valid <= '0;
       avoid_valid <= '0;
       congestion_valid <= '0;
       grow_valid <= '0;
     end else begin
-      event_valid <= {event_valid[21:4], in_valid};
       avoid_valid <= {avoid_valid[8:4], avoidance};
       congestion_valid <= {congestion_valid[ROOT_STAGE-1:4], congestion};
       grow_valid <= {grow_valid[21:10], avoid_valid[9] && grow_s9};
-    end
-  end
-
-  // slot file pointers
-  logic [3:0] write_slot;
-  logic [3:0] read_slot;
-
-  always_ff @(posedge valid_clk) begin
-    if (core_rst) begin
-      write_slot <= '0;
-      read_slot <= '0;
-    end else begin
-      if (in_valid) begin
-        write_slot <= (write_slot == 4'(SLOTS - 1)) ? 4'd0 : write_slot + 4'd1;
-      end
-      if (event_valid[22]) begin
-        read_slot <= (read_slot == 4'(SLOTS - 1)) ? 4'd0 : read_slot + 4'd1;
-      end
     end
   end
 
@@ -117,7 +107,7 @@ module cce_cubic (
   // cubic term share
   logic [18:0] scale;
 
-  assign scale = 19'({in_consts.c, 8'd0}) + 19'({in_consts.c, 7'd0}) + 19'({in_consts.c, 5'd0}) + 19'({in_consts.c, 2'd0}) + 19'(in_consts.c);
+  assign scale = 19'({consts.c, 8'd0}) + 19'({consts.c, 7'd0}) + 19'({consts.c, 5'd0}) + 19'({consts.c, 2'd0}) + 19'(consts.c);
 
   // s3: new elapsed time, and the distance of its units of 1024 us from k. The units come
   // from the sum before saturation, so the saturation stays off the path to the distance: the
@@ -132,6 +122,7 @@ module cce_cubic (
   logic [21:0] distance_down;
   logic        ahead;
   logic [20:0] distance;
+  logic [31:0] new_elapsed;
 
   assign step = in_ack.arrival - state_last;
   assign elapsed_sum = {1'b0, filter_elapsed} + 33'(step);
@@ -154,22 +145,46 @@ module cce_cubic (
   // a congestion event starts a new epoch
   always_comb begin
     if (in_ack.loss || in_ack.ecn) begin
-      out_elapsed = 32'd0;
+      new_elapsed = 32'd0;
     end else if (elapsed_overflow) begin
-      out_elapsed = 32'hFFFF_FFFF;
+      new_elapsed = 32'hFFFF_FFFF;
     end else begin
-      out_elapsed = elapsed_sum[31:0];
+      new_elapsed = elapsed_sum[31:0];
     end
   end
 
-  // s4 congestion avoidance bank
+  // s3: the fields that the slot carries. The window of a slow-start event already holds
+  // the bytes acked; a congestion event keeps its old window as the new w_max.
+  logic [32:0] slow_start_sum;
+
+  assign slow_start_sum = {1'b0, state_cwnd} + {1'b0, in_ack.bytes};
+
+  always_comb begin
+    slot_data = '0;
+    slot_data.elapsed = new_elapsed;
+    slot_data.k = filter_k;
+    slot_data.w_max = congestion ? state_cwnd : state_w_max;
+    if (!slow_start) begin
+      slot_data.cwnd = state_cwnd;
+    end else if (slow_start_sum[32]) begin
+      slot_data.cwnd = 32'hFFFF_FFFF;
+    end else begin
+      slot_data.cwnd = slow_start_sum[31:0];
+    end
+    slot_data.congestion = congestion;
+    slot_data.avoidance = avoidance;
+    slot_data.ssthresh = state_ssthresh;
+    slot_data.last = in_ack.arrival;
+  end
+
+  // s4 congestion avoidance register, which holds the event in s4 and s5
   logic        avoid_s4_clk;
   logic [20:0] distance_s4;
   logic [18:0] scale_s4;
   logic        ahead_s4;
-  logic [3:0]  slot_s4;
+  logic [31:0] bytes_s4;
 
-  cce_icg #(.DRIVE(2)) u_avoid_s4_gate (
+  cce_icg #(.DRIVE(4)) u_avoid_s4_gate (
     .clk(clk),
     .enable(avoidance),
     .test_enable(scan_en),
@@ -180,7 +195,7 @@ module cce_cubic (
     distance_s4 <= distance;
     scale_s4 <= scale;
     ahead_s4 <= ahead;
-    slot_s4 <= write_slot;
+    bytes_s4 <= in_ack.bytes;
   end
 
   // s4-s5: d*d and cs*d
@@ -205,29 +220,36 @@ module cce_cubic (
     .product(scale_s6)
   );
 
-  // s5 to s8: direction and slot follow the multiplies
-  logic [8:5] avoid_stage_clk;
-  logic [8:5] ahead_stage;
-  logic [8:5][3:0] slot_stage;
+  // direction and bytes, loaded at the end of s5 (held in s6 and s7) and of s7 (s8 and s9)
+  logic        avoid_s6_clk;
+  logic        avoid_s8_clk;
+  logic        ahead_s6;
+  logic [31:0] bytes_s6;
+  logic        ahead_s8;
+  logic [31:0] bytes_s8;
 
-  for (genvar s = 5; s <= 8; s++) begin : g_avoid_stage
-    cce_icg #(.DRIVE(1)) u_gate (
-      .clk(clk),
-      .enable(avoid_valid[s-1]),
-      .test_enable(scan_en),
-      .gated_clk(avoid_stage_clk[s])
-    );
+  cce_icg #(.DRIVE(2)) u_avoid_s6_gate (
+    .clk(clk),
+    .enable(avoid_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk(avoid_s6_clk)
+  );
 
-    logic       ahead_register;
-    logic [3:0] slot_register;
+  always_ff @(posedge avoid_s6_clk) begin
+    ahead_s6 <= ahead_s4;
+    bytes_s6 <= bytes_s4;
+  end
 
-    always_ff @(posedge avoid_stage_clk[s]) begin
-      ahead_register <= (s == 5) ? ahead_s4 : ahead_stage[(s == 5) ? 5 : s - 1];
-      slot_register <= (s == 5) ? slot_s4 : slot_stage[(s == 5) ? 5 : s - 1];
-    end
+  cce_icg #(.DRIVE(2)) u_avoid_s8_gate (
+    .clk(clk),
+    .enable(avoid_valid[7]),
+    .test_enable(scan_en),
+    .gated_clk(avoid_s8_clk)
+  );
 
-    assign ahead_stage[s] = ahead_register;
-    assign slot_stage[s] = slot_register;
+  always_ff @(posedge avoid_s8_clk) begin
+    ahead_s8 <= ahead_s6;
+    bytes_s8 <= bytes_s6;
   end
 
   // s6-s7: floor(cs*d / 2^10) * floor(d*d / 2^10)
@@ -242,16 +264,6 @@ module cce_cubic (
     .product(cube_s8)
   );
 
-  // slot file, padded to the reach of its 4-bit index with constant entries so that
-  // no read of an unused index is undefined
-  logic [15:0][31:0] slot_cwnd;
-  logic [15:0][31:0] slot_ssthresh;
-  logic [15:0][31:0] slot_w_max;
-  logic [15:0][19:0] slot_last;
-  logic [15:0][31:0] slot_bytes;
-  logic [15:0]       slot_congestion;
-  logic [15:0]       slot_slow_start;
-
   // congestion event: cwnd * beta, s3-s4
   logic [41:0] beta_product_s5;
 
@@ -260,17 +272,17 @@ module cce_cubic (
     .scan_en(scan_en),
     .in_valid(congestion),
     .a(state_cwnd),
-    .b(in_consts.beta),
+    .b(consts.beta),
     .product(beta_product_s5)
   );
 
-  // This bank holds a congestion event's values in s4 and s5; events of one lane are at least
-  // two cycles apart.
+  // This register holds a congestion event's values in s4 and s5; events of one lane are at
+  // least two cycles apart.
   logic        congestion_clk;
   logic [31:0] congestion_cwnd;
-  logic [31:0] congestion_min_cwnd;
   logic [18:0] congestion_scale;
-  logic [3:0]  congestion_slot;
+  logic        congestion_bank;
+  logic [31:0] min_cwnd;
 
   cce_icg #(.DRIVE(4)) u_congestion_gate (
     .clk(clk),
@@ -281,10 +293,11 @@ module cce_cubic (
 
   always_ff @(posedge congestion_clk) begin
     congestion_cwnd <= state_cwnd;
-    congestion_min_cwnd <= in_consts.min_cwnd;
     congestion_scale <= scale;
-    congestion_slot <= write_slot;
+    congestion_bank <= in_bank;
   end
+
+  assign min_cwnd = congestion_bank ? consts_bank1.min_cwnd : consts_bank0.min_cwnd;
 
   // s5: reduced window with its floor, and the cube root start
   logic [31:0] reduced_cwnd;
@@ -294,10 +307,10 @@ module cce_cubic (
   logic [31:0] new_floor_cwnd;
 
   assign reduced_cwnd = beta_product_s5[41:10];
-  assign above_floor = (reduced_cwnd >= congestion_min_cwnd);
+  assign above_floor = (reduced_cwnd >= min_cwnd);
   assign reduction = congestion_cwnd - reduced_cwnd;
-  assign floor_gap = {1'b0, congestion_cwnd} - {1'b0, congestion_min_cwnd};
-  assign new_floor_cwnd = above_floor ? reduced_cwnd : congestion_min_cwnd;
+  assign floor_gap = {1'b0, congestion_cwnd} - {1'b0, min_cwnd};
+  assign new_floor_cwnd = above_floor ? reduced_cwnd : min_cwnd;
 
   // dw is cwnd minus the new window, or 0 when the floor is at or above cwnd
   always_comb begin
@@ -312,6 +325,23 @@ module cce_cubic (
 
   assign cbrt_start = congestion_valid[START_STAGE];
   assign cbrt_scale = congestion_scale;
+
+  // The floored window waits one cycle and is written to the slot as the new ssthresh in
+  // s6, the parity on which the slot has no s3 write.
+  logic floor_clk;
+
+  cce_icg #(.DRIVE(2)) u_floor_gate (
+    .clk(clk),
+    .enable(congestion_valid[START_STAGE]),
+    .test_enable(scan_en),
+    .gated_clk(floor_clk)
+  );
+
+  always_ff @(posedge floor_clk) begin
+    floor_cwnd <= new_floor_cwnd;
+  end
+
+  assign floor_write = congestion_valid[FLOOR_STAGE];
 
   // The root is ready in the cycle after the last step (s17) and is held until the commit
   // takes it in s23. Congestion events are at least CBRT_RESERVE cycles apart, so the next
@@ -329,97 +359,31 @@ module cce_cubic (
     out_root <= cbrt_root;
   end
 
-  // slot entries: written in s3; a congestion event also writes ssthresh in s5
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic write_entry;
-    logic write_reduced;
-    logic entry_clk;
-    logic ssthresh_clk;
-
-    assign write_entry = in_valid && (write_slot == 4'(i));
-    assign write_reduced = congestion_valid[START_STAGE] && (congestion_slot == 4'(i));
-
-    cce_icg #(.DRIVE(4)) u_entry_gate (
-      .clk(clk),
-      .enable(write_entry),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    cce_icg #(.DRIVE(2)) u_ssthresh_gate (
-      .clk(clk),
-      .enable(write_entry || write_reduced),
-      .test_enable(scan_en),
-      .gated_clk(ssthresh_clk)
-    );
-
-    logic [31:0] cwnd_register;
-    logic [31:0] w_max_register;
-    logic [19:0] last_register;
-    logic [31:0] bytes_register;
-    logic        congestion_register;
-    logic        slow_start_register;
-    logic [31:0] ssthresh_register;
-
-    always_ff @(posedge entry_clk) begin
-      cwnd_register <= state_cwnd;
-      w_max_register <= state_w_max;
-      last_register <= in_ack.arrival;
-      bytes_register <= in_ack.bytes;
-      congestion_register <= congestion;
-      slow_start_register <= slow_start;
-    end
-
-    always_ff @(posedge ssthresh_clk) begin
-      ssthresh_register <= write_entry ? state_ssthresh : new_floor_cwnd;
-    end
-
-    assign slot_cwnd[i] = cwnd_register;
-    assign slot_w_max[i] = w_max_register;
-    assign slot_last[i] = last_register;
-    assign slot_bytes[i] = bytes_register;
-    assign slot_congestion[i] = congestion_register;
-    assign slot_slow_start[i] = slow_start_register;
-    assign slot_ssthresh[i] = ssthresh_register;
-  end
-
-  for (genvar i = SLOTS; i < 16; i++) begin : g_unused_slot
-    assign slot_cwnd[i] = '0;
-    assign slot_w_max[i] = '0;
-    assign slot_last[i] = '0;
-    assign slot_bytes[i] = '0;
-    assign slot_congestion[i] = 1'b0;
-    assign slot_slow_start[i] = 1'b0;
-    assign slot_ssthresh[i] = '0;
-  end
-
   // s8: target window, from term = floor(cube / 2^18), which saturates the target once it
   // reaches 2^32
   logic [43:0] term;
   logic        term_large;
-  logic [31:0] w_max_s8;
   logic [32:0] target_above;
   logic [32:0] target_below;
   logic [31:0] target;
 
   assign term = cube_s8[61:18];
   assign term_large = (term[43:32] != '0);
-  assign w_max_s8 = slot_w_max[slot_stage[8]];
-  assign target_above = {1'b0, w_max_s8} + {1'b0, term[31:0]};
-  assign target_below = {1'b0, w_max_s8} - {1'b0, term[31:0]};
+  assign target_above = {1'b0, target_read.w_max} + {1'b0, term[31:0]};
+  assign target_below = {1'b0, target_read.w_max} - {1'b0, term[31:0]};
 
   always_comb begin
-    if (ahead_stage[8]) begin
+    if (ahead_s8) begin
       target = (term_large || target_above[32]) ? 32'hFFFF_FFFF : target_above[31:0];
     end else begin
       target = (term_large || target_below[32]) ? 32'd0 : target_below[31:0];
     end
   end
 
+  // loaded at the end of s8, held in s9 and s10
   logic        avoid_s9_clk;
   logic [31:0] target_s9;
   logic [31:0] cwnd_s9;
-  logic [31:0] bytes_s9;
 
   cce_icg #(.DRIVE(4)) u_avoid_s9_gate (
     .clk(clk),
@@ -430,8 +394,7 @@ module cce_cubic (
 
   always_ff @(posedge avoid_s9_clk) begin
     target_s9 <= target;
-    cwnd_s9 <= slot_cwnd[slot_stage[8]];
-    bytes_s9 <= slot_bytes[slot_stage[8]];
+    cwnd_s9 <= target_read.cwnd;
   end
 
   // s9: window difference
@@ -440,10 +403,10 @@ module cce_cubic (
   assign difference = {1'b0, target_s9} - {1'b0, cwnd_s9};
   assign grow_s9 = !difference[32] && (difference[31:0] != 32'd0);
 
+  // loaded at the end of s9, held in s10 and s11
   logic        avoid_s10_clk;
   logic [31:0] difference_s10;
   logic [31:0] bytes_s10;
-  logic [31:0] cwnd_s10;
 
   cce_icg #(.DRIVE(4)) u_avoid_s10_gate (
     .clk(clk),
@@ -454,8 +417,7 @@ module cce_cubic (
 
   always_ff @(posedge avoid_s10_clk) begin
     difference_s10 <= difference[31:0];
-    bytes_s10 <= bytes_s9;
-    cwnd_s10 <= cwnd_s9;
+    bytes_s10 <= bytes_s8;
   end
 
   // s10-s11: difference * bytes
@@ -470,10 +432,9 @@ module cce_cubic (
     .product(numerator_s12)
   );
 
+  // the divisor, loaded at the end of s10 from the register of s9 and s10, held in s11 and s12
   logic        avoid_s11_clk;
-  logic        avoid_s12_clk;
   logic [31:0] cwnd_s11;
-  logic [31:0] cwnd_s12;
 
   cce_icg #(.DRIVE(2)) u_avoid_s11_gate (
     .clk(clk),
@@ -483,57 +444,25 @@ module cce_cubic (
   );
 
   always_ff @(posedge avoid_s11_clk) begin
-    cwnd_s11 <= cwnd_s10;
-  end
-
-  cce_icg #(.DRIVE(2)) u_avoid_s12_gate (
-    .clk(clk),
-    .enable(grow_valid[11]),
-    .test_enable(scan_en),
-    .gated_clk(avoid_s12_clk)
-  );
-
-  always_ff @(posedge avoid_s12_clk) begin
-    cwnd_s12 <= cwnd_s11;
+    cwnd_s11 <= cwnd_s9;
   end
 
   // s12-s21: increment = numerator / cwnd, saturated by the divider
   assign div_valid = grow_valid[12];
   assign div_dividend = numerator_s12;
-  assign div_divisor = cwnd_s12;
+  assign div_divisor = cwnd_s11;
 
-  // s22: new state word
-  logic [31:0] final_cwnd;
-  logic [31:0] final_ssthresh;
-  logic [31:0] final_w_max;
-  logic        final_congestion;
-  logic        final_slow_start;
+  // s22: new window, from the slot's window and ssthresh
   logic [31:0] addend;
   logic [32:0] grown;
   logic [31:0] new_cwnd;
-  logic [127:0] new_state;
 
-  assign final_cwnd = slot_cwnd[read_slot];
-  assign final_ssthresh = slot_ssthresh[read_slot];
-  assign final_w_max = slot_w_max[read_slot];
-  assign final_congestion = slot_congestion[read_slot];
-  assign final_slow_start = slot_slow_start[read_slot];
+  assign addend = grow_valid[22] ? div_quotient : 32'd0;
+  assign grown = {1'b0, result_read.cwnd} + {1'b0, addend};
 
   always_comb begin
-    if (final_slow_start) begin
-      addend = slot_bytes[read_slot];
-    end else if (grow_valid[22]) begin
-      addend = div_quotient;
-    end else begin
-      addend = 32'd0;
-    end
-  end
-
-  assign grown = {1'b0, final_cwnd} + {1'b0, addend};
-
-  always_comb begin
-    if (final_congestion) begin
-      new_cwnd = final_ssthresh;
+    if (result_read.congestion) begin
+      new_cwnd = result_read.ssthresh;
     end else if (grown[32]) begin
       new_cwnd = 32'hFFFF_FFFF;
     end else begin
@@ -541,32 +470,31 @@ module cce_cubic (
     end
   end
 
-  always_comb begin
-    new_state = '0;
-    new_state[31:0] = new_cwnd;
-    new_state[63:32] = final_ssthresh;
-    new_state[95:64] = final_congestion ? final_cwnd : final_w_max;
-    new_state[115:96] = slot_last[read_slot];
-  end
-
   logic result_clk;
 
-  cce_icg #(.DRIVE(4)) u_result_gate (
+  cce_icg #(.DRIVE(2)) u_result_gate (
     .clk(clk),
-    .enable(event_valid[22]),
+    .enable(result_valid),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    out_state <= new_state;
+    out_cwnd <= new_cwnd;
   end
 
-  // spacing that the slot file and the congestion bank rely on
+  // spacing that the two-stage registers and the congestion register rely on
+  logic in_valid_s4;
+
+  always_ff @(posedge clk) begin
+    in_valid_s4 <= in_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst) begin
-      assert (!(in_valid && event_valid[4])) else $error("CUBIC events less than two cycles apart");
+      assert (!(in_valid && in_valid_s4)) else $error("CUBIC events less than two cycles apart");
       assert (!(congestion && (congestion_valid[NEAREST_CONGESTION-1:4] != '0))) else $error("CUBIC congestion events closer than the cube root reservation");
+      assert (!(grow_valid[22] && !result_valid)) else $error("CUBIC quotient without its result stage");
     end
   end
 

@@ -1,11 +1,11 @@
 // One update lane: issue, in-flight tags, the four SRAMs of its two banks, the arithmetic and
 // commit. An issued event reads its state and filter words in s1, takes them or the commit
 // register's words in s2, enters the arithmetic from the state register in s3 and commits in
-// s24. What the arithmetic does not carry (the filter word of a CUBIC event or a READ access,
-// the event's connection and flags) waits in the slot buffer from s3 to s23; for a CUBIC
-// event the filter word's elapsed time is replaced by the new one from s3. The state word
-// of a READ access waits in a register of its own, as the control port runs one access at a
-// time.
+// s24. What an event carries to its commit waits in one place, the lane's slot buffer, from
+// s3 to s23: its connection and flags, and a payload whose meaning the algorithm bit selects
+// (the CUBIC fields of the new words, the BBR samples and times, or the filter word of a READ
+// access). The state word of a READ access waits in a register of its own, as the control
+// port runs one access at a time.
 module cce_lane #(parameter logic LANE = 1'b0) (
   input  logic                 clk,
   input  logic                 core_rst,
@@ -160,11 +160,12 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   end
 
   // valid pipeline, s2 to s23
-  localparam int SLOT_ENTRIES = (STAGE_RESULT - STAGE_STATE) / 2 + 1;
+  localparam int SLOT_ENTRIES = (STAGE_RESULT - STAGE_STATE) / 2;
+  localparam int FLOOR_STAGE = 6;
+  localparam int TARGET_STAGE = 8;
+  localparam int SAMPLE_STAGE = 14;
 
   logic [STAGE_RESULT:2]   stage_valid;
-  logic [SLOT_ENTRIES-1:0] slot_write_select;
-  logic [SLOT_ENTRIES-1:0] slot_read_select;
   logic                    valid_enable;
   logic                    valid_clk;
 
@@ -187,13 +188,13 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     end
   end
 
-  // state register (s3)
+  // state register (s3). The constants are read from the event's bank where a stage needs
+  // them: the control port writes a bank only while no event under it is in flight.
   logic         state_clk;
   logic [127:0] state_s3;
   logic [127:0] filter_s3;
   lane_event_t  event_s3;
   logic         bank_s3;
-  consts_t      consts_s3;
 
   cce_icg #(.DRIVE(4)) u_state_gate (
     .clk(clk),
@@ -207,7 +208,6 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     filter_s3 <= forward_words[255:128];
     event_s3 <= issue_event;
     bank_s3 <= issue_bank;
-    consts_s3 <= issue_bank ? consts_bank1 : consts_bank0;
   end
 
   logic ack_s3;
@@ -218,26 +218,46 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   assign cubic_valid = ack_s3 & ~state_s3[127];
   assign bbr_valid = ack_s3 & state_s3[127];
 
-  // slot buffer, written in s3 and read in s22 and s23
-
+  // Slot buffer: one entry per event from the end of s3 to the end of s23. An entry is
+  // written whole in s3; a CUBIC congestion event writes its ssthresh again in s6 and a BBR
+  // event its samples in s14. The lane issues every second cycle at most, so s6 and s14
+  // fall on the other parity from s3, and each of these writes has the bus to itself.
+  // Each stage that reads or writes an entry has a one-hot pointer that moves with the
+  // valid bit of its stage: events pass every stage in issue order.
   typedef struct packed {
-    logic [127:0] filter;
-    logic [9:1]   conn;
-    logic         loss;
-    logic         ecn;
-    logic         algorithm;
-    logic         access;
-    logic [1:0]   command;
-    logic         init_algorithm;
-    logic         bank;
+    logic [9:1]                   conn;
+    logic                         loss;
+    logic                         ecn;
+    logic                         algorithm;
+    logic                         access;
+    logic [1:0]                   command;
+    logic                         init_algorithm;
+    logic                         bank;
+    logic [SLOT_PAYLOAD_BITS-1:0] payload;
   } slot_t;
 
-  slot_t [SLOT_ENTRIES-1:0] slot_entry;
-  slot_t                    slot_in;
-  slot_t                    slot_out;
-  logic [31:0]              cubic_elapsed;
+  slot_t [SLOT_ENTRIES-1:0]     slot_entry;
+  slot_t                        slot_in;
+  slot_t                        slot_out;
+  cubic_slot_t                  cubic_slot_in;
+  logic [62:0]                  bbr_time_in;
+  bbr_slot_t                    bbr_slot_in;
+  logic [SLOT_PAYLOAD_BITS-1:0] payload_bus;
+  logic                         slot_write;
+  logic                         floor_write;
+  logic [31:0]                  floor_cwnd;
+  logic                         samples_write;
+  logic [119:0]                 new_samples;
+  logic [SLOT_ENTRIES-1:0]      write_select;
+  logic [SLOT_ENTRIES-1:0]      floor_select;
+  logic [SLOT_ENTRIES-1:0]      target_select;
+  logic [SLOT_ENTRIES-1:0]      sample_select;
+  logic [SLOT_ENTRIES-1:0]      read_select;
 
-  assign slot_in.filter = cubic_valid ? {filter_s3[127:32], cubic_elapsed} : filter_s3;
+  assign slot_write = stage_valid[STAGE_STATE];
+
+  assign bbr_slot_in = {bbr_time_in, filter_s3[119:0]};
+
   assign slot_in.conn = event_s3.ack.conn[9:1];
   assign slot_in.loss = event_s3.ack.loss;
   assign slot_in.ecn = event_s3.ack.ecn;
@@ -247,46 +267,136 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   assign slot_in.init_algorithm = event_s3.init_algorithm;
   assign slot_in.bank = bank_s3;
 
-  for (genvar index = 0; index < SLOT_ENTRIES; index++) begin : g_slot
-    logic  slot_enable;
-    logic  slot_clk;
-    slot_t value;
-
-    assign slot_enable = stage_valid[STAGE_STATE] & slot_write_select[index];
-
-    cce_icg #(.DRIVE(4)) u_slot_gate (
-      .clk(clk),
-      .enable(slot_enable),
-      .test_enable(scan_en),
-      .gated_clk(slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      value <= slot_in;
+  always_comb begin
+    if (event_s3.access) begin
+      slot_in.payload = SLOT_PAYLOAD_BITS'(filter_s3);
+    end else if (state_s3[127]) begin
+      slot_in.payload = bbr_slot_in;
+    end else begin
+      slot_in.payload = cubic_slot_in;
     end
-
-    assign slot_entry[index] = value;
   end
 
-  // One-hot pointers, so that the read is an AND-OR tree
+  // the later writes take the bus in the cycles that have no s3 write
+  always_comb begin
+    payload_bus = slot_in.payload;
+    if (floor_write) begin
+      payload_bus[151:120] = floor_cwnd;
+    end
+    if (samples_write) begin
+      payload_bus[119:0] = new_samples;
+    end
+  end
+
+  for (genvar index = 0; index < SLOT_ENTRIES; index++) begin : g_slot
+    logic                       entry_write;
+    logic                       entry_clk;
+    logic                       ssthresh_clk;
+    logic                       samples_clk;
+    logic [$bits(slot_t)-1:0]   bus_entry;
+    logic [$bits(slot_t)-1:152] upper_register;
+    logic [151:120]             ssthresh_register;
+    logic [119:0]               samples_register;
+
+    assign bus_entry = {slot_in[$bits(slot_t)-1:SLOT_PAYLOAD_BITS], payload_bus};
+    assign entry_write = slot_write & write_select[index];
+
+    cce_icg #(.DRIVE(4)) u_entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    cce_icg #(.DRIVE(2)) u_ssthresh_gate (
+      .clk(clk),
+      .enable(entry_write | (floor_write & floor_select[index])),
+      .test_enable(scan_en),
+      .gated_clk(ssthresh_clk)
+    );
+
+    cce_icg #(.DRIVE(4)) u_samples_gate (
+      .clk(clk),
+      .enable(entry_write | (samples_write & sample_select[index])),
+      .test_enable(scan_en),
+      .gated_clk(samples_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      upper_register <= bus_entry[$bits(slot_t)-1:152];
+    end
+
+    always_ff @(posedge ssthresh_clk) begin
+      ssthresh_register <= bus_entry[151:120];
+    end
+
+    always_ff @(posedge samples_clk) begin
+      samples_register <= bus_entry[119:0];
+    end
+
+    assign slot_entry[index] = {upper_register, ssthresh_register, samples_register};
+  end
+
+  // one-hot pointers, so that each read is an AND-OR tree
   always_ff @(posedge valid_clk) begin
     if (core_rst) begin
-      slot_write_select <= SLOT_ENTRIES'(1);
-      slot_read_select <= SLOT_ENTRIES'(1);
+      write_select <= SLOT_ENTRIES'(1);
+      floor_select <= SLOT_ENTRIES'(1);
+      target_select <= SLOT_ENTRIES'(1);
+      sample_select <= SLOT_ENTRIES'(1);
+      read_select <= SLOT_ENTRIES'(1);
     end else begin
       if (stage_valid[STAGE_STATE]) begin
-        slot_write_select <= {slot_write_select[SLOT_ENTRIES-2:0], slot_write_select[SLOT_ENTRIES-1]};
+        write_select <= {write_select[SLOT_ENTRIES-2:0], write_select[SLOT_ENTRIES-1]};
+      end
+      if (stage_valid[FLOOR_STAGE]) begin
+        floor_select <= {floor_select[SLOT_ENTRIES-2:0], floor_select[SLOT_ENTRIES-1]};
+      end
+      if (stage_valid[TARGET_STAGE]) begin
+        target_select <= {target_select[SLOT_ENTRIES-2:0], target_select[SLOT_ENTRIES-1]};
+      end
+      if (stage_valid[SAMPLE_STAGE]) begin
+        sample_select <= {sample_select[SLOT_ENTRIES-2:0], sample_select[SLOT_ENTRIES-1]};
       end
       if (stage_valid[STAGE_RESULT]) begin
-        slot_read_select <= {slot_read_select[SLOT_ENTRIES-2:0], slot_read_select[SLOT_ENTRIES-1]};
+        read_select <= {read_select[SLOT_ENTRIES-2:0], read_select[SLOT_ENTRIES-1]};
       end
+    end
+  end
+
+  // reads: CUBIC w_max and cwnd in s8, BBR samples, minimum RTT and gain index in s14, and
+  // the whole entry in s22 and s23
+  cubic_slot_t target_read;
+  bbr_slot_t   sample_read;
+  logic [63:0] target_fields;
+  logic [142:0] sample_fields;
+
+  always_comb begin
+    target_fields = '0;
+    sample_fields = '0;
+    slot_out = '0;
+    for (int index = 0; index < SLOT_ENTRIES; index++) begin
+      target_fields = target_fields | (slot_entry[index].payload[117:54] & {64{target_select[index]}});
+      sample_fields = sample_fields | ({slot_entry[index].payload[182:180], slot_entry[index].payload[139:0]} & {143{sample_select[index]}});
+      slot_out = slot_out | (slot_entry[index] & {$bits(slot_t){read_select[index]}});
     end
   end
 
   always_comb begin
-    slot_out = '0;
-    for (int index = 0; index < SLOT_ENTRIES; index++) begin
-      slot_out = slot_out | (slot_entry[index] & {$bits(slot_t){slot_read_select[index]}});
+    target_read = '0;
+    target_read.cwnd = target_fields[63:32];
+    target_read.w_max = target_fields[31:0];
+    sample_read = '0;
+    sample_read.cycle_index = sample_fields[142:140];
+    sample_read.min_rtt = sample_fields[139:120];
+    sample_read.samples = sample_fields[119:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      assert (!(slot_write && (floor_write || samples_write))) else $error("lane %0d slot buffer gets two writes in one cycle", LANE);
+      assert (!(floor_write && !stage_valid[FLOOR_STAGE])) else $error("lane %0d ssthresh write outside s6", LANE);
+      assert (!(samples_write && !stage_valid[SAMPLE_STAGE])) else $error("lane %0d samples write outside s14", LANE);
     end
   end
 
@@ -309,10 +419,12 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   end
 
   // arithmetic
-  logic [127:0] cubic_state;
+  cubic_slot_t  result_cubic;
+  logic         cubic_result;
+  logic [31:0]  cubic_cwnd;
   logic [21:0]  cubic_root;
-  logic [127:0] bbr_state;
-  logic [127:0] bbr_filter;
+  logic [23:0]  bbr_pacing;
+  logic [31:0]  bbr_cwnd;
   logic         cubic_div_valid;
   logic [63:0]  cubic_div_dividend;
   logic [31:0]  cubic_div_divisor;
@@ -324,6 +436,9 @@ module cce_lane #(parameter logic LANE = 1'b0) (
   logic [31:0]  div_divisor;
   logic [31:0]  div_quotient;
 
+  assign result_cubic = slot_out.payload;
+  assign cubic_result = stage_valid[STAGE_RESULT-1] & ~slot_out.access & ~slot_out.algorithm;
+
   cce_cubic u_cubic (
     .clk(clk),
     .core_rst(core_rst),
@@ -332,9 +447,16 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     .in_ack(event_s3.ack),
     .in_state(state_s3),
     .in_filter(filter_s3[53:0]),
-    .in_consts(consts_s3),
-    .out_state(cubic_state),
-    .out_elapsed(cubic_elapsed),
+    .in_bank(bank_s3),
+    .consts_bank0(consts_bank0),
+    .consts_bank1(consts_bank1),
+    .slot_data(cubic_slot_in),
+    .floor_write(floor_write),
+    .floor_cwnd(floor_cwnd),
+    .target_read(target_read),
+    .result_valid(cubic_result),
+    .result_read(result_cubic),
+    .out_cwnd(cubic_cwnd),
     .out_root(cubic_root),
     .div_valid(cubic_div_valid),
     .div_dividend(cubic_div_dividend),
@@ -353,10 +475,16 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     .in_valid(bbr_valid),
     .in_ack(event_s3.ack),
     .in_state(state_s3),
-    .in_filter(filter_s3),
-    .in_consts(consts_s3),
-    .out_state(bbr_state),
-    .out_filter(bbr_filter),
+    .in_filter(filter_s3[119:0]),
+    .in_bank(bank_s3),
+    .consts_bank0(consts_bank0),
+    .consts_bank1(consts_bank1),
+    .slot_time(bbr_time_in),
+    .sample_read(sample_read),
+    .samples_write(samples_write),
+    .new_samples(new_samples),
+    .out_pacing(bbr_pacing),
+    .out_cwnd(bbr_cwnd),
     .div_valid(bbr_div_valid),
     .div_dividend(bbr_div_dividend),
     .div_divisor(bbr_div_divisor),
@@ -399,12 +527,12 @@ module cce_lane #(parameter logic LANE = 1'b0) (
     .result_command(slot_out.command),
     .result_init_algorithm(slot_out.init_algorithm),
     .result_bank(slot_out.bank),
-    .carried_filter(slot_out.filter),
+    .payload(slot_out.payload),
     .carried_state(access_state),
-    .cubic_state(cubic_state),
+    .cubic_cwnd(cubic_cwnd),
     .cubic_root(cubic_root),
-    .bbr_state(bbr_state),
-    .bbr_filter(bbr_filter),
+    .bbr_pacing(bbr_pacing),
+    .bbr_cwnd(bbr_cwnd),
     .access_write_state(access_write_state),
     .access_write_filter(access_write_filter),
     .init_cwnd_bank0(consts_bank0.init_cwnd),

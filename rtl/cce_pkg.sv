@@ -55,6 +55,32 @@ package cce_pkg;
     logic [7:0][9:0] gain;
   } consts_t;
 
+  // Slot payload: the fields that an event carries from s3 to its commit, in its lane's slot
+  // buffer. The algorithm bit selects the meaning of the payload, and a READ access keeps its
+  // filter word in bits [127:0]. The BBR samples are replaced in s14 and the CUBIC ssthresh
+  // of a congestion event in s6, so those two fields do not overlap.
+  localparam int SLOT_PAYLOAD_BITS = 183;
+
+  typedef struct packed {
+    logic [10:0] unused;
+    logic [19:0] last;
+    logic [31:0] ssthresh;
+    logic        avoidance;
+    logic        congestion;
+    logic [31:0] cwnd;
+    logic [31:0] w_max;
+    logic [21:0] k;
+    logic [31:0] elapsed;
+  } cubic_slot_t;
+
+  typedef struct packed {
+    logic [2:0]   cycle_index;
+    logic [19:0]  cycle_stamp;
+    logic [19:0]  min_rtt_stamp;
+    logic [19:0]  min_rtt;
+    logic [119:0] samples;
+  } bbr_slot_t;
+
   typedef struct packed {
     logic [9:0]  conn;
     logic        algorithm;

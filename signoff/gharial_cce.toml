@@ -10,6 +10,16 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/gharial_cce.gds"
 
+# Targets of release 1.1 (the specification, section Budgets): the placed standard-cell area
+# and the die, both recovered from release 1.0.1 (15,818 and 51,214 um2).
+[[goal]]
+figure = "cell_area_um2"
+max = 13400
+
+[[goal]]
+figure = "die_area_um2"
+max = 47000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gharial_cce_func.sdc"]
