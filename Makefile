@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check
+	reset-x-netlist scan-shift signoff gate-check assertion-check
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -174,13 +174,19 @@ scan-shift: $(BUILD)/$(DESIGN).v
 gate-check:
 	tests/gate_check/run.sh
 
+# Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
+# RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass
+# those runs without an assertion message
+assertion-check:
+	FLOW_HOME=$(FLOW_HOME) tests/assertions/run.sh
+
 # Continuous integration: the sign-off command's lock, design, bench, coverage and
-# mutant checks; the model, reset and clock-gate checks; the flow through global placement, which
+# mutant checks; the model, reset, clock-gate and assertion checks; the flow through global placement, which
 # stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
 # or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
 # design held to the floorplan and scan targets; and the sign-off command's early checks
 # on that layout. Every step runs even when an earlier one fails; the last line counts them.
-CI_STEPS := signoff-ci model-check reset-x gate-check ci-flow check-floorplan signoff-early
+CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check ci-flow check-floorplan signoff-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -377,6 +377,88 @@ No macro ever sees a read and a write on the same edge.
 The update handshake can thus come 28 or 29 core cycles after the ACK handshake, within the
 bound of 30.
 
+Slot buffer and stage plan
+--------------------------
+
+What an event carries from the state register to its commit waits in one place per lane, the
+slot buffer: 10 entries, one per event in flight from the end of s3 to the end of s23, since the
+lane issues at most every second cycle.
+An entry holds the event's connection bits [9:1], its flags, algorithm, access command and bank
+(17 bits), and a payload of 183 bits whose meaning the algorithm bit selects:
+
+.. table:: Slot payload (bits)
+
+   ============  ==============================================================================
+   view          fields
+   ============  ==============================================================================
+   CUBIC         [31:0] new elapsed time, [53:32] k read in, [85:54] new w_max, [117:86]
+                 window (the slow-start sum already added), [118] congestion, [119] avoidance,
+                 [151:120] ssthresh (the floored window of a congestion event), [171:152]
+                 arrival time
+   BBR           [119:0] the three samples (read in, then the new ones), [139:120] new
+                 minimum RTT, [159:140] its stamp, [179:160] cycle stamp, [182:180] cycle index
+   READ access   [127:0] the filter word read
+   ============  ==============================================================================
+
+Every entry is written whole in s3.
+A CUBIC congestion event writes its floored window again into the ssthresh field in s6, and a BBR
+event with a rate sample writes its new samples in s14.
+Both later writes fall on the other parity from the s3 writes, so each write has the bus to
+itself, and their fields do not overlap, so the two can fall in one cycle.
+Each stage that reads or writes an entry has a one-hot pointer that moves with the valid bit of
+its stage, since events pass every stage in issue order: s3 (write), s6 (ssthresh), s8 (the
+CUBIC target reads w_max and the window), s14 (the BBR samples, minimum RTT and cycle index) and
+s23 (the commit; the CUBIC window is formed in s22 from the same entry).
+The commit builds the new words from the entry and from four registers that the arithmetic loads
+late: the CUBIC window (s22) and the root k (s17), and the BBR pacing rate and window (s21).
+
+.. table:: Stage plan of the arithmetic (s3 state register to s23)
+
+   ======  ================================================  ======================================
+   stage   CUBIC                                             BBR
+   ======  ================================================  ======================================
+   s3      step, elapsed time, distance, scale, slot fields  RTT filter, gain cycle, stamp flags,
+                                                             slot fields, divide entry
+   s3-s4   beta multiply (congestion)                        divide (s3 to s12)
+   s4-s5   square and scale multiplies (avoidance)
+   s5      floor, cube root start (congestion)
+   s6      ssthresh write to the slot (congestion)
+   s6-s7   cube multiply
+   s8      target window, from the slot
+   s9      window difference
+   s10-11  difference times bytes
+   s12     divide entry (s12 to s21)
+   s13                                                       rate registered
+   s14                                                       filter update, samples write, gain
+   s15-16                                                    pacing and bdp multiplies
+   s17     root k registered (congestion)                    pacing saturation
+   s17-18                                                    window-gain multiply
+   s19                                                       window floor
+   s22     new window
+   s23     commit select                                     commit select
+   ======  ================================================  ======================================
+
+A register loaded at the end of a stage holds its event in the two stages that follow, because
+the next event of the lane comes two cycles later at the earliest; so each value that only one
+algorithm carries passes one register every two stages, and each such register is read in the
+first or second cycle after it is loaded.
+These are single-cycle paths in the constraints: no path inside ``clk`` has a multicycle or false
+path exception.
+The multiplier and divider operands come from registers that load only for events of their own
+algorithm (and the constants), so that an event of one algorithm does not toggle the other's
+arrays.
+The divider takes a new event in any cycle, since CUBIC enters it at s12 and BBR at s3, an odd
+offset, and it has a register at every stage.
+
+The constants are read from the event's bank in the stage that uses each of them (s3, the CUBIC
+floor in s5, the BBR gains in s14 and s16 and floor in s19), rather than copied at issue: the
+control port writes a bank only while no event under it is in flight (section Control port and
+constants), which an assertion in ``cce_csr`` checks in every bench run.
+Assertions in ``cce_lane`` check that the slot buffer never gets two writes in one cycle and that
+the later writes come only in s6 and s14, and those of the arithmetic check the spacing of the
+events that the registers rely on; ``make assertion-check`` shows each of them firing on a
+deliberately broken copy of the RTL.
+
 Hazards and forwarding
 ======================
 

@@ -1,11 +1,11 @@
 # Layout settings of gharial_cce, by stage (lengths in um, times in ps)
 
-# Floorplan. The outline was sized from the netlist at the starting utilization and
-# is frozen with the RTL of the closure (synthesis of commit 9d8655d: 14,792 um2 of cells with
-# their scan twins and 11,236 um2 of SRAMs at 52.9%); an empty core_size sizes it again.
+# Floorplan. The outline is sized from the netlist at the starting utilization and is frozen
+# with the RTL of the release (release 1.1, synthesis of commit 447b075: 12,042 um2 of cells with
+# their scan twins and 11,236 um2 of SRAMs at 53.0%); an empty core_size sizes it again.
 set utilization 0.53
 set aspect_ratio 1.5
-set core_size {}
+set core_size {256.77 171.18}
 set core_margin 2.16
 set sram_master fakeram_256x128
 # Channel between the face-to-face SRAMs of a bank, and the gap in the middle
@@ -61,7 +61,11 @@ set clock_divider_gate u_clk_div.u_icg.g_cell.u_cell
 set activity_gate ICGx5_ASAP7_75t_L
 set clock_sink_cluster 32
 set clock_sink_diameter 40
-set clock_max_skew 40
+# Skew aim. The builder balances the branches behind the gates against the trunk with buffers
+# above the gates, which toggle at idle. On the release 1.1 netlist an aim of 40 ps gave 126
+# trunk buffers (0.830 mW at idle at SS) and 42 ps of skew; 60 ps gives 56 (0.612 mW) and 66 ps,
+# within the limit of 80.
+set clock_max_skew 60
 # Clock slew at SS: the sign-off limit is 60 ps at TT, where slews are about two thirds of
 # those at SS (layout run 6: 33.7 ps at TT under a 50 ps aim). 60 ps lets the builder drive
 # the trunk, which toggles at idle, with fewer buffers.
