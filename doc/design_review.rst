@@ -247,7 +247,8 @@ run 6 (records in runs/).
        reach inside the design. The project's own test ``gate-check`` probes the clock gates
        of the lanes and the cube root.
      - ``make gate-check``: passes on the RTL, fails on each of the two mutants (scripts
-       README)
+       README); on the release 1.1 RTL the draw leaves one survivor, the cube root's step
+       counter (108), and ``make gate-check`` passes on that RTL
 
 Findings of release 1.0.1
 =========================
@@ -303,3 +304,80 @@ specification states (Clocking).
        every power target are met with the cells.
      - ``runs/hold-cause.rst`` (flow analysis of four runs, ``make hold-cells``); layout run 7:
        hold at FF +6.7 ps at sign-off
+
+Release 1.1 plan
+================
+
+The plan of release 1.1 (specification, sections Slot buffer and stage plan and Budgets) was
+reviewed before its RTL was written. The reason to reopen the frozen RTL is the size of release
+1.0 and 1.0.1: 23,804 flops, of which a lane's ``cce_cubic``, ``cce_bbr``, ``cce_div`` and slot
+buffer held 8,472 of its 9,759 (synthesis table by unit of release 1.0), and three register
+banks that carried an event's fields side by side (the lane's slot buffer, the CUBIC slot file
+and the BBR carried banks). Each finding gives its failing case, the fix in the plan and the
+test or run that covers it, with its result on the release 1.1 RTL (commit 447b075) and layout
+run 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - A1
+     - Two-cycle stages or reuse cannot apply to the lane's divider, whose stages take a new
+       event in any cycle: CUBIC enters it at s12 and BBR at s3. CUBIC A issued at 0 and BBR B
+       at 10 reach the normalize register in cycles 13 and 14; with registers at every second
+       digit stage, B overwrites A one cycle into A's two-cycle window.
+     - high
+     - The divider keeps a register at every stage and is left out of the two-stage registers,
+       which only values that one algorithm carries at a fixed offset use.
+     - bench runs ``workload``, ``random`` (two seeds) and ``arith``: pass on the 1.1 RTL; the
+       assertion that the divider never takes two entries in one cycle fires on a copy with the
+       CUBIC entry moved to s13 (``make assertion-check``, ``divider_cubic_s13``); synthesis:
+       ``cce_div`` 1,332 flops, unchanged
+   * - A2
+     - Reusing a unit on the CUBIC chain moves the divide entry or the commit: sharing the square
+       and scale multipliers moves the entry to s13, where CUBIC at 0 and BBR at 10 enter
+       together; a commit at s25 writes on the edge on which the event issued at 24 reads, and at
+       s26 the latency is 31 cycles and needs a 15th credit.
+     - high
+     - No unit is used twice: issue to commit stays 24 cycles and the CUBIC divide entry s12;
+       the BBR multiplies move one stage later inside the 24 cycles (stage plan).
+     - bench runs ``latency`` (29 cycles and a repeat gap of 22) and ``forward``: pass on the
+       RTL, and on the synthesized and final netlists in the sign-off gate simulation; the SRAM
+       read-write assertion fires on a copy that reads at the issue cycle (``sram_read_at_pop``)
+   * - A3
+     - The power ratios of 1.0 were shown at TT only; at SS 100 C leakage is several times the
+       TT figure per cell, and recovering switching power alone raises the ratios.
+     - high
+     - Measure 1.0 at SS first; close the ratios at SS in 1.0.1 (findings P1 to P3); judge every
+       1.1 candidate by both ratios at both corners, with leakage and the idle clock tree apart.
+     - layout run 9 (``make power``): idle and quarter load 0.112 and 0.383 of full load at SS
+       (1.141, 3.908, 10.211 mW), 0.084 and 0.364 at TT (1.043, 4.528, 12.445 mW); layout run 8,
+       with the tree of 1.0.1, had 0.130 and 0.395 at SS (``runs/layout-8.rst``)
+   * - A4
+     - Shared carried banks between the algorithms remove operand isolation: a CUBIC event that
+       loads a shared register toggles BBR's multiplier arrays behind it, and the added
+       switching can cancel the saving; an AND gate for isolation lands on the multiply-divide
+       chain.
+     - medium
+     - Only fields that feed the commit, the CUBIC target and the BBR filter update share the
+       slot buffer; every multiplier and divider operand comes from a register that loads only
+       for its own algorithm's events, or from the constants.
+     - full load at SS by component, run 7 against run 9: flops 4.97 to 3.90 mW, logic 3.76 to
+       4.16 mW, clock below and at the gates 1.64 to 1.16 mW, in all 11.41 to 10.21 mW (TT
+       13.92 to 12.45 mW). Logic rose with the slot reads, whose outputs change with their
+       pointers for events of either algorithm; a candidate that reads the s8 and s14 fields
+       only for an event of its own kind, judged at synthesis, saved 0.08 mW at SS and 0.13 mW
+       at TT of full load and raised the quarter-load ratio, and was not taken
+   * - A5
+     - The plan's per-lane flop sum was wrong: 2,668 + 2,877 + 1,332 + 1,595 is 8,472, not
+       9,759.
+     - low
+     - Corrected in the plan: 8,472 of the lane's 9,759.
+     - specification, synthesis table by unit of the 1.1 netlist: a lane has 6,183 flops, of
+       which ``cce_cubic`` 1,020, ``cce_bbr`` 694, ``cce_div`` 1,332 and the slot buffer 2,000
+       (5,046 of 6,183)

@@ -3,7 +3,7 @@ Gharial-CCE integration notes
 =================================
 
 Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard block of
-276.10 x 185.49 um on ASAP7 (layout run 7, release 1.0.1).
+261.09 x 175.50 um on ASAP7 (layout run 9, release 1.1).
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
 These notes give what the chip must provide around the block and what the hand-off contains, so
@@ -22,20 +22,20 @@ are spread over the core width.
 Signals route on M1 to M7, and the LEF abstract blocks M1 to M9 over the whole outline, so no chip
 wire may cross the block.
 
-.. table:: Pin groups in layout runs 6 and 7 (pin centres)
+.. table:: Pin groups in layout run 9 (pin centres)
 
    ======  =======================================  ====  =====  ========  =======================
    edge    ports                                    pins  layer  pitch     span (um)
    ======  =======================================  ====  =====  ========  =======================
-   west    ACK link (``ack_*``)                     130   M4     0.384     y 25.1 to 74.7
-   east    update link (``upd_*``)                  98    M4     0.384     y 31.3 to 68.5
-   north   AXI4-Lite and ``axi_phase``              113   M5     0.192     x 127.3 to 148.8
-   south   ``clk``, resets, ``test_mode``,          37    M5     7.35      x 5.8 to 270.3,
-           ``scan_en``, ``scan_in``, ``scan_out``                          ``clk`` at 138.1
+   west    ACK link (``ack_*``)                     130   M4     0.384     y 20.1 to 69.7
+   east    update link (``upd_*``)                  98    M4     0.384     y 26.3 to 63.5
+   north   AXI4-Lite and ``axi_phase``              113   M5     0.192     x 119.8 to 141.3
+   south   ``clk``, resets, ``test_mode``,          37    M5     6.94      x 5.6 to 255.5,
+           ``scan_en``, ``scan_in``, ``scan_out``                          ``clk`` at 130.5
    ======  =======================================  ====  =====  ========  =======================
 
-The south pins are spread evenly over the core width, 7.35 um apart, and each is placed on the
-nearest M5 track, so the steps are 7.344 um, with one of 7.392 um.
+The south pins are spread evenly over the core width, 6.94 um apart, and each is placed on the
+nearest M5 track, so the steps are 6.912 um (15 of them) and 6.960 um (21).
 
 The pin order below is the one that the floorplan script places.
 Each line gives an edge and a port, and the ports of an edge are listed by increasing coordinate
@@ -64,31 +64,33 @@ The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 8
 The table gives the late arrival of the rising edge at every register clock pin, from the ``clk``
 pin, at SS with the SDC's derates (``make clock-report``).
 
-.. table:: Clock insertion in layout run 7, SS with derates, late (ps)
+.. table:: Clock insertion in layout run 9, SS with derates, late (ps)
 
    =====================  ======  =====  =====  =====  =====
    sinks                  count   min    mean   max    limit
    =====================  ======  =====  =====  =====  =====
-   ``clk`` flops          23,699  282.8  300.5  336.7  350
-   ``clk`` SRAM pins      8       276.4  290.9  297.6  350
-   ``ctl_clk`` flops      105     289.1  293.7  296.6  420
+   ``clk`` flops          16,547  247.5  269.4  291.1  350
+   ``clk`` SRAM pins      8       225.1  241.2  250.5  350
+   ``ctl_clk`` flops      105     249.9  264.8  268.8  420
    =====================  ======  =====  =====  =====  =====
 
-In layout run 7 the skew is 60.3 ps on ``clk`` counting the SRAM clock pins, 53.9 ps over the
-flops alone, and 7.5 ps on ``ctl_clk``.
-The insertion is about 35 ps longer than in release 1.0 (layout run 6: 247.2 to 298.8 ps at
-the ``clk`` flops), because every activity clock gate is now a gate with one clock pin, which
-drives its branch more slowly (specification, Clocking).
+In layout run 9 the skew is 66.1 ps on ``clk`` counting the SRAM clock pins, 43.6 ps over the
+flops alone, and 18.9 ps on ``ctl_clk``.
+The insertion is up to 46 ps shorter than in release 1.0.1 (layout run 7: 282.8 to 336.7 ps at
+the ``clk`` flops), on the smaller die with fewer sinks.
+The skew is larger than in layout run 7 (60.3 ps) because the tree is now built with a skew aim
+of 60 ps instead of 40 ps, which leaves fewer buffers above the clock gates (specification,
+Clocking).
 For balancing at other corners, the sign-off run gives the mean arrival at the registers, midway
 between the early and the late edge and without derates.
 
-.. table:: Mean clock arrival at the registers in the sign-off run of layout run 7 (ps)
+.. table:: Mean clock arrival at the registers in the sign-off run of layout run 9 (ps)
 
    ===========  =====  =====  =====
    clock        SS     TT     FF
    ===========  =====  =====  =====
-   ``clk``      278.4  208.7  169.8
-   ``ctl_clk``  275.2  205.9  167.2
+   ``clk``      248.4  186.1  151.6
+   ``ctl_clk``  247.7  184.5  149.1
    ===========  =====  =====  =====
 
 Port budgets
@@ -105,8 +107,8 @@ A neighbour whose port registers see the clock at the block's mean arrival gets 
 written, and any difference moves from one side's budget to the other's.
 For example, a scheduler whose port registers are clocked 30 ps after the block's mean arrival
 has 680 ps from the update pins instead of 650 ps, and gives up 30 ps of hold margin.
-The sign-off run of layout run 7 finds every port register within 33.6 ps of the mean arrival
-at SS (23.4 ps at TT, 20.0 ps at FF).
+The sign-off run of layout run 9 finds every port register within 20.1 ps of the mean arrival
+at SS (15.2 ps at TT, 14.1 ps at FF).
 The minimum delays of 0 ps ask each side to hold its outputs until the clock edge has reached the
 other side's registers.
 
@@ -168,9 +170,9 @@ cycle for its side of each transfer.
 edge after the control edge that toggles it.
 The SDC gives it the update link's output budget of 650 ps against the mean ``clk`` arrival at
 that edge, and 0 ps for hold at the control edge itself.
-In layout run 7, timed with the sign-off run's parasitics, the pin changes at most 517.5 ps after
-the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +348.3 ps of setup
-slack at SS and +71.6 ps of hold slack at FF.
+In layout run 9, timed with the sign-off run's parasitics, the pin changes at most 525.9 ps after
+the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +306.6 ps of setup
+slack at SS and +88.9 ps of hold slack at FF.
 While both resets are asserted together, ``ctl_clk`` runs at the core rate and ``axi_phase`` is
 held at 0, and the AXI ready and valid outputs are low.
 
@@ -233,32 +235,32 @@ inverted.
 The last column of the table says whether it does, counting the ``QN`` outputs and any inverter
 that the repair placed on a link.
 
-.. table:: Scan chains of layout runs 6 and 7 (pin x in um on the south edge)
+.. table:: Scan chains of layout run 9 (pin x in um on the south edge)
 
    =====  ===============  ================  ======  =========
    chain  ``scan_in`` x    ``scan_out`` x    flops   inverting
    =====  ===============  ================  ======  =========
-   0      5.820            13.164            1,487   yes
-   1      20.508           27.852            1,487   yes
-   2      35.196           42.540            1,487   yes
-   3      49.884           57.228            1,488   no
-   4      64.620           71.964            1,487   yes
-   5      79.308           86.652            1,487   yes
-   6      93.996           101.340           1,487   yes
-   7      108.684          116.028           1,488   no
-   8      160.092          167.436           1,487   yes
-   9      174.780          182.124           1,487   yes
-   10     189.468          196.812           1,487   yes
-   11     204.156          211.500           1,488   no
-   12     218.844          226.188           1,487   yes
-   13     233.532          240.876           1,487   yes
-   14     248.220          255.564           1,487   yes
-   15     262.908          270.252           1,488   no
+   0      5.628            12.588            1,040   no
+   1      19.500           26.460            1,040   no
+   2      33.372           40.332            1,040   no
+   3      47.292           54.204            1,041   yes
+   4      61.164           68.076            1,040   no
+   5      75.036           81.948            1,040   no
+   6      88.908           95.868            1,040   no
+   7      102.780          109.740           1,041   yes
+   8      151.356          158.316           1,040   no
+   9      165.228          172.188           1,040   no
+   10     179.100          186.060           1,040   no
+   11     193.020          199.932           1,041   yes
+   12     206.892          213.804           1,040   no
+   13     220.764          227.724           1,040   no
+   14     234.636          241.596           1,040   no
+   15     248.508          255.468           1,041   yes
    =====  ===============  ================  ======  =========
 
-The chains hold 23,796 flops in all.
-The shift simulation of the netlist of layout run 7 (``make scan-shift``) shifts through every
-chain for 1,744 cycles at 10 ns and finds no mismatch.
+The chains hold 16,644 flops in all.
+The shift simulation of the netlist of layout run 9 (``make scan-shift``) shifts through every
+chain for 1,297 cycles at 10 ns and finds no mismatch.
 
 Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 The resets must be held inactive (1) while shifting, because in test mode each reset pin reaches
@@ -282,7 +284,7 @@ written form ``gharial_cce_shift.sdc`` is a hand-off view.
 
 In test mode the clock gate of the divider passes ``clk``, so the control flops shift on ``clk``
 with the others and the mode has a single clock.
-The sign-off run of layout run 7 gives +7.35 ns of setup slack in shift mode at SS and +6.7 ps of
+The sign-off run of layout run 9 gives +7.29 ns of setup slack in shift mode at SS and +3.8 ps of
 hold slack at FF.
 
 Supply and IR drop
@@ -290,10 +292,10 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are pins on M9, stripes 1.6 um wide and 20 um apart for each net, so a
 stripe of one net or the other comes every 10 um.
-In layout runs 6 and 7 there are 13 ``VDD`` stripes and 14 ``VSS`` stripes.
-The first ``VSS`` stripe starts at x = 11.36 um and the last at x = 271.36 um, the first ``VDD``
-stripe at x = 21.36 um and the last at x = 261.36 um, and all run the full core height
-(y 2.15 to 183.34 um).
+In layout run 9 there are 12 ``VDD`` stripes and 13 ``VSS`` stripes.
+The first ``VSS`` stripe starts at x = 11.36 um and the last at x = 251.36 um, the first ``VDD``
+stripe at x = 21.36 um and the last at x = 241.36 um, and all run the full core height
+(y 2.15 to 173.35 um).
 The chip's grid must land on every stripe.
 
 The static IR drop is limited to 3% of the 0.7 V supply on each rail, from the bumps to the cells,
@@ -301,16 +303,16 @@ with 3 mW assumed for each SRAM.
 The drops of the chip's grid and the block's grid add, so the block's share is measured from its
 M9 pins with ideal supplies there, and the chip may use only what the block leaves.
 
-.. table:: Static IR drop of the block in the sign-off run of layout run 7 (workload power)
+.. table:: Static IR drop of the block in the sign-off run of layout run 9 (workload power)
 
    =====  ==================  ============================  ===================================
    rail   block drop          worst place                   left for the levels above
    =====  ==================  ============================  ===================================
-   VDD    0.66% (4.65 mV)     west state SRAM of lane 0     2.34% (16.4 mV)
-                              (x 10.5, y 141.3 um)
-   VSS    0.63% (4.43 mV)     a clock leaf buffer at the    2.37% (16.6 mV)
-                              west edge of the logic strip
-                              (x 3.0, y 67.5 um)
+   VDD    0.67% (4.66 mV)     west state SRAM of lane 0     2.33% (16.3 mV)
+                              (x 10.5, y 131.4 um)
+   VSS    0.66% (4.62 mV)     a clock leaf buffer in the    2.34% (16.4 mV)
+                              logic strip of lane 0
+                              (x 75.4, y 62.6 um)
    =====  ==================  ============================  ===================================
 
 The drop rests on the abstract SRAM model (3 mW for each SRAM), so it is an estimate.
@@ -325,19 +327,19 @@ They are abstract models: a LEF abstract, a Liberty view at the typical corner o
 The GDS holds each as an empty cell of that name, which the chip replaces with the real macro's
 layout, and the chip's DRC and LVS must be run after that replacement.
 
-.. table:: SRAM instances in layout runs 6 and 7 (origin of the placed cell, um)
+.. table:: SRAM instances in layout run 9 (origin of the placed cell, um)
 
    =================================  =======  ======  ===========
    instance                           x        y       orientation
    =================================  =======  ======  ===========
-   ``u_lane0.u_state_ram0.u_macro``   2.160    99.240  S
-   ``u_lane0.u_filter_ram0.u_macro``  46.885   99.240  FS
-   ``u_lane0.u_state_ram1.u_macro``   63.605   99.240  S
-   ``u_lane0.u_filter_ram1.u_macro``  108.331  99.240  FS
-   ``u_lane1.u_filter_ram1.u_macro``  151.051  99.240  S
-   ``u_lane1.u_state_ram1.u_macro``   195.777  99.240  FS
-   ``u_lane1.u_filter_ram0.u_macro``  212.497  99.240  S
-   ``u_lane1.u_state_ram0.u_macro``   257.222  99.240  FS
+   ``u_lane0.u_state_ram0.u_macro``   2.160    89.256  S
+   ``u_lane0.u_filter_ram0.u_macro``  43.132   89.256  FS
+   ``u_lane0.u_state_ram1.u_macro``   59.852   89.256  S
+   ``u_lane0.u_filter_ram1.u_macro``  100.825  89.256  FS
+   ``u_lane1.u_filter_ram1.u_macro``  143.545  89.256  S
+   ``u_lane1.u_state_ram1.u_macro``   184.518  89.256  FS
+   ``u_lane1.u_filter_ram0.u_macro``  201.238  89.256  S
+   ``u_lane1.u_state_ram0.u_macro``   242.210  89.256  FS
    =================================  =======  ======  ===========
 
 Power
@@ -372,29 +374,33 @@ specification, Registers).
 The window starts after 300 cycles of traffic (100 cycles for idle), so that the pipeline, the
 queues and the output FIFOs are in their steady state.
 
-.. table:: Standard-cell power in layout run 7 (release 1.0.1), mW
+.. table:: Standard-cell power in layout run 9 (release 1.1), mW
 
    ===========  ======  ==========  =============  =====  ==========  =============  =====
    workload     SS      clock tree  share of full  TT     clock tree  share of full  limit
                         at SS       at SS                 at TT       at TT
    ===========  ======  ==========  =============  =====  ==========  =============  =====
-   full load    11.41   2.13        100%           13.92  2.60        100%
-   quarter      4.29    1.22        37.6%          4.96   1.46        35.6%          40%
-   idle         1.20    0.73        10.5%          1.07   0.84        7.7%           15%
+   full load    10.21   1.59        100%           12.45  1.96        100%
+   quarter      3.91    1.01        38.3%          4.53   1.23        36.4%          40%
+   idle         1.14    0.68        11.2%          1.04   0.80        8.4%           15%
    ===========  ======  ==========  =============  =====  ==========  =============  =====
 
 The clock tree counts the buffers and inverters on the clock network, from the root buffer to
 the clock pins, with their leakage; at idle only the trunk above the clock gates toggles
-(0.637 mW at SS in 63 buffers).
-Leakage is 0.38 mW of the full-load figure at SS and 0.04 mW at TT.
+(0.612 mW at SS in 56 buffers).
+Leakage is 0.34 mW of the full-load figure at SS and 0.04 mW at TT.
 Release 1.0 (layout run 6) met both ratios at TT (0.102 and 0.373) but not at SS, where idle was
 0.158 and quarter load 0.412 of full load (1.94, 5.07 and 12.30 mW): its SLVT cells and the trunk
-above the gates took most of the idle power. Release 1.0.1 moves cells with slack to slower
-threshold flavours and holds the clock gates at one clock pin in LVT (specification, Threshold
-flavours and Clocking).
-The clock gates add 0.10 mW at idle at SS in layout run 7.
-At least 90% of the flops must sit behind a clock gate, and 99.45% do (23,672 of 23,804).
-The sign-off run of layout run 7 gives 56.8 mW for the whole block on the full-load workload at
+above the gates took most of the idle power.
+Since release 1.0.1 the flow moves cells with slack to slower threshold flavours and holds the
+clock gates at one clock pin in LVT (specification, Threshold flavours and Clocking).
+Against release 1.0.1 (layout run 7: 1.20, 4.29 and 11.41 mW at SS, ratios 0.105 and 0.376),
+the smaller datapath of release 1.1 takes 1.20 mW less at full load but only 0.06 mW less at
+idle, where the trunk above the gates is about the same (56 buffers against 63), so the idle
+ratio is a little higher.
+The clock gates add 0.10 mW at idle at SS in layout run 9.
+At least 90% of the flops must sit behind a clock gate, and 99.21% do (16,520 of 16,652).
+The sign-off run of layout run 9 gives 55.3 mW for the whole block on the full-load workload at
 TT, 43.1 mW of it in the SRAMs, whose power comes from the abstract model and is an estimate.
 
 Hand-off

@@ -55,7 +55,7 @@ issue.
    cce_egress        per-lane output FIFOs, round-robin merge, update port register
    cce_axi           AXI4-Lite slave on ``ctl_clk``
    cce_csr           core-domain registers: constants, gain table, swap, state access, status
-   cce_lane          one lane: issue, in-flight tags, SRAMs, arithmetic and commit
+   cce_lane          one lane: issue, in-flight tags, SRAMs, slot buffer, arithmetic and commit
    cce_clk_div       control-clock divider (one clock gate beside the clock root)
    cce_rst_sync      reset synchronizers, the core reset's two further stages and the port
                      resets
@@ -623,19 +623,19 @@ The block is a 3:2 rectangle, wide east-west, with the eight SRAMs in one row al
 edge and the logic in a strip below them.
 Events flow from the ACK pins on the west edge to the update pins on the east edge, and the
 control port enters from the north over the middle of the row.
-The figures in this section are from layout run 6, whose record is in runs/, except where a
-table or sentence names layout run 4; layout run 7 keeps run 6's floorplan and placement, and
-changes the clock tree and later stages.
+The figures in this section are from layout run 9 (release 1.1), whose record is in runs/,
+except where a table or sentence names another layout run.
 
 The outline is sized from the synthesized netlist at 53% utilization.
-Synthesis gives 13,061 um2 of standard cells, and counting the chained flops at the size of their
-scan twins raises this to 14,796 um2.
-With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 49,118 um2, and a 3:2
-rectangle of that area is 181.0 um high.
-Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 671 rows of 5,033 sites,
-271.782 x 181.17 um, at 52.9%.
-A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 276.102 x 185.49 um
-(51,214 um2, within the limit of 52,000 um2).
+The synthesis of release 1.1 gives 10,829 um2 of standard cells, and counting the chained flops
+at the size of their scan twins raises this to 12,042 um2.
+With 11,236 um2 of SRAM (eight macros of 16.72 x 84 um) the core needs 43,921 um2, and a 3:2
+rectangle of that area is 171.1 um high.
+Rounded up to whole rows (0.270 um) and sites (0.054 um), the core is 634 rows of 4,755 sites,
+256.77 x 171.18 um, at 53.0%.
+A margin of 2.16 um (eight rows) on each side takes the pins, so the die is 261.09 x 175.50 um
+(45,821 um2, within the release 1.1 goal of 47,000 um2; releases 1.0 and 1.0.1 had 276.102 x
+185.49 um, 51,214 um2).
 The floorplan script computes these figures on every run until the outline is frozen, and after
 that ``core_size`` in the layout settings holds them.
 
@@ -656,9 +656,10 @@ Lane 0 fills the west half of the row from the west edge (state 0, channel, filt
 channel, filter 1), and lane 1 mirrors it in the east half.
 A gap of 26 um in the middle of the row carries the 113 AXI pins, which take 21.7 um at their
 pitch of 0.192 um.
-The four channels share the rest of the width, (271.782 - 8 x 16.72 - 26) / 4 = 28.01 um each.
+The four channels share the rest of the width, (256.77 - 8 x 16.72 - 26) / 4 = 24.25 um each
+(release 1.1; 28.01 um in the larger outline of release 1.0).
 The row is held 0.1 um below the core edge, and with its halo of 1.62 um it leaves a logic strip
-92.5 um high.
+85.5 um high.
 Global placement keeps out of the channels (a soft blockage).
 In layout run 4 the channels hold 1,437 cells, nearly three quarters of them repair buffers.
 The middle gap holds 7,290 cells, of which 5,071 are the cube root, the control registers and
@@ -688,16 +689,16 @@ reset synchronizers and the clock root.
 The regions are removed before timing-driven placement, because the repair and the clock tree
 add buffers that belong to no region, and the placer would keep them out of every region.
 
-.. table:: Regions of the first global placement in layout run 6 (um from the south-west corner)
+.. table:: Regions of the first global placement in layout run 9 (um from the south-west corner)
 
    ==========================  ==============  ==============  ======
    region                      x               y               cells
    ==========================  ==============  ==============  ======
-   cce_ingress                 2.2 to 10.7     2.2 to 97.7     1,411
-   lane 0 with its cce_credit  10.6 to 129.1   2.2 to 97.7     32,772
-   lane 1 with its cce_credit  137.2 to 255.7  2.2 to 97.7     32,686
-   cce_egress                  255.7 to 273.9  2.2 to 97.7     3,308
-   cce_csr, cce_axi, cce_cbrt  125.1 to 151.1  97.6 to 183.3   6,308
+   cce_ingress                 2.2 to 12.2     2.2 to 87.7     1,408
+   lane 0 with its cce_credit  12.2 to 120.8   2.2 to 87.7     27,218
+   lane 1 with its cce_credit  128.8 to 237.4  2.2 to 87.7     27,180
+   cce_egress                  237.3 to 258.9  2.2 to 87.7     3,316
+   cce_csr, cce_axi, cce_cbrt  117.5 to 143.5  87.6 to 173.3   6,429
    ==========================  ==============  ==============  ======
 
 Timing-driven placement then moves cells freely.
@@ -776,17 +777,21 @@ The SDC defines ``ctl_clk`` on the gate's output as a generated clock of ``clk``
 In test mode the gate's test enable, tied to ``test_mode``, makes it pass ``clk``, so the
 control flops shift on the scan clock with the rest.
 
-``clk`` enters at the centre of the south edge (x 135.8 um).
+``clk`` enters at the centre of the south edge (x 130.5 um in release 1.1).
 Before the first global placement the flow fixes a BUFx16f root buffer (``clock_root_buffer``,
 driving the net ``clock_root``) in the channel between the lane regions, halfway up the logic
-strip at 129.5, 48.3 um, and the divider gate beside it at 130.8, 48.3 um.
+strip (123.6, 44.8 um in layout run 9), and the divider gate beside it (124.8, 44.8 um).
 The tree is built from ``clock_root`` with BUFx8, BUFx12f and BUFx16f cells on M4 to M7, with
-leaf buffers that drive at most 32 sinks within 40 um, and aims at 40 ps of skew and 60 ps of
+leaf buffers that drive at most 32 sinks within 40 um, and aims at 60 ps of skew and 60 ps of
 slew at SS.
 The sign-off limit on clock slew is 60 ps at TT, where slews are about two thirds of those at SS
 (layout run 6: 33.7 ps at TT under an aim of 50 ps at SS); the aim of 60 ps lets the builder
 drive the trunk with fewer buffers.
-There is one level of clock gating, so no flop is behind two gates, and each of the 275 gates of
+The builder balances the branches behind the gates against each other with buffers above the
+gates, which toggle at idle: on the release 1.1 netlist an aim of 40 ps of skew gave 126 such
+buffers (0.830 mW at idle at SS, layout run 8) and 42 ps of skew, and the aim of 60 ps gives 56
+(0.612 mW) and 66 ps, within the limit of 80 ps.
+There is one level of clock gating, so no flop is behind two gates, and each of the 267 gates of
 the flops sits at the root of the subtree that it drives, with the buffers after it.
 
 Everything above the gates toggles at idle as at full load: the root and trunk buffers and the
@@ -797,8 +802,9 @@ Left free, the tree builder balances the tree by sizing the gates, and in layout
 the kit's gates with two clock pins (ICGx4DC to ICGx8DC, 5.75 fF at the clock pin) for 119 of the
 275 gates and SLVT for 122; ICGx5 is the strongest gate with one clock pin (2.13 fF, as ICGx1),
 and SLVT leaks about six times as much as LVT at SS.
-In layout run 7 the trunk has 63 buffers (82 in run 6), and at idle at SS the trunk buffers take
-0.637 mW and the gates 0.087 mW, against 0.861 and 0.140 mW in run 6 (``make power``).
+In layout run 9 the trunk has 56 buffers (63 in run 7, 82 in run 6), and at idle at SS the trunk
+buffers take 0.612 mW and the gates 0.084 mW, against 0.637 and 0.087 mW in run 7 and 0.861 and
+0.140 mW in run 6 (``make power``).
 
 Clock pins that run at idle, each for a reason:
 
@@ -812,15 +818,16 @@ Clock pins that run at idle, each for a reason:
   credit in the cycle after a pop at the egress);
 - the eight SRAM clock pins, which are behind the gates of their lanes.
 
-In layout run 7 these flops take 0.064 mW of the 1.200 mW at idle at SS.
+In layout run 9 these flops take 0.065 mW of the 1.141 mW at idle at SS.
 Layout run 4 predates the core reset's two further stages and the credit return registers, and
 had 23 flops behind no gate on ``clk``.
 An idle block clocks none of its datapath registers, since no clock gate of a lane or of the cube
 root opens once the events in flight have left, and the cube root's step gate opens only while a
 root is computed, at its start and in the eleven steps after it; the project's own test
 ``make gate-check`` checks both in every run of the bench.
-The tree builder feeds the divider gate through trunk buffers, which take 134.2 ps in layout
-run 7 (88.2 ps in run 6, 204.1 ps in run 1, where the gate stood 70 um from the root).
+The tree builder feeds the divider gate through trunk buffers, which take 111.1 ps in layout
+run 9 (134.2 ps in run 7, 88.2 ps in run 6, 204.1 ps in run 1, where the gate stood 70 um from
+the root).
 
 The SRAM clock pins are taken off the tree while it is built.
 Each then joins the tree two levels above the leaf buffer of its nearest flop, through a BUFx8 at
@@ -829,29 +836,29 @@ This is meant to bring its edge before the edge of the flops around it, which gi
 on the SRAM inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
 The read paths need no such margin, because the read data comes 218 ps after the SRAM's edge, so
 they meet hold at FF by about 160 ps.
-In layout run 7 the SRAM pins see the clock at 276.4 to 297.6 ps, against 282.8 to 336.7 ps at
+In layout run 9 the SRAM pins see the clock at 225.1 to 250.5 ps, against 247.5 to 291.1 ps at
 the registers.
 
-.. table:: Clock arrival by tree level in layout run 7, SS with derates, late, rising edge (ps)
+.. table:: Clock arrival by tree level in layout run 9, SS with derates, late, rising edge (ps)
 
    ===========================  ===================  ===================  ========
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   pin to root buffer output    32.1                 32.1
-   trunk                        105.9, 158.9, 251.2  134.2
-   gate                         28.7, 38.2, 50.2     40.9
-   leaf buffers                 0.1, 71.4, 131.7     81.9, 86.5, 89.4
-   insertion, registers         282.8, 300.5, 336.7  289.1, 293.7, 296.6  350, 420
-   insertion, SRAM clock pins   276.4, 290.9, 297.6
-   skew                         60.3                 7.5                  80
+   pin to root buffer output    33.6                 33.6
+   trunk                        100.3, 144.6, 196.1  111.1
+   gate                         26.6, 38.7, 55.7     35.0
+   leaf buffers                 0.1, 52.5, 96.5      70.2, 85.0, 89.1
+   insertion, registers         247.5, 269.4, 291.1  249.9, 264.8, 268.8  350, 420
+   insertion, SRAM clock pins   225.1, 241.2, 250.5
+   skew                         66.1                 18.9                 80
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
-The ``clk`` skew includes the SRAM pins, and the flops alone lie within 53.9 ps.
-Against layout run 6 (247.2 to 298.8 ps at the registers) the insertion is about 35 ps longer,
-because the gates with one clock pin drive their subtrees more slowly; 13 ps remain to the
-target of 350 ps.
+The ``clk`` skew includes the SRAM pins, and the flops alone lie within 43.6 ps.
+Against layout run 7 (282.8 to 336.7 ps at the registers) the insertion is up to 46 ps shorter,
+on the smaller die with fewer sinks (16,555 against 23,707), and 59 ps remain to the target of
+350 ps.
 The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
 
 Threshold flavours
@@ -859,8 +866,8 @@ Threshold flavours
 
 The kit's cells come in three flavours of one footprint, RVT, LVT and SLVT, which differ only in
 their implant layers.
-At SS an SLVT cell of this block leaks on average about 64 nW, an LVT cell 24 nW and an RVT
-cell 2 nW (layout run 7, ``make power``).
+At SS an SLVT cell of this block leaks on average about 67 nW, an LVT cell 21 nW and an RVT
+cell 2 nW (layout run 9, ``make power``).
 A cell keeps a low threshold only where its timing needs it:
 
 - synthesis maps to all three flavours, and the timing repair of placement, tree and global
@@ -877,22 +884,23 @@ Each stage's log gives the cells swapped by flavour, the leakage at SS before an
 setup and hold slack left, and ``reports/leakage_STAGE.txt`` lists every swap with the slack
 before and after.
 
-.. table:: The threshold plan in layout run 7 (leakage at SS as the flow estimates it)
+.. table:: The threshold plan in layout run 9 (leakage at SS as the flow estimates it)
 
    ===============  ==========  =========================  ==================  ===============
    stage            candidates  swapped                    leakage (uW)        setup left (ps)
    ===============  ==========  =========================  ==================  ===============
-   tree (6_cts)     17,036      10,561 (SLVT to RVT        659.3 to 416.3      27.0
-                                2,690, LVT to RVT 7,102,
-                                SLVT to LVT 769)
-   global route     11,315      5,817                      458.3 to 347.3      28.1
-   ECO, extracted   5,826       1,103                      347.3 to 332.3      18.7
+   tree (6_cts)     17,901      12,178 (SLVT to RVT        640.9 to 353.9      24.6
+                                3,760, LVT to RVT 7,637,
+                                SLVT to LVT 781)
+   global route     13,110      7,766                      501.9 to 311.2      25.6
+   ECO, extracted   5,911       1,237                      311.2 to 291.0      19.6
    ===============  ==========  =========================  ==================  ===============
 
 The timing repair between the stages takes some cells back to faster flavours, which the next
 stage sees as candidates again.
-In the routed layout 82,875 cells are RVT, 4,944 LVT and 1,540 SLVT (1.72%, against at most
-25%), and the standard cells leak 0.381 mW at SS against 0.878 mW in layout run 6.
+In the routed layout of run 9, 68,979 cells are RVT, 4,338 LVT and 1,743 SLVT (2.32%, against at
+most 25%), and the standard cells leak 0.344 mW at SS (0.381 mW in layout run 7, 0.878 mW in
+run 6).
 
 Scan
 ====
@@ -902,7 +910,8 @@ held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
 The reset synchronizers with the core reset's further stages and the divider's phase register
-(8 flops) stay out of the chains; in layout runs 6 and 7, 23,796 flops are chained.
+(8 flops) stay out of the chains; in layout run 9, 16,644 flops are chained (23,796 in runs 6
+and 7).
 In test mode each reset pin reaches the registers through an OR gate, instead of through its
 synchronizer, so that the tester controls the reset directly.
 The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,
@@ -916,8 +925,8 @@ A chain runs north through the west half of its strip and back south through the
 both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
 Within a half strip the flops of one gate follow each other, so that few links cross between
 gated branches of the tree, where skew would need hold cells.
-In layout runs 6 and 7 the chains hold 1,487 or 1,488 flops.
-A shift simulation of the routed netlist of layout run 7 (``make scan-shift``) moves a single one
+In layout run 9 the chains hold 1,040 or 1,041 flops.
+A shift simulation of the routed netlist of layout run 9 (``make scan-shift``) moves a single one
 through every chain at 10 ns.
 ``scan_en`` is buffered as a tree by the electrical repair after placement.
 The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
@@ -927,90 +936,105 @@ times and repairs the shift paths.
 Budgets
 =======
 
-.. table:: Budgets and results (layout run 7 and its sign-off run, and the testbench for cycles and rate)
+.. table:: Budgets and results (layout run 9 and its sign-off run, and the testbench for cycles and rate)
 
-   ======================  ============================  ==================================
-   item                    target                        result
-   ======================  ============================  ==================================
-   placed standard cells   at most 100,000               89,359 (synthesis 78,207)
-   die area                at most 52,000 um2            51,214 um2 (276.10 x 185.49 um)
-   standard-cell area      outline at 53%                13,061 um2 synthesized, 15,818 um2
-                                                         placed (54.9% of the core with
-                                                         the SRAMs)
-   setup slack at SS       at least 0 with 40 ps         +24.4 ps (sign-off), +18.7 ps (flow)
-                           uncertainty (75 on ctl_clk)
-   hold slack              at least 0 with 10 ps         +6.7 ps at FF (sign-off)
-   SLVT cells              at most 25%                   1.72%
-   gated flops             at least 90%                  99.45%
-   clock insertion         350 ps (clk), 420 ps          336.7 ps, 296.6 ps
-                           (ctl_clk)
-   clock skew              at most 80 ps                 60.3 ps with the SRAM clock pins,
-                                                         53.9 ps at the flops; 7.5 ps
-   event rate              800 per us                    800.0 per us (workload run)
-   latency                 at most 30 cycles             29 (latency run)
-   same-connection gap     at most 26 cycles             22 (latency run)
-   idle power              at most 15% of full load      SS: 10.5% (1.200 of 11.409 mW);
-                                                         TT: 7.7% (1.069 of 13.922 mW)
-   quarter-load power      at most 40% of full load      SS: 37.6% (4.290 mW);
-                                                         TT: 35.6% (4.960 mW)
-   static IR drop          at most 3% per rail           0.66% (4.6 mV, sign-off)
-   ======================  ============================  ==================================
+   =========================  ============================  ==================================
+   item                       target                        result
+   =========================  ============================  ==================================
+   placed standard cells      at most 100,000; estimate     75,060 (synthesis 67,357)
+                              50,000
+   standard-cell area,        at most 13,400 um2            12,772 um2 (release 1.0.1:
+   placed (release 1.1)                                     15,818 um2)
+   die area                   at most 47,000 um2 (release   45,821 um2 (261.09 x 175.50 um;
+                              1.1; 52,000 before)           1.0.1: 51,214 um2)
+   standard-cell area,        outline at 53%                10,829 um2 synthesized, 12,042 um2
+   synthesized                                              with the scan twins (53.0% of the
+                                                            core with the SRAMs)
+   setup slack at SS          at least 0 with 40 ps         +24.9 ps (sign-off), +19.6 ps (flow)
+                              uncertainty (75 on ctl_clk)
+   hold slack                 at least 0 with 10 ps         +3.8 ps at FF (sign-off)
+   SLVT cells                 at most 25%                   2.32%
+   gated flops                at least 90%                  99.21%
+   clock insertion            350 ps (clk), 420 ps          291.1 ps, 268.8 ps
+                              (ctl_clk)
+   clock skew                 at most 80 ps                 66.1 ps with the SRAM clock pins,
+                                                            43.6 ps at the flops; 18.9 ps
+   event rate                 800 per us                    800.0 per us (workload run)
+   latency                    at most 30 cycles             29 (latency run)
+   same-connection gap        at most 26 cycles             22 (latency run)
+   full-load power, TT        at most 12.9 mW (release      12.445 mW (release 1.0.1:
+   (release 1.1)              1.1)                          13.922 mW)
+   idle power                 at most 15% of full load      SS: 11.2% (1.141 of 10.211 mW);
+                                                            TT: 8.4% (1.043 of 12.445 mW)
+   quarter-load power         at most 40% of full load      SS: 38.3% (3.908 mW);
+                                                            TT: 36.4% (4.528 mW)
+   static IR drop             at most 3% per rail           0.67% (4.7 mV, sign-off)
+   =========================  ============================  ==================================
 
 The flow's slacks are from its own extraction in functional mode; the sign-off figures are from
-``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit 2ce6eec.
+``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit 7bd2335, which also judges the
+cell-area and die goals of release 1.1.
 The power figures are for the standard cells at SS 0.63 V 100 C, the corner of the targets, and
 at TT, from the bench's activity on the routed netlist with its parasitics (``make measure``).
 Release 1.0 (layout run 6) met both power ratios at TT (0.102 and 0.373) but missed them at SS
-(0.158 and 0.412); the threshold plan and the clock gates of layout run 7 closed them (see the
-release notes).
+(0.158 and 0.412); the threshold plan and the clock gates of layout run 7 closed them, and
+release 1.1 holds them with fewer cells (see the release notes).
 The clock figures are arrivals at SS from the project's clock report.
-After routing the block holds 1,202 clock buffers from the tree builder and 1,983 hold buffers
-(1,356 in layout run 6; the repair inserted 2,043 and 1,354; 3,991 in layout run 4; see the
-record of layout run 7).
+After routing the block holds 802 clock buffers from the tree builder (1,202 in layout run 7) and
+770 hold buffers (1,983 in layout run 7, 1,356 in run 6; see the record of layout run 9).
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
-.. table:: Synthesis by unit for layout runs 6 and 7 (area in um2, standard cells only)
+.. table:: Synthesis by unit for layout run 9, release 1.1 (area in um2, standard cells only)
 
    ==================================  ======  ======  =======
    unit                                cells   flops   area
    ==================================  ======  ======  =======
-   cce_ingress                         1,411   1,084   347.4
-   lane 0 (cce_lane), in all           32,751  9,759   5,463.9
-   lane 0 cce_cubic                    11,887  2,668   1,952.0
-   lane 0 cce_bbr                      8,515   2,877   1,363.9
-   lane 0 cce_div                      6,138   1,332   935.3
-   lane 0 slot buffer (11 entries)     1,606   1,595   468.6
-   lane 0 cce_commit                   1,849   313     287.3
-   lane 0 cce_issue and cce_inflight   641     248     116.2
-   lane 0 s3 registers and the rest    2,115   726     340.6
-   lane 1 (cce_lane), in all           32,666  9,759   5,460.6
-   cce_cbrt                            3,288   283     439.7
-   cce_csr                             2,728   730     415.9
-   cce_axi                             292     104     47.1
-   cce_egress                          3,308   2,067   767.3
-   cce_credit (two)                    41      10      6.5
+   cce_ingress                         1,408   1,084   346.7
+   lane 0 (cce_lane), in all           27,199  6,183   4,340.7
+   lane 0 cce_cubic                    8,766   1,020   1,280.1
+   lane 0 cce_bbr                      3,892   694     589.7
+   lane 0 cce_div                      6,220   1,332   943.3
+   lane 0 slot buffer (10 entries)     2,030   2,000   592.0
+   lane 0 cce_commit                   1,631   313     255.3
+   lane 0 cce_issue and cce_inflight   643     248     116.4
+   lane 0 s3 registers and the rest    4,017   576     563.9
+   lane 1 (cce_lane), in all           27,159  6,183   4,336.6
+   cce_cbrt                            3,331   283     445.5
+   cce_csr                             2,806   730     417.2
+   cce_axi                             292     104     47.2
+   cce_egress                          3,316   2,067   767.7
+   cce_credit (two)                    40      10      6.6
    cce_clk_div and cce_rst_sync        16      8       3.0
-   top-level logic                     1,706   0       109.4
-   total                               78,207  23,804  13,060.8
+   top-level logic                     1,790   0       117.7
+   total                               67,357  16,652  10,828.9
    ==================================  ======  ======  =======
 
-The planned size of the block is this synthesis: about 78,000 cells and 23,800 flops, which the
-tree, the scan flops' larger cells, the hold buffers and the repair take to about 89,000 placed
+The planned size of the block is this synthesis: about 67,000 cells and 16,700 flops, which the
+tree, the scan flops' larger cells, the hold buffers and the repair take to about 75,000 placed
 cells.
-Against layout run 4 (72,607 cells, 12,287 um2) the CUBIC datapath for the usual constants adds
-about 340 um2 a lane (the 21-bit distance, its square and the 30 x 32 cube product) and the cube
-root 72 um2 (22-bit root, 11 steps); the reset and credit changes add about 10 um2.
+Against releases 1.0 and 1.0.1 (78,207 cells, 23,804 flops, 13,060.8 um2) a lane has 6,183
+flops instead of 9,759: its slot buffer of 11 entries of 145 bits, the CUBIC slot file of 10
+entries of 150 bits and the BBR carried banks (9 banks of the times and samples, 8 of the
+window floor and up to 7 of the gains) are one slot buffer of 10 entries of 200 bits, whose
+payload serves either algorithm, and the constants are read from the event's bank where they are
+used (section Slot buffer and stage plan).
+``cce_cubic`` has 1,020 flops (2,668), ``cce_bbr`` 694 (2,877), and the slot buffer 2,000 (1,595
+in the old slot buffer alone); ``cce_div`` keeps its 1,332, because its stages take a new event
+in any cycle.
+The s3 registers and the rest (576 flops) hold the state, filter and event registers of s3, the
+valid chain, the slot pointers and the read state of an access, and most of their cells are the
+slot buffer's read multiplexers.
+The synthesis table by unit of releases 1.0 and 1.0.1 is in this document as released with
+1.0.1 (commit 7b18a13).
 
 ``NUM_LANES`` is 2.
 A lane issues at most one event every two cycles, that is 400 million events per second at
 800 MHz, so 800 million events per second need both lanes.
-With two lanes the count is well above the first estimate of 50,000 placed cells, because each
-lane's arithmetic carries its operands through about twenty stages (s3 to s23).
-The BBR datapath passes its carried values through nine register banks, the CUBIC datapath keeps
-them in a ten-entry slot file, and the divider holds a carry-save remainder, the divisor and the
-partial quotients in each of its eight digit stages.
-A lane therefore has 9,759 flops against the 7,000 first estimated.
-Both algorithms also have a datapath of their own in each lane, since the algorithm is only known
-once the state word has been read.
-The placed count of 89,359 cells (layout run 7) stays within the ceiling of 100,000.
+With two lanes the count is above the first estimate of 50,000 placed cells: each lane's
+arithmetic has operands that it carries through about twenty stages (s3 to s23), and both
+algorithms have a datapath of their own in each lane, since the algorithm is only known once
+the state word has been read.
+The divider holds a carry-save remainder, the divisor and the partial quotients in each of its
+eight digit stages, and the multipliers register their partial products.
+The placed count of 75,060 cells (layout run 9) stays within the ceiling of 100,000.

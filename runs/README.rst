@@ -3,11 +3,14 @@ Runs
 ====
 
 Every layout run that decided something, with the figures of the flow's own analysis (SS for
-setup, FF for hold), or of the sign-off run where one was made (runs 4, 6 and 7).
+setup, FF for hold), or of the sign-off run where one was made (runs 4, 6, 7 and 9).
 Run 5 repeats run 4's placement (RTL of 77d7572) with the new hold repair; run 6 is the closure
 RTL from synthesis, the layout of release 1.0; run 7 keeps run 6's placement and changes the
 clock gates, the clock slew aim and the threshold flavours for power at SS, and is the layout of
-release 1.0.1, which the repository hands off.
+release 1.0.1.
+Runs 8 and 9 are the release 1.1 RTL (commit 447b075) in the outline sized again from it; run 8
+has the tree settings of run 7, and run 9, with a skew aim of 60 ps, is the layout of release
+1.1, which the repository hands off.
 A record of each run beside this file gives the failing paths or report lines, the diagnosis
 and the fix that followed.
 
@@ -24,10 +27,13 @@ and the fix that followed.
    5       37e0fc7     routed            +25.4      0        +2.8      not read  not run       15,035
    6       a9420f4     GDS, sign-off     +35.3      0        +3.9      13 edges  0             15,796
    7       2ce6eec     GDS, sign-off     +24.4      0        +6.7      13 edges  0             15,818
+   8       447b075     routed            +19.7      0        +4.6      not read  not run       12,835
+   9       7bd2335     GDS, sign-off     +24.9      0        +3.8      17 edges  0             12,772
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
-design area less the eight SRAMs.
+design area less the eight SRAMs; run 8's is that of ``make cell-mix``, which counts the same
+cells.
 Run 3's sign-off stopped at the netlist reader (see its record), so it has no DRC figure.
 
 ``runs/signoff-release.txt`` holds the release run of commit 54c1b46: a fresh clone rebuilt
@@ -39,6 +45,9 @@ fresh clone rebuilt layout run 7 from synthesis byte for byte (netlist and SPEF)
 ``signoff run --release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
 ``runs/signoff-release-1.0.1-02adadf.txt`` holds the same run repeated on a second machine on a
 fresh clone of 02adadf, with the same netlist, SPEF, verdicts and figures.
+
+``runs/signoff-run9.txt`` and ``runs/measure-run9.txt`` hold the sign-off run and the own
+measurements of layout run 9 (release 1.1).
 
 ``runs/hold-cause.rst`` traces the 627 hold cells that layout run 7 added to its changes, with
 three runs that each leave one change out (flow analysis only, not signed off).

@@ -5,16 +5,16 @@ gharial_cce,bench_quarter_events_per_us,200
 gharial_cce,bench_repeat_gap_max_cycles,22
 gharial_cce,bench_window_end_ns,6226.88
 gharial_cce,bench_window_start_ns,3726.88
-gharial_cce,cell_area_um2,15818.1
-gharial_cce,core_area_um2,49238.7
-gharial_cce,die_area_um2,51214.2
+gharial_cce,cell_area_um2,12771.7
+gharial_cce,core_area_um2,43953.9
+gharial_cce,die_area_um2,45821.3
 gharial_cce,excepted_endpoints,8
 gharial_cce,exceptions,5
-gharial_cce,hold_slack_ns,0.006687
+gharial_cce,hold_slack_ns,0.003819
 gharial_cce,max_delays_ns,1.25
 gharial_cce,period_ns,1.25
-gharial_cce,power_mw,56.806
-gharial_cce,setup_slack_ns,0.024374
-gharial_cce,synth_cells,78199
-gharial_cce,timed_endpoints,122185
-gharial_cce,wire_length_um,804050
+gharial_cce,power_mw,55.3364
+gharial_cce,setup_slack_ns,0.024893
+gharial_cce,synth_cells,67349
+gharial_cce,timed_endpoints,86449
+gharial_cce,wire_length_um,719140

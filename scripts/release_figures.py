@@ -69,6 +69,11 @@ class Sources:
         return values[name]
 
 
+# Target of release 1.1 (specification, section Budgets): full-load standard-cell power at TT on
+# the released workload, in mW
+FULL_LOAD_TT_MW = 12.9
+
+
 def rows(sources, limits):
     """(target, limit, result, status) for each target of the specification."""
     ps = lambda name: f"{1000 * sources.figure(name):+.1f} ps"
@@ -120,10 +125,16 @@ def rows(sources, limits):
     table.append(("static IR drop", f"at most {limits['limits']['ir_drop_pct']}% per rail",
                   f"{sources.figure('ir_drop_pct'):.2f}% ({sources.figure('ir_drop_mv'):.2f} mV)",
                   sources.status("ir")))
-    die_goal = [goal for goal in limits.get("goal", []) if goal["figure"] == "die_area_um2"]
-    if die_goal:
-        table.append(("die area", f"at most {die_goal[0]['max']:,} um2", f"{sources.figure('die_area_um2'):,.0f} um2",
-                      sources.status("goals")))
+    # Area goals of the locked limits and of the project's configuration (release 1.1); the
+    # tightest bound of each figure stands in the table
+    for figure, label in (("cell_area_um2", "placed standard-cell area"), ("die_area_um2", "die area")):
+        bounds = [goal["max"] for goal in limits.get("goal", []) if goal["figure"] == figure and "max" in goal]
+        if bounds:
+            table.append((label, f"at most {min(bounds):,} um2", f"{sources.figure(figure):,.0f} um2",
+                          "met" if sources.figure(figure) <= min(bounds) and sources.status("goals") == "met" else "missed"))
+    full_tt = float(sources.value("power", "full_TT_mw"))
+    table.append(("full-load standard-cell power, TT", f"at most {FULL_LOAD_TT_MW} mW", f"{full_tt:.2f} mW",
+                  "met" if full_tt <= FULL_LOAD_TT_MW and power_status == "met" else "missed"))
     ceiling = limits["cells"]
     placed = sources.figure("placed_cells")
     table.append(("cells", f"at most {ceiling:,} placed", f"{placed:,.0f} placed, "
@@ -169,6 +180,7 @@ def main():
     parser.add_argument("--report", default="build/signoff/gharial_cce/report.json")
     parser.add_argument("--measure", default="build/measure")
     parser.add_argument("--limits", default="signoff/gharial_cce.limits.toml")
+    parser.add_argument("--config", default="signoff/gharial_cce.toml")
     parser.add_argument("--output", help="reStructuredText table for the release notes")
     arguments = parser.parse_args()
 
@@ -176,6 +188,8 @@ def main():
         sources = Sources(arguments.report, arguments.measure)
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
+        with open(arguments.config, "rb") as handle:
+            limits.setdefault("goal", []).extend(tomllib.load(handle).get("goal", []))
         table = rows(sources, limits)
         verdict = sources.report["verdict"]
     except (Missing, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
