@@ -22,8 +22,7 @@ Release 1.1
    ========================  ===========================================================
    item                      release 1.1
    ========================  ===========================================================
-   commit                    the commit that adds this section (release 1.1); the commit
-                             that records its release run names it
+   commit                    ae0fcef (release 1.1)
    RTL                       commit 447b075 (frozen again, with the outline)
    layout                    layout run 9, built from commit a5513e6; hand-off views
                              committed at 7bd2335
@@ -39,6 +38,14 @@ Release 1.1
                              of all 16 chains, and the hold cells by cause
                              (``runs/measure-run9.txt``); on the RTL the clock-gate check
                              and the assertion check
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             ae0fcef with an empty build folder: the layout rebuilt from
+                             synthesis gives the netlist and SPEF of layout run 9 byte for
+                             byte, ``signoff run --release`` ends in SIGNOFF PASS (30
+                             passed, the record among them: 21 of 21 within 2%), and the
+                             own checks pass again (``runs/signoff-release-1.1.txt``)
+   continuous integration    ``.ci/run`` on a fresh clone of ae0fcef with an empty HOME:
+                             8 passed, 0 failed, 16.2 minutes
    ========================  ===========================================================
 
 What changed from 1.0.1, and why

@@ -46,6 +46,10 @@ fresh clone rebuilt layout run 7 from synthesis byte for byte (netlist and SPEF)
 ``runs/signoff-release-1.0.1-02adadf.txt`` holds the same run repeated on a second machine on a
 fresh clone of 02adadf, with the same netlist, SPEF, verdicts and figures.
 
+``runs/signoff-release-1.1.txt`` holds the release run of commit ae0fcef (release 1.1): a fresh
+clone rebuilt layout run 9 from synthesis byte for byte (netlist and SPEF), and ``signoff run
+--release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
+
 ``runs/signoff-run9.txt`` and ``runs/measure-run9.txt`` hold the sign-off run and the own
 measurements of layout run 9 (release 1.1).
 

@@ -57,8 +57,12 @@ antenna, levels, faults and record not applicable); every target in the table is
 nothing is pending. On the same layout the project's own checks pass: pin order against the LEF,
 LEF read-back, cell mix, clock levels, worst paths, power ratios at SS and TT, hold cells by
 cause, the four-state reset simulation of the netlist and the scan shift of all 16 chains.
-The release run on a fresh clone of the release commit and `.ci/run` are recorded in the release
-notes once they have run. Release 1.0.1 is commit 7b18a13 and release 1.0 is commit 54c1b46;
+Release 1.1 is commit ae0fcef. On a fresh clone of it with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the layout from synthesis (the same netlist and SPEF byte for
+byte), `signoff run --release` ended in SIGNOFF PASS (30 passed, the record among them: 21 of 21
+figures within 2%), and every own check passed again (`runs/signoff-release-1.1.txt`); `.ci/run`
+passed on a fresh clone of ae0fcef with an empty HOME: 8 passed, 0 failed, 16.2 minutes. Later
+commits add only these records. Release 1.0.1 is commit 7b18a13 and release 1.0 is commit 54c1b46;
 each stays buildable from its commit (`doc/release.rst`).
 
 **Release 1.1 against 1.0.1.** The RTL was reopened to recover area and power (design review,
