@@ -8,7 +8,7 @@ SDC_FUNC := constraints/gharial_cce_func.sdc
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
-	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
+	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
 	reset-x-netlist scan-shift signoff gate-check assertion-check
 .DELETE_ON_ERROR:
@@ -82,10 +82,25 @@ $(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIG
 		$(BUILD)/10_eco.odb $(call content,flow/final.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/final.tcl,final)
 
-# Liberty of the block, one corner a session
-views: $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
-$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
+# Liberty of the block in each mode, one corner a session. The shift views read additions
+# to the shift constraints, so that the flops behind clock gates are timed with scan_en held.
+FUNC_VIEWS := $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+SHIFT_VIEWS := $(BUILD)/$(DESIGN)_shift_slow.lib $(BUILD)/$(DESIGN)_shift_fast.lib
+views: $(FUNC_VIEWS) $(SHIFT_VIEWS)
+$(FUNC_VIEWS): $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$*)
+$(SHIFT_VIEWS): $(BUILD)/$(DESIGN)_shift_%.lib: $(BUILD)/final.def \
+		$(call content,flow/views.tcl $(SDC_SHIFT) constraints/$(DESIGN)_shift_view.sdc $(FLOW_COMMON))
+	$(call run_pnr,flow/views.tcl,views_shift_$*,FLOW_CORNERS=$* FLOW_MODE=shift SDC_FILE=$(SDC_SHIFT))
+
+# The shift views' arcs on the 32 scan ports beside the shift-mode slacks of the last
+# sign-off run of this layout (SCAN_SLACKS: its output folder), as a table for the release
+# notes; fails on a scan port without an arc
+SCAN_SLACKS ?= build/signoff/$(DESIGN)
+scan-arcs: $(SHIFT_VIEWS)
+	@mkdir -p build/release
+	python3 scripts/scan_arcs.py --slow $(BUILD)/$(DESIGN)_shift_slow.lib --fast $(BUILD)/$(DESIGN)_shift_fast.lib \
+	    --signoff $(SCAN_SLACKS) --output build/release/scan_arcs.rst
 
 # Constraints of each mode as timed on the layout
 sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
@@ -118,14 +133,15 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail -20 $(BUILD)/logs/image.log; exit 1)
 
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib \
-	$(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.txt
+	$(DESIGN)_fast.lib $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib $(DESIGN)_func.sdc \
+	$(DESIGN)_shift.sdc $(DESIGN)_pins.txt
 handoff: $(addprefix $(BUILD)/,$(HANDOFF_VIEWS)) image
 
 # The small views that chip integration reads first, committed in views/; the sign-off
 # configuration lists each under [[rebuilt]], so every run proves them equal to the ones
 # it has just built. Run on the layout that is released, and commit the folder.
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc \
-	$(DESIGN)_shift.sdc $(DESIGN)_pins.txt
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_shift_slow.lib \
+	$(DESIGN)_shift_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.txt
 handoff-commit: $(addprefix $(BUILD)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	cp $^ views/

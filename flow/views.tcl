@@ -1,21 +1,45 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Liberty view of the block at one corner, in a session of its own. The driving
-# cell of the slow library would enter every arc, so its lines are left out.
+# Liberty view of the block in one mode at one corner, in a session of its own. The
+# driving cell of the slow library would enter every arc, so its lines are left out.
+# The functional views keep the names they had before the shift views were added.
 set corner [lindex $corners 0]
+set mode func
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) ne ""} {
+    set mode $::env(FLOW_MODE)
+}
+set name $corner
+if {$mode ne "func"} {
+    set name ${mode}_$corner
+}
 read_db $results/final.odb
 set_wire_values
+
+# The shift view takes its additions right after the line that holds the test-mode ports
+# (constraints/gharial_cce_shift_view.sdc says why).
+set additions [file normalize [file join $flow_dir .. constraints ${design}_${mode}_view.sdc]]
+set held_ports {set_case_analysis 1 [get_ports {test_mode scan_en}]}
+set inserted 0
 set sdc_in [open $::env(SDC_FILE) r]
-set sdc_out [open $results/views_$corner.sdc w]
+set sdc_out [open $results/views_$name.sdc w]
 while {[gets $sdc_in line] >= 0} {
-    if {![string match set_driving_cell* $line]} {
-        puts $sdc_out $line
+    if {[string match set_driving_cell* $line]} {
+        continue
+    }
+    puts $sdc_out $line
+    if {$mode eq "shift" && [string trim $line] eq $held_ports} {
+        puts $sdc_out "source $additions"
+        incr inserted
     }
 }
 close $sdc_in
 close $sdc_out
+if {$mode eq "shift" && $inserted != 1} {
+    error "views: '$held_ports' found $inserted times in $::env(SDC_FILE), expected once"
+}
+
 set ::clock_tree_built 1
-read_sdc $results/views_$corner.sdc
+read_sdc $results/views_$name.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/$design.spef
-write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$name $results/${design}_$name.lib

@@ -16,6 +16,8 @@ VIEWS = (
     ("parasitics", f"{DESIGN}.spef"),
     ("timing model, slow", f"{DESIGN}_slow.lib"),
     ("timing model, fast", f"{DESIGN}_fast.lib"),
+    ("timing model, shift, slow", f"{DESIGN}_shift_slow.lib"),
+    ("timing model, shift, fast", f"{DESIGN}_shift_fast.lib"),
     ("constraints, func", f"{DESIGN}_func.sdc"),
     ("constraints, shift", f"{DESIGN}_shift.sdc"),
     ("pin list", f"{DESIGN}_pins.txt"),

@@ -119,6 +119,14 @@ committed = "views/gharial_cce_fast.lib"
 built = "$layout/gharial_cce_fast.lib"
 
 [[rebuilt]]
+committed = "views/gharial_cce_shift_slow.lib"
+built = "$layout/gharial_cce_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_shift_fast.lib"
+built = "$layout/gharial_cce_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/gharial_cce_func.sdc"
 built = "$layout/gharial_cce_func.sdc"
 
