@@ -30,12 +30,11 @@ def numbers(text):
 
 
 def read_liberty(path):
-    """Templates, and for each pin its timing groups: related pin, type, whether the group
-    holds early times, and the tables by name with their axes."""
+    """For each pin its timing groups: related pin, type, and the tables by name with their
+    axes."""
     text = Path(path).read_text()
     if not re.search(r"^\s*cell\s*\(", text, re.M):
         raise LibertyError(f"{path}: no cell")
-    early_marked = "Early times stand in the groups with an sdf_cond" in text
 
     templates = {}
     for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
@@ -57,14 +56,12 @@ def read_liberty(path):
             pins[pin] = []
             group = None
         elif pin and re.match(r"\s*timing\s*\(\s*\)", line):
-            group = {"related": None, "type": "combinational", "early": False, "tables": {}}
+            group = {"related": None, "type": "combinational", "tables": {}}
             pins[pin].append(group)
         elif group is not None and (match := re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?', line)):
             group["related"] = match.group(1)
         elif group is not None and (match := re.match(r"\s*timing_type\s*:\s*(\w+)", line)):
             group["type"] = match.group(1)
-        elif group is not None and re.match(r"\s*sdf_cond\s*:", line):
-            group["early"] = early_marked
         elif group is not None and (match := re.match(r"\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(\s*(\w+)\s*\)", line)):
             if match.group(2) != "scalar" and match.group(2) not in templates:
                 raise LibertyError(f"{path}: pin {pin}: unknown template {match.group(2)}")
@@ -115,11 +112,10 @@ def look_up(table, point):
 
 
 def arc(pins, port, kind, early, point):
-    """The worst value over both data edges of the arcs of one kind on a port against clk,
-    or None when the view has no such arc."""
+    """The least (early) or greatest (late) value of the arcs of one kind on a port against
+    clk, over both data edges and every group, or None when the view has no such arc. A view
+    may give early and late delays in groups of their own, so they are told apart by value."""
     groups = [group for group in pins.get(port, []) if group["related"] == "clk" and group["type"] == kind]
-    if kind == "rising_edge" and len(groups) > 1:
-        groups = [group for group in groups if group["early"] == early]
     values = [look_up(table, point) for group in groups for table in group["tables"].values()]
     if not values:
         return None
