@@ -266,7 +266,7 @@ Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
 The resets must be held inactive (1) while shifting, because in test mode each reset pin reaches
 the registers through an OR gate instead of its synchronizer.
 Only the shift mode is constrained for test, by ``constraints/gharial_cce_shift.sdc``, and its
-written form ``gharial_cce_shift.sdc`` is a hand-off view.
+written form ``gharial_cce_shift.sdc`` and its timing models at SS and FF are hand-off views.
 
 .. table:: Shift-mode constraints
 
@@ -414,24 +414,86 @@ run proves the committed copy equal to the one it has just built.
 
 .. table:: Hand-off views
 
-   ====================================  ==========================  ===========  ==============
-   view                                  file                        make target  in ``views/``
-   ====================================  ==========================  ===========  ==============
-   layout (SRAMs as empty cells)         ``gharial_cce.gds``         ``gds``
-   LEF abstract                          ``gharial_cce.lef``         ``final``    yes
-   netlist without physical cells        ``gharial_cce.v``           ``final``
-   parasitics                            ``gharial_cce.spef``        ``final``
-   timing model, SS 0.63 V 100 C         ``gharial_cce_slow.lib``    ``views``    yes
-   timing model, FF 0.77 V 0 C           ``gharial_cce_fast.lib``    ``views``    yes
-   constraints, functional mode          ``gharial_cce_func.sdc``    ``sdc``      yes
-   constraints, shift mode               ``gharial_cce_shift.sdc``   ``sdc``      yes
-   pin list with layers and positions    ``gharial_cce_pins.txt``    ``pins``     yes
-   layout picture                        ``gharial_cce.png``         ``image``
-   ====================================  ==========================  ===========  ==============
+   ====================================  ==============================  ===========  ==============
+   view                                  file                            make target  in ``views/``
+   ====================================  ==============================  ===========  ==============
+   layout (SRAMs as empty cells)         ``gharial_cce.gds``             ``gds``
+   LEF abstract                          ``gharial_cce.lef``             ``final``    yes
+   netlist without physical cells        ``gharial_cce.v``               ``final``
+   parasitics                            ``gharial_cce.spef``            ``final``
+   timing model, SS 0.63 V 100 C         ``gharial_cce_slow.lib``        ``views``    yes
+   timing model, FF 0.77 V 0 C           ``gharial_cce_fast.lib``        ``views``    yes
+   timing model, shift mode, SS          ``gharial_cce_shift_slow.lib``  ``views``    yes
+   timing model, shift mode, FF          ``gharial_cce_shift_fast.lib``  ``views``    yes
+   constraints, functional mode          ``gharial_cce_func.sdc``        ``sdc``      yes
+   constraints, shift mode               ``gharial_cce_shift.sdc``       ``sdc``      yes
+   pin list with layers and positions    ``gharial_cce_pins.txt``        ``pins``     yes
+   layout picture                        ``gharial_cce.png``             ``image``
+   ====================================  ==============================  ===========  ==============
 
 Each timing model is written in a session of its own, with one corner loaded, and from the
-functional constraints without the driving cell of the inputs, so that the driver is not counted
+constraints of its mode without the driving cell of the inputs, so that the driver is not counted
 twice at the chip level.
+The chip times the block's ports with its own drivers on them.
+The sign-off run times the block with a BUFx2 driving each input and ``clk``, and 5 fF on each
+output.
+
+The functional models (``gharial_cce_slow.lib`` and ``gharial_cce_fast.lib``) come from
+``constraints/gharial_cce_func.sdc``.
+The shift models (``gharial_cce_shift_slow.lib`` and ``gharial_cce_shift_fast.lib``) come from
+``constraints/gharial_cce_shift.sdc`` and are used with the chip's shift-mode constraints only.
+They describe the block with ``test_mode``, ``scan_en``, ``rst_n`` and ``ctl_rst_n`` held at 1,
+so these four pins have no arcs, and the chip must hold them at 1 in its shift mode too.
+Every other port has arcs against ``clk``, among them setup and hold on each ``scan_in`` pin
+and clock to output on each ``scan_out`` pin.
+
+The shift constraints hold ``scan_en`` and ``test_mode`` at 1 on the ports, which makes the test
+enable (``SE``) of every clock gate a constant 1.
+OpenSTA then disables the gate's unconditional ``CLK`` to ``GCLK`` arc, because the condition of
+the gate's other arc holds, and that arc passes only the falling edge.
+In an OpenROAD session of the shift mode on the layout of release 1.1, 35 of the 16,660
+registers saw a rising edge of ``clk``, and a timing model written there would lack the arcs of
+every chain that starts or ends on a gated flop.
+The shift model's session therefore reads ``constraints/gharial_cce_shift_view.sdc`` right after
+the line of the shift constraints that holds the two ports.
+It moves the two constants from the ports to the 16,655 pins that their buffer trees reach, each
+with the value that it sees there, and leaves the ``SE`` pins of the 268 clock gates unknown.
+A gate whose enable is unknown passes both edges through its unconditional arc, as an open gate
+does, and all 16,660 registers are timed.
+It also turns off the setup and hold checks of those ``SE`` pins, so ``scan_en`` and
+``test_mode`` get no arcs, as in the shift mode itself.
+The scan flops, the reset bypass and the other logic on ``test_mode`` keep the values of the
+shift mode.
+The layout tool of the flow already passes the rising edge through a gate held open, so there
+the addition changes only the minimum high pulse on ``clk`` (132.6 ps instead of 130.5 ps at SS,
+166.49 ps instead of 166.47 ps at FF), because the gate's falling arc for a closed gate is then
+timed as well.
+A chip-level shift session in OpenSTA that reads the block's netlist instead of its model meets
+the same behaviour of the clock gates and needs the same treatment.
+
+``make scan-arcs`` puts the scan-port arcs of both shift models beside the shift-mode slacks of
+those ports in a sign-off run with the slack check, and fails if a scan port has no arc.
+To compare them it works out the slack that each arc gives with the shift budgets (10 ns, 2,000 ps
+outside the block, uncertainty 40 ps for setup and 10 ps for hold), counted from the clock
+latency of the reference register that the sign-off run reports (midway between early and late).
+On the layout of release 1.1 the slacks from the models are within 19 ps of the sign-off slacks
+at SS and 11 ps at FF for setup, and for hold at the ``scan_out`` pins, and they read 28 to 34 ps
+better at SS (16 to 19 ps at FF) for hold at the ``scan_in`` pins.
+The sign-off run counts the budgets from the reference register's late arrival for input setup
+and output hold, and from its early arrival for input hold and output setup.
+It also adds the BUFx2 on ``clk`` and on each input, and at an output it removes the pessimism of
+the clock path that the port's flop shares with the reference register, which a model cannot do.
+We checked one port in a session of the flow's timer with the shift constraints and the layout's
+parasitics at SS.
+There the reference register's clock arrives at 225.2 ps (early) and 270.8 ps (late), 248.0 ps
+midway, the ``clk`` driver adds 8.4 ps to the late arrival of the capturing flop, and the output
+path of ``scan_out[3]`` gets 18.8 ps back for the shared clock path.
+For ``scan_in[3]`` the model gives +112.4 ps of hold slack.
+Less the 22.8 ps to the early arrival and the 8.4 ps of the driver, that leaves +81.2 ps, against
++79.7 ps in that session and +80.5 ps in the sign-off run.
+The differences thus come from where the budgets are counted from and from the drivers, which
+the chip replaces with its own clock arrivals and drivers when it times the model.
+
 The written SDC of each mode holds the budgets with the reference register of this layout, and
 comes from ``constraints/gharial_cce_func.sdc`` and ``constraints/gharial_cce_shift.sdc``.
 ``make check-lef`` reads the LEF abstract back alone, places it in a test die and compares its

@@ -56,6 +56,10 @@ measurements of layout run 9 (release 1.1).
 ``runs/hold-cause.rst`` traces the 627 hold cells that layout run 7 added to its changes, with
 three runs that each leave one change out (flow analysis only, not signed off).
 
+``runs/shift-views.rst`` records the first shift-mode timing models, on the 1.1 layout rebuilt for
+release 1.2: why the flops behind the clock gates needed additions to the model's constraints, and
+the models' scan-port arcs against the sign-off run's shift-mode slacks.
+
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.
 

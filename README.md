@@ -92,12 +92,13 @@ their abstract model: an estimate. The integration notes give the details.
 in `flow/settings.tcl`. A change to the RTL needs a reason from a report, a review or a failing
 test.
 
-**Hand-off.** `make handoff` builds the GDS, LEF abstract, netlist, SPEF, a Liberty view at
-SS and at FF, the SDC of each mode and a pin list from the routed layout, and `make
-handoff-commit` copies the small views into `views/`, which every sign-off run compares with
-the views it has just built. `doc/integration.rst` tells chip integration how to clock, reset,
-power and time the block, and `doc/release.rst` holds the release notes, whose tables are
-written from the build by `make release-views` and `make release-figures`.
+**Hand-off.** `make handoff` builds the GDS, LEF abstract, netlist, SPEF, Liberty views of
+the functional and the shift mode at SS and at FF, the SDC of each mode and a pin list from the
+routed layout, and `make handoff-commit` copies the small views into `views/`, which every
+sign-off run compares with the views it has just built. `doc/integration.rst` tells chip
+integration how to clock, reset, power and time the block, and `doc/release.rst` holds the
+release notes, whose tables are written from the build by `make release-views`, `make
+release-figures` and `make scan-arcs`.
 
 ## Build and test
 
