@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check assertion-check
+	reset-x-netlist scan-shift signoff gate-check assertion-check spare-checks
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -57,7 +57,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(call content,flow/pdn.tcl $(FLOW_
 $(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb $(call content,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/scan_swap.tcl,3_scan_swap)
 
-$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(call content,flow/global_place.tcl $(FLOW_COMMON))
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(call content,flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/global_place.tcl,4_global_place)
 
 $(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(call content,flow/place.tcl $(FLOW_COMMON))
@@ -173,6 +173,12 @@ scan-shift: $(BUILD)/$(DESIGN).v
 # root's step gate closed once a root has had its eleven steps
 gate-check:
 	tests/gate_check/run.sh
+
+# The flop checks that leave the spare flops out (floorplan check, placed design, cell mix),
+# each passing the layout and failing on a copy with one spare flop renamed out of the pattern
+spare-checks: $(BUILD)/4_global_place.def $(BUILD)/4_global_place.odb $(BUILD)/$(DESIGN).v $(BUILD)/final.def
+	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) PNR="$(LAYPNR)" \
+	    MEASURE_THREADS=$(MEASURE_THREADS) tests/spare_checks/run.sh
 
 # Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
 # RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass

@@ -30,11 +30,28 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::unchecked_$query ::$query
 }
 
-# Endpoints
+# Endpoints. The spare flops' clock pins are tied low (flow/spares.tcl), so they are listed
+# as unclocked; their lines are passed over, with the heading of a list that holds nothing else.
 estimate_parasitics -placement
 with_output_to_variable text { check_setup -verbose }
-if {[string trim $text] ne ""} {
-    lappend failures "timing setup:\n$text"
+set kept {}
+set section {}
+set spare_lines 0
+foreach line [concat [split $text \n] Warning:] {
+    if {[string match Warning:* $line]} {
+        if {[llength $section] > 1 || ([llength $section] == 1 && $spare_lines == 0)} {
+            lappend kept {*}$section
+        }
+        set section [list $line]
+        set spare_lines 0
+    } elseif {[regexp {^\s*spare_\d\d_\d\d_dff/CLK\s*$} $line]} {
+        incr spare_lines
+    } elseif {[string trim $line] ne ""} {
+        lappend section $line
+    }
+}
+if {[llength $kept] > 0} {
+    lappend failures "timing setup:\n[join $kept \n]"
 }
 
 # SRAMs

@@ -9,12 +9,14 @@ set block [ord::get_db_block]
 # layout run 6, and SLVT for 122. Every activity gate is therefore set to ICGx5 in LVT, the
 # strongest single-clock gate (2.13 fF, like ICGx1), and held there (dont_touch), so that the
 # builder drives each gate's registers through buffers below it. SLVT leaks about six times as
-# much as LVT at SS, and RVT would lengthen the insertion delay.
+# much as LVT at SS, and RVT would lengthen the insertion delay. The spare clock gates keep
+# their own cell.
 set gates 0
 set gates_changed 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master] || [$inst getName] eq $clock_divider_gate} continue
+    if {[string match $spare_pattern [$inst getName]]} continue
     incr gates
     if {$master ne $activity_gate} {
         replace_cell [sta::db_to_sta_inst $inst] $activity_gate

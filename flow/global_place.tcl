@@ -215,4 +215,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "Scan chain $chain: [llength $order] flops"
 }
 
+source [file join $flow_dir spares.tcl]
+
 save_stage 4_global_place

@@ -52,6 +52,12 @@ set setup_margin 0
 set leakage_margin {cts 40 global_route 30 eco 20}
 # Channel between the lane regions of the first placement
 set region_channel 8.0
+# Spare groups on a grid of 16 columns and 10 rows over the core, used where a point falls
+# in the logic strip or the AXI gap: 80 groups in the strip and 10 in the gap, 1.39 um2 each,
+# about 1% of the standard-cell area (the specification, section Spare cells)
+set spare_columns 16
+set spare_rows 10
+set spare_pattern spare_*
 
 # Clock tree
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
