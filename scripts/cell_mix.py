@@ -4,6 +4,7 @@
 import argparse
 import collections
 import fnmatch
+import re
 import sys
 
 import design_files
@@ -14,6 +15,11 @@ FLAVOURS = {"_L": "lvt", "_R": "rvt", "_SL": "slvt"}
 
 # Cells without logic: the fill step chooses them, and they are left out of the final netlist
 PHYSICAL = ("TAPCELL*", "FILLER*", "DECAP*")
+
+# Spare flops have their clock pins tied low, so that they draw no clock power until a
+# metal-only change connects one; they are not reached from the clock and are left out of
+# that check. The name is matched in full, so that no other flop is let through.
+SPARE_FLOP = re.compile(r"spare_\d\d_\d\d_dff")
 
 
 def flavour(cell_name):
@@ -91,17 +97,26 @@ def main():
     gated = network.flops
     gates = network.gates
     other = network.other
-    unreached = [name for name in flops if name not in gated]
+    spares = [name for name in flops if SPARE_FLOP.fullmatch(name)]
+    working = [name for name in flops if not SPARE_FLOP.fullmatch(name)]
+    unreached = [name for name in working if name not in gated]
+    spares_reached = [name for name in spares if name in gated]
     gated_count = sum(1 for name in flops if gated.get(name))
     print(f"flops {len(flops)}")
+    print(f"flops_spare {len(spares)}")
     print(f"flops_gated {gated_count}")
     print(f"flops_unreached {len(unreached)}")
     print(f"clock_gates {len(gates)}")
     print(f"clock_other_sinks {len(other)}")
+    # The share counts the spare flops as not gated; the figure without them is the design's own
     gated_share = 100.0 * gated_count / len(flops) if flops else 0.0
+    gated_share_working = 100.0 * gated_count / len(working) if working else 0.0
     print(f"gated_flop_share_pct {gated_share:.2f}")
+    print(f"gated_flop_share_without_spares_pct {gated_share_working:.2f}")
     if not flops:
         failures.append("no flops")
+    if spares_reached:
+        failures.append(f"{len(spares_reached)} spare flops reached from {arguments.clock}, such as {spares_reached[0]}")
     if unreached:
         failures.append(f"{len(unreached)} flops not reached from {arguments.clock}, such as {unreached[0]}")
     if gated_share < GATED_MIN_PCT:

@@ -15,6 +15,10 @@ set utilization_tolerance 0.01
 set top_signal_layer 7
 set target_chains 16
 set chain_excluded {u_rst_sync.* u_clk_div.*}
+# Spare flops are plain flops with their clock and data tied low, made after the chains are
+# stitched, and stay out of the chains: a metal-only change can take one as it stands. The
+# name is matched in full, so that no other flop is let through.
+set spare_flop {^spare_\d\d_\d\d_dff$}
 set clk_centre_tolerance 0.05
 set legal_orientations {R0 MY R180 MX}
 set edge_of_group {ack west upd east axi north}
@@ -396,16 +400,22 @@ proc chain_targets {net port} {
 }
 
 proc check_chains {} {
-    global target_chains chain_excluded
+    global target_chains chain_excluded spare_flop
     set block [ord::get_db_block]
     set flops 0
     set excluded_flops 0
+    set spare_flops 0
     set scan_flops [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master]} continue
         incr flops
-        if {[in_patterns [$inst getName] $chain_excluded]} {
+        if {[regexp $spare_flop [plain [$inst getName]]]} {
+            incr spare_flops
+            if {[is_scan_flop $master]} {
+                fail "spare flop [plain [$inst getName]] is a scan flop"
+            }
+        } elseif {[in_patterns [$inst getName] $chain_excluded]} {
             incr excluded_flops
         } elseif {![is_scan_flop $master]} {
             fail "flop [plain [$inst getName]] ([$master getName]) is not a scan flop"
@@ -416,6 +426,7 @@ proc check_chains {} {
     }
     figure flops $flops
     figure flops_kept_out $excluded_flops
+    figure spare_flops $spare_flops
     figure scan_flops [dict size $scan_flops]
 
     set lengths {}

@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths hold-cells power power-early power-stage measure
+.PHONY: check-floorplan check-pin-order check-lef cell-mix spare-report clock-report worst-paths hold-cells power power-early power-stage measure
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -33,6 +33,11 @@ check-lef: $(BUILD)/$(DESIGN).lef $(BUILD)/final.def
 
 cell-mix: $(BUILD)/$(DESIGN).v $(BUILD)/final.def
 	$(call measure_run,cell_mix,$(MEASURE_PYTHON) scripts/cell_mix.py $< --def $(BUILD)/final.def --platform $(PLATFORM_DIR))
+
+# Spare groups of the final layout: complete, fixed, tied, and near every logic cell
+spare-report: $(BUILD)/final.def scripts/spare_report.tcl
+	$(call measure_run,spare_report,$(MEASURE_ENV) DEF_FILE=$< REPORT_FILE=$(MEASURE)/spare_groups.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/spare_report.tcl)
 
 clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
 	$(call measure_run,clock_report,$(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef \
@@ -94,4 +99,4 @@ power-stage:
 	    $(BUILD)/stage_views/$(STAGE).v --spef $(BUILD)/stage_views/$(STAGE)_slow.spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power_$(STAGE) \
 	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
-measure: check-pin-order check-lef cell-mix clock-report worst-paths power
+measure: check-pin-order check-lef cell-mix spare-report clock-report worst-paths power

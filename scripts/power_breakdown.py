@@ -3,9 +3,11 @@ unit, the idle clock network by level, and what else switches at idle. Called by
 power_ratios.py with OpenSTA's power of every instance; all figures in mW."""
 
 import collections
+import re
 
 FLAVOURS = (("_ASAP7_75t_SL", "SLVT"), ("_ASAP7_75t_L", "LVT"), ("_ASAP7_75t_R", "RVT"))
 CLOCK_PLACES = ("trunk", "below gate", "control trunk", "control below gate")
+SPARE = re.compile(r"spare_\d\d_\d\d_[a-z0-9]+")
 
 
 def flavour(cell_name):
@@ -17,6 +19,8 @@ def flavour(cell_name):
 
 def unit(instance):
     """The first level of the instance path; cells that the layout added carry none."""
+    if SPARE.fullmatch(instance):
+        return "(spare cells)"
     return instance.split(".", 1)[0] if "." in instance else "(layout buffers and top)"
 
 
@@ -30,6 +34,8 @@ def lane_unit(instance):
 
 def kind(instance, cell, network):
     place = network.place.get(instance)
+    if SPARE.fullmatch(instance):
+        return "spare cell"
     if instance in network.buffers:
         return f"clock buffer, {place}"
     if instance in network.gates:
@@ -116,7 +122,7 @@ def report(netlist, cells, network, powers, corners, tests):
         order = [f"clock buffer, {place}" for place in CLOCK_PLACES] + \
                 [f"clock gate, {place}" for place in CLOCK_PLACES] + \
                 ["divider gate", "flop, free-running clock", "flop, control clock", "flop, gated", "flop, no clock",
-                 "logic"]
+                 "spare cell", "logic"]
         rows = [(name, groups[name][0], groups[name][1], groups[name][2], groups[name][3])
                 for name in order if name in groups]
         rows.append(("all standard cells", sum(group[0] for group in groups.values()),

@@ -1,0 +1,271 @@
+# Spare cells of gharial_cce on a layout: groups, area, connections, and the distance from
+# every logic cell to its nearest group.
+# Environment: DEF_FILE, PLATFORM_DIR; REPORT_FILE, if set, also receives the table of groups.
+
+set script_dir [file dirname [file normalize [info script]]]
+
+# The plan (the specification, section Spare cells): the cells of a group, the tie net of
+# each input, and the largest distance from a logic cell in the logic strip or the AXI gap
+# to the nearest group, in um
+set spare_cells {
+    inv0  INVx1_ASAP7_75t_R    {A lo}
+    inv1  INVx2_ASAP7_75t_R    {A lo}
+    nand2 NAND2x1_ASAP7_75t_R  {A hi B hi}
+    nor2  NOR2x1_ASAP7_75t_R   {A lo B lo}
+    aoi21 AOI21x1_ASAP7_75t_R  {A1 lo A2 lo B lo}
+    oai21 OAI21x1_ASAP7_75t_R  {A1 lo A2 lo B lo}
+    xor2  XOR2x2_ASAP7_75t_R   {A lo B lo}
+    buf   BUFx2_ASAP7_75t_R    {A lo}
+    dff   DFFHQNx1_ASAP7_75t_R {CLK lo D lo}
+    icg   ICGx1_ASAP7_75t_R    {CLK lo ENA lo SE lo}
+    tielo TIELOx1_ASAP7_75t_R  {L lo}
+    tiehi TIEHIx1_ASAP7_75t_R  {H hi}
+}
+set distance_max 16.0
+set share_range {0.8 1.2}
+
+set failures {}
+proc fail {text} {
+    lappend ::failures $text
+}
+proc figure {name value} {
+    puts "$name $value"
+}
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+proc is_physical {master} {
+    return [expr {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+proc check {} {
+    global spare_cells distance_max share_range
+    foreach variable {DEF_FILE PLATFORM_DIR} {
+        if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+            error "$variable is not set"
+        }
+    }
+    if {![file readable $::env(DEF_FILE)]} {
+        error "$::env(DEF_FILE) is missing"
+    }
+    set lef_dir [file join $::env(PLATFORM_DIR) lef]
+    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+    foreach vt {L R SL} {
+        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+    }
+    read_lef [file join $lef_dir fakeram_256x128.lef]
+    read_def $::env(DEF_FILE)
+    set block [ord::get_db_block]
+    puts "design [file tail $::env(DEF_FILE)]"
+
+    # Groups by name; a name that starts like a spare but breaks the pattern is a fault
+    set groups [dict create]
+    set spare_area 0.0
+    set logic_area 0.0
+    set logic {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [plain [$inst getName]]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[regexp {^spare_(\d\d)_(\d\d)_([a-z0-9]+)$} $name -> column row kind]} {
+            dict set groups "$column $row" $kind $inst
+            set spare_area [expr {$spare_area + $area}]
+            continue
+        }
+        if {[string match spare* $name]} {
+            fail "$name is named like a spare but breaks the pattern spare_<cc>_<rr>_<kind>"
+        }
+        if {[is_physical $master]} continue
+        set logic_area [expr {$logic_area + $area}]
+        set box [$inst getBBox]
+        lappend logic [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    # Each group complete, each cell on its master, fixed, its inputs on the group's tie
+    # nets and its output open
+    set cells 0
+    set extents {}
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key column row
+        set prefix spare_${column}_$row
+        set members [dict get $groups $key]
+        set x0 {}
+        foreach {kind cell pins} $spare_cells {
+            if {![dict exists $members $kind]} {
+                fail "$prefix has no $kind"
+                continue
+            }
+            set inst [dict get $members $kind]
+            incr cells
+            set master [[$inst getMaster] getName]
+            if {$master ne $cell} {
+                fail "${prefix}_$kind is $master, the plan has $cell"
+            }
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+                fail "${prefix}_$kind is [$inst getPlacementStatus], not fixed"
+            }
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set pin [$mterm getName]
+                set net [$iterm getNet]
+                if {[dict exists $pins $pin]} {
+                    set expected ${prefix}_[dict get $pins $pin]
+                    if {$net eq "NULL" || [plain [$net getName]] ne $expected} {
+                        fail "${prefix}_$kind/$pin is not on $expected"
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    fail "${prefix}_$kind/$pin drives [plain [$net getName]]"
+                }
+            }
+            set box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
+        set kinds [lmap {kind cell pins} $spare_cells { set kind }]
+        foreach kind [dict keys $members] {
+            if {$kind ni $kinds} {
+                fail "${prefix}_$kind is no kind of the plan"
+            }
+        }
+        foreach level {lo hi} {
+            set net [$block findNet ${prefix}_$level]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![string match ${prefix}_* [plain [[$iterm getInst] getName]]]} {
+                    fail "${prefix}_$level reaches [plain [[$iterm getInst] getName]] outside its group"
+                }
+            }
+        }
+        if {$x0 ne ""} {
+            lappend extents [list $key $x0 $y0 $x1 $y1]
+        }
+    }
+    set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
+    figure spare_groups [dict size $groups]
+    figure spare_cells $cells
+    figure spare_area_um2 [format %.1f $spare_area]
+    figure logic_area_um2 [format %.1f $logic_area]
+    figure spare_share_pct [format %.2f $share]
+    if {[dict size $groups] == 0} {
+        fail "no spare groups"
+        return
+    }
+    if {$share < [lindex $share_range 0] || $share > [lindex $share_range 1]} {
+        fail [format "spares are %.2f%% of the logic area, the plan %.1f%% to %.1f%%" $share {*}$share_range]
+    }
+
+    # Grid of the group centres: the distinct columns and rows, and their pitch
+    set centres_x [dict create]
+    set centres_y [dict create]
+    foreach extent $extents {
+        lassign $extent key x0 y0 x1 y1
+        lassign $key column row
+        dict lappend centres_x $column [microns [expr {($x0 + $x1) / 2}]]
+        dict lappend centres_y $row [microns [expr {($y0 + $y1) / 2}]]
+    }
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set columns [lsort -integer [lmap column [dict keys $centres_x] { scan $column %d }]]
+    set rows [lsort -integer [lmap row [dict keys $centres_y] { scan $row %d }]]
+    set xs [lmap column $columns { mean [dict get $centres_x [format %02d $column]] }]
+    set ys [lmap row $rows { mean [dict get $centres_y [format %02d $row]] }]
+    figure spare_grid_columns [llength $columns]
+    figure spare_grid_rows [llength $rows]
+    if {[llength $xs] > 1} {
+        figure spare_pitch_x_um [format %.2f [expr {([lindex $xs end] - [lindex $xs 0]) / ([lindex $columns end] - [lindex $columns 0])}]]
+    }
+    if {[llength $ys] > 1} {
+        figure spare_pitch_y_um [format %.2f [expr {([lindex $ys end] - [lindex $ys 0]) / ([lindex $rows end] - [lindex $rows 0])}]]
+    }
+
+    # Distance (Manhattan, um) from each logic cell's centre to the nearest cell box of a
+    # group's extent, over the cells under the SRAM row and in the AXI gap, and apart over
+    # the cells in the SRAM pin channels. The SRAMs give the strip's top and the gap's sides.
+    set strip_top [[$block getCoreArea] yMax]
+    set gap_x0 [[$block getCoreArea] xMin]
+    set gap_x1 [[$block getCoreArea] xMax]
+    set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set strip_top [expr {min($strip_top, [$box yMin])}]
+        if {[$box xMax] <= $middle} {
+            set gap_x0 [expr {max($gap_x0, [$box xMax])}]
+        } else {
+            set gap_x1 [expr {min($gap_x1, [$box xMin])}]
+        }
+    }
+    set worst 0
+    set worst_name ""
+    set worst_channel 0
+    set channel_cells 0
+    set beyond 0
+    foreach entry $logic {
+        lassign $entry name x y
+        set nearest 1e12
+        foreach extent $extents {
+            lassign $extent key x0 y0 x1 y1
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+            set nearest [expr {min($nearest, $dx + $dy)}]
+        }
+        set nearest [microns $nearest]
+        if {$y >= $strip_top && ($x <= $gap_x0 || $x >= $gap_x1)} {
+            incr channel_cells
+            set worst_channel [expr {max($worst_channel, $nearest)}]
+            continue
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_name $name
+        }
+        if {$nearest > $distance_max} {
+            incr beyond
+        }
+    }
+    figure logic_cells [llength $logic]
+    figure spare_distance_max_um [format %.2f $worst]
+    figure spare_distance_max_cell $worst_name
+    figure channel_cells $channel_cells
+    figure spare_distance_max_channel_um [format %.2f $worst_channel]
+    if {$beyond > 0} {
+        fail [format "%d logic cells lie farther than %.1f um from a spare group, up to %.2f um (%s)" \
+            $beyond $distance_max $worst $worst_name]
+    }
+
+    if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {
+        set file [open $::env(REPORT_FILE) w]
+        puts $file "# group  x0 y0 x1 y1 (um)"
+        foreach extent $extents {
+            lassign $extent key x0 y0 x1 y1
+            puts $file [format "spare_%s_%s  %.3f %.3f %.3f %.3f" {*}$key [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        }
+        close $file
+    }
+}
+
+if {[catch check message]} {
+    puts "error: $message"
+    puts "FAIL spares: the check could not run"
+    exit 1
+}
+if {[llength $failures] > 0} {
+    foreach failure [lrange $failures 0 19] {
+        puts "  $failure"
+    }
+    puts "FAIL spares: [llength $failures] faults"
+    exit 1
+}
+puts "PASS spares: every group complete, fixed and tied, every logic cell within the plan's distance"
+exit 0
