@@ -728,6 +728,105 @@ logic (629 cells), which sits between the ingress and lane 0.
 The pins are placed from the committed pin order, which the Gharial-CCE integration notes publish
 with the edge, layer and pitch of each group.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a logic fix found after tape-out can be made by
+changing metal and via masks alone.
+A spare group is a short run of cells in one row that can rebuild the commonest small fixes: an
+inverted or missing term, a gate added to an enable, a changed comparison bit, a register added
+on a path, or a register that loads under its own enable.
+
+.. table:: Cells of a spare group
+
+   ======  ====================  ======================  ===========================================
+   kind    cell                  inputs tied to          use
+   ======  ====================  ======================  ===========================================
+   inv0    INVx1_ASAP7_75t_R     low                     inverting a term; two, because a fix often
+   inv1    INVx2_ASAP7_75t_R     low                     needs both polarities of a signal, and the
+                                                         x2 drives a longer wire
+   nand2   NAND2x1_ASAP7_75t_R   high (both)             an AND or OR term with an inverter
+   nor2    NOR2x1_ASAP7_75t_R    low                     an OR or AND term with an inverter
+   aoi21   AOI21x1_ASAP7_75t_R   low                     a term added to an enable or a set/clear
+   oai21   OAI21x1_ASAP7_75t_R   low                     the same in the other polarity
+   xor2    XOR2x2_ASAP7_75t_R    low                     a comparison bit or a conditional inversion
+   buf     BUFx2_ASAP7_75t_R     low                     a delay or a repeater for a longer wire
+   dff     DFFHQNx1_ASAP7_75t_R  low (CLK and D)         a register added to a path
+   icg     ICGx1_ASAP7_75t_R     low (CLK, ENA and SE)   a clock gate for a spare flop that must
+                                                         load under its own enable
+   tielo   TIELOx1_ASAP7_75t_R   (drives the low net)    the group's constant 0
+   tiehi   TIEHIx1_ASAP7_75t_R   (drives the high net)   the group's constant 1
+   ======  ====================  ======================  ===========================================
+
+A group has no multiplexer, because the kit's cell library has none (neither its LEF nor its
+Liberty holds a MUX cell).
+A two-input multiplexer takes four cells of a group: an inverter for the select, the NAND and the
+AOI21 (one input on the low tie) for the two terms, and the OAI21 (one input on the low tie) to
+join them.
+The flop is the plain DFFHQN of the synthesis, not a scan flop, so an ECO can use it without
+touching a chain.
+
+All spares are RVT.
+The routed design is 92% RVT (68,979 of 75,060 cells in layout run 9), so a spare has the speed
+of the logic that a fix most often replaces, and RVT has the lowest leakage of the three flavours.
+The flavour of a spare cannot change in a metal-only change, because the flavours differ only in
+their implant layers.
+Every drive is x1 or x2, the smallest that the flow uses: a fix drives short local wires, and the
+XOR is the x2 because the kit's XOR2x2 is narrower than its XOR2x1 (0.594 against 0.648 um).
+
+A group is 5.13 um of cells, 1.385 um2, and 6.32 um long with the two-site gaps that the
+placement padding keeps between cells.
+One percent of the 12,772 um2 of standard cells of release 1.1 is 127.7 um2, or 92 groups.
+We place 90 on a regular grid over the core, 16 columns by 10 rows (16.05 x 17.12 um), and keep
+the points that fall in the logic strip (all 16 columns of rows 0 to 4, 80 groups) or in the AXI
+gap (columns 7 and 8 of rows 5 to 9, 10 groups).
+That is 1,080 cells and 124.7 um2.
+A grid point that falls in a pin channel or on an SRAM is not used.
+Each group is centred on its grid point in the nearest row, and is moved along the row to the
+nearest place clear of the tap cells, the end caps and the clock root, by at most 2.5 um in layout
+run 10.
+
+A logic cell in the strip or the gap is at most half a pitch from a grid point in each direction.
+Less half the group's length and half a row, that is 4.9 um across and 8.4 um up or down, 13.3 um
+Manhattan from the cell's centre to the nearest spare cell.
+With the groups moved clear of taps, the plan allows 16 um, and ``make spare-report`` measures it
+on the final layout (14.7 um in layout run 10).
+The cells that repair puts into the SRAM pin channels lie outside the grid, and the report gives
+their largest distance apart (813 cells, up to 57.5 um in layout run 10).
+
+The spare names follow one pattern, which the metal-only ECO stage relies on.
+An instance is ``spare_<cc>_<rr>_<kind>``, with the grid column ``cc`` and the grid row ``rr`` in two
+digits from the south-west corner, and ``kind`` one of the kinds in the table.
+The group's tie nets are ``spare_<cc>_<rr>_lo`` and ``spare_<cc>_<rr>_hi``.
+
+Every input is tied and every output is left open.
+An input tied low holds every output at a defined level (the inverters, NOR, AOI and OAI high, the
+XOR and the buffer low) and keeps the flop's and the clock gate's clock pins still, so the spares
+draw no clock power.
+The NAND's inputs are tied high, which holds its output low, so that the high tie cell also
+drives a load.
+The flop holds an unknown value, which reaches nothing.
+Their leakage in the kit's Liberty, averaged over the input states, is 10.5 nW a group at SS and
+0.76 nW at TT, 0.95 and 0.07 uW for the 90 groups.
+
+The spares are made by ``flow/spares.tcl`` at the end of the first global placement, after the
+scan chains are stitched, so that the scan swap never sees the spare flops and the stitch never
+takes them.
+The script finds the core, the rows, the SRAMs, the taps and the clock root in the database.
+Every spare is fixed (FIRM) before the timing-driven placement, so that placement, legalisation
+and fill go around them.
+Every spare except the flop is also dont_touch, so that repair, sizing and the threshold plan
+leave it.
+The flops are not dont_touch, because the tree builder stops on a dont_touch flop (ODB-0370); with
+their clock pins on a tie net they are no sink of the tree, and they have no timing path for
+repair or the threshold plan to act on.
+The clock-tree stage, which sets every other clock gate to the activity gate's cell, leaves the
+spare clock gates as they are.
+
+A spare flop taken by a later ECO must be clocked from a leaf whose gate enable covers every
+cycle in which it must load, reset included, or from its group's clock gate connected to the
+trunk, because 16,520 of the 16,652 flops sit behind activity gates.
+
 Power grid
 ==========
 

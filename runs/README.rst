@@ -11,6 +11,8 @@ release 1.0.1.
 Runs 8 and 9 are the release 1.1 RTL (commit 447b075) in the outline sized again from it; run 8
 has the tree settings of run 7, and run 9, with a skew aim of 60 ps, is the layout of release
 1.1, which the repository hands off.
+Run 10 is run 9 with the spare cells and the final ECO stage's hold repair up to the flow's
+margin, judged by part of the sign-off (slack, electrical, equivalence, placement).
 A record of each run beside this file gives the failing paths or report lines, the diagnosis
 and the fix that followed.
 
@@ -29,6 +31,8 @@ and the fix that followed.
    7       2ce6eec     GDS, sign-off     +24.4      0        +6.7      13 edges  0             15,818
    8       447b075     routed            +19.7      0        +4.6      not read  not run       12,835
    9       7bd2335     GDS, sign-off     +24.9      0        +3.8      17 edges  0             12,772
+   10      33ef35e     GDS, part of      +12.6      0        +7.0      22 edges  not run       12,817
+                       sign-off
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
