@@ -230,6 +230,9 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the two pins of a c
 neighbours on the south edge.
 The eight registers of the reset synchronizers and the clock divider, and the SRAMs, are not in
 the chains.
+Neither are the 90 spare flops (``spare_<cc>_<rr>_dff``, specification section Spare cells),
+whose clock and data pins are tied low; a test program sees them as untestable and need not
+load them.
 Each link goes from a flop's ``QN`` to the next flop's ``SI``, so the data can leave a chain
 inverted.
 The last column of the table says whether it does, counting the ``QN`` outputs and any inverter

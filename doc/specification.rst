@@ -806,8 +806,8 @@ draw no clock power.
 The NAND's inputs are tied high, which holds its output low, so that the high tie cell also
 drives a load.
 The flop holds an unknown value, which reaches nothing.
-Their leakage in the kit's Liberty, averaged over the input states, is 10.5 nW a group at SS and
-0.76 nW at TT, 0.95 and 0.07 uW for the 90 groups.
+The 90 groups leak 1.6 uW at SS and 0.1 uW at TT in their tied states (``make power`` on layout
+run 10), 0.5% and 0.3% of the standard-cell leakage, and switch nothing.
 
 The spares are made by ``flow/spares.tcl`` at the end of the first global placement, after the
 scan chains are stitched, so that the scan swap never sees the spare flops and the stitch never

@@ -36,7 +36,8 @@ and no spare flop is a sink of the tree.
    largest distance, logic cell to nearest group   14.74 um (plan: 16 um), at
                                                    ``u_egress.g_lane[1].g_entry[0].value[37]``
    cells in the SRAM pin channels                  813, up to 57.5 um from a group
-   spare leakage, Liberty, averaged over states    0.95 uW at SS, 0.07 uW at TT
+   spare leakage (``make power``, tied states)     1.6 uW at SS, 0.1 uW at TT, no
+                                                   dynamic power
    ==============================================  ==================================
 
 The floorplan check (``make check-floorplan``) passes on the placed DEF: utilization 53.24%
@@ -89,13 +90,22 @@ Results
    SLVT share, gated flops              2.32%, 99.21%           2.56%, 98.67% (99.21%
                                                                 without spares)
    global-route overflow                17 edges                22 edges
+   idle, quarter, full load, SS (mW)    1.141, 3.908, 10.211    1.140, 3.919, 10.215
+   idle and quarter-load ratios, SS     0.112, 0.383            0.112, 0.384
+   idle, quarter, full load, TT (mW)    1.043, 4.528, 12.445    1.035, 4.524, 12.422
+   idle and quarter-load ratios, TT     0.084, 0.364            0.083, 0.364
+   leakage at SS, full load             0.344 mW                0.356 mW
    DRC, router violations               0, 0                    0, 0
    ===================================  ======================  ======================
 
 The sign-off figures are from ``signoff run signoff/gharial_cce.toml --only
 slack,electrical,equiv,constrained,placement -j 4`` on this layout, which passed slack (36 of
-36), electrical (13 of 13), equiv (6 of 6) and placement (4 of 4) with no entry for the spares.
-The cell and clock figures are from ``make cell-mix`` and ``make clock-report``.
+36), electrical (13 of 13), equiv (6 of 6), constrained (19 of 19) and placement (4 of 4) with no
+entry for the spares, and gave ``cell_area_um2=12817``, ``setup_slack_ns=0.012626`` and
+``hold_slack_ns=0.004261`` (the shift mode's hold).
+The cell and clock figures are from ``make cell-mix`` and ``make clock-report``, the power
+figures standard-cell power from the bench's activity on the routed netlist (``make power``,
+which passed; estimates, as they rest on the abstract SRAM model).
 
 The worst functional setup path at sign-off runs from the ``scan_en`` port, timed at half the
 core period in the functional mode, to an ingress register (+12.6 ps); the flow's extraction puts
@@ -107,4 +117,5 @@ The worst shift-mode hold path is from the ``axi_araddr[10]`` port to ``u_axi.re
 (+4.3 ps); the ECO stage times the functional constraints only, so the margin does not reach it.
 
 Not run on this layout: the whole sign-off (drc, lvs, antennas, IR drop, bench on the netlist,
-rtl and power among its checks), ``make power`` and the hand-off views.
+rtl and power among its checks), the hand-off views, ``make worst-paths``, ``make hold-cells``,
+the reset and scan-shift simulations of the netlist.
