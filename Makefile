@@ -45,7 +45,7 @@ cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_detail_route.odb
 fill: $(BUILD)/9_fill.odb
-eco: $(BUILD)/10_eco.odb
+eco: $(BUILD)/10_eco_shift.odb
 final: $(BUILD)/final.def
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(call content,flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON))
@@ -78,8 +78,12 @@ $(BUILD)/9_fill.odb: $(BUILD)/8_detail_route.odb $(call content,flow/fill.tcl $(
 $(BUILD)/10_eco.odb: $(BUILD)/9_fill.odb $(call content,flow/eco.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/eco.tcl,10_eco)
 
+# The same ECO in the shift mode: hold only, to the same margin
+$(BUILD)/10_eco_shift.odb: $(BUILD)/10_eco.odb $(call content,flow/eco.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+	$(call run_pnr,flow/eco.tcl,10_eco_shift,SDC_FILE=$(SDC_SHIFT) FLOW_MODE=shift)
+
 $(BUILD)/final.def $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).lef &: \
-		$(BUILD)/10_eco.odb $(call content,flow/final.tcl $(FLOW_COMMON))
+		$(BUILD)/10_eco_shift.odb $(call content,flow/final.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/final.tcl,final)
 
 # Liberty of the block in each mode, one corner a session. The shift views read additions
@@ -150,11 +154,11 @@ handoff-commit: $(addprefix $(BUILD)/,$(COMMITTED_VIEWS))
 # and the table of sizes, SHA-256 sums and differences for the release notes. The copy
 # of the database keeps make from building it again there.
 REPEAT ?= build/repeat
-handoff-repeat: $(BUILD)/10_eco.odb
+handoff-repeat: $(BUILD)/10_eco_shift.odb
 	rm -rf $(REPEAT)
 	@mkdir -p $(REPEAT)
-	cp $< $(REPEAT)/10_eco.odb
-	$(MAKE) --no-print-directory BUILD=$(REPEAT) -o $(REPEAT)/10_eco.odb $(addprefix $(REPEAT)/,$(HANDOFF_VIEWS))
+	cp $< $(REPEAT)/10_eco_shift.odb
+	$(MAKE) --no-print-directory BUILD=$(REPEAT) -o $(REPEAT)/10_eco_shift.odb $(addprefix $(REPEAT)/,$(HANDOFF_VIEWS))
 
 release-views: handoff handoff-repeat
 	@mkdir -p build/release

@@ -290,6 +290,46 @@ with the others and the mode has a single clock.
 The sign-off run of layout run 9 gives +7.29 ns of setup slack in shift mode at SS and +3.8 ps of
 hold slack at FF.
 
+Spare cells
+===========
+
+The layout carries groups of spare cells for a logic fix made by changing metal and via masks
+alone (specification, section Spare cells).
+Each group holds two inverters, a two-input NAND and NOR, an AOI21 and an OAI21, an XOR2, a
+buffer, a plain flop (DFFHQN, no scan), a clock gate (ICG) and a low and a high tie cell, all
+RVT.
+The groups stand on a regular grid of 16 columns and 10 rows over the core, at every grid point
+that falls in the logic strip or on a row above it (the AXI gap and the SRAM pin channels).
+Their names are ``spare_<cc>_<rr>_<kind>``, with the tie nets ``spare_<cc>_<rr>_lo`` and
+``spare_<cc>_<rr>_hi``; the specification gives the count, the area and the largest distance from a
+logic cell to a group, and the layout record of the released layout measures them.
+
+Every input of a spare is tied and every output is open, so a spare draws no clock power and
+only its leakage.
+Spares are fixed in place; all but the flops are dont_touch, so no repair or sizing has changed
+them, and the flops are in no scan chain.
+
+A metal-only fix is written as a change file for ``make eco-metal``, which rewires named spares
+and routes only the changed nets on the signed-off layout (specification, section Metal-only
+ECO).
+A spare flop used by a fix needs a clock, and its clock pin is tied low until then:
+
+- From a leaf of the tree: its ``CLK`` goes to the output of an activity clock gate, or a buffer
+  below one, only if that gate's enable is true in every cycle in which the new flop must load,
+  reset cycles included.
+  Most gates open only while their unit has an event at that stage, so a flop on the leaf of a
+  BBR stage would hold a stale value for CUBIC events.
+  A leaf that opens whenever the flop must load is always correct; otherwise use the group's
+  clock gate.
+- From the group's spare clock gate: its ``CLK`` goes to a trunk net of ``clk`` (above the
+  activity gates), its ``ENA`` to the fix's own load enable (with the reset term in it, since the
+  flop has no reset pin and a reset must come through its data or enable), its ``SE`` to
+  ``scan_en``, and its ``GCLK`` to the flop's ``CLK``.
+  The new branch is not balanced by the tree builder, so the record of the fix gives the skew
+  after it (release 1.1: 66.1 ps of the 80 ps limit).
+
+A spare flop is never in a scan chain; a fix that needs it testable is not a metal-only fix.
+
 Supply and IR drop
 ==================
 

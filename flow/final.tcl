@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 10_eco
+load_stage 10_eco_shift
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$design.spef

@@ -79,9 +79,21 @@ proc free_span {row x reach} {
     return ""
 }
 
+# Whether a row of the core holds the point (x, y), in database units
+proc on_row {x y} {
+    global block
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Grid over the core: columns and rows of equal pitch. A point is used where it falls in the
-# logic strip under the SRAM row or in the AXI gap between the lanes' SRAMs, both found from
-# the SRAMs' places (strip_top, gap_x0 and gap_x1 of flow/global_place.tcl).
+# logic strip under the SRAM row (strip_top of flow/global_place.tcl, from the SRAMs' places),
+# or above it on a row: in the AXI gap between the lanes' SRAMs or in a pin channel.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -95,9 +107,10 @@ for {set column 0} {$column < $spare_columns} {incr column} {
     for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {
         set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
         set y [expr {$core_y0 + ($grid_row + 0.5) * $pitch_y}]
+        # Above the strip, rows run only in the AXI gap and in the SRAM pin channels, where
+        # repair puts the buffers of the SRAM pins: a point there is used if a row holds it.
         set in_strip [expr {$y < $strip_top}]
-        set in_gap [expr {$x > $gap_x0 && $x < $gap_x1}]
-        if {!$in_strip && !$in_gap} continue
+        if {!$in_strip && ![on_row [dbu $x] [dbu $y]]} continue
 
         # Nearest rows first, and in each the nearest free span to the grid point
         set candidates [lsort -integer -index 0 [lmap entry $rows_by_y {

@@ -5,8 +5,9 @@
 set script_dir [file dirname [file normalize [info script]]]
 
 # The plan (the specification, section Spare cells): the cells of a group, the tie net of
-# each input, and the largest distance from a logic cell in the logic strip or the AXI gap
-# to the nearest group, in um
+# each input, and the largest distance from a logic cell to the nearest group, in um: in the
+# logic strip and the AXI gap, and apart in the SRAM pin channels, where a group stands on the
+# one grid column that crosses the channel and a cell can lie across the channel from it
 set spare_cells {
     inv0  INVx1_ASAP7_75t_R    {A lo}
     inv1  INVx2_ASAP7_75t_R    {A lo}
@@ -22,6 +23,7 @@ set spare_cells {
     tiehi TIEHIx1_ASAP7_75t_R  {H hi}
 }
 set distance_max 16.0
+set distance_max_channel 22.0
 set share_range {0.8 1.2}
 
 set failures {}
@@ -42,7 +44,7 @@ proc is_physical {master} {
 }
 
 proc check {} {
-    global spare_cells distance_max share_range
+    global spare_cells distance_max distance_max_channel share_range
     foreach variable {DEF_FILE PLATFORM_DIR} {
         if {![info exists ::env($variable)] || $::env($variable) eq ""} {
             error "$variable is not set"
@@ -190,8 +192,8 @@ proc check {} {
     }
 
     # Distance (Manhattan, um) from each logic cell's centre to the nearest cell box of a
-    # group's extent, over the cells under the SRAM row and in the AXI gap, and apart over
-    # the cells in the SRAM pin channels. The SRAMs give the strip's top and the gap's sides.
+    # group's extent, over the cells of the logic strip and the AXI gap, and apart over the
+    # cells in the SRAM pin channels. The SRAMs give the strip's top and the gap's sides.
     set strip_top [[$block getCoreArea] yMax]
     set gap_x0 [[$block getCoreArea] xMin]
     set gap_x1 [[$block getCoreArea] xMax]
@@ -211,6 +213,7 @@ proc check {} {
     set worst_channel 0
     set channel_cells 0
     set beyond 0
+    set beyond_channel 0
     foreach entry $logic {
         lassign $entry name x y
         set nearest 1e12
@@ -224,6 +227,9 @@ proc check {} {
         if {$y >= $strip_top && ($x <= $gap_x0 || $x >= $gap_x1)} {
             incr channel_cells
             set worst_channel [expr {max($worst_channel, $nearest)}]
+            if {$nearest > $distance_max_channel} {
+                incr beyond_channel
+            }
             continue
         }
         if {$nearest > $worst} {
@@ -242,6 +248,13 @@ proc check {} {
     if {$beyond > 0} {
         fail [format "%d logic cells lie farther than %.1f um from a spare group, up to %.2f um (%s)" \
             $beyond $distance_max $worst $worst_name]
+    }
+    if {$beyond_channel > 0} {
+        fail [format "%d logic cells in the SRAM pin channels lie farther than %.1f um from a spare group, up to %.2f um" \
+            $beyond_channel $distance_max_channel $worst_channel]
+    }
+    if {$channel_cells > 0 && $worst_channel == 0} {
+        fail "no distance measured in the SRAM pin channels"
     }
 
     if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {
