@@ -8,8 +8,11 @@
     "rtl/cce_clk_div.sv",
     "rtl/cce_commit.sv",
     "rtl/cce_credit.sv",
+    "rtl/cce_csa.sv",
+    "rtl/cce_csa_tree.sv",
     "rtl/cce_csr.sv",
     "rtl/cce_cubic.sv",
+    "rtl/cce_digit_rows.sv",
     "rtl/cce_div.sv",
     "rtl/cce_egress.sv",
     "rtl/cce_icg.sv",
@@ -18,6 +21,7 @@
     "rtl/cce_issue.sv",
     "rtl/cce_lane.sv",
     "rtl/cce_mul.sv",
+    "rtl/cce_row_sum.sv",
     "rtl/cce_rst_sync.sv",
     "rtl/cce_sram.sv",
     "rtl/gharial_cce.sv"

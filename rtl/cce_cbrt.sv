@@ -71,6 +71,13 @@ module cce_cbrt (
   logic [20:0] scale_three;
   logic [22:0] scale_nine;
   logic [23:0] scale_twenty_seven;
+  logic [23:0] twenty_seven_sum;
+
+  // 27 cs = 16 cs + 8 cs + 2 cs + cs
+  cce_row_sum #(.ROWS(4), .WIDTH(24)) u_twenty_seven (
+    .rows({24'({scale, 4'd0}), 24'({scale, 3'd0}), 24'({scale, 1'b0}), 24'(scale)}),
+    .total(twenty_seven_sum)
+  );
 
   cce_icg #(.DRIVE(2)) u_multiple_gate (
     .clk(clk),
@@ -83,7 +90,7 @@ module cce_cbrt (
     scale_one <= scale;
     scale_three <= {1'b0, scale, 1'b0} + 21'(scale);
     scale_nine <= {1'b0, scale, 3'b000} + 23'(scale);
-    scale_twenty_seven <= {1'b0, scale, 4'b0000} + {2'b00, scale, 3'b000} + {4'b0000, scale, 1'b0} + 24'(scale);
+    scale_twenty_seven <= twenty_seven_sum;
   end
 
   // iteration registers
@@ -105,9 +112,23 @@ module cce_cbrt (
   logic        accept_three;
 
   assign extended = {remainder, bound_low[27:22]};
-  assign margin_one = 58'(extended) - 58'({square_three, 4'd0}) - 58'({linear_three, 2'd0}) - 58'(scale_one);
-  assign margin_two = 58'(extended) - 58'({square_three, 5'd0}) - 58'({linear_three, 4'd0}) - 58'({scale_one, 3'd0});
-  assign margin_three = 58'(extended) - 58'({square_three, 5'd0}) - 58'({square_three, 4'd0}) - 58'({linear_three, 5'd0}) - 58'({linear_three, 2'd0}) - 58'(scale_twenty_seven);
+
+  // Each margin is V plus the inverted subtrahends plus one for each of them, which is
+  // V less the subtrahends modulo 2^58.
+  cce_row_sum #(.ROWS(5), .WIDTH(58)) u_margin_one (
+    .rows({58'(extended), ~58'({square_three, 4'd0}), ~58'({linear_three, 2'd0}), ~58'(scale_one), 58'd3}),
+    .total(margin_one)
+  );
+
+  cce_row_sum #(.ROWS(5), .WIDTH(58)) u_margin_two (
+    .rows({58'(extended), ~58'({square_three, 5'd0}), ~58'({linear_three, 4'd0}), ~58'({scale_one, 3'd0}), 58'd3}),
+    .total(margin_two)
+  );
+
+  cce_row_sum #(.ROWS(7), .WIDTH(58)) u_margin_three (
+    .rows({58'(extended), ~58'({square_three, 5'd0}), ~58'({square_three, 4'd0}), ~58'({linear_three, 5'd0}), ~58'({linear_three, 2'd0}), ~58'(scale_twenty_seven), 58'd5}),
+    .total(margin_three)
+  );
 
   assign accept_one = !margin_one[57];
   assign accept_two = !margin_two[57];
@@ -122,9 +143,21 @@ module cce_cbrt (
   logic [35:0] linear_three_two;
   logic [35:0] linear_three_three;
 
-  assign square_three_one = {square_three[46:0], 4'd0} + 51'({linear_three, 3'd0}) + 51'(scale_three);
-  assign square_three_two = {square_three[46:0], 4'd0} + 51'({linear_three, 4'd0}) + 51'({scale_three, 2'd0});
-  assign square_three_three = {square_three[46:0], 4'd0} + 51'({linear_three, 4'd0}) + 51'({linear_three, 3'd0}) + 51'(scale_twenty_seven);
+  cce_row_sum #(.ROWS(3), .WIDTH(51)) u_square_three_one (
+    .rows({{square_three[46:0], 4'd0}, 51'({linear_three, 3'd0}), 51'(scale_three)}),
+    .total(square_three_one)
+  );
+
+  cce_row_sum #(.ROWS(3), .WIDTH(51)) u_square_three_two (
+    .rows({{square_three[46:0], 4'd0}, 51'({linear_three, 4'd0}), 51'({scale_three, 2'd0})}),
+    .total(square_three_two)
+  );
+
+  cce_row_sum #(.ROWS(4), .WIDTH(51)) u_square_three_three (
+    .rows({{square_three[46:0], 4'd0}, 51'({linear_three, 4'd0}), 51'({linear_three, 3'd0}), 51'(scale_twenty_seven)}),
+    .total(square_three_three)
+  );
+
   assign linear_three_one = {linear_three[33:0], 2'd0} + 36'(scale_three);
   assign linear_three_two = {linear_three[33:0], 2'd0} + 36'({scale_three, 1'b0});
   assign linear_three_three = {linear_three[33:0], 2'd0} + 36'(scale_nine);

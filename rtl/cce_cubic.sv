@@ -107,7 +107,10 @@ module cce_cubic (
   // cubic term share
   logic [18:0] scale;
 
-  assign scale = 19'({consts.c, 8'd0}) + 19'({consts.c, 7'd0}) + 19'({consts.c, 5'd0}) + 19'({consts.c, 2'd0}) + 19'(consts.c);
+  cce_row_sum #(.ROWS(5), .WIDTH(19)) u_scale (
+    .rows({19'({consts.c, 8'd0}), 19'({consts.c, 7'd0}), 19'({consts.c, 5'd0}), 19'({consts.c, 2'd0}), 19'(consts.c)}),
+    .total(scale)
+  );
 
   // s3: new elapsed time, and the distance of its units of 1024 us from k. The units come
   // from the sum before saturation, so the saturation stays off the path to the distance: the

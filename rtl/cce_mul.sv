@@ -2,6 +2,9 @@
 // first stage forms both partial products a * b_low and a * b_high, so each one is a
 // multiplier of half the depth with its own final add. The second stage adds the high
 // product, shifted by the width of the low half, to the low product.
+// Each first-stage product is written out as rows of radix-4 digits, a carry-save tree and
+// one final add, the form that synthesis builds for a product, so that the equivalence
+// proof against the netlist finds the same inner nodes on both sides.
 module cce_mul #(
   parameter int A_WIDTH = 32,
   parameter int B_WIDTH = 32
@@ -29,7 +32,47 @@ module cce_mul #(
   logic [A_WIDTH+HIGH_WIDTH-1:0] high_product;
   logic [A_WIDTH+HIGH_WIDTH-1:0] upper_sum;
 
-  // partial products
+  localparam int LOW_ROWS = (LOW_WIDTH + 1) / 2;
+  localparam int HIGH_ROWS = (HIGH_WIDTH + 1) / 2;
+
+  logic [LOW_ROWS-1:0][A_WIDTH+LOW_WIDTH-1:0]   low_rows;
+  logic [A_WIDTH+LOW_WIDTH-1:0]                 low_sum;
+  logic [A_WIDTH+LOW_WIDTH-1:0]                 low_carry;
+  logic [HIGH_ROWS-1:0][A_WIDTH+HIGH_WIDTH-1:0] high_rows;
+  logic [A_WIDTH+HIGH_WIDTH-1:0]                high_sum;
+  logic [A_WIDTH+HIGH_WIDTH-1:0]                high_carry;
+
+  // partial products, with 3a shared by both halves
+  logic [A_WIDTH+1:0] a_three;
+
+  assign a_three = (A_WIDTH + 2)'({a, 1'b0}) + (A_WIDTH + 2)'(a);
+
+  cce_digit_rows #(.A_WIDTH(A_WIDTH), .B_WIDTH(LOW_WIDTH)) u_low_rows (
+    .a(a),
+    .a_three(a_three),
+    .b(b[LOW_WIDTH-1:0]),
+    .rows(low_rows)
+  );
+
+  cce_csa_tree #(.ROWS(LOW_ROWS), .WIDTH(A_WIDTH + LOW_WIDTH)) u_low_tree (
+    .rows(low_rows),
+    .sum(low_sum),
+    .carry(low_carry)
+  );
+
+  cce_digit_rows #(.A_WIDTH(A_WIDTH), .B_WIDTH(HIGH_WIDTH)) u_high_rows (
+    .a(a),
+    .a_three(a_three),
+    .b(b[B_WIDTH-1:LOW_WIDTH]),
+    .rows(high_rows)
+  );
+
+  cce_csa_tree #(.ROWS(HIGH_ROWS), .WIDTH(A_WIDTH + HIGH_WIDTH)) u_high_tree (
+    .rows(high_rows),
+    .sum(high_sum),
+    .carry(high_carry)
+  );
+
   cce_icg #(.DRIVE(PARTIAL_DRIVE)) u_partial_gate (
     .clk(clk),
     .enable(in_valid),
@@ -38,8 +81,8 @@ module cce_mul #(
   );
 
   always_ff @(posedge partial_clk) begin
-    low_product <= a * b[LOW_WIDTH-1:0];
-    high_product <= a * b[B_WIDTH-1:LOW_WIDTH];
+    low_product <= low_sum + low_carry;
+    high_product <= high_sum + high_carry;
   end
 
   // The valid copy has no reset: it follows in_valid, which the caller resets.

@@ -1,0 +1,16 @@
+// Carry-save adder on words, with the carry row shifted up one place and its top bit dropped
+module cce_csa #(parameter int WIDTH = 32) (
+  input  logic [WIDTH-1:0] x,
+  input  logic [WIDTH-1:0] y,
+  input  logic [WIDTH-1:0] z,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum = x ^ y ^ z;
+  assign majority = (x & y) | (x & z) | (y & z);
+  assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
