@@ -48,6 +48,10 @@ issue.
    cce_bbr           BBR arithmetic and filters
    cce_div           per lane: pipelined 64/32 divider
    cce_mul           two-stage pipelined multiplier
+   cce_digit_rows    radix-4 partial-product rows of an unsigned product
+   cce_csa_tree      carry-save tree of word-wide 3:2 adders
+   cce_csa           word-wide carry-save adder
+   cce_row_sum       sum of several rows as a carry-save tree and one add
    cce_commit        per lane: result select, saturation, commit register, SRAM write, update record
    cce_cbrt          shared iterative integer cube root
    cce_credit        per lane: egress credit counter and credit return register, beside the
@@ -344,6 +348,46 @@ A BBR event writes the reserved bits of both words as 0, also when it takes no s
 
 The loss and ECN flags do not change BBR state; they are copied into the update record like
 those of every event.
+
+Arithmetic in carry-save form
+-----------------------------
+
+Synthesis builds a product as rows of partial products, a carry-save tree and one final add,
+and a sum of three or more operands as one carry-save tree and one final add.
+Written as ``a * b`` or as a chain of ``+`` and ``-``, such an operator elaborates without any
+of those inner nodes, and the sign-off equivalence proof of the netlist against the RTL could
+not decide the registers behind it: in release 1.1, 1,182 of 51,208 compare points (982
+registers of the multipliers, 164 of the cube root and 36 other CUBIC registers) rested on random
+simulation, as the note of the sign-off ``rtl`` check reported.
+From release 1.2 the RTL writes these operators out in the form that synthesis builds.
+Synthesis keeps a form that the text writes out, so the proof finds the same inner nodes on
+both sides, and it proves every register of the block.
+
+.. table:: Registers whose next state is written in carry-save form
+
+   =================================  =====================================  ==============================
+   register                           next state                             written as
+   =================================  =====================================  ==============================
+   cce_mul low_product, high_product  a * b_low, a * b_high                  digit rows, tree, one add
+   cce_cbrt remainder, root_partial   margins of the three trials, and the   V, the inverted subtrahends
+                                      digit from their signs                 and their count, tree, one add
+   cce_cbrt square_three              next 3cs*Q^2 for digits 1 to 3         three or four rows, tree, add
+   cce_cbrt scale_twenty_seven        16cs + 8cs + 2cs + cs                  four rows, tree, add
+   cce_cubic scale_s4                 cs = c * 421, five shifted copies      five rows, tree, add
+   =================================  =====================================  ==============================
+
+In each multiplier, every pair of bits of b selects 0, a, 2a or 3a for its row (``cce_digit_rows``),
+so the rows need no sign or correction, and 3a is one add shared by both halves.
+``cce_csa_tree`` takes the rows three at a time through word-wide carry-save adders (``cce_csa``:
+sum x ^ y ^ z, carry the majority shifted up one place) and passes the one or two left over to
+the next level, until two rows remain for the final add.
+``cce_row_sum`` is such a tree with its final add.
+A margin of the cube root is V plus the inverted subtrahends plus their count, modulo 2^58, which
+gives the same bits as the chain of subtractions.
+The cube root's ``linear_three`` is still a two-operand add; it is proved once the digit that
+selects it is.
+Radix-4 Booth rows were tried first: their proofs were complete too, but synthesized area grew by
+654 um2 (6.0%), against 130 um2 (1.2%) for the rows of 0, a, 2a and 3a.
 
 Pipeline
 ========
