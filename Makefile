@@ -10,7 +10,8 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check assertion-check
+	reset-x-netlist scan-shift signoff gate-check assertion-check \
+	drc-draws drc-coverage drc-eco
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -216,6 +217,31 @@ signoff: handoff
 
 signoff-early: $(BUILD)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
+
+# Draws of the sign-off drc check beyond its default sample, each in its own folder,
+# then the windows that they covered by region. DRC_LAYOUT names the layout's folder
+# (the [vars] entry layout), DRC_DEF its DEF; draws already run on the same GDS are kept.
+DRC ?= build/drc
+DRC_CONFIG ?= signoff/$(DESIGN).toml
+DRC_LAYOUT ?= $(BUILD)
+DRC_DEF ?= $(DRC_LAYOUT)/final.def
+DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+DRC_PARALLEL ?= 4
+DRC_SCRIPT = $(MEASURE_PYTHON) scripts/drc_draws.py --out $(DRC) --gds $(DRC_LAYOUT)/$(DESIGN).gds --seeds '$(DRC_SEEDS)'
+
+drc-draws:
+	@status=0; \
+	$(DRC_SCRIPT) run --config $(DRC_CONFIG) -D layout=$(DRC_LAYOUT) --parallel $(DRC_PARALLEL) || status=1; \
+	$(DRC_SCRIPT) table --def $(DRC_DEF) --platform $(PLATFORM_DIR) --write $(DRC)/coverage.rst || status=1; \
+	exit $$status
+
+drc-coverage:
+	$(DRC_SCRIPT) table --def $(DRC_DEF) --platform $(PLATFORM_DIR) --write $(DRC)/coverage.rst
+
+# The windows that hold a wire of the ECO's changed nets (ECO_NETS, one name a line), each
+# checked by one of the draws or the target fails
+drc-eco:
+	$(DRC_SCRIPT) eco --def $(DRC_DEF) --platform $(PLATFORM_DIR) --nets $(ECO_NETS)
 
 clean-flow:
 	rm -rf $(BUILD)
