@@ -219,19 +219,22 @@ signoff-early: $(BUILD)/4_global_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
 
 # Draws of the sign-off drc check beyond its default sample, each in its own folder,
-# then the windows that they covered by region. DRC_LAYOUT names the layout's folder
-# (the [vars] entry layout), DRC_DEF its DEF; draws already run on the same GDS are kept.
+# then the windows that they covered by region. DRC_LAYOUT names the layout's folder, which
+# goes to the configuration as its [vars] entry layout; DRC_DEF and DRC_GDS must be the files
+# that the configuration reads. Draws already run on the same GDS are kept.
 DRC ?= build/drc
 DRC_CONFIG ?= signoff/$(DESIGN).toml
 DRC_LAYOUT ?= $(BUILD)
 DRC_DEF ?= $(DRC_LAYOUT)/final.def
+DRC_GDS ?= $(DRC_LAYOUT)/$(DESIGN).gds
+DRC_VARS ?= layout=$(DRC_LAYOUT)
 DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 DRC_PARALLEL ?= 4
-DRC_SCRIPT = $(MEASURE_PYTHON) scripts/drc_draws.py --out $(DRC) --gds $(DRC_LAYOUT)/$(DESIGN).gds --seeds '$(DRC_SEEDS)'
+DRC_SCRIPT = $(MEASURE_PYTHON) scripts/drc_draws.py --out $(DRC) --gds $(DRC_GDS) --seeds '$(DRC_SEEDS)'
 
 drc-draws:
 	@status=0; \
-	$(DRC_SCRIPT) run --config $(DRC_CONFIG) -D layout=$(DRC_LAYOUT) --parallel $(DRC_PARALLEL) || status=1; \
+	$(DRC_SCRIPT) run --config $(DRC_CONFIG) $(addprefix -D ,$(DRC_VARS)) --parallel $(DRC_PARALLEL) || status=1; \
 	$(DRC_SCRIPT) table --def $(DRC_DEF) --platform $(PLATFORM_DIR) --write $(DRC)/coverage.rst || status=1; \
 	exit $$status
 
