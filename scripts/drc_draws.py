@@ -55,7 +55,7 @@ def sha256(path):
 
 # Running the draws
 
-def run_draw(seed, args, gds):
+def run_draw(seed, args, gds, gds_sha):
     folder = Path(args.out) / draw_name(seed)
     command = ["signoff", "run", args.config, "--only", "drc", "-j", "1", "--out", str(folder)]
     if seed:
@@ -73,11 +73,11 @@ def run_draw(seed, args, gds):
         "seed": seed,
         "command": " ".join(command),
         "gds": str(gds),
-        "gds_sha256": sha256(gds),
+        "gds_sha256": gds_sha,
         "exit": os.waitstatus_to_exitcode(status),
         "seconds": round(seconds, 1),
         "cpu_seconds": round(usage.ru_utime + usage.ru_stime, 1),
-        "max_rss_mb": round(usage.ru_maxrss / 1024),
+        "largest_process_mb": round(usage.ru_maxrss / 1024),
     }
     (Path(args.out) / f"{draw_name(seed)}.json").write_text(json.dumps(record, indent=1) + "\n")
     return record
@@ -105,10 +105,10 @@ def command_run(args):
             seeds.append(seed)
     status = 0
     with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
-        for record in pool.map(lambda seed: run_draw(seed, args, gds), seeds):
+        for record in pool.map(lambda seed: run_draw(seed, args, gds, gds_sha), seeds):
             cores = record["cpu_seconds"] / max(record["seconds"], 1.0)
             print(f"{record['draw']:<8} exit {record['exit']}  {record['seconds']:7.0f} s  "
-                  f"{cores:4.2f} cores on average  {record['max_rss_mb']:6d} MB peak")
+                  f"{cores:4.2f} cores on average, largest process {record['largest_process_mb']} MB")
             status |= record["exit"] != 0
     return status
 
