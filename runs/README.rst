@@ -56,6 +56,10 @@ measurements of layout run 9 (release 1.1).
 ``runs/hold-cause.rst`` traces the 627 hold cells that layout run 7 added to its changes, with
 three runs that each leave one change out (flow analysis only, not signed off).
 
+``runs/drc-draws-1.1.rst`` holds the first draws of the drc check beyond its default sample,
+on the layout of release 1.1: the time and memory of a draw, and the windows that three draws
+covered by region.
+
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.
 

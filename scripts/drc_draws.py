@@ -280,14 +280,14 @@ def read_draw(folder, grid, gds_sha, jobs):
         windows = list(pool.map(window_of, [grid] * len(cuts), cuts))
     if len(set(windows)) != len(windows):
         raise Failure(f"{folder}: two cuts map to one window")
-    figures = drc.get("figures", {})
+    # An --only run is no sign-off, so the verdict that counts is the drc check's own
+    figures = {name: figure.get("value") if isinstance(figure, dict) else figure for name, figure in drc.get("figures", {}).items()}
     return {
         "name": folder.name,
         "seed": record["seed"],
-        "verdict": report["verdict"],
-        "status": drc.get("status"),
-        "violations": figures.get("drc_violations"),
-        "stock": figures.get("drc_stock_markers"),
+        "verdict": str(drc.get("status")).upper(),
+        "violations": figures.get("drc_violations", "none"),
+        "stock": figures.get("drc_stock_markers", "none"),
         "seconds": record["seconds"],
         "windows": set(windows),
     }
@@ -334,8 +334,7 @@ def command_table(args):
     for draw in sorted(draws, key=lambda draw: draw["seed"]):
         new = len(draw["windows"] - union)
         union |= draw["windows"]
-        violations = "n/a" if draw["violations"] is None else draw["violations"]
-        rows.append([draw["name"], draw["verdict"], violations, draw["stock"], len(draw["windows"]),
+        rows.append([draw["name"], draw["verdict"], draw["violations"], draw["stock"], len(draw["windows"]),
                      *by_region(draw["windows"]), new, len(union), f"{draw['seconds']:.0f}"])
     rows.append(["union", "", "", "", len(union), *by_region(union), "", len(union), ""])
     rows.append(["die", "", "", "", grid.total, *(sizes[name] for name in REGIONS), "", "", ""])
@@ -354,7 +353,7 @@ def command_table(args):
         names = {region[column, line] for column in range(grid.columns)} - {"AXI gap"}
         listing.append(f"{line:4d}  {grid.ys[line]:6.2f}  {grid.ys[line + 1]:6.2f}  {names.pop():<11}  {len(columns):5d}  "
                        + " ".join(f"{grid.xs[first]:.2f}-{grid.xs[last + 1]:.2f}" for first, last in spans))
-    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS" or draw["status"] != "pass"]
+    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS"]
     seeds = [draw["seed"] for draw in draws if draw["seed"]]
     text = "\n".join([
         f"Draw budget, fixed beforehand: the default draw and the seeded draws {', '.join(map(str, seeds)) or 'none'}, "
@@ -363,7 +362,8 @@ def command_table(args):
         f"The SRAM row reaches from the macros' bottom edge (y = {regions['row_bottom']:.2f} um) "
         f"to the north edge, and the AXI gap is the part of it between the two lanes' macros "
         f"(x = {regions['gap'][0]:.2f} to {regions['gap'][1]:.2f} um), counted apart from the row. "
-        f"A window belongs to the region of its centre.",
+        f"A window belongs to the region of its centre. The verdict is the drc check's; violations are markers "
+        f"in rules beyond the stock ones, and stock markers, in rules that stock blocks break too, are not judged.",
         "",
         ".. table:: DRC windows checked, by draw and region",
         "",
@@ -470,7 +470,7 @@ def command_eco(args):
         corners = "{:7.2f} {:7.2f} {:7.2f} {:7.2f}".format(*grid.box(window))
         print(f"({window[0]:2d}, {window[1]:2d})  {corners}  {len(windows[window]):3d} nets  "
               + (f"checked by {', '.join(by)}" if by else "UNCHECKED"))
-    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS" or draw["status"] != "pass"]
+    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS"]
     if failed:
         print(f"FAIL: {len(failed)} draws did not pass: {', '.join(failed)}")
     if unchecked:
