@@ -4,7 +4,7 @@
 The sign-off command runs the kit's deck on a drawn sample of the die's 10 um windows, and
 --seed draws another sample. The budget for a release is fixed beforehand: the default draw
 and 16 seeded draws (seeds 1 to 16), four at a time. Each draw runs with -j 1, which keeps
-its deck runs to one core, so four draws take four cores (about 2.5 GB each).
+its deck runs to one core, so four draws take four cores (about 3 GB each).
 """
 
 import argparse
