@@ -35,7 +35,8 @@ before the first window.
    seed 2   3,390     3,389         3,131 MB
    =======  ========  ============  ==================
 
-A draw therefore takes about 57 minutes of one core, not the 450 s that the plan assumed. The
+A draw therefore takes about 57 minutes of one core (in the release run of 1.1 the drc check
+took 2,363 s with ``-j 4``, beside the other checks). The
 budget of 17 draws, four at a time, needs five rounds, about 4 hours 45 minutes of four cores.
 Two rounds of four, the default draw and seeds 1 to 7, fit in about 2 hours.
 
