@@ -64,6 +64,10 @@ three runs that each leave one change out (flow analysis only, not signed off).
 release 1.2: why the flops behind the clock gates needed additions to the model's constraints, and
 the models' scan-port arcs against the sign-off run's shift-mode slacks.
 
+``runs/drc-draws-1.1.rst`` holds the first draws of the drc check beyond its default sample,
+on the layout of release 1.1: the time and memory of a draw, and the windows that three draws
+covered by region.
+
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.
 
