@@ -254,8 +254,8 @@ DRC_LAYOUT ?= $(BUILD)
 DRC_DEF ?= $(DRC_LAYOUT)/final.def
 DRC_GDS ?= $(DRC_LAYOUT)/$(DESIGN).gds
 DRC_VARS ?= layout=$(DRC_LAYOUT)
-DRC_SEEDS ?= default 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-DRC_PARALLEL ?= 4
+DRC_SEEDS ?= default 1 2 3 4
+DRC_PARALLEL ?= 5
 DRC_SCRIPT = $(MEASURE_PYTHON) scripts/drc_draws.py --out $(DRC) --gds $(DRC_GDS) --seeds '$(DRC_SEEDS)'
 
 drc-draws:

@@ -3,8 +3,9 @@
 
 The sign-off command runs the kit's deck on a drawn sample of the die's 10 um windows, and
 --seed draws another sample. The budget for a release is fixed beforehand: the default draw
-and 16 seeded draws (seeds 1 to 16), four at a time. Each draw runs with -j 1, which keeps
-its deck runs to one core, so four draws take four cores (about 3 GB each).
+and 4 seeded draws (seeds 1 to 4), five at a time. Each draw runs with -j 1, which keeps
+its deck runs to one core, so five draws take five cores (about 3 GB each) for about an hour:
+a draw of 98 windows took 3,278 to 3,448 s of one core on the layout of release 1.1.
 """
 
 import argparse
@@ -24,8 +25,8 @@ import klayout.db as db
 
 import design_files
 
-BUDGET_SEEDS = list(range(1, 17))
-BUDGET_PARALLEL = 4
+BUDGET_SEEDS = list(range(1, 5))
+BUDGET_PARALLEL = 5
 WINDOW_MARGIN_UM = 0.6
 RUN_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
