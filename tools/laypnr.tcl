@@ -11,3 +11,12 @@ dict set tool_args hold_repair [list -hold_missed_only]
 
 # On a routed layout, repair changes only the cells of failing paths
 dict set tool_args eco_repair [list -few_cells]
+
+# Metal-only ECO: the router adds no repeater when it routes without timing, and mends
+# antennas with metal alone, so that no cell is added to the base
+dict set tool_args eco_route [list -no_timing -bridge_antennas]
+
+# Opens, dead ends and loose joints in the wiring, by metal alone
+proc wiring_faults {} {
+    return [check_wiring -verbose]
+}
