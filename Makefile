@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check assertion-check
+	reset-x-netlist scan-shift signoff gate-check assertion-check eco-metal eco-measure eco-nets
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -165,6 +165,45 @@ release-figures:
 	@mkdir -p build/release
 	python3 scripts/release_figures.py --report build/signoff/$(DESIGN)/report.json --measure $(MEASURE) \
 	    --output build/release/figures.rst
+
+# Metal-only ECO on a signed-off layout (BASE, its build folder). The change file maps new or
+# rewired gates onto spare cells; only the nets it touches are routed again, in a session where
+# every other net is held as fixed special wiring, and their new wiring is spliced into the base
+# DEF. Every cell, fill cell and other wire stays as it is. The ECO layout and its views go to
+# ECO_BUILD, which the ECO sign-off configuration reads.
+BASE ?= build/flow
+ECO_BUILD ?= build/eco
+ECO_CHANGE ?= flow/eco_change.txt
+ECO_THREADS ?= 4
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(ECO_BUILD)/reports SDC_FILE=$(SDC_FUNC) \
+	PNR_TOOL_TCL=$(PNR_TOOL_TCL) ECO_BASE_DEF=$(BASE)/final.def ECO_CHANGE=$(ECO_CHANGE) ECO_DIR=$(ECO_BUILD)
+ECO_OUT := final.def $(DESIGN).spef $(DESIGN).v $(DESIGN).lef
+eco-metal:
+	@test -f $(BASE)/final.def || { echo "FAIL eco-metal: $(BASE)/final.def is missing"; exit 1; }
+	rm -rf $(ECO_BUILD)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(ECO_ENV) RESULTS_DIR=$(ECO_BUILD) $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit flow/eco_route.tcl \
+	    > $(ECO_BUILD)/logs/eco_route.log 2>&1 || (tail -40 $(ECO_BUILD)/logs/eco_route.log; exit 1)
+	@grep -E '^ECO' $(ECO_BUILD)/logs/eco_route.log
+	python3 flow/eco_def.py splice $(BASE)/final.def $(ECO_BUILD)/route.def $(ECO_BUILD)/routed_nets.txt \
+	    $(ECO_BUILD)/removed_nets.txt --output $(ECO_BUILD)/final.def
+	python3 flow/eco_def.py check $(BASE)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/routed_nets.txt \
+	    $(ECO_BUILD)/removed_nets.txt
+	$(ECO_ENV) RESULTS_DIR=$(ECO_BUILD) $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit flow/eco_final.tcl \
+	    > $(ECO_BUILD)/logs/eco_final.log 2>&1 || (tail -40 $(ECO_BUILD)/logs/eco_final.log; exit 1)
+	@grep -E '^(ECO|Stage|worst slack|tns|Design area)' $(ECO_BUILD)/logs/eco_final.log
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(addprefix -o $(ECO_BUILD)/,$(ECO_OUT)) $(ECO_BUILD)/$(DESIGN).gds
+
+# Clock skew and the worst paths of each mode on the ECO layout
+eco-measure:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) MEASURE=$(ECO_BUILD)/measure \
+	    $(addprefix -o $(ECO_BUILD)/,$(ECO_OUT)) clock-report worst-paths
+
+# The nets that the ECO sign-off run found rerouted against the change's own list
+ECO_SIGNOFF ?= build/signoff_eco
+eco-nets:
+	python3 scripts/eco_nets.py $(ECO_SIGNOFF)/report.json $(ECO_BUILD)/routed_nets.txt \
+	    $(ECO_BUILD)/removed_nets.txt --base-def $(BASE)/final.def
 
 # Own checks of the function: the reference model against the hand-checked vectors, and
 # the four-state reset simulation of the RTL and of a netlist

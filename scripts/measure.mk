@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths hold-cells power power-early power-stage measure
+.PHONY: check-floorplan check-pin-order check-lef cell-mix clock-report worst-paths hold-cells power power-early power-stage measure eco-cones
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -95,3 +95,9 @@ power-stage:
 	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
 measure: check-pin-order check-lef cell-mix clock-report worst-paths power
+
+# Registers whose input cone one spare group can rebuild, with the nearest group: the
+# candidates for a metal-only change (make eco-metal)
+eco-cones: $(BUILD)/final.def scripts/eco_cones.tcl
+	$(call measure_run,eco_cones,$(MEASURE_ENV) DEF_FILE=$< REPORT_FILE=$(MEASURE)/eco_cones.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/eco_cones.tcl)

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""The rerouted-net count of an ECO sign-off run against the nets that the ECO stage changed,
+and no clock net among those."""
+
+import argparse
+import json
+import re
+import sys
+
+
+def find_figure(node, name):
+    """Every value of a figure of this name anywhere in the report."""
+    found = []
+    if isinstance(node, dict):
+        for key, value in node.items():
+            if key == name and isinstance(value, (int, float)):
+                found.append(value)
+            elif key == "name" and value == name and isinstance(node.get("value"), (int, float)):
+                found.append(node["value"])
+            else:
+                found += find_figure(value, name)
+    elif isinstance(node, list):
+        for value in node:
+            found += find_figure(value, name)
+    return found
+
+
+def read_names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def clock_nets(def_path):
+    """Nets of the base DEF marked as clock wiring, and nets that reach a clock pin (CLK, GCLK)."""
+    with open(def_path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"FAIL ECO nets: {def_path} has no NETS section")
+    nets = set()
+    for statement in section.group(1).split(" ;")[:-1]:
+        words = statement.split()
+        if len(words) < 2:
+            continue
+        name = words[1].replace("\\", "")
+        if "+ USE CLOCK" in statement or re.search(r"\(\s*\S+\s+G?CLK\s*\)", statement):
+            nets.add(name)
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", help="report.json of the ECO sign-off run")
+    parser.add_argument("routed_nets", help="the stage's list of rerouted nets")
+    parser.add_argument("removed_nets", help="the stage's list of removed nets")
+    parser.add_argument("--base-def", required=True)
+    args = parser.parse_args()
+
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise SystemExit(f"FAIL ECO nets: cannot read {args.report}: {error}")
+    figures = set(find_figure(report, "nets_rerouted"))
+    if len(figures) != 1:
+        raise SystemExit(f"FAIL ECO nets: the report gives {len(figures)} values of nets_rerouted")
+    rerouted = int(figures.pop())
+
+    changed = read_names(args.routed_nets) | read_names(args.removed_nets)
+    clocks = sorted(changed & clock_nets(args.base_def))
+    print(f"nets_rerouted {rerouted}")
+    print(f"nets_changed {len(changed)}")
+    print(f"clock_nets_changed {len(clocks)}")
+    failures = []
+    if rerouted != len(changed):
+        failures.append(f"the sign-off run found {rerouted} nets rerouted, the change has {len(changed)}")
+    if clocks:
+        failures.append(f"clock nets in the change: {', '.join(clocks)}")
+    if not changed:
+        failures.append("the change lists no net")
+    for failure in failures:
+        print(f"FAIL ECO nets: {failure}")
+    if failures:
+        sys.exit(1)
+    print("PASS ECO nets: the rerouted nets are the change's, and none carries a clock")
+
+
+if __name__ == "__main__":
+    main()
