@@ -10,7 +10,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check assertion-check eco-metal eco-measure eco-nets
+	reset-x-netlist scan-shift signoff gate-check assertion-check eco-metal eco-measure eco-nets eco-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -267,6 +267,17 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k measure reset-x-netlist scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-signoff BASE=$(BUILD) || status=1; \
+	exit $$status
+
+# The metal-only ECO built on the layout just signed off, its own sign-off run, and the
+# rerouted nets of that run against the change
+eco-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-metal && \
+	signoff run signoff/$(DESIGN)_eco.toml -D base=$(BASE) -D layout=$(ECO_BUILD) -j 4 $(SIGNOFF_FLAGS) \
+	    --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory eco-nets || status=1; \
 	exit $$status
 
 signoff-early: $(BUILD)/4_global_place.def

@@ -29,6 +29,7 @@ and the fix that followed.
    7       2ce6eec     GDS, sign-off     +24.4      0        +6.7      13 edges  0             15,818
    8       447b075     routed            +19.7      0        +4.6      not read  not run       12,835
    9       7bd2335     GDS, sign-off     +24.9      0        +3.8      17 edges  0             12,772
+   eco-1   75ebe4c     ECO, sign-off     +9.8       0        +7.0      not read  0             12,817
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
@@ -52,6 +53,10 @@ clone rebuilt layout run 9 from synthesis byte for byte (netlist and SPEF), and 
 
 ``runs/signoff-run9.txt`` and ``runs/measure-run9.txt`` hold the sign-off run and the own
 measurements of layout run 9 (release 1.1).
+
+``runs/eco-1.rst`` records the first metal-only ECO (``make eco-metal``): one register's input
+cone rebuilt on spare cells of the release 1.2 spare-cell layout, eight nets routed again and the
+rest of the layout kept, judged by ``signoff/gharial_cce_eco.toml``.
 
 ``runs/hold-cause.rst`` traces the 627 hold cells that layout run 7 added to its changes, with
 three runs that each leave one change out (flow analysis only, not signed off).

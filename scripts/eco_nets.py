@@ -31,20 +31,25 @@ def read_names(path):
 
 
 def clock_nets(def_path):
-    """Nets of the base DEF marked as clock wiring, and nets that reach a clock pin (CLK, GCLK)."""
+    """Nets of the base DEF marked as clock wiring, and nets that reach a clock pin (CLK, GCLK)
+    unless a tie cell drives them, as it does the clock pins of unused spare cells."""
     with open(def_path) as handle:
         text = handle.read()
+    components = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
     section = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.M | re.S)
-    if not section:
-        raise SystemExit(f"FAIL ECO nets: {def_path} has no NETS section")
+    if not components or not section:
+        raise SystemExit(f"FAIL ECO nets: {def_path} has no COMPONENTS or NETS section")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
     nets = set()
     for statement in section.group(1).split(" ;")[:-1]:
         words = statement.split()
         if len(words) < 2:
             continue
-        name = words[1].replace("\\", "")
-        if "+ USE CLOCK" in statement or re.search(r"\(\s*\S+\s+G?CLK\s*\)", statement):
-            nets.add(name)
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        tied = any(masters.get(inst, "").startswith("TIE") for inst, _ in pins)
+        clocked = any(pin in ("CLK", "GCLK") for _, pin in pins)
+        if "+ USE CLOCK" in statement or (clocked and not tied):
+            nets.add(words[1].replace("\\", ""))
     return nets
 
 
