@@ -11,9 +11,9 @@ slack.
 Base and commands
 =================
 
-The base is the spare-cell layout of release 1.2: 90 spare groups of 12 cells made after global
-placement, and the final stage's hold repair up to the flow's 8 ps margin. It was built by the
-flow at commit 33ef35e and copied into ``build/flow``. Its ``final.def`` has the SHA-256 hash
+The base is layout run 10, the spare-cell layout of release 1.2: 90 spare groups of 12 cells made
+after global placement, and the final stage's hold repair up to the flow's 8 ps margin. It was
+copied into ``build/flow`` from that run's build folder. Its ``final.def`` has the SHA-256 hash
 ``5b5974bb...``, 230,282 components (fill included) and 82,425 nets.
 
 .. code-block:: text
@@ -49,7 +49,8 @@ touched: the four leaves of the cone, its two inner nets, the D net and the grou
 Stage
 =====
 
-The whole stage took 48 s with 4 threads. The routing session held 82,220 nets as special
+The whole stage took 48 s with 4 threads. A second run into another folder gave the same DEF,
+netlist and SPEF byte for byte. The routing session held 82,220 nets as special
 wiring, and global and detailed routing of the eight nets took 6 s with no violation left.
 ``flow/eco_def.py check`` passed, and the final session found no wiring fault.
 
