@@ -158,6 +158,16 @@ def check(args):
     if clock:
         failures.append(f"NETS: clock nets in the change: {clock}")
 
+    # Extent of each changed net's new wiring in um, for the DRC windows that must cover it
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(eco["head"])).group(1))
+    for name in sorted(routed):
+        wiring = re.sub(r"RECT \([^)]*\)", "", eco_nets.get(name, ""))
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", wiring)]
+        if points:
+            xs, ys = [x for x, _ in points], [y for _, y in points]
+            box = " ".join(f"{value / units:.3f}" for value in (min(xs), min(ys), max(xs), max(ys)))
+            print(f"ECO wiring {name}: {box}")
+
     print(f"ECO check: {len(eco['sections']['COMPONENTS'])} cells, {len(differing)} nets differ from "
           f"the base ({len(routed)} rerouted, {len(removed)} removed)")
     for failure in failures:
