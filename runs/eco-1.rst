@@ -161,9 +161,10 @@ the limit of 80, as on the base. Cell area is 12,817 um2 and the die 45,821 um2,
 Open
 ====
 
-The record row is missing, so the run is not yet SIGNOFF PASS. It needs one run with
-``--record`` on the layout that is released, and the row committed. The drc check ran its
-default draw of 98 of 486 windows, and we did not check whether those windows hold the changed
-wires. The stage's check prints their extent: all eight nets lie within x 237.3 to 256.2 um and
-y 9.4 to 49.8 um, a box that spans about 15 windows of 10 um. This layout's change file names gates of this base. On another base it stops at the first
-name that does not match, and ``make eco-cones`` lists the cones to choose from again.
+The record row is missing, so the run is not yet SIGNOFF PASS. It needs one run with ``--record``
+on the layout that is released, and the row committed. The drc check ran its default draw of 98 of
+486 windows, and we did not check whether those windows hold the changed wires. The stage's check
+prints their extent: all eight nets lie within x 237.3 to 256.2 um and y 9.4 to 49.8 um, a box
+that spans about 15 windows of 10 um. This layout's change file names gates of this base. On
+another base it stops at the first name that does not match, and ``make eco-cones`` lists the
+cones to choose from again.
