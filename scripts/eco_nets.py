@@ -27,7 +27,7 @@ def find_figure(node, name):
 
 def read_names(path):
     with open(path) as handle:
-        return {line.strip() for line in handle if line.strip()}
+        return {line.strip().replace("\\", "") for line in handle if line.strip()}
 
 
 def clock_nets(def_path):
