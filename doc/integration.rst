@@ -310,8 +310,8 @@ Spares are fixed in place; all but the flops are dont_touch, so no repair or siz
 them, and the flops are in no scan chain.
 
 A metal-only fix is written as a change file for ``make eco-metal``, which rewires named spares
-and routes only the changed nets on the signed-off layout (specification, section Metal-only
-ECO).
+and routes only the changed nets on the signed-off layout (specification, section Final repair
+and metal-only ECO).
 A spare flop used by a fix needs a clock, and its clock pin is tied low until then:
 
 - From a leaf of the tree: its ``CLK`` goes to the output of an activity clock gate, or a buffer

@@ -821,22 +821,24 @@ XOR is the x2 because the kit's XOR2x2 is narrower than its XOR2x1 (0.594 agains
 A group is 5.13 um of cells, 1.385 um2, and 6.32 um long with the two-site gaps that the
 placement padding keeps between cells.
 One percent of the 12,772 um2 of standard cells of release 1.1 is 127.7 um2, or 92 groups.
-We place 90 on a regular grid over the core, 16 columns by 10 rows (16.05 x 17.12 um), and keep
-the points that fall in the logic strip (all 16 columns of rows 0 to 4, 80 groups) or in the AXI
-gap (columns 7 and 8 of rows 5 to 9, 10 groups).
-That is 1,080 cells and 124.7 um2.
-A grid point that falls in a pin channel or on an SRAM is not used.
+The groups stand on a regular grid over the core, 16 columns by 10 rows (16.05 x 17.12 um).
+A grid point is used where it falls in the logic strip (all 16 columns of rows 0 to 4, 80
+groups) or on a row above the strip: in the AXI gap (columns 7 and 8 of rows 5 to 9, 10 groups)
+or in an SRAM pin channel, where the repair places the buffers of the SRAM pins (one column in
+each of the four channels, rows 5 to 9, 20 groups).
+A grid point that falls on an SRAM is not used.
+That is 110 groups, 1,320 cells and 152.4 um2, 1.18% of the standard-cell area of layout run 11.
 Each group is centred on its grid point in the nearest row, and is moved along the row to the
-nearest place clear of the tap cells, the end caps and the clock root, by at most 2.5 um in layout
-run 10.
+nearest place clear of the tap cells, the end caps and the clock root.
 
 A logic cell in the strip or the gap is at most half a pitch from a grid point in each direction.
 Less half the group's length and half a row, that is 4.9 um across and 8.4 um up or down, 13.3 um
 Manhattan from the cell's centre to the nearest spare cell.
-With the groups moved clear of taps, the plan allows 16 um, and ``make spare-report`` measures it
-on the final layout (14.7 um in layout run 10).
-The cells that repair puts into the SRAM pin channels lie outside the grid, and the report gives
-their largest distance apart (813 cells, up to 57.5 um in layout run 10).
+With the groups moved clear of taps, the plan allows 16 um there.
+A pin channel is 24.25 um wide and holds one grid column, so a cell on the far side of the
+channel can lie a channel's width across from its group: the plan allows 22 um there.
+``make spare-report`` measures both on the final layout: 14.85 um in the strip and the gap and
+20.57 um in the channels (731 cells) in layout run 11.
 
 The spare names follow one pattern, which the metal-only ECO stage relies on.
 An instance is ``spare_<cc>_<rr>_<kind>``, with the grid column ``cc`` and the grid row ``rr`` in two
@@ -850,8 +852,8 @@ draw no clock power.
 The NAND's inputs are tied high, which holds its output low, so that the high tie cell also
 drives a load.
 The flop holds an unknown value, which reaches nothing.
-The 90 groups leak 1.6 uW at SS and 0.1 uW at TT in their tied states (``make power`` on layout
-run 10), 0.5% and 0.3% of the standard-cell leakage, and switch nothing.
+The 110 groups leak 2.0 uW at SS and 0.2 uW at TT in their tied states (``make power`` on layout
+run 11), 0.5% and 0.4% of the standard-cell leakage, and switch nothing.
 
 The spares are made by ``flow/spares.tcl`` at the end of the first global placement, after the
 scan chains are stitched, so that the scan swap never sees the spare flops and the stitch never
@@ -1076,6 +1078,45 @@ The shift mode has its own SDC, and the sign-off run times it at the slow and fa
 In functional mode the scan ports keep a budget of half the core period, so that the layout also
 times and repairs the shift paths.
 
+Final repair and metal-only ECO
+===============================
+
+Hold is repaired with a margin of 8 ps (``hold_margin`` in ``flow/settings.tcl``) at every stage
+that repairs it, the last one included.
+From the estimate of global routing to extraction, 99.9% of the hold ends of layout run 4 moved by
+less than 7 ps, and a later metal-only change cannot add a hold cell, so the margin must still be
+there on the signed-off layout.
+The last stage (``flow/eco.tcl``) runs twice on the routed layout.
+The functional pass extracts the wires, applies the threshold plan, and repairs setup to its
+margin of 0 and hold to 8 ps wherever the worst slack is below them, then routes again only the
+nets whose cells changed or moved.
+The shift pass does the same for hold alone with the shift constraints, because every earlier
+stage times the functional constraints, and in the shift mode the inputs count from the mean
+arrival of ``clk`` while the control flops take ``clk`` through the divider's gate.
+In layout run 11 the functional pass took hold from +2.6 to +8.2 ps, and the shift pass found
++8.2 ps and had nothing to do; in layout run 10 the shift timing of the AXI inputs read -0.2 ps
+before such a pass.
+Each pass writes its slacks before and after beside the margins in its report.
+
+A logic fix after tape-out is made on the spare cells by changing metal and vias alone
+(``make eco-metal``).
+The change is a text file (``flow/eco_change.txt``) that connects named spares and opens or
+rewires pins of existing gates; a gate taken out of the logic keeps its place with its output
+open and its inputs on the tie nets of a spare group.
+The stage reads the signed-off DEF, turns every net that the change does not touch into special
+wiring with the same shapes, routes only the touched nets, and splices their wiring into a copy
+of the signed-off DEF, so that no cell, fill cell or other wire moves.
+It checks the result against the base section by section, then writes the database, netlist,
+SPEF, LEF and GDS of the changed layout into a folder of its own.
+The configuration ``signoff/gharial_cce_eco.toml`` signs the changed layout off with the same
+limits and entries as the base and holds it to the base with ``[frozen]`` (base layers, pins, pin
+order and outline), and ``make eco-nets`` compares the run's rerouted nets with the change and
+fails on a clock net among them.
+The committed change rebuilds the cone on the D input of ``u_lane1.u_bbr.gain_s15[9]`` (a NAND and
+the two inverters that repeat its wire to the register) on the nearest spares of its kinds, with
+the function unchanged, so that the bench and both equivalence checks judge it as they judge the
+base; the release notes give its run.
+
 Budgets
 =======
 
@@ -1128,30 +1169,36 @@ After routing the block holds 802 clock buffers from the tree builder (1,202 in 
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
-.. table:: Synthesis by unit for layout run 9, release 1.1 (area in um2, standard cells only)
+.. table:: Synthesis by unit for layout run 11, release 1.2 (area in um2, standard cells only)
 
    ==================================  ======  ======  =======
    unit                                cells   flops   area
    ==================================  ======  ======  =======
-   cce_ingress                         1,408   1,084   346.7
-   lane 0 (cce_lane), in all           27,199  6,183   4,340.7
-   lane 0 cce_cubic                    8,766   1,020   1,280.1
-   lane 0 cce_bbr                      3,892   694     589.7
-   lane 0 cce_div                      6,220   1,332   943.3
+   cce_ingress                         1,406   1,084   346.6
+   lane 0 (cce_lane), in all           27,800  6,183   4,385.7
+   lane 0 cce_cubic                    9,191   1,020   1,317.0
+   lane 0 cce_bbr                      4,119   694     601.1
+   lane 0 cce_div                      6,117   1,332   933.7
    lane 0 slot buffer (10 entries)     2,030   2,000   592.0
-   lane 0 cce_commit                   1,631   313     255.3
-   lane 0 cce_issue and cce_inflight   643     248     116.4
-   lane 0 s3 registers and the rest    4,017   576     563.9
-   lane 1 (cce_lane), in all           27,159  6,183   4,336.6
-   cce_cbrt                            3,331   283     445.5
-   cce_csr                             2,806   730     417.2
-   cce_axi                             292     104     47.2
-   cce_egress                          3,316   2,067   767.7
-   cce_credit (two)                    40      10      6.6
+   lane 0 cce_commit                   1,622   313     254.7
+   lane 0 cce_issue and cce_inflight   635     248     116.1
+   lane 0 s3 registers and the rest    4,086   576     571.1
+   lane 1 (cce_lane), in all           27,787  6,183   4,392.9
+   cce_cbrt                            3,432   283     470.3
+   cce_csr                             2,728   730     421.9
+   cce_axi                             291     104     47.2
+   cce_egress                          3,316   2,067   767.8
+   cce_credit (two)                    38      10      6.4
    cce_clk_div and cce_rst_sync        16      8       3.0
-   top-level logic                     1,790   0       117.7
-   total                               67,357  16,652  10,828.9
+   top-level logic                     1,778   0       117.4
+   total                               68,592  16,652  10,959.2
    ==================================  ======  ======  =======
+
+Against release 1.1 (67,357 cells, 10,828.9 um2, the same 16,652 flops), the multipliers, the
+cube root and the CUBIC scale are written in carry-save form (section Arithmetic in carry-save
+form): ``cce_cubic`` grows by 37 um2 in each lane, ``cce_bbr`` by 11 and ``cce_cbrt`` by 25, and
+synthesis moves about 10 um2 out of each divider. The table of release 1.1 is in this document as
+released with 1.1 (commit ae0fcef).
 
 The planned size of the block is this synthesis: about 67,000 cells and 16,700 flops, which the
 tree, the scan flops' larger cells, the hold buffers and the repair take to about 75,000 placed

@@ -5,16 +5,16 @@ gharial_cce,bench_quarter_events_per_us,200
 gharial_cce,bench_repeat_gap_max_cycles,22
 gharial_cce,bench_window_end_ns,6226.88
 gharial_cce,bench_window_start_ns,3726.88
-gharial_cce,cell_area_um2,12771.7
+gharial_cce,cell_area_um2,13043
 gharial_cce,core_area_um2,43953.9
 gharial_cce,die_area_um2,45821.3
 gharial_cce,excepted_endpoints,8
 gharial_cce,exceptions,5
-gharial_cce,hold_slack_ns,0.003819
+gharial_cce,hold_slack_ns,0.007047
 gharial_cce,max_delays_ns,1.25
 gharial_cce,period_ns,1.25
-gharial_cce,power_mw,55.3364
-gharial_cce,setup_slack_ns,0.024893
-gharial_cce,synth_cells,67349
+gharial_cce,power_mw,55.2372
+gharial_cce,setup_slack_ns,0.024515
+gharial_cce,synth_cells,68584
 gharial_cce,timed_endpoints,86449
-gharial_cce,wire_length_um,719140
+gharial_cce,wire_length_um,714387

@@ -175,6 +175,20 @@ def rst_table(table, title):
     return lines
 
 
+def config_goals(path, seen):
+    """The goals of a configuration and of the files it includes, each file read once."""
+    if path in seen:
+        return []
+    seen.add(path)
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    goals = list(config.get("goal", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        goals.extend(config_goals(name, seen))
+    return goals
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", default="build/signoff/gharial_cce/report.json")
@@ -188,8 +202,7 @@ def main():
         sources = Sources(arguments.report, arguments.measure)
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
-        with open(arguments.config, "rb") as handle:
-            limits.setdefault("goal", []).extend(tomllib.load(handle).get("goal", []))
+        limits.setdefault("goal", []).extend(config_goals(arguments.config, {arguments.limits}))
         table = rows(sources, limits)
         verdict = sources.report["verdict"]
     except (Missing, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
