@@ -19,21 +19,7 @@ if {$wiring_faults != 0} {
     error "the ECO layout has $wiring_faults wiring faults"
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$design.spef
-foreach corner $corners {
-    read_spef -corner $corner $results/$design.spef
-}
-
-report_stage eco_final
-report_clock_skew -setup > $reports/eco_final_clocks.rpt
-report_clock_skew -hold >> $reports/eco_final_clocks.rpt
-report_clock_latency >> $reports/eco_final_clocks.rpt
-check_placement -verbose
-check_antennas -report_file $reports/eco_final_antennas.rpt
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
+report_final_layout eco_final
 
 write_db $results/final.odb
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/$design.v

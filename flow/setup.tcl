@@ -117,3 +117,24 @@ proc report_stage {name} {
     report_tns
     report_design_area
 }
+
+# Extraction of the final layout, its parasitics read at every corner, and the final reports
+# and checks under the name given; flow/final.tcl and flow/eco_final.tcl end with it
+proc report_final_layout {name} {
+    global platform results reports design corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/$design.spef
+    foreach corner $corners {
+        read_spef -corner $corner $results/$design.spef
+    }
+
+    report_stage $name
+    report_clock_skew -setup > $reports/${name}_clocks.rpt
+    report_clock_skew -hold >> $reports/${name}_clocks.rpt
+    report_clock_latency >> $reports/${name}_clocks.rpt
+    check_placement -verbose
+    check_antennas -report_file $reports/${name}_antennas.rpt
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}

@@ -24,19 +24,7 @@ set legal_orientations {R0 MY R180 MX}
 set edge_of_group {ack west upd east axi north}
 set south_pins {clk rst_n ctl_rst_n test_mode scan_en scan_in scan_out}
 
-set failures {}
-proc fail {text} {
-    lappend ::failures $text
-}
-proc figure {name value} {
-    puts "$name $value"
-}
-proc microns {dbu} {
-    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
+source [file join $script_dir layout_common.tcl]
 proc in_patterns {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern [plain $name]]} {
@@ -511,13 +499,7 @@ proc check {} {
         }
     }
     check_settings
-    set lef_dir [file join $::env(PLATFORM_DIR) lef]
-    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-    foreach vt {L R SL} {
-        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-    }
-    read_lef [file join $lef_dir $::settings::sram_master.lef]
-    read_def $::env(DEF_FILE)
+    read_layout $::env(DEF_FILE) $::settings::sram_master
     puts "design [file tail $::env(DEF_FILE)]"
 
     check_outline

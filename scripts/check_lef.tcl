@@ -3,6 +3,7 @@
 # pins and the extent of its shapes on each layer) or LEF_FILE (second session: read the
 # technology LEF and the block's LEF alone, place the block in a test die, compare).
 
+source [file join [file dirname [file normalize [info script]]] layout_common.tcl]
 set platform $::env(PLATFORM_DIR)
 set shapes_file $::env(SHAPES_FILE)
 set design gharial_cce
@@ -65,14 +66,7 @@ proc master_layers {master} {
 # First session: the final DEF
 proc write_def_shapes {} {
     global platform shapes_file extent
-    set lef_dir [file join $platform lef]
-    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-    foreach vt {L R SL} {
-        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-    }
-    read_lef [file join $lef_dir fakeram_256x128.lef]
-    read_def $::env(DEF_FILE)
-    set block [ord::get_db_block]
+    set block [read_layout $::env(DEF_FILE)]
     array set extent {}
 
     set out [open $shapes_file w]

@@ -26,19 +26,7 @@ set distance_max 16.0
 set distance_max_channel 22.0
 set share_range {0.8 1.2}
 
-set failures {}
-proc fail {text} {
-    lappend ::failures $text
-}
-proc figure {name value} {
-    puts "$name $value"
-}
-proc microns {dbu} {
-    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
+source [file join $script_dir layout_common.tcl]
 proc is_physical {master} {
     return [expr {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
@@ -53,14 +41,7 @@ proc check {} {
     if {![file readable $::env(DEF_FILE)]} {
         error "$::env(DEF_FILE) is missing"
     }
-    set lef_dir [file join $::env(PLATFORM_DIR) lef]
-    read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-    foreach vt {L R SL} {
-        read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-    }
-    read_lef [file join $lef_dir fakeram_256x128.lef]
-    read_def $::env(DEF_FILE)
-    set block [ord::get_db_block]
+    set block [read_layout $::env(DEF_FILE)]
     puts "design [file tail $::env(DEF_FILE)]"
 
     # Groups by name; a name that starts like a spare but breaks the pattern is a fault
