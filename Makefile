@@ -11,7 +11,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
 	reset-x-netlist scan-shift signoff gate-check assertion-check spare-checks \
-	drc-draws drc-coverage drc-eco eco-metal eco-measure eco-nets eco-signoff
+	drc-draws drc-coverage drc-eco drc-eco-preview eco-metal eco-measure eco-nets eco-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -321,6 +321,16 @@ drc-coverage:
 # checked by one of the draws or the target fails
 drc-eco:
 	$(DRC_SCRIPT) eco --def $(DRC_DEF) --platform $(PLATFORM_DIR) --nets $(ECO_NETS)
+
+# Seeds (DRC_CANDIDATES, in order) whose draws would take a window of the changed wires that the
+# draws in DRC_SEEDS have not taken ("none" before the first), found from each draw's cuts,
+# which the check writes before its deck runs; each preview is stopped there and the chosen
+# seeds are then run in full with drc-draws
+DRC_CANDIDATES ?= 1 2 3 4 5 6 7 8 9 10 11 12
+drc-eco-preview:
+	$(DRC_SCRIPT) preview --config $(DRC_CONFIG) $(addprefix -D ,$(DRC_VARS)) --def $(DRC_DEF) \
+	    --platform $(PLATFORM_DIR) --nets $(ECO_NETS) --candidates '$(DRC_CANDIDATES)' \
+	    --scratch $(DRC)/preview --parallel $(DRC_PARALLEL)
 
 clean-flow:
 	rm -rf $(BUILD)

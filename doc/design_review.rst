@@ -381,3 +381,108 @@ run 9.
      - specification, synthesis table by unit of the 1.1 netlist: a lane has 6,183 flops, of
        which ``cce_cubic`` 1,020, ``cce_bbr`` 694, ``cce_div`` 1,332 and the slot buffer 2,000
        (5,046 of 6,183)
+
+Release 1.2 plan
+================
+
+The plan of release 1.2 (spare cells, a metal-only ECO stage, DRC beyond the default draw,
+equivalence with the RTL at every compare point, the hold margin held to the end and timing
+models of the shift mode) was reviewed before the work began. Each finding gives its failing
+case, the fix in the plan and the test or run that covers it, with its result on layout run 11
+(the base of release 1.2) and on the metal-only ECO built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - E1
+     - Spare flops fail the project's own flop checks: the floorplan check's chain check wants
+       every flop outside the reset synchronizers and the divider to be a scan flop in a chain,
+       and the cell mix wants every flop reached from ``clk``; a spare flop is neither.
+     - high
+     - All spares match one name pattern (``spare_<cc>_<rr>_<kind>``) and are made at one fixed
+       stage, the end of the first global placement (``flow/spares.tcl``). The floorplan check,
+       the check of the placed design and the cell mix leave exactly ``spare_<cc>_<rr>_dff``
+       out, each with its reason beside it, and fail if a spare flop is a scan flop or is
+       reached from ``clk``. The gated-flop share is given with and without the spares.
+     - layout run 11: floorplan check PASS (110 spare flops left out, 16 chains of 1,040 and
+       1,041 flops), cell mix PASS (99.21% gated without the spares, 98.56% with them counted as
+       ungated). ``make spare-checks`` renames ``spare_00_00_dff`` in copies of the layout: the
+       floorplan check (not a scan flop), the check of the placed design (clock pin unclocked)
+       and the cell mix (not reached from ``clk``) each fail on it, and each passes the layout.
+   * - E2
+     - A spare flop hung on the nearest leaf net is clocked by an unrelated activity gate: 16,520
+       of 16,652 flops sit behind 267 gates, a flop on a BBR stage's leaf loads only for BBR
+       events, a metal-only change cannot add a gate, and the shift mode opens every gate, so
+       the scan simulation would not show it.
+     - high
+     - Each spare group holds a clock gate (clock pin, enable and test enable tied low). A used
+       spare flop is clocked from a leaf whose enable covers every cycle in which it must load,
+       reset included, or from its group's spare gate on the trunk; the integration notes,
+       section Spare cells, say so, and the record of a fix gives the skew after it.
+     - ECO run 2 uses no spare flop, so no clock net changes; its clock report gives 55.6 ps of
+       skew with the SRAM pins, as the base (1.1: 66.1 ps, limit 80). Not shown: a fix that
+       clocks a spare flop. ``make eco-nets`` fails on any clock net among the rerouted nets,
+       so such a fix must also name the clock net it joins; that change to the check is not made
+       (release notes, Open items).
+   * - E3
+     - The metal-only stage, done like the timing ECO, removes fill and places again, which
+       fails ``[frozen]`` base layers; the router also moves neighbouring nets and clock trunks;
+       and the worst hold end of 1.1 (+3.8 ps) leaves no room, since a metal-only change cannot
+       add a hold cell.
+     - high
+     - No filler removal or placement; only the changed nets routed, in a session from the DEF
+       with every other net held as special wiring, and spliced back into the base DEF; the
+       stage checks that no cell moved and no other net changed; ``nets_rerouted`` of the ECO
+       sign-off is compared with the changed set, and no clock net may be in it; the base's hold
+       margin is held by every repair stage first (plan item 5).
+     - ECO run 2 on layout run 11 (``runs/eco-2.rst``): the stage held 83,798 nets as special
+       wiring and routed the 8 of the change; ``signoff run signoff/gharial_cce_eco.toml`` ended
+       in SIGNOFF PASS, with ``frozen`` 4 of 4 (base layers, pins, pin order, outline; 0 cells
+       added, removed, resized or moved, 8 nets rerouted), ``make eco-nets`` PASS (the 8 nets
+       of the change, no clock net), and hold at FF +7.0 ps as on the base, where every repair
+       stage holds 8 ps on the flow's extraction. The stage's own check fails on a moved spare
+       and on a changed wire outside the change (``runs/eco-1.rst``).
+   * - E4
+     - "Draw until the die is covered" does not end: the draw favours windows with signal
+       wiring, a uniform draw of 98 windows would need about 31 draws to leave less than half a
+       window, and the SRAM row is drawn far more rarely. On the ECO layout the default draw may
+       leave the changed windows unchecked while the run passes.
+     - medium
+     - A draw budget fixed beforehand, the union reported for the logic strip and the SRAM row
+       apart, the unchecked windows listed; on the ECO layout, draws until every window that
+       holds a changed wire has been checked.
+     - Budget fixed before the first draw: the default draw and seeds 1 to 4 (``make
+       drc-draws``). On layout run 11 all five passed and took 259 of 486 windows: 210 of 243 in
+       the logic strip, 24 of 27 in the AXI gap, 25 of 216 in the SRAM row; the 227 left are
+       listed (release notes, DRC beyond the default draw). On the ECO layout the changed wires
+       touch 11 windows; seeds 1, 2, 3 and 5, chosen from their cuts, take all of them, and
+       their full draws are in ``runs/drc-eco-2.rst``. Not met in full: most of the SRAM row
+       is in no draw.
+   * - E5
+     - Timing models as first planned would be untrue: with the configuration's drivers the model
+       counts the ``clk`` driver into every arc, and the shift constraints hold the clock gates'
+       test enable at 1, under which OpenSTA passes no rising edge through a gate, so the model
+       would lack the arcs of chains that start or end on gated flops.
+     - medium
+     - Models stay free of drivers, stated in the integration notes. The shift model's session
+       moves the two constants from the ports to the pins their buffer trees reach and leaves the
+       gates' test enables free (``constraints/gharial_cce_shift_view.sdc``), stated in the
+       integration notes, section Hand-off.
+     - layout run 11: the shift models at SS and FF have arcs on all 32 scan ports, 128 of 128,
+       and ``make scan-arcs`` sets them beside the sign-off run's shift-mode slacks (release
+       notes); it fails on a copy of a model with one arc removed. In an OpenROAD session without
+       the addition, 35 of 16,660 registers saw a rising edge (``runs/shift-views.rst``).
+
+Also raised, not counted among the five: the equivalence fix needs an RTL change to the
+multipliers, which may add area, and the 1.1 outline could then conflict with sizing again.
+The multipliers, the cube root's trial margins and next values and the CUBIC scale were written in
+carry-save form (specification, Arithmetic in carry-save form): the sign-off ``rtl`` check of
+layout run 11 proves all 16,652 registers (1,182 of 51,208 points were undecided in 1.1),
+synthesis grows by 130 um2 (1.2%), and the floorplan check reads 53.60%, within a point of the
+53% of the outline, which is kept.

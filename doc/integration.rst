@@ -526,7 +526,7 @@ The sign-off run counts the budgets from the reference register's late arrival f
 and output hold, and from its early arrival for input hold and output setup.
 It also adds the BUFx2 on ``clk`` and on each input, and at an output it removes the pessimism of
 the clock path that the port's flop shares with the reference register, which a model cannot do.
-We checked one port in a session of the flow's timer with the shift constraints and the layout's
+One port was checked in a session of the flow's timer with the shift constraints and the layout's
 parasitics at SS.
 There the reference register's clock arrives at 225.2 ps (early) and 270.8 ps (late), 248.0 ps
 midway, the ``clk`` driver adds 8.4 ps to the late arrival of the capturing flop, and the output

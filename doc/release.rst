@@ -10,9 +10,184 @@ say how to clock, reset, power and time it.
 Release 1.0.1 had the same RTL, outline and pins, and a new layout that met the idle and
 quarter-load power targets at the targets' corner, SS 0.63 V 100 C, which release 1.0 missed
 there.
-Release 1.1 is the current one. It keeps the function, ports, pin order, modes, clocks and every
-target of 1.0.1, and recovers area and power: new RTL with a third fewer flops, and an outline
-sized again from it.
+Release 1.1 kept the function, ports, pin order, modes, clocks and every target of 1.0.1, and
+recovered area and power: new RTL with a third fewer flops, and an outline sized again from it.
+Release 1.2 is the current one. It keeps all of that and the outline of 1.1, and closes what chip
+integration checks before it accepts a block: equivalence with the RTL at every compare point,
+spare cells and a metal-only ECO stage with its own sign-off, the hold margin held to the end,
+timing models of the shift mode, and DRC drawn beyond the default sample.
+
+Release 1.2
+===========
+
+.. table:: What the release is made of
+
+   ========================  ===========================================================
+   item                      release 1.2
+   ========================  ===========================================================
+   commit                    the commit that carries this table (release 1.2); the
+                             README names it
+   RTL                       commit 9aa0eb6 (the multipliers, the cube root and the CUBIC
+                             scale in carry-save form; frozen again)
+   layout                    layout run 11, built from commit ac1aac5; hand-off views
+                             committed at 642e2e8
+   sign-off run              ``signoff run signoff/gharial_cce.toml -j 4 --record`` on
+                             the layout of commit 642e2e8
+   sign-off verdict          SIGNOFF PASS: 29 checks passed, the two area goals among
+                             them; frozen, antenna, levels, faults and record not
+                             applicable (``runs/signoff-run11.txt``)
+   ECO sign-off              ``signoff run signoff/gharial_cce_eco.toml -j 4 --record`` on
+                             the metal-only ECO of layout run 11: SIGNOFF PASS, 29 passed
+                             (``runs/eco-2.rst``)
+   DRC draws                 the default draw and seeds 1 to 4 on layout run 11: 259 of 486
+                             windows, all passed
+   own checks                pass on layout run 11: pin order, LEF read-back, cell mix,
+                             spare cells, clock insertion, worst paths, power ratios at SS
+                             and TT, hold cells by cause, the four-state reset simulation
+                             of the netlist and the scan shift of all 16 chains
+                             (``runs/measure-run11.txt``)
+   ========================  ===========================================================
+
+What changed from 1.1, and why
+------------------------------
+
+Release 1.1 met every target, but chip integration checks the block where it was thin, and 1.2
+closes those points with the same function, ports, pin order, modes, clocks and targets (design
+review, Release 1.2 plan):
+
+- equivalence with the RTL at every compare point: the sign-off ``rtl`` check left 1,182 of
+  51,208 points of 1.1 to random runs, because ``a * b`` and chains of ``+`` and ``-`` elaborate
+  without the inner nodes of the carry-save trees that synthesis builds. The multipliers, the
+  cube root's trial margins and next values, and the CUBIC scale are now written in that form
+  (specification, Arithmetic in carry-save form), and the check proves all 16,652 registers, their
+  clocks and resets, the 140 outputs and the 1,112 SRAM inputs. Radix-4 Booth rows were tried
+  first and also proved, but took 6% more synthesized area; the rows of 0, a, 2a and 3a took
+  1.2%;
+- spare cells for a metal-only fix: 110 groups of two inverters, a NAND, a NOR, an AOI21, an
+  OAI21, an XOR, a buffer, a flop, a clock gate and a low and a high tie cell, on a grid of
+  16.05 x 17.12 um over the logic strip, the AXI gap and the SRAM pin channels (specification,
+  Spare cells; integration notes, Spare cells);
+- the hold margin held to the end: the final stage of the flow repairs hold to the 8 ps margin of
+  the earlier stages, in the functional mode and then in the shift mode, where it repaired only
+  below zero in 1.1 (specification, Final repair and metal-only ECO);
+- a metal-only ECO stage, ``make eco-metal``, and a second sign-off configuration,
+  ``signoff/gharial_cce_eco.toml``, that holds its result to the base with ``[frozen]``;
+- timing models of the shift mode at SS and FF beside the functional ones, with an arc on every
+  scan port (integration notes, Hand-off);
+- draws of the sign-off DRC check beyond its default sample, to a budget fixed beforehand
+  (``make drc-draws``).
+
+The outline of 1.1 is kept: the synthesis grows by 130 um2 and the spares add 152 um2, and the
+placed standard-cell area of 13,043 um2 stays under the goal of 13,400 um2.
+
+.. table:: Releases 1.1 (layout run 9) and 1.2 (layout run 11)
+
+   ==========================================  ======================  ======================
+   figure                                      1.1                     1.2
+   ==========================================  ======================  ======================
+   flops (synthesis)                           16,652                  16,652, and 110 spare
+                                                                       flops
+   cells, synthesized and placed               67,357, 75,060          68,592, 78,024 (1,320
+                                                                       spares among them)
+   standard-cell area, synthesized (um2)       10,829                  10,959
+   placed standard-cell area (um2)             12,772                  13,043 (152.4 of
+                                                                       spares)
+   die (um2)                                   45,821                  45,821
+   full load at TT (mW)                        12.445                  12.345
+   idle, quarter, full load at SS (mW)         1.141, 3.908, 10.211    1.142, 3.906, 10.185
+   idle and quarter-load ratios at SS          0.112, 0.383            0.112, 0.384
+   idle, quarter load at TT (mW)               1.043, 4.528            0.996, 4.471
+   idle and quarter-load ratios at TT          0.084, 0.364            0.081, 0.362
+   leakage at SS, full load (mW)               0.344                   0.395
+   cells LVT, RVT, SLVT                        4,338, 68,979, 1,743    4,992, 70,857, 2,175
+   SLVT share                                  2.32%                   2.79%
+   gated flops                                 99.21%                  99.21% without the
+                                                                       spares, 98.56% with
+                                                                       them counted as ungated
+   trunk buffers, idle power at SS (mW)        56, 0.612               52, 0.571
+   setup slack at SS (sign-off)                +24.9 ps                +24.5 ps
+   hold slack at FF (sign-off), flow margin    +3.8 ps, repaired only  +7.0 ps, 8 ps margin
+                                               below 0                 held by every stage
+                                                                       (flow: +8.15 ps)
+   shift mode setup, hold                      +7.29 ns, +3.8 ps       +7.23 ns, +7.0 ps
+   clk insertion at the registers              247.5 to 291.1 ps       240.7 to 289.6 ps
+   clk insertion at the SRAM pins              225.1 to 250.5 ps       234.0 to 248.9 ps
+   clk skew with the SRAM pins                 66.1 ps                 55.6 ps
+   ctl_clk insertion, skew                     249.9 to 268.8, 18.9    247.7 to 251.6, 3.9
+   hold cells in the final netlist             770                     849
+   static IR drop                              0.67%                   0.70%
+   undecided points against the RTL            1,182 of 51,208         none
+   ==========================================  ======================  ======================
+
+The power figures are standard-cell power from ``make power`` on the routed netlist with its
+parasitics and the bench's activity; the SRAMs are left out, and their model is abstract.
+Full load fell by 0.10 mW at TT, although the carry-save RTL and the spares add area: the
+layout has four fewer trunk buffers, and the spares draw 2.0 uW of leakage at SS and switch
+nothing.
+Leakage at SS rose by 0.05 mW with 2,964 more cells, 432 of them SLVT.
+The hold figure at sign-off is the worst of both modes, on the path from
+``u_lane0.u_commit.write_state[107]`` to the SRAM's ``wd_in[107]``: the flow repaired every end to
+8 ps on its own extraction (+8.15 ps at its worst end), and the sign-off run, with its own
+extraction and timer, reads this end at +7.0 ps.
+The 79 more hold cells than in 1.1 are the price of the margin: 64 of the 849 are on input ports,
+52 of them on the AXI inputs (``runs/measure-run11.txt``).
+
+Timing models of the shift mode
+-------------------------------
+
+``make views`` writes a timing model of each mode at SS and at FF, one corner a session and
+without driving cells (integration notes, Hand-off).
+The shift models have an arc on each of the 32 scan ports, and ``make scan-arcs`` sets the slack
+that each arc gives with the shift budgets beside the shift-mode slack of the same port in the
+sign-off run of layout run 11; the step fails if a port has no arc.
+The model's slacks differ from the sign-off run's because the sign-off run counts the budgets from
+the reference register's late or early arrival rather than the midway one, adds the BUFx2 drivers
+on ``clk`` and the inputs, and removes the pessimism of the shared clock path at the outputs.
+
+.. include:: release_scan_arcs.rst
+
+DRC beyond the default draw
+---------------------------
+
+The sign-off command runs the kit's deck on 98 of the die's 486 windows of 10 um, drawn with
+weights that follow the signal wiring, and ``--seed`` draws another sample.
+The budget was fixed before the first draw: the default draw and seeds 1 to 4, five at a time,
+each draw on one core (a draw took 3,278 to 3,448 s on the layout of release 1.1).
+``make drc-draws`` ran them on layout run 11, each with its own output folder, and identified each
+draw's windows from the cuts in that folder; every draw passed with no marker beyond the stock
+rules.
+The five draws checked 259 windows: 210 of the 243 in the logic strip, 24 of the 27 in the AXI
+gap and 25 of the 216 in the SRAM row, over whose macros there is little signal wiring to draw
+the sample there.
+
+.. include:: release_drc_coverage.rst
+
+The metal-only ECO
+------------------
+
+``make eco-metal`` changes the logic of the signed-off layout on its spare cells, with metal and
+vias alone (specification, Final repair and metal-only ECO).
+The release shows it on a change that leaves the function as it is (``flow/eco_change.txt``,
+``runs/eco-2.rst``): the cone on the D input of ``u_lane1.u_bbr.gain_s15[9]``, a NAND and the two
+inverters that repeat its wire, rebuilt on ``spare_08_06_nand2``, ``spare_08_06_inv0`` and
+``spare_08_05_inv1``, the old gates left in place with their outputs open and their inputs tied.
+The stage routed the 8 touched nets with the other 83,798 held as special wiring, and moved,
+added or removed no cell.
+``signoff run signoff/gharial_cce_eco.toml -j 4 --record`` on the result ended in SIGNOFF PASS
+(29 passed): under ``[frozen]`` the base layers, pins, pin order and outline are unchanged, with
+0 cells added, removed, resized or moved and 8 nets rerouted, the same 8 as the change, none of
+them a clock net (``make eco-nets``); setup +24.5 ps at SS and hold +7.0 ps at FF as on the base,
+the ``clk`` skew 55.6 ps as on the base; both equivalence checks and the bench pass on the ECO
+netlist.
+The wires of the change touch 11 windows of the DRC grid; seeds 1, 2, 3 and 5, found by their
+cuts (``make drc-eco-preview``), take all 11 between them, and their full draws on the ECO
+layout are recorded in ``runs/drc-eco-2.rst``.
+The released layout of 1.2 is the base, not the ECO layout.
+
+Releases 1.0, 1.0.1 and 1.1 stay buildable from their commits (section Building releases 1.0,
+1.0.1 and 1.1 below).
+Every 1.2 target is met; nothing of release 1.2 is listed as pending, and what stays limited is
+under Open items and limits.
 
 Release 1.1
 ===========
@@ -139,13 +314,14 @@ Hold at FF has 3.8 ps at sign-off, against 6.7 ps in 1.0.1, with 1,213 fewer hol
 
 Every 1.1 target is met; nothing of release 1.1 is listed as pending.
 
-Building releases 1.0 and 1.0.1
--------------------------------
+Building releases 1.0, 1.0.1 and 1.1
+------------------------------------
 
-Each release stays buildable from its commit: ``git checkout 54c1b46`` (1.0) or ``git checkout
-7b18a13`` (1.0.1), then ``make signoff`` (or ``make handoff`` for the views alone) in a checkout
-with an empty build folder. Their release runs rebuilt the same netlist and SPEF byte for byte.
-The outline, RTL and sign-off configuration of each are those of its commit.
+Each release stays buildable from its commit: ``git checkout 54c1b46`` (1.0), ``git checkout
+7b18a13`` (1.0.1) or ``git checkout ae0fcef`` (1.1), then ``make signoff`` (or ``make handoff``
+for the views alone) in a checkout with an empty build folder. Their release runs rebuilt the
+same netlist and SPEF byte for byte. The outline, RTL and sign-off configuration of each are
+those of its commit.
 
 Release 1.0.1
 =============
@@ -291,7 +467,7 @@ The project's own scripts measure clock insertion by domain, the cell mix, the p
 pin order and the LEF abstract (see ``scripts/README.rst``).
 The standard-cell power is at SS and at TT from the bench's activity on the routed netlist,
 and the timing and insertion figures are at SS.
-The table is that of release 1.1 (layout run 9).
+The table is that of release 1.2 (layout run 11).
 
 .. include:: release_figures.rst
 
@@ -316,8 +492,8 @@ Compare a GDS with the released one by its layout (for example with KLayout's XO
 Open items and limits
 =====================
 
-These stand against release 1.1, and the last column says where each is described further.
-None of them is a target that is missed, and no item of release 1.1 is pending.
+These stand against release 1.2, and the last column says where each is described further.
+None of them is a target that is missed, and no item of release 1.2 is pending.
 
 .. list-table::
    :header-rows: 1
@@ -330,32 +506,31 @@ None of them is a target that is missed, and no item of release 1.1 is pending.
      - The eight SRAMs are abstract models: a LEF abstract, a Liberty view at the typical corner
        only, used at every corner with a 10% derate, a behavioural model and no layout. The
        SRAM paths, the timing-model arcs through them, the SRAM area, the power (43.1 of the
-       55.3 mW that the sign-off run of release 1.1 gives for the whole block at full load) and
+       55.2 mW that the sign-off run of release 1.2 gives for the whole block at full load) and
        the IR drop (with 3 mW assumed for each SRAM) are estimates, and the GDS holds the SRAMs as
        empty cells that the chip must replace.
      - integration notes, Macros and Estimates
    * - DRC coverage
-     - The kit's DRC deck ran on 98 of the die's 486 windows (20%), chosen by the sign-off
-       command; the rest of the die was not checked by the deck. 49,724 markers lie in 15 rules
-       that stock blocks break too, and were not judged (57,188 in 16 rules in release 1.0.1).
-     - sign-off run, drc
+     - The deck ran on 259 of the die's 486 windows over the five draws of the fixed budget, and
+       227 windows were drawn by none: 33 in the logic strip, 3 in the AXI gap and 191 in the SRAM
+       row, whose windows hold little signal wiring and are rarely drawn. 46,339 to 49,144
+       markers a draw lie in rules that stock blocks break too, and were not judged.
+     - this document, DRC beyond the default draw
    * - LVS
      - The kit has no LVS deck. The sign-off command traced the GDS's metal and vias to the
        cells' pins and found no open, short or missing label, but extracted no device.
      - sign-off run, lvs
-   * - equivalence with the RTL
-     - The final netlist is proved equal to the synthesized netlist. Against the RTL, 1,182 of
-       51,208 compare points are not proved but rest on random runs of 20,000 cycles, which found
-       no difference: 982 registers of the lanes' multipliers, 164 of the cube root, 36 other
-       CUBIC registers (release 1.0.1: 1,173 of 72,664). Both checks compare with ``scan_en`` at
-       0 only, and leave ``scan_out`` out.
+   * - equivalence
+     - Every register, clock, reset, output and SRAM input of the final netlist is proved equal
+       to the RTL, and the final netlist to the synthesized one. Both checks compare with
+       ``scan_en`` at 0 only, and leave ``scan_out`` out; the shift mode is checked by the scan
+       shift simulation of the netlist.
      - sign-off run, equiv and rtl
    * - control mutant
      - One control mutant survives the sign-off mutant check, which proves it equivalent at the
        ports: the cube root's step counter reloaded whenever no root starts, which only opens a
        clock gate more often. The project's own test ``make gate-check`` probes the clock gates
-       and catches it. The other survivor of release 1.0.1, a term of the CUBIC valid chain's
-       gate enable, is not in the draw of release 1.1, since that enable changed with the RTL.
+       and catches it.
      - design review C6
    * - power figures
      - The activity comes from a zero-delay simulation, so glitch power is left out. The figures
@@ -363,22 +538,23 @@ None of them is a target that is missed, and no item of release 1.1 is pending.
        typical view only, so their power is the same at SS and TT.
      - integration notes, Power
    * - hold margin
-     - Hold at FF has +3.8 ps at sign-off (+6.7 ps in release 1.0.1), on a register-to-register
-       link of lane 1's divider with no cell between the flops; 770 hold cells (1,983 in 1.0.1).
-     - sign-off run, slack; runs/layout-9.rst
+     - Every repair stage holds hold to 8 ps on the flow's extraction, in both modes; the sign-off
+       run reads +7.0 ps at FF at the worst end, a register into an SRAM's write data.
+     - runs/layout-11.rst
    * - power ratios
-     - Both ratios are met at both corners, but recovering full-load power raised them: at SS
-       quarter load is 0.383 of full load (limit 0.40, 0.376 in 1.0.1) and idle 0.112 (0.15).
-     - runs/layout-9.rst
+     - Both ratios are met at both corners; at SS quarter load is 0.384 of full load (limit
+       0.40) and idle 0.112 (0.15).
+     - runs/layout-11.rst
+   * - spare flops
+     - A metal-only fix that clocks a spare flop has not been shown. ``make eco-nets`` fails on
+       any clock net among the rerouted nets, so such a fix must name the clock net it joins and
+       give the skew after it (integration notes, Spare cells).
+     - design review E2
    * - cell count
-     - 75,060 placed cells against the first estimate of 50,000, because each lane carries its
-       operands through about twenty stages and has a datapath for each algorithm. The ceiling
-       is 100,000.
+     - 78,024 placed cells (1,320 of them spares) against the first estimate of 50,000, because
+       each lane carries its operands through about twenty stages and has a datapath for each
+       algorithm. The ceiling is 100,000.
      - specification, Budgets; design review C4
-   * - timing models
-     - Written from the functional constraints only, one corner a session and without
-       ``set_driving_cell``; the shift mode has its SDC but no timing model.
-     - integration notes, Hand-off
    * - GDS checksum
      - A second build of the GDS differs in its header dates, so its SHA-256 identifies this
        build of the file, not the layout.
@@ -394,7 +570,12 @@ A release is made in this order, on one machine with the installed tools.
 #. ``make signoff`` rebuilds from a clean checkout of that commit and runs the sign-off command,
    which compares ``views/`` with the views just built, and the project's own checks.
 #. ``make release-views`` builds every view again in ``build/repeat/`` and writes the table of
-   views to ``build/release/views.rst``, and ``make release-figures`` writes the table of
-   targets and results to ``build/release/figures.rst``.
-#. The two tables replace ``doc/release_views.rst`` and ``doc/release_figures.rst``, and the
-   table at the top of this document gets the commit, the layout run and the verdict.
+   views to ``build/release/views.rst``, ``make release-figures`` writes the table of
+   targets and results to ``build/release/figures.rst``, and ``make scan-arcs`` the table of the
+   shift models' scan-port arcs to ``build/release/scan_arcs.rst``.
+#. ``make drc-draws`` runs the fixed budget of DRC draws and writes ``build/drc/coverage.rst``;
+   on the ECO layout, ``make drc-eco-preview``, ``make drc-draws`` and ``make drc-eco`` add draws
+   until every window of the changed wires is checked.
+#. The tables replace ``doc/release_views.rst``, ``doc/release_figures.rst``,
+   ``doc/release_scan_arcs.rst`` and ``doc/release_drc_coverage.rst``, and the table at the top
+   of this document gets the commit, the layout run and the verdict.

@@ -591,7 +591,7 @@ The divider phase register is held at the value that opens the divider gate whil
 synchronized resets are asserted, and otherwise toggles, so neither reset alone moves the
 control-clock phase.
 While both resets are held, ``ctl_clk`` therefore runs at the core rate.
-We do this so that every control flip-flop sees reset edges even from an unknown power-up state,
+This lets every control flip-flop see reset edges even from an unknown power-up state,
 since the phase register itself has no other reset; a divider that started from an unknown phase
 would leave the control domain unknown in a four-state simulation.
 The control logic only loads reset values in that time, so its 2.5 ns paths are never exercised

@@ -13,6 +13,10 @@ has the tree settings of run 7, and run 9, with a skew aim of 60 ps, is the layo
 1.1, which the repository hands off.
 Run 10 is run 9 with the spare cells and the final ECO stage's hold repair up to the flow's
 margin, judged by part of the sign-off (slack, electrical, equivalence, placement).
+Run 11 is the release 1.2 RTL (commit 9aa0eb6, carry-save arithmetic) with 110 spare groups and
+the hold margin held in both modes, the layout of release 1.2. The rows eco-1 and eco-2 are the
+metal-only ECOs of ``make eco-metal`` on runs 10 and 11, signed off by
+``signoff/gharial_cce_eco.toml``.
 A record of each run beside this file gives the failing paths or report lines, the diagnosis
 and the fix that followed.
 
@@ -34,6 +38,8 @@ and the fix that followed.
    10      33ef35e     GDS, part of      +12.6      0        +7.0      22 edges  not run       12,817
                        sign-off
    eco-1   75ebe4c     ECO, sign-off     +9.8       0        +7.0      not read  0             12,817
+   11      642e2e8     GDS, sign-off     +24.5      0        +7.0      not read  0             13,043
+   eco-2   8bfa234     ECO, sign-off     +24.5      0        +7.0      not read  0             13,043
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
@@ -56,7 +62,10 @@ clone rebuilt layout run 9 from synthesis byte for byte (netlist and SPEF), and 
 --release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
 
 ``runs/signoff-run9.txt`` and ``runs/measure-run9.txt`` hold the sign-off run and the own
-measurements of layout run 9 (release 1.1).
+measurements of layout run 9 (release 1.1), and ``runs/signoff-run11.txt`` and
+``runs/measure-run11.txt`` those of layout run 11 (release 1.2).
+``runs/eco-2.rst`` and ``runs/signoff-eco2.txt`` record the metal-only ECO of release 1.2 on
+layout run 11 and its sign-off run.
 
 ``runs/eco-1.rst`` records the first metal-only ECO (``make eco-metal``): one register's input
 cone rebuilt on spare cells of the release 1.2 spare-cell layout, eight nets routed again and the

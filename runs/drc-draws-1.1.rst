@@ -2,7 +2,7 @@
 DRC draws on the release 1.1 layout
 ===================================
 
-We ran the drc check of the sign-off command three times on the layout of release 1.1 to
+The drc check of the sign-off command ran three times on the layout of release 1.1 to
 build and measure ``make drc-draws``: the default draw and seeds 1 and 2. The layout was
 rebuilt in a separate folder from commit 35bd8ec, whose design files are those of ae0fcef,
 and its LEF is equal to the committed view. The folder was passed with ``-D layout=...``,

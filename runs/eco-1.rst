@@ -3,7 +3,7 @@ ECO run 1: metal-only change on the spares
 ==========================================
 
 ECO run 1 is the first use of ``make eco-metal``. It rebuilds the input cone of one register on
-the cells of a spare group and leaves the function as it was. We wanted to see three things on a
+the cells of a spare group and leaves the function as it was. It was to show three things on a
 layout of full size: the stage keeps every cell, fill cell and unchanged wire of the base, the
 sign-off command finds the same rerouted nets as the change file, and the new wires cost no
 slack.
@@ -27,7 +27,7 @@ The change
 ==========
 
 ``scripts/eco_cones.tcl`` found 13 registers with a cone of at least three gates whose kinds one
-spare group holds. We took ``u_egress.record[66]`` (bit 66 of the update record). It is a real
+spare group holds, and the change takes ``u_egress.record[66]`` (bit 66 of the update record). It is a real
 gate cone rather than a pair of repair inverters, and the base gives its D input 680.3 ps of
 setup slack at SS and 47.7 ps of hold slack at FF. Group ``spare_15_01`` lies 8 to 10 um west of
 the old gates.
@@ -163,7 +163,7 @@ Open
 
 The record row is missing, so the run is not yet SIGNOFF PASS. It needs one run with ``--record``
 on the layout that is released, and the row committed. The drc check ran its default draw of 98 of
-486 windows, and we did not check whether those windows hold the changed wires. The stage's check
+486 windows, and whether those windows hold the changed wires was not checked. The stage's check
 prints their extent: all eight nets lie within x 237.3 to 256.2 um and y 9.4 to 49.8 um, a box
 that spans about 15 windows of 10 um. This layout's change file names gates of this base. On
 another base it stops at the first name that does not match, and ``make eco-cones`` lists the

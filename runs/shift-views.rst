@@ -4,7 +4,7 @@ Shift-mode timing models, first build
 
 Release 1.1 handed off timing models of the functional mode only.
 The shift mode holds ``scan_en`` and ``test_mode`` at 1, and with that the test enable of every
-clock gate, so we checked whether the flops behind the gates are still timed in a model's session
+clock gate, so this record checks whether the flops behind the gates are still timed in a model's session
 before adding the shift models to ``make views``.
 
 Layout and runs

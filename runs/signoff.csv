@@ -18,3 +18,22 @@ gharial_cce,setup_slack_ns,0.024515
 gharial_cce,synth_cells,68584
 gharial_cce,timed_endpoints,86449
 gharial_cce,wire_length_um,714387
+gharial_cce-eco,bench_events_per_us,800
+gharial_cce-eco,bench_latency_max_cycles,29
+gharial_cce-eco,bench_quarter_events_per_us,200
+gharial_cce-eco,bench_repeat_gap_max_cycles,22
+gharial_cce-eco,bench_window_end_ns,6226.88
+gharial_cce-eco,bench_window_start_ns,3726.88
+gharial_cce-eco,cell_area_um2,13043
+gharial_cce-eco,core_area_um2,43953.9
+gharial_cce-eco,die_area_um2,45821.3
+gharial_cce-eco,excepted_endpoints,8
+gharial_cce-eco,exceptions,5
+gharial_cce-eco,hold_slack_ns,0.007047
+gharial_cce-eco,max_delays_ns,1.25
+gharial_cce-eco,period_ns,1.25
+gharial_cce-eco,power_mw,55.2375
+gharial_cce-eco,setup_slack_ns,0.024515
+gharial_cce-eco,synth_cells,68584
+gharial_cce-eco,timed_endpoints,86449
+gharial_cce-eco,wire_length_um,714413
