@@ -462,7 +462,7 @@ case, the fix in the plan and the test or run that covers it, with its result on
        the logic strip, 24 of 27 in the AXI gap, 25 of 216 in the SRAM row; the 227 left are
        listed (release notes, DRC beyond the default draw). On the ECO layout the changed wires
        touch 11 windows; seeds 1, 2, 3 and 5, chosen from their cuts, take all of them, and
-       their full draws are in ``runs/drc-eco-2.rst``. Not met in full: most of the SRAM row
+       their full draws, run after the release commit, are recorded in ``runs/drc-eco-2.rst``. Not met in full: most of the SRAM row
        is in no draw.
    * - E5
      - Timing models as first planned would be untrue: with the configuration's drivers the model

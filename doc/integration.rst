@@ -3,7 +3,7 @@ Gharial-CCE integration notes
 =================================
 
 Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard block of
-261.09 x 175.50 um on ASAP7 (layout run 9, release 1.1).
+261.09 x 175.50 um on ASAP7 (layout run 11, release 1.2).
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
 These notes give what the chip must provide around the block and what the hand-off contains, so
@@ -22,7 +22,7 @@ are spread over the core width.
 Signals route on M1 to M7, and the LEF abstract blocks M1 to M9 over the whole outline, so no chip
 wire may cross the block.
 
-.. table:: Pin groups in layout run 9 (pin centres)
+.. table:: Pin groups in layout run 11 (pin centres)
 
    ======  =======================================  ====  =====  ========  =======================
    edge    ports                                    pins  layer  pitch     span (um)
@@ -64,33 +64,33 @@ The limits are 350 ps on ``clk`` and 420 ps on ``ctl_clk`` at SS, with at most 8
 The table gives the late arrival of the rising edge at every register clock pin, from the ``clk``
 pin, at SS with the SDC's derates (``make clock-report``).
 
-.. table:: Clock insertion in layout run 9, SS with derates, late (ps)
+.. table:: Clock insertion in layout run 11, SS with derates, late (ps)
 
    =====================  ======  =====  =====  =====  =====
    sinks                  count   min    mean   max    limit
    =====================  ======  =====  =====  =====  =====
-   ``clk`` flops          16,547  247.5  269.4  291.1  350
-   ``clk`` SRAM pins      8       225.1  241.2  250.5  350
-   ``ctl_clk`` flops      105     249.9  264.8  268.8  420
+   ``clk`` flops          16,547  240.7  263.3  289.6  350
+   ``clk`` SRAM pins      8       234.0  241.4  248.9  350
+   ``ctl_clk`` flops      105     247.7  250.6  251.6  420
    =====================  ======  =====  =====  =====  =====
 
-In layout run 9 the skew is 66.1 ps on ``clk`` counting the SRAM clock pins, 43.6 ps over the
-flops alone, and 18.9 ps on ``ctl_clk``.
-The insertion is up to 46 ps shorter than in release 1.0.1 (layout run 7: 282.8 to 336.7 ps at
+In layout run 11 the skew is 55.6 ps on ``clk`` counting the SRAM clock pins, 48.9 ps over the
+flops alone, and 3.9 ps on ``ctl_clk``.
+The insertion is up to 47 ps shorter than in release 1.0.1 (layout run 7: 282.8 to 336.7 ps at
 the ``clk`` flops), on the smaller die with fewer sinks.
-The skew is larger than in layout run 7 (60.3 ps) because the tree is now built with a skew aim
-of 60 ps instead of 40 ps, which leaves fewer buffers above the clock gates (specification,
+The skew is smaller than in layout run 7 (60.3 ps), although the tree is now built with a skew
+aim of 60 ps instead of 40 ps, which leaves fewer buffers above the clock gates (specification,
 Clocking).
 For balancing at other corners, the sign-off run gives the mean arrival at the registers, midway
 between the early and the late edge and without derates.
 
-.. table:: Mean clock arrival at the registers in the sign-off run of layout run 9 (ps)
+.. table:: Mean clock arrival at the registers in the sign-off run of layout run 11 (ps)
 
    ===========  =====  =====  =====
    clock        SS     TT     FF
    ===========  =====  =====  =====
-   ``clk``      248.4  186.1  151.6
-   ``ctl_clk``  247.7  184.5  149.1
+   ``clk``      243.7  183.3  149.8
+   ``ctl_clk``  235.2  177.0  144.6
    ===========  =====  =====  =====
 
 Port budgets
@@ -107,8 +107,8 @@ A neighbour whose port registers see the clock at the block's mean arrival gets 
 written, and any difference moves from one side's budget to the other's.
 For example, a scheduler whose port registers are clocked 30 ps after the block's mean arrival
 has 680 ps from the update pins instead of 650 ps, and gives up 30 ps of hold margin.
-The sign-off run of layout run 9 finds every port register within 20.1 ps of the mean arrival
-at SS (15.2 ps at TT, 14.1 ps at FF).
+The sign-off run of layout run 11 finds every port register within 22.8 ps of the mean arrival
+at SS (17.6 ps at TT, 15.3 ps at FF).
 The minimum delays of 0 ps ask each side to hold its outputs until the clock edge has reached the
 other side's registers.
 
@@ -170,9 +170,10 @@ cycle for its side of each transfer.
 edge after the control edge that toggles it.
 The SDC gives it the update link's output budget of 650 ps against the mean ``clk`` arrival at
 that edge, and 0 ps for hold at the control edge itself.
-In layout run 9, timed with the sign-off run's parasitics, the pin changes at most 525.9 ps after
-the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with +306.6 ps of setup
-slack at SS and +88.9 ps of hold slack at FF.
+In layout run 9 (release 1.1), timed with that run's sign-off parasitics, the pin changes at most
+525.9 ps after the control edge at the ``clk`` pin (SS), and it meets the ``clk`` budget with a
+setup slack of +306.6 ps at SS and a hold slack of +88.9 ps at FF.
+These three figures have not been measured on layout run 11, so they are those of layout run 9.
 While both resets are asserted together, ``ctl_clk`` runs at the core rate and ``axi_phase`` is
 held at 0, and the AXI ready and valid outputs are low.
 
@@ -230,7 +231,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the two pins of a c
 neighbours on the south edge.
 The eight registers of the reset synchronizers and the clock divider, and the SRAMs, are not in
 the chains.
-Neither are the 90 spare flops (``spare_<cc>_<rr>_dff``, specification section Spare cells),
+Neither are the 110 spare flops (``spare_<cc>_<rr>_dff``, specification section Spare cells),
 whose clock and data pins are tied low; a test program sees them as untestable and need not
 load them.
 Each link goes from a flop's ``QN`` to the next flop's ``SI``, so the data can leave a chain
@@ -238,7 +239,7 @@ inverted.
 The last column of the table says whether it does, counting the ``QN`` outputs and any inverter
 that the repair placed on a link.
 
-.. table:: Scan chains of layout run 9 (pin x in um on the south edge)
+.. table:: Scan chains of layout run 11 (pin x in um on the south edge)
 
    =====  ===============  ================  ======  =========
    chain  ``scan_in`` x    ``scan_out`` x    flops   inverting
@@ -262,7 +263,7 @@ that the repair placed on a link.
    =====  ===============  ================  ======  =========
 
 The chains hold 16,644 flops in all.
-The shift simulation of the netlist of layout run 9 (``make scan-shift``) shifts through every
+The shift simulation of the netlist of layout run 11 (``make scan-shift``) shifts through every
 chain for 1,297 cycles at 10 ns and finds no mismatch.
 
 Shift runs at up to 100 MHz with ``test_mode`` and ``scan_en`` at 1.
@@ -287,8 +288,8 @@ written form ``gharial_cce_shift.sdc`` and its timing models at SS and FF are ha
 
 In test mode the clock gate of the divider passes ``clk``, so the control flops shift on ``clk``
 with the others and the mode has a single clock.
-The sign-off run of layout run 9 gives +7.29 ns of setup slack in shift mode at SS and +3.8 ps of
-hold slack at FF.
+The sign-off run of layout run 11 gives +7.23 ns of setup slack in shift mode at SS and +7.0 ps
+of hold slack at FF.
 
 Spare cells
 ===========
@@ -326,7 +327,7 @@ A spare flop used by a fix needs a clock, and its clock pin is tied low until th
   flop has no reset pin and a reset must come through its data or enable), its ``SE`` to
   ``scan_en``, and its ``GCLK`` to the flop's ``CLK``.
   The new branch is not balanced by the tree builder, so the record of the fix gives the skew
-  after it (release 1.1: 66.1 ps of the 80 ps limit).
+  after it (release 1.2: 55.6 ps of the 80 ps limit).
 
 A spare flop is never in a scan chain; a fix that needs it testable is not a metal-only fix.
 
@@ -335,7 +336,7 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are pins on M9, stripes 1.6 um wide and 20 um apart for each net, so a
 stripe of one net or the other comes every 10 um.
-In layout run 9 there are 12 ``VDD`` stripes and 13 ``VSS`` stripes.
+In layout run 11 there are 12 ``VDD`` stripes and 13 ``VSS`` stripes.
 The first ``VSS`` stripe starts at x = 11.36 um and the last at x = 251.36 um, the first ``VDD``
 stripe at x = 21.36 um and the last at x = 241.36 um, and all run the full core height
 (y 2.15 to 173.35 um).
@@ -346,16 +347,16 @@ with 3 mW assumed for each SRAM.
 The drops of the chip's grid and the block's grid add, so the block's share is measured from its
 M9 pins with ideal supplies there, and the chip may use only what the block leaves.
 
-.. table:: Static IR drop of the block in the sign-off run of layout run 9 (workload power)
+.. table:: Static IR drop of the block in the sign-off run of layout run 11 (workload power)
 
    =====  ==================  ============================  ===================================
    rail   block drop          worst place                   left for the levels above
    =====  ==================  ============================  ===================================
-   VDD    0.67% (4.66 mV)     west state SRAM of lane 0     2.33% (16.3 mV)
-                              (x 10.5, y 131.4 um)
-   VSS    0.66% (4.62 mV)     a clock leaf buffer in the    2.34% (16.4 mV)
+   VDD    0.70% (4.91 mV)     a clock leaf buffer in the    2.30% (16.1 mV)
                               logic strip of lane 0
-                              (x 75.4, y 62.6 um)
+                              (x 41.6, y 59.1 um)
+   VSS    0.70% (4.88 mV)     the same clock leaf buffer    2.30% (16.1 mV)
+                              (x 41.6, y 59.4 um)
    =====  ==================  ============================  ===================================
 
 The drop rests on the abstract SRAM model (3 mW for each SRAM), so it is an estimate.
@@ -370,7 +371,7 @@ They are abstract models: a LEF abstract, a Liberty view at the typical corner o
 The GDS holds each as an empty cell of that name, which the chip replaces with the real macro's
 layout, and the chip's DRC and LVS must be run after that replacement.
 
-.. table:: SRAM instances in layout run 9 (origin of the placed cell, um)
+.. table:: SRAM instances in layout run 11 (origin of the placed cell, um)
 
    =================================  =======  ======  ===========
    instance                           x        y       orientation
@@ -417,33 +418,35 @@ specification, Registers).
 The window starts after 300 cycles of traffic (100 cycles for idle), so that the pipeline, the
 queues and the output FIFOs are in their steady state.
 
-.. table:: Standard-cell power in layout run 9 (release 1.1), mW
+.. table:: Standard-cell power in layout run 11 (release 1.2), mW
 
    ===========  ======  ==========  =============  =====  ==========  =============  =====
    workload     SS      clock tree  share of full  TT     clock tree  share of full  limit
                         at SS       at SS                 at TT       at TT
    ===========  ======  ==========  =============  =====  ==========  =============  =====
-   full load    10.21   1.59        100%           12.45  1.96        100%
-   quarter      3.91    1.01        38.3%          4.53   1.23        36.4%          40%
-   idle         1.14    0.68        11.2%          1.04   0.80        8.4%           15%
+   full load    10.19   1.53        100%           12.34  1.89        100%
+   quarter      3.91    0.98        38.4%          4.47   1.185       36.2%          40%
+   idle         1.14    0.64        11.2%          1.00   0.76        8.1%           15%
    ===========  ======  ==========  =============  =====  ==========  =============  =====
 
 The clock tree counts the buffers and inverters on the clock network, from the root buffer to
 the clock pins, with their leakage; at idle only the trunk above the clock gates toggles
-(0.612 mW at SS in 56 buffers).
-Leakage is 0.34 mW of the full-load figure at SS and 0.04 mW at TT.
+(0.571 mW at SS in 52 buffers).
+Leakage is 0.39 mW of the full-load figure at SS and 0.05 mW at TT.
 Release 1.0 (layout run 6) met both ratios at TT (0.102 and 0.373) but not at SS, where idle was
 0.158 and quarter load 0.412 of full load (1.94, 5.07 and 12.30 mW): its SLVT cells and the trunk
 above the gates took most of the idle power.
 Since release 1.0.1 the flow moves cells with slack to slower threshold flavours and holds the
 clock gates at one clock pin in LVT (specification, Threshold flavours and Clocking).
 Against release 1.0.1 (layout run 7: 1.20, 4.29 and 11.41 mW at SS, ratios 0.105 and 0.376),
-the smaller datapath of release 1.1 takes 1.20 mW less at full load but only 0.06 mW less at
-idle, where the trunk above the gates is about the same (56 buffers against 63), so the idle
-ratio is a little higher.
-The clock gates add 0.10 mW at idle at SS in layout run 9.
-At least 90% of the flops must sit behind a clock gate, and 99.21% do (16,520 of 16,652).
-The sign-off run of layout run 9 gives 55.3 mW for the whole block on the full-load workload at
+the smaller datapath of release 1.1, which release 1.2 keeps, takes 1.22 mW less at full load in
+layout run 11 but only 0.06 mW less at idle, where the trunk above the gates is about the same
+(52 buffers against 63), so the idle ratio is a little higher.
+The clock gates add 0.10 mW at idle at SS in layout run 11.
+At least 90% of the flops must sit behind a clock gate, and in layout run 11 this holds for
+99.21% of the functional flops (16,520 of 16,652), or 98.56% if the 110 spare flops are counted
+as ungated (16,520 of 16,762).
+The sign-off run of layout run 11 gives 55.2 mW for the whole block on the full-load workload at
 TT, 43.1 mW of it in the SRAMs, whose power comes from the abstract model and is an estimate.
 
 Hand-off
@@ -519,9 +522,10 @@ those ports in a sign-off run with the slack check, and fails if a scan port has
 To compare them it works out the slack that each arc gives with the shift budgets (10 ns, 2,000 ps
 outside the block, uncertainty 40 ps for setup and 10 ps for hold), counted from the clock
 latency of the reference register that the sign-off run reports (midway between early and late).
-On the layout of release 1.1 the slacks from the models are within 19 ps of the sign-off slacks
-at SS and 11 ps at FF for setup, and for hold at the ``scan_out`` pins, and they read 28 to 34 ps
-better at SS (16 to 19 ps at FF) for hold at the ``scan_in`` pins.
+On the layout of release 1.2 (layout run 11) the slacks from the models are within 18 ps of the
+sign-off slacks at SS and 9 ps at FF for setup, and for hold at the ``scan_out`` pins, and they read
+31 to 36 ps better at SS (17 to 19 ps at FF) for hold at the ``scan_in`` pins (release notes, Timing
+models of the shift mode).
 The sign-off run counts the budgets from the reference register's late arrival for input setup
 and output hold, and from its early arrival for input hold and output setup.
 It also adds the BUFx2 on ``clk`` and on each input, and at an output it removes the pessimism of

@@ -947,9 +947,9 @@ Left free, the tree builder balances the tree by sizing the gates, and in layout
 the kit's gates with two clock pins (ICGx4DC to ICGx8DC, 5.75 fF at the clock pin) for 119 of the
 275 gates and SLVT for 122; ICGx5 is the strongest gate with one clock pin (2.13 fF, as ICGx1),
 and SLVT leaks about six times as much as LVT at SS.
-In layout run 9 the trunk has 56 buffers (63 in run 7, 82 in run 6), and at idle at SS the trunk
-buffers take 0.612 mW and the gates 0.084 mW, against 0.637 and 0.087 mW in run 7 and 0.861 and
-0.140 mW in run 6 (``make power``).
+In layout run 11 the trunk has 52 buffers (56 in run 9, 63 in run 7, 82 in run 6), and at idle at
+SS the trunk buffers take 0.571 mW and the gates 0.084 mW, against 0.612 and 0.084 mW in run 9,
+0.637 and 0.087 mW in run 7 and 0.861 and 0.140 mW in run 6 (``make power``).
 
 Clock pins that run at idle, each for a reason:
 
@@ -963,16 +963,16 @@ Clock pins that run at idle, each for a reason:
   credit in the cycle after a pop at the egress);
 - the eight SRAM clock pins, which are behind the gates of their lanes.
 
-In layout run 9 these flops take 0.065 mW of the 1.141 mW at idle at SS.
+In layout run 11 these flops take 0.064 mW of the 1.142 mW at idle at SS.
 Layout run 4 predates the core reset's two further stages and the credit return registers, and
 had 23 flops behind no gate on ``clk``.
 An idle block clocks none of its datapath registers, since no clock gate of a lane or of the cube
 root opens once the events in flight have left, and the cube root's step gate opens only while a
 root is computed, at its start and in the eleven steps after it; the project's own test
 ``make gate-check`` checks both in every run of the bench.
-The tree builder feeds the divider gate through trunk buffers, which take 111.1 ps in layout
-run 9 (134.2 ps in run 7, 88.2 ps in run 6, 204.1 ps in run 1, where the gate stood 70 um from
-the root).
+The tree builder feeds the divider gate through trunk buffers, which take 92.1 ps in layout
+run 11 (111.1 ps in run 9, 134.2 ps in run 7, 88.2 ps in run 6, 204.1 ps in run 1, where the gate
+stood 70 um from the root).
 
 The SRAM clock pins are taken off the tree while it is built.
 Each then joins the tree two levels above the leaf buffer of its nearest flop, through a BUFx8 at
@@ -981,29 +981,29 @@ This is meant to bring its edge before the edge of the flops around it, which gi
 on the SRAM inputs (50 ps of hold in the typical-only Liberty) and starts the read data sooner.
 The read paths need no such margin, because the read data comes 218 ps after the SRAM's edge, so
 they meet hold at FF by about 160 ps.
-In layout run 9 the SRAM pins see the clock at 225.1 to 250.5 ps, against 247.5 to 291.1 ps at
+In layout run 11 the SRAM pins see the clock at 234.0 to 248.9 ps, against 240.7 to 289.6 ps at
 the registers.
 
-.. table:: Clock arrival by tree level in layout run 9, SS with derates, late, rising edge (ps)
+.. table:: Clock arrival by tree level in layout run 11, SS with derates, late, rising edge (ps)
 
    ===========================  ===================  ===================  ========
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   pin to root buffer output    33.6                 33.6
-   trunk                        100.3, 144.6, 196.1  111.1
-   gate                         26.6, 38.7, 55.7     35.0
-   leaf buffers                 0.1, 52.5, 96.5      70.2, 85.0, 89.1
-   insertion, registers         247.5, 269.4, 291.1  249.9, 264.8, 268.8  350, 420
-   insertion, SRAM clock pins   225.1, 241.2, 250.5
-   skew                         66.1                 18.9                 80
+   pin to root buffer output    31.9                 31.9
+   trunk                        88.3, 140.7, 198.3   92.1
+   gate                         28.7, 39.3, 52.3     39.3
+   leaf buffers                 0.0, 51.5, 99.9      84.3, 87.3, 88.3
+   insertion, registers         240.7, 263.3, 289.6  247.7, 250.6, 251.6  350, 420
+   insertion, SRAM clock pins   234.0, 241.4, 248.9
+   skew                         55.6                 3.9                  80
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
-The ``clk`` skew includes the SRAM pins, and the flops alone lie within 43.6 ps.
-Against layout run 7 (282.8 to 336.7 ps at the registers) the insertion is up to 46 ps shorter,
-on the smaller die with fewer sinks (16,555 against 23,707), and 59 ps remain to the target of
-350 ps.
+The ``clk`` skew includes the SRAM pins, and the flops alone lie within 48.9 ps.
+Against layout run 7 (282.8 to 336.7 ps at the registers) the insertion is up to 47 ps shorter,
+on the smaller die with fewer sinks (16,555 against 23,707), and 60 ps remain to the target of
+350 ps (layout run 9: 247.5 to 291.1 ps, skew 66.1 ps).
 The table is made by ``make clock-report`` on the routed layout with its extracted parasitics.
 
 Threshold flavours
@@ -1055,8 +1055,8 @@ held high.
 After the floorplan and the power grid, every flop is swapped for its scan twin (SDFH for
 DFFHQN, same size and threshold) with its scan enable on ``scan_en``.
 The reset synchronizers with the core reset's further stages and the divider's phase register
-(8 flops) stay out of the chains; in layout run 9, 16,644 flops are chained (23,796 in runs 6
-and 7).
+(8 flops) and the 110 spare flops stay out of the chains; in layout runs 9 and 11, 16,644 flops
+are chained (23,796 in runs 6 and 7).
 In test mode each reset pin reaches the registers through an OR gate, instead of through its
 synchronizer, so that the tester controls the reset directly.
 The other input of each OR gate is the inverted ``test_mode``, and synthesis keeps both gates,
@@ -1070,8 +1070,8 @@ A chain runs north through the west half of its strip and back south through the
 both ends lie near its ``scan_in`` and ``scan_out`` pins on the south edge.
 Within a half strip the flops of one gate follow each other, so that few links cross between
 gated branches of the tree, where skew would need hold cells.
-In layout run 9 the chains hold 1,040 or 1,041 flops.
-A shift simulation of the routed netlist of layout run 9 (``make scan-shift``) moves a single one
+In layout runs 9 and 11 the chains hold 1,040 or 1,041 flops.
+A shift simulation of the routed netlist of layout run 11 (``make scan-shift``) moves a single one
 through every chain at 10 ns.
 ``scan_en`` is buffered as a tree by the electrical repair after placement.
 The shift mode has its own SDC, and the sign-off run times it at the slow and fast corners.
@@ -1120,52 +1120,57 @@ base; the release notes give its run.
 Budgets
 =======
 
-.. table:: Budgets and results (layout run 9 and its sign-off run, and the testbench for cycles and rate)
+.. table:: Budgets and results (layout run 11 and its sign-off run, and the testbench for cycles and rate)
 
    =========================  ============================  ==================================
    item                       target                        result
    =========================  ============================  ==================================
-   placed standard cells      at most 100,000; estimate     75,060 (synthesis 67,357)
-                              50,000
-   standard-cell area,        at most 13,400 um2            12,772 um2 (release 1.0.1:
-   placed (release 1.1)                                     15,818 um2)
-   die area                   at most 47,000 um2 (release   45,821 um2 (261.09 x 175.50 um;
-                              1.1; 52,000 before)           1.0.1: 51,214 um2)
-   standard-cell area,        outline at 53%                10,829 um2 synthesized, 12,042 um2
-   synthesized                                              with the scan twins (53.0% of the
-                                                            core with the SRAMs)
-   setup slack at SS          at least 0 with 40 ps         +24.9 ps (sign-off), +19.6 ps (flow)
+   placed standard cells      at most 100,000; estimate     78,024, 1,320 of them spares
+                              50,000                        (synthesis 68,592)
+   standard-cell area,        at most 13,400 um2, spares    13,043 um2, 152.4 um2 of spares
+   placed                     included                      (release 1.1: 12,772 um2)
+   die area                   at most 47,000 um2            45,821 um2 (261.09 x 175.50 um,
+                                                            the outline of release 1.1)
+   standard-cell area,        outline at 53% within a       10,959 um2 synthesized; 53.60% of
+   synthesized                point                         the core at the first placement
+   spare cells                about 1% of the standard-     110 groups, 1.18%; 14.85 um (16)
+                              cell area, a group within     and 20.57 um (22) in the pin
+                              the plan's distance           channels
+   setup slack at SS          at least 0 with 40 ps         +24.5 ps (sign-off), +18.9 ps (flow)
                               uncertainty (75 on ctl_clk)
-   hold slack                 at least 0 with 10 ps         +3.8 ps at FF (sign-off)
-   SLVT cells                 at most 25%                   2.32%
-   gated flops                at least 90%                  99.21%
-   clock insertion            350 ps (clk), 420 ps          291.1 ps, 268.8 ps
+   hold slack                 at least 0 with 10 ps; the    +7.0 ps at FF (sign-off), +8.15 ps
+                              flow repairs to 8 ps          (flow), both modes
+   SLVT cells                 at most 25%                   2.79%
+   gated flops                at least 90%                  99.21% (98.56% with the spares
+                                                            counted as ungated)
+   clock insertion            350 ps (clk), 420 ps          289.6 ps, 251.6 ps
                               (ctl_clk)
-   clock skew                 at most 80 ps                 66.1 ps with the SRAM clock pins,
-                                                            43.6 ps at the flops; 18.9 ps
+   clock skew                 at most 80 ps                 55.6 ps with the SRAM clock pins,
+                                                            48.9 ps at the flops; 3.9 ps
    event rate                 800 per us                    800.0 per us (workload run)
    latency                    at most 30 cycles             29 (latency run)
    same-connection gap        at most 26 cycles             22 (latency run)
-   full-load power, TT        at most 12.9 mW (release      12.445 mW (release 1.0.1:
-   (release 1.1)              1.1)                          13.922 mW)
-   idle power                 at most 15% of full load      SS: 11.2% (1.141 of 10.211 mW);
-                                                            TT: 8.4% (1.043 of 12.445 mW)
-   quarter-load power         at most 40% of full load      SS: 38.3% (3.908 mW);
-                                                            TT: 36.4% (4.528 mW)
-   static IR drop             at most 3% per rail           0.67% (4.7 mV, sign-off)
+   full-load power, TT        at most 12.9 mW               12.345 mW (release 1.1: 12.445 mW)
+   idle power                 at most 15% of full load      SS: 11.2% (1.142 of 10.185 mW);
+                                                            TT: 8.1% (0.996 of 12.345 mW)
+   quarter-load power         at most 40% of full load      SS: 38.4% (3.906 mW);
+                                                            TT: 36.2% (4.471 mW)
+   static IR drop             at most 3% per rail           0.70% (4.9 mV, sign-off)
+   compare points against     none undecided                16,652 of 16,652 registers proved
+   the RTL
    =========================  ============================  ==================================
 
 The flow's slacks are from its own extraction in functional mode; the sign-off figures are from
-``signoff run signoff/gharial_cce.toml -j 4 --record`` on commit 7bd2335, which also judges the
-cell-area and die goals of release 1.1.
+``signoff run signoff/gharial_cce.toml -j 4 --record`` on the layout of commit 642e2e8, which
+also judges the cell-area and die goals.
 The power figures are for the standard cells at SS 0.63 V 100 C, the corner of the targets, and
 at TT, from the bench's activity on the routed netlist with its parasitics (``make measure``).
 Release 1.0 (layout run 6) met both power ratios at TT (0.102 and 0.373) but missed them at SS
 (0.158 and 0.412); the threshold plan and the clock gates of layout run 7 closed them, and
-release 1.1 holds them with fewer cells (see the release notes).
+releases 1.1 and 1.2 hold them with fewer cells (see the release notes).
 The clock figures are arrivals at SS from the project's clock report.
-After routing the block holds 802 clock buffers from the tree builder (1,202 in layout run 7) and
-770 hold buffers (1,983 in layout run 7, 1,356 in run 6; see the record of layout run 9).
+After routing the block holds 849 hold buffers (770 in layout run 9, 1,983 in layout run 7; see
+the record of layout run 11).
 Figures that rest on the SRAM model are estimates, because its views are abstract and typical
 only.
 
@@ -1200,9 +1205,9 @@ form): ``cce_cubic`` grows by 37 um2 in each lane, ``cce_bbr`` by 11 and ``cce_c
 synthesis moves about 10 um2 out of each divider. The table of release 1.1 is in this document as
 released with 1.1 (commit ae0fcef).
 
-The planned size of the block is this synthesis: about 67,000 cells and 16,700 flops, which the
-tree, the scan flops' larger cells, the hold buffers and the repair take to about 75,000 placed
-cells.
+The planned size of the block is this synthesis: about 68,600 cells and 16,700 flops, which the
+tree, the scan flops' larger cells, the hold buffers, the repair and the spares take to about
+78,000 placed cells.
 Against releases 1.0 and 1.0.1 (78,207 cells, 23,804 flops, 13,060.8 um2) a lane has 6,183
 flops instead of 9,759: its slot buffer of 11 entries of 145 bits, the CUBIC slot file of 10
 entries of 150 bits and the BBR carried banks (9 banks of the times and samples, 8 of the
@@ -1227,4 +1232,4 @@ algorithms have a datapath of their own in each lane, since the algorithm is onl
 the state word has been read.
 The divider holds a carry-save remainder, the divisor and the partial quotients in each of its
 eight digit stages, and the multipliers register their partial products.
-The placed count of 75,060 cells (layout run 9) stays within the ceiling of 100,000.
+The placed count of 78,024 cells (layout run 11, 1,320 of them spares) stays within the ceiling of 100,000.

@@ -81,6 +81,9 @@ the models' scan-port arcs against the sign-off run's shift-mode slacks.
 ``runs/drc-draws-1.1.rst`` holds the first draws of the drc check beyond its default sample,
 on the layout of release 1.1: the time and memory of a draw, and the windows that three draws
 covered by region.
+The draws of release 1.2 on layout run 11, the fixed budget of the default draw and seeds 1 to 4,
+are tabulated in the release notes (``doc/release_drc_coverage.rst``, written by ``make
+drc-draws``).
 
 ``runs/power-run6.txt`` holds ``make power`` at SS and TT on the layout of release 1.0, which
 fails at SS.
