@@ -232,7 +232,7 @@ scan-shift: $(BUILD)/$(DESIGN).v
 # tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
 # root's step gate closed once a root has had its eleven steps
 gate-check:
-	tests/gate_check/run.sh
+	FLOW_HOME=$(FLOW_HOME) tests/gate_check/run.sh
 
 # The flop checks that leave the spare flops out (floorplan check, placed design, cell mix),
 # each passing the layout and failing on a copy with one spare flop renamed out of the pattern
