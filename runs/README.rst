@@ -66,6 +66,8 @@ measurements of layout run 9 (release 1.1), and ``runs/signoff-run11.txt`` and
 ``runs/measure-run11.txt`` those of layout run 11 (release 1.2).
 ``runs/eco-2.rst`` and ``runs/signoff-eco2.txt`` record the metal-only ECO of release 1.2 on
 layout run 11 and its sign-off run.
+``runs/drc-eco-2.rst`` records the draws of the drc check that checked every window of that ECO's
+changed wires.
 
 ``runs/eco-1.rst`` records the first metal-only ECO (``make eco-metal``): one register's input
 cone rebuilt on spare cells of the release 1.2 spare-cell layout, eight nets routed again and the

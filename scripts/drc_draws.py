@@ -303,8 +303,6 @@ def read_draws(args, grid):
         draw = read_draw(Path(args.out) / draw_name(seed), grid, gds_sha, args.jobs)
         print(f"{draw['name']:<8} {draw['verdict']:<5} {len(draw['windows'])} windows")
         draws.append(draw)
-    if not any(draw["seed"] == 0 for draw in draws):
-        raise Failure("the default draw is not among the draws")
     return draws
 
 
@@ -324,6 +322,10 @@ def command_table(args):
     grid = Grid(args.gds, args.top)
     regions = sram_regions(args.def_file, args.platform)
     draws = read_draws(args, grid)
+    # The budget of a release counts from the default draw, so the table needs it; the windows of an
+    # ECO's wires may be covered by seeded draws alone
+    if not any(draw["seed"] == 0 for draw in draws):
+        raise Failure("the default draw is not among the draws")
     region = {}
     for column in range(grid.columns):
         for line in range(grid.lines):
