@@ -462,7 +462,7 @@ case, the fix in the plan and the test or run that covers it, with its result on
        the logic strip, 24 of 27 in the AXI gap, 25 of 216 in the SRAM row; the 227 left are
        listed (release notes, DRC beyond the default draw). On the ECO layout the changed wires
        touch 11 windows; seeds 1, 2, 3 and 5, chosen from their cuts, take all of them, and
-       their full draws, run after the release commit, are recorded in ``runs/drc-eco-2.rst``. Not met in full: most of the SRAM row
+       their full draws, run after the release commit, passed and checked all 11 (``runs/drc-eco-2.rst``). Not met in full: most of the SRAM row
        is in no draw.
    * - E5
      - Timing models as first planned would be untrue: with the configuration's drivers the model
@@ -481,6 +481,8 @@ case, the fix in the plan and the test or run that covers it, with its result on
 
 Also raised, not counted among the five: the equivalence fix needs an RTL change to the
 multipliers, which may add area, and the 1.1 outline could then conflict with sizing again.
+The report that reopened the frozen RTL is the note of the sign-off ``rtl`` check on release 1.1
+("not a full proof: 1182 of 51208 compare points rest on 20000 random cycles", ``runs/signoff-run9.txt``).
 The multipliers, the cube root's trial margins and next values and the CUBIC scale were written in
 carry-save form (specification, Arithmetic in carry-save form): the sign-off ``rtl`` check of
 layout run 11 proves all 16,652 registers (1,182 of 51,208 points were undecided in 1.1),

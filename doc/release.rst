@@ -181,7 +181,7 @@ the ``clk`` skew 55.6 ps as on the base; both equivalence checks and the bench p
 netlist.
 The wires of the change touch 11 windows of the DRC grid; seeds 1, 2, 3 and 5, found by their
 cuts (``make drc-eco-preview``), take all 11 between them, and their full draws on the ECO
-layout, run after the release commit, are recorded in ``runs/drc-eco-2.rst``.
+layout, run after the release commit, passed with 0 violations and checked all 11 (``runs/drc-eco-2.rst``).
 The released layout of 1.2 is the base, not the ECO layout.
 
 Releases 1.0, 1.0.1 and 1.1 stay buildable from their commits (section Building releases 1.0,

@@ -112,4 +112,4 @@ The sign-off run's default draw checked 98 windows with no marker beyond the sto
 that each draw writes before its deck runs, which windows it would take, then stopped it: seeds
 1, 2 and 3 take 10 of the 11 windows and seed 5 the last one (seeds 4, 6, 7 and 8 add none).
 Those four draws are then run in full with ``make drc-draws`` and judged with ``make drc-eco``;
-their result, which came after the release commit, is in ``runs/drc-eco-2.rst``.
+after the release commit all four passed with 0 violations and checked all 11 windows (``runs/drc-eco-2.rst``).

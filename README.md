@@ -34,7 +34,7 @@ estimates. The record of each run is in `runs/` (`runs/layout-11.rst`, `runs/sig
 | quarter-load power, TT 0.7 V 25 C | at most 40% of full load | 4.53 mW, 36.4% | 4.47 mW, 36.2% | met |
 | spare cells | about 1% of standard-cell area, a group within the plan's distance of every logic cell | none | 110 groups of 12 cells, 1.18%; at most 14.85 um from a group in the strip and gap (plan 16), 20.57 um in the pin channels (plan 22) | met |
 | metal-only ECO | SIGNOFF PASS under `signoff/gharial_cce_eco.toml`, base layers kept, no clock net rerouted | none | `make eco-metal`: one register's input cone (3 gates) rebuilt on spares; SIGNOFF PASS (29 passed), frozen: 0 cells added, removed, resized or moved, 8 nets rerouted, the change's own, no clock net; setup and hold as the base | met |
-| DRC windows checked by the deck | the union of a draw budget fixed beforehand, by region; every window of the ECO's wires | 98 of 486 | budget of 5 draws (default, seeds 1 to 4): 259 of 486 windows, 210 of 243 in the logic strip, 24 of 27 in the AXI gap, 25 of 216 in the SRAM row; all pass. ECO: 11 windows of its wires, all taken by seeds 1, 2, 3 and 5, whose full draws run after the release commit (`runs/drc-eco-2.rst`, added with the release record) | met, SRAM row mostly unchecked |
+| DRC windows checked by the deck | the union of a draw budget fixed beforehand, by region; every window of the ECO's wires | 98 of 486 | budget of 5 draws (default, seeds 1 to 4): 259 of 486 windows, 210 of 243 in the logic strip, 24 of 27 in the AXI gap, 25 of 216 in the SRAM row; all pass. ECO: 11 windows of its wires, all checked by the full draws of seeds 1, 2, 3 and 5, all passing (`runs/drc-eco-2.rst`, run after the release commit) | met, SRAM row mostly unchecked |
 | undecided compare points against the RTL | none | 1,182 of 51,208 | none: 16,652 of 16,652 registers proved | met |
 | hold at FF, sign-off | the flow's margin (8 ps) held by every repair stage | +3.8 ps, final stage repairing only below 0 | +7.0 ps beside the margin of 8 ps, to which every stage repairs, in both modes (flow: +8.15 ps) | met |
 | Liberty views | both modes, SS and FF | functional mode | functional and shift mode at SS and FF; 128 of 128 scan-port arcs | met |
