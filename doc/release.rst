@@ -25,8 +25,7 @@ Release 1.2
    ========================  ===========================================================
    item                      release 1.2
    ========================  ===========================================================
-   commit                    the commit that carries this table (release 1.2); the
-                             README names it
+   commit                    f675761 (release 1.2)
    RTL                       commit 9aa0eb6 (the multipliers, the cube root and the CUBIC
                              scale in carry-save form; frozen again)
    layout                    layout run 11, built from commit ac1aac5; hand-off views
@@ -46,6 +45,15 @@ Release 1.2
                              and TT, hold cells by cause, the four-state reset simulation
                              of the netlist and the scan shift of all 16 chains
                              (``runs/measure-run11.txt``)
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             f675761 with an empty build folder: layout run 11 and ECO run
+                             2 rebuilt from synthesis byte for byte (netlist, SPEF, DEF),
+                             ``signoff run --release`` of both configurations ends in
+                             SIGNOFF PASS (30 passed each, the record among them: 21 of 21
+                             within 2%), the own checks and ``make eco-nets`` pass again;
+                             107 minutes (``runs/signoff-release-1.2.txt``)
+   continuous integration    ``.ci/run`` on a fresh clone of f675761 with an empty HOME:
+                             8 passed, 0 failed, 17.4 minutes
    ========================  ===========================================================
 
 What changed from 1.1, and why

@@ -61,6 +61,11 @@ fresh clone of 02adadf, with the same netlist, SPEF, verdicts and figures.
 clone rebuilt layout run 9 from synthesis byte for byte (netlist and SPEF), and ``signoff run
 --release`` on it ended in SIGNOFF PASS with every recorded figure within 2%.
 
+``runs/signoff-release-1.2.txt`` holds the release run of commit f675761 (release 1.2): a fresh
+clone rebuilt layout run 11 and ECO run 2 from synthesis byte for byte (netlist, SPEF and DEF), and
+``signoff run --release`` of both configurations ended in SIGNOFF PASS with every recorded figure
+within 2%.
+
 ``runs/signoff-run9.txt`` and ``runs/measure-run9.txt`` hold the sign-off run and the own
 measurements of layout run 9 (release 1.1), and ``runs/signoff-run11.txt`` and
 ``runs/measure-run11.txt`` those of layout run 11 (release 1.2).

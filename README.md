@@ -56,8 +56,7 @@ estimates. The record of each run is in `runs/` (`runs/layout-11.rst`, `runs/sig
 | DRC, LVS, routing | no marker | 0, clean, 0 | 0 on every window drawn, clean, 0 | met |
 | published pin order | equal to the LEF | 378 pins on their edges in order | 378 pins on their edges in order; LEF read back equal to the DEF | met |
 
-**Status.** Release 1.2 (`doc/release.rst`) is the current release, and is the commit that
-carries this paragraph (its hash is recorded in the commit after it). Its figures above come from
+**Status.** Release 1.2 (`doc/release.rst`) is the current release: commit f675761. Its figures above come from
 layout run 11, built from commit ac1aac5 with its hand-off views committed at 642e2e8 and signed
 off by `signoff run signoff/gharial_cce.toml -j 4 --record` with SIGNOFF PASS (29 checks passed,
 both area goals among them; frozen, antenna, levels, faults and record not applicable); every
@@ -67,7 +66,13 @@ the LEF, LEF read-back, cell mix, spare cells, clock levels, worst paths, power 
 TT, hold cells by cause, the four-state reset simulation of the netlist and the scan shift of all
 16 chains. The metal-only ECO of `flow/eco_change.txt` on this layout is signed off by `signoff run
 signoff/gharial_cce_eco.toml -j 4 --record` with SIGNOFF PASS (29 passed; `runs/eco-2.rst`), and
-the five draws of the DRC budget on the base passed on 259 of the 486 windows. Release 1.1 is commit ae0fcef, release 1.0.1 commit
+the five draws of the DRC budget on the base passed on 259 of the 486 windows. On a fresh clone
+of f675761 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt layout run 11
+and ECO run 2 from synthesis byte for byte (netlist, SPEF and DEF), both `signoff run --release`
+ended in SIGNOFF PASS (30 passed each, the record among them, 21 of 21 figures within 2%), and
+every own check passed again, in 107 minutes (`runs/signoff-release-1.2.txt`); `.ci/run` passed on
+a fresh clone of f675761 with an empty HOME: 8 passed, 0 failed, 17.4 minutes. Later commits add
+only records: the full DRC draws of the ECO's windows (`runs/drc-eco-2.rst`) and these lines. Release 1.1 is commit ae0fcef, release 1.0.1 commit
 7b18a13 and release 1.0 commit 54c1b46; each stays buildable from its commit
 (`doc/release.rst`).
 
