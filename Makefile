@@ -1,10 +1,24 @@
 DESIGN := gharial_cce
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD ?= build/flow
+
+# Speed grade: empty for the 800 MHz part, 900 for the 900 MHz grade ('make GRADE=900 TARGET',
+# or 'make TARGET-900'). A grade has its own design file, which holds its clock period and is
+# the one place that the bench, power, reset and gate scripts read it from; its own functional
+# constraints and layout settings over flow/settings.tcl; and its own build, measurement and
+# sign-off folders and committed views, all named with the suffix.
+GRADE ?=
+SUFFIX := $(if $(GRADE),_$(GRADE))
+DESIGN_FILE := design$(SUFFIX).json
+PERIOD_NS := $(shell python3 scripts/design_period.py $(DESIGN_FILE))
+ifeq ($(PERIOD_NS),)
+$(error no clock period in $(DESIGN_FILE))
+endif
+GRADE_SETTINGS := $(if $(GRADE),flow/settings$(SUFFIX).tcl)
+BUILD ?= build/flow$(SUFFIX)
 
 RTL := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/gharial_cce_func.sdc
+SDC_FUNC := constraints/gharial_cce$(SUFFIX)_func.sdc
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
@@ -29,7 +43,7 @@ FORCE:
 include tools/tools.mk
 include scripts/measure.mk
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(PNR_TOOL_TCL) $(SDC_FUNC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS) $(PNR_TOOL_TCL) $(SDC_FUNC)
 
 all: handoff
 
@@ -334,3 +348,7 @@ drc-eco-preview:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Any target of the 900 MHz grade, such as 'make route-900' or 'make signoff-900'
+%-900:
+	$(MAKE) --no-print-directory GRADE=900 $*

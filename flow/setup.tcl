@@ -6,6 +6,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set design gharial_cce
 source $flow_dir/settings.tcl
+# A speed grade's own settings over those above (flow/settings_900.tcl), named by the Makefile
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 source $flow_dir/leakage.tcl
 
 set lib_dir $platform/lib/NLDM

@@ -28,7 +28,7 @@ $(BUILD)/synth.v: $(call content,tools/synth.tcl $(RTL) $(SDC_FUNC))
 # A layout stage: $(call run_pnr,SCRIPT,LOG NAME,MORE ENVIRONMENT)
 PNR_TOOL_TCL := tools/laypnr.tcl
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports \
-	SDC_FILE=$(SDC_FUNC) PNR_TOOL_TCL=$(PNR_TOOL_TCL)
+	SDC_FILE=$(SDC_FUNC) PNR_TOOL_TCL=$(PNR_TOOL_TCL) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS)
 define run_pnr
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(PNR_ENV) $(3) $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(1) \
