@@ -16,6 +16,16 @@ $(error no clock period in $(DESIGN_FILE))
 endif
 GRADE_SETTINGS := $(if $(GRADE),flow/settings$(SUFFIX).tcl)
 BUILD ?= build/flow$(SUFFIX)
+MEASURE ?= build/measure$(SUFFIX)
+# The part's sign-off configuration (signoff/gharial_cce.toml, signoff/gharial_cce_900.toml),
+# whose runs write build/signoff/CONFIG, and the folder of its release tables
+CONFIG := $(DESIGN)$(SUFFIX)
+RELEASE := build/release$(SUFFIX)
+# The grade's synthesis searches longer (about 50 s in place of 20), which keeps its cells at
+# the 800 MHz part's area (the floorplan check allows the first placement 54% of the fixed
+# core) and still meets 1.111 ns by the estimate; at the default effort the trial's first
+# placement read 54.06%.
+SYNTH_OPTIONS := $(if $(GRADE),-effort high)
 
 RTL := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/gharial_cce$(SUFFIX)_func.sdc
@@ -24,7 +34,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff gate-check assertion-check spare-checks \
+	reset-x-netlist scan-shift signoff signoff-part gate-check assertion-check spare-checks \
 	drc-draws drc-coverage drc-eco drc-eco-preview eco-metal eco-measure eco-nets eco-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -107,19 +117,19 @@ FUNC_VIEWS := $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
 SHIFT_VIEWS := $(BUILD)/$(DESIGN)_shift_slow.lib $(BUILD)/$(DESIGN)_shift_fast.lib
 views: $(FUNC_VIEWS) $(SHIFT_VIEWS)
 $(FUNC_VIEWS): $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
-	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$*)
+	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$* VIEW_LIBRARY=$(CONFIG))
 $(SHIFT_VIEWS): $(BUILD)/$(DESIGN)_shift_%.lib: $(BUILD)/final.def \
 		$(call content,flow/views.tcl $(SDC_SHIFT) constraints/$(DESIGN)_shift_view.sdc $(FLOW_COMMON))
-	$(call run_pnr,flow/views.tcl,views_shift_$*,FLOW_CORNERS=$* FLOW_MODE=shift SDC_FILE=$(SDC_SHIFT))
+	$(call run_pnr,flow/views.tcl,views_shift_$*,FLOW_CORNERS=$* FLOW_MODE=shift SDC_FILE=$(SDC_SHIFT) VIEW_LIBRARY=$(CONFIG))
 
 # The shift views' arcs on the 32 scan ports beside the shift-mode slacks of the last
 # sign-off run of this layout (SCAN_SLACKS: its output folder), as a table for the release
 # notes; fails on a scan port without an arc
-SCAN_SLACKS ?= build/signoff/$(DESIGN)
+SCAN_SLACKS ?= build/signoff/$(CONFIG)
 scan-arcs: $(SHIFT_VIEWS)
-	@mkdir -p build/release
+	@mkdir -p $(RELEASE)
 	python3 scripts/scan_arcs.py --slow $(BUILD)/$(DESIGN)_shift_slow.lib --fast $(BUILD)/$(DESIGN)_shift_fast.lib \
-	    --signoff $(SCAN_SLACKS) --output build/release/scan_arcs.rst
+	    --signoff $(SCAN_SLACKS) --output $(RELEASE)/scan_arcs.rst
 
 # Constraints of each mode as timed on the layout
 sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
@@ -163,12 +173,12 @@ COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)
 	$(DESIGN)_shift_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.txt
 handoff-commit: $(addprefix $(BUILD)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
-	cp $^ views/
+	for view in $(COMMITTED_VIEWS); do cp $(BUILD)/$$view views/$(DESIGN)$(SUFFIX)$${view#$(DESIGN)}; done
 
 # Every view built a second time from the same routed database, in a folder of its own,
 # and the table of sizes, SHA-256 sums and differences for the release notes. The copy
 # of the database keeps make from building it again there.
-REPEAT ?= build/repeat
+REPEAT ?= build/repeat$(SUFFIX)
 handoff-repeat: $(BUILD)/10_eco_shift.odb
 	rm -rf $(REPEAT)
 	@mkdir -p $(REPEAT)
@@ -176,14 +186,14 @@ handoff-repeat: $(BUILD)/10_eco_shift.odb
 	$(MAKE) --no-print-directory BUILD=$(REPEAT) -o $(REPEAT)/10_eco_shift.odb $(addprefix $(REPEAT)/,$(HANDOFF_VIEWS))
 
 release-views: handoff handoff-repeat
-	@mkdir -p build/release
-	python3 scripts/view_digest.py $(BUILD) $(REPEAT) --output build/release/views.rst
+	@mkdir -p $(RELEASE)
+	python3 scripts/view_digest.py $(BUILD) $(REPEAT) --output $(RELEASE)/views.rst
 
 # Targets against results, from the last whole sign-off run and the measurement logs
 release-figures:
-	@mkdir -p build/release
-	python3 scripts/release_figures.py --report build/signoff/$(DESIGN)/report.json --measure $(MEASURE) \
-	    --output build/release/figures.rst
+	@mkdir -p $(RELEASE)
+	python3 scripts/release_figures.py --report build/signoff/$(CONFIG)/report.json --measure $(MEASURE) \
+	    --output $(RELEASE)/figures.rst
 
 # Metal-only ECO on a signed-off layout (BASE, its build folder). The change file maps new or
 # rewired gates onto spare cells; only the nets it touches are routed again, in a session where
@@ -265,8 +275,11 @@ assertion-check:
 # stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
 # or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
 # design held to the floorplan and scan targets; and the sign-off command's early checks
-# on that layout. Every step runs even when an earlier one fails; the last line counts them.
-CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check ci-flow check-floorplan signoff-early
+# on that layout; the 900 MHz grade's lock, design and bench checks (in signoff-ci) and its first
+# placement held to the floorplan check. Every step runs even when an earlier one fails; the
+# last line counts them.
+CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check ci-flow check-floorplan signoff-early \
+	check-floorplan-900
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -281,19 +294,33 @@ $(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_pl
 	$(call run_pnr,flow/check_placed.tcl,check_placed)
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci || status=1; \
+	signoff run signoff/$(DESIGN)_900.toml --only lock,design,bench -j 4 --out build/signoff/ci_900 || status=1; \
+	exit $$status
 
-# The whole sign-off of the layout built from this checkout, then the project's own
+# The whole sign-off of a part's layout built from this checkout, then the project's own
 # checks of what the command does not measure (the pin order and the LEF abstract among
-# them); the status is the worst of them
+# them), and for the 800 MHz part its metal-only ECO; the status is the worst of them.
+# 'make signoff' signs off both parts, the 800 MHz part first; 'make signoff-900' the grade.
 # SIGNOFF_FLAGS passes more options to the sign-off command, for example --release.
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff-part: handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k measure reset-x-netlist scan-shift || status=1; \
-	$(MAKE) --no-print-directory eco-signoff BASE=$(BUILD) || status=1; \
+	$(if $(GRADE),,$(MAKE) --no-print-directory eco-signoff BASE=$(BUILD) || status=1;) \
 	exit $$status
+
+ifeq ($(GRADE),)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory GRADE=900 signoff-part || status=1; \
+	exit $$status
+else
+signoff: signoff-part
+endif
 
 # The metal-only ECO built on the layout just signed off, its own sign-off run, and the
 # rerouted nets of that run against the change
@@ -306,14 +333,14 @@ eco-signoff:
 	exit $$status
 
 signoff-early: $(BUILD)/4_global_place.def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
+	signoff run signoff/$(CONFIG).toml --early $< --out $(BUILD)/signoff_early
 
 # Draws of the sign-off drc check beyond its default sample, each in its own folder,
 # then the windows that they covered by region. DRC_LAYOUT names the layout's folder, which
 # goes to the configuration as its [vars] entry layout; DRC_DEF and DRC_GDS must be the files
 # that the configuration reads. Draws already run on the same GDS are kept.
-DRC ?= build/drc
-DRC_CONFIG ?= signoff/$(DESIGN).toml
+DRC ?= build/drc$(SUFFIX)
+DRC_CONFIG ?= signoff/$(CONFIG).toml
 DRC_LAYOUT ?= $(BUILD)
 DRC_DEF ?= $(DRC_LAYOUT)/final.def
 DRC_GDS ?= $(DRC_LAYOUT)/$(DESIGN).gds

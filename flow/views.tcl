@@ -42,4 +42,6 @@ set ::clock_tree_built 1
 read_sdc $results/views_$name.sdc
 set_propagated_clock [all_clocks]
 read_spef $results/$design.spef
-write_timing_model -corner $corner -library_name ${design}_$name $results/${design}_$name.lib
+# The library is named after the part (VIEW_LIBRARY: gharial_cce, gharial_cce_900), the cell
+# after the block
+write_timing_model -corner $corner -library_name $::env(VIEW_LIBRARY)_$name $results/${design}_$name.lib

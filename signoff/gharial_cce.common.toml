@@ -1,32 +1,12 @@
-# The part of the sign-off configuration that the signed-off layout and its metal-only ECO
-# share: limits, goals, modes, port budgets, macros, inserted scan, allowed structures,
-# crossings and power
-include = "signoff/gharial_cce.limits.toml"
-design = "design.json"
+# The part of the sign-off configuration that both speed grades and the 800 MHz part's
+# metal-only ECO share: port budgets that the locked limits leave open, macros, inserted scan,
+# allowed structures, crossings and power. It holds no design file, goal, period or limit:
+# each part's own configuration includes its locked limits beside this file and sets those.
 patience = 3
 
-# Targets of release 1.1 (the specification, section Budgets): the placed standard-cell area
-# and the die, both recovered from release 1.0.1 (15,818 and 51,214 um2).
-[[goal]]
-figure = "cell_area_um2"
-max = 13400
-
-[[goal]]
-figure = "die_area_um2"
-max = 47000
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gharial_cce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gharial_cce_shift.sdc"]
-
 # Port budgets that the locked limits leave open. The ready signals take the budgets of
-# the data they travel with; scan ports are timed at half the core period in the
-# functional mode, so that the layout repairs their paths; in the shift mode every
-# port has a fifth of the 10 ns period.
+# the data they travel with; in the shift mode every port has a fifth of the 10 ns period.
+# The scan ports' functional budget is each part's own.
 [[timing.port]]
 name = "ack_ready"
 modes = ["func"]
@@ -36,14 +16,6 @@ output_ns = [0.0, 0.65]
 name = "upd_ready"
 modes = ["func"]
 input_ns = [0.0, 0.56]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
 
 [[timing.port]]
 name = "clk"

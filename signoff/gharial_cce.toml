@@ -1,4 +1,4 @@
-include = "signoff/gharial_cce.common.toml"
+include = "signoff/gharial_cce.800mhz.toml"
 
 [vars]
 layout = "build/flow"

@@ -51,7 +51,12 @@ set_dont_touch [get_cells -hierarchical u_rst_sync*u_mode_inverter]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages -removed $out_dir/synth_removed.tsv
+# Options of the grade, if any (SYNTH_OPTIONS, set by the Makefile)
+set synth_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+    set synth_options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$synth_options -stages $out_dir/stages -removed $out_dir/synth_removed.tsv
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt

@@ -16,10 +16,15 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*)))) \
 	$(LIB_DIR)/fakeram_256x128.lib
 
-# Synthesis, with the stages that guide the equivalence checker
-$(BUILD)/synth.v: $(call content,tools/synth.tcl $(RTL) $(SDC_FUNC))
+# Synthesis, with the stages that guide the equivalence checker; a change of the grade's
+# options (SYNTH_OPTIONS) synthesizes again
+$(STAMPS)/synth_options: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(SYNTH_OPTIONS)' > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@; }
+
+$(BUILD)/synth.v: $(call content,tools/synth.tcl $(RTL) $(SDC_FUNC)) $(STAMPS)/synth_options
 	@mkdir -p $(BUILD)/logs
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' \
 	$(GATESYN) --run-record $(BUILD)/synth.run.json tools/synth.tcl $(BUILD) $(SDC_FUNC) $(RTL) \
 	    > $(BUILD)/logs/synth.log 2>&1 || (tail -40 $(BUILD)/logs/synth.log; exit 1)
 	@grep -A3 'FLOW-040' $(BUILD)/logs/synth.log || true
