@@ -7,7 +7,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 MEASURE_PYTHON = PYTHONDONTWRITEBYTECODE=1 python3
 BENCH_ACTIVITY ?= tools/bench_activity.sh
 
-.PHONY: check-floorplan check-pin-order check-lef cell-mix spare-report clock-report worst-paths hold-cells power power-early power-stage measure eco-cones
+.PHONY: check-floorplan check-pin-order check-lef cell-mix spare-report clock-report worst-paths hold-cells power power-early power-stage measure eco-cones endpoint-report
 
 # $(call measure_run,LOG NAME,COMMAND): the command's output is kept and shown, its status passed on
 define measure_run
@@ -106,3 +106,16 @@ measure: check-pin-order check-lef cell-mix spare-report clock-report worst-path
 eco-cones: $(BUILD)/final.def scripts/eco_cones.tcl
 	$(call measure_run,eco_cones,$(MEASURE_ENV) DEF_FILE=$< REPORT_FILE=$(MEASURE)/eco_cones.txt \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/eco_cones.tcl)
+
+# Setup slack of every endpoint of a saved stage at SS (STAGE=5_place or 6_cts), by unit and
+# pipeline stage against the threshold plan's margin; the same ends with the logic in RVT, LVT
+# and SLVT, and the leakage of the cones that close them; every port group's worst path
+# against its budget. The stage is read as it is in the build folder and never written.
+endpoint-report: scripts/endpoint_report.tcl scripts/endpoint_summary.py
+	@test -f $(BUILD)/$(STAGE).odb || { echo "FAIL endpoint-report: $(BUILD)/$(STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(MEASURE)/endpoints$(SUFFIX)
+	$(call measure_run,endpoints_$(STAGE),$(PNR_ENV) FLOW_CORNERS=slow STAGE=$(STAGE) \
+	    OUT_DIR=$(MEASURE)/endpoints$(SUFFIX) REPORTS_DIR=$(MEASURE)/endpoints$(SUFFIX) \
+	    $(LAYPNR) -threads $(MEASURE_THREADS) -no_splash -exit scripts/endpoint_report.tcl)
+	$(MEASURE_PYTHON) scripts/endpoint_summary.py $(MEASURE)/endpoints$(SUFFIX) $(STAGE) \
+	    > $(MEASURE)/endpoints$(SUFFIX)/$(STAGE).txt; status=$$?; cat $(MEASURE)/endpoints$(SUFFIX)/$(STAGE).txt; exit $$status
