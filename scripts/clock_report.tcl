@@ -1,10 +1,9 @@
 # Clock insertion and skew of gharial_cce at the slow corner, by domain and by tree level.
-# Environment: DEF_FILE, SPEF_FILE, PLATFORM_DIR; SDC_FILE (default the functional SDC);
-# PARASITICS=placement estimates wires from placement where no SPEF exists yet;
-# REPORT_FILE, if set, also receives the table.
+# Environment: DEF_FILE, SPEF_FILE, PLATFORM_DIR, SDC_FILE (the functional SDC), PERIOD_NS
+# (the clock period of the design file); PARASITICS=placement estimates wires from placement
+# where no SPEF exists yet; REPORT_FILE, if set, also receives the table.
 
 set script_dir [file dirname [file normalize [info script]]]
-set root_dir [file dirname $script_dir]
 source [file join $script_dir kit_views.tcl]
 
 # Targets of the specification, in ps
@@ -23,10 +22,10 @@ proc environment {name {default ""}} {
 }
 
 proc load_design {} {
-    global root_dir
     set platform [environment PLATFORM_DIR]
     set def_file [environment DEF_FILE]
-    set sdc_file [environment SDC_FILE [file join $root_dir constraints gharial_cce_func.sdc]]
+    set sdc_file [environment SDC_FILE]
+    set period [environment PERIOD_NS]
     set parasitics [environment PARASITICS spef]
     set files [list $def_file $sdc_file]
     if {$parasitics eq "spef"} {
@@ -47,6 +46,14 @@ proc load_design {} {
     read_def $def_file
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
+
+    # The SDC must time clk at the period of the design file
+    set sdc_period [expr {[sta::time_ui_sta [get_property [get_clocks clk] period]] * 1e9}]
+    puts [format "clock period %.3f ns in the design file, clk %.3f ns in %s" $period $sdc_period \
+        [file tail $sdc_file]]
+    if {abs($sdc_period - $period) > 0.0005} {
+        error [format "clk is %.3f ns in %s, the design file gives %.3f ns" $sdc_period $sdc_file $period]
+    }
     if {$parasitics eq "spef"} {
         read_spef $spef_file
         puts "parasitics [file tail $spef_file]"
@@ -218,6 +225,7 @@ proc report {} {
 
     set failures {}
     set lines {}
+    lappend lines [format "clk period %s ns" $::env(PERIOD_NS)]
     lappend lines [format "%-8s %-10s %7s %8s %8s %8s" domain level sinks min mean max]
     foreach domain {clk ctl_clk} {
         if {![dict exists $data $domain,insertion]} {

@@ -41,23 +41,25 @@ spare-report: $(BUILD)/final.def scripts/spare_report.tcl
 
 clock-report: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC)
 	$(call measure_run,clock_report,$(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef \
-	    SDC_FILE=$(SDC_FUNC) REPORT_FILE=$(MEASURE)/clock_levels.txt \
+	    SDC_FILE=$(SDC_FUNC) PERIOD_NS=$(PERIOD_NS) REPORT_FILE=$(MEASURE)/clock_levels.txt \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/clock_report.tcl)
 
 # Worst setup path at SS and worst hold path at FF of each mode, one session a mode and corner.
-# The table in worst_paths.txt is what a run record quotes; the full paths are beside it.
+# The table in worst_paths.txt is what a run record quotes; the full paths are beside it. Each
+# session fails if the functional SDC times clk at another period than the design file's.
 WORST_PATH_MODES := func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 worst-paths: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) scripts/worst_paths.tcl
 	@mkdir -p $(MEASURE)/worst_paths
 	@status=0; \
+	printf 'clk period %s ns (%s)\n' $(PERIOD_NS) $(DESIGN_FILE) > $(MEASURE)/worst_paths.txt; \
 	printf '%-6s %-6s %-3s %9s %5s  %-9s %-9s %s\n' mode check corner 'slack ps' cells 'from unit' 'to unit' 'startpoint -> endpoint' \
-	    > $(MEASURE)/worst_paths.txt; \
+	    >> $(MEASURE)/worst_paths.txt; \
 	for entry in $(WORST_PATH_MODES); do \
 	    mode=$${entry%%:*}; \
 	    for corner in SS FF; do \
 	        log=$(MEASURE)/worst_paths/$$mode.$$corner.log; \
 	        $(MEASURE_ENV) DEF_FILE=$< SPEF_FILE=$(BUILD)/$(DESIGN).spef MODE=$$mode SDC_FILE=$${entry#*:} \
-	            CORNER=$$corner REPORT_FILE=$(MEASURE)/worst_paths/$$mode.$$corner.rpt \
+	            CORNER=$$corner PERIOD_NS=$(PERIOD_NS) REPORT_FILE=$(MEASURE)/worst_paths/$$mode.$$corner.rpt \
 	            $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/worst_paths.tcl > $$log 2>&1 || status=1; \
 	        grep -E '^(func|shift) ' $$log >> $(MEASURE)/worst_paths.txt; \
 	        grep -E '^(worst_|error|FAIL)' $$log; \
@@ -76,13 +78,13 @@ hold-cells: $(BUILD)/final.def scripts/hold_cells.tcl
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/hold_cells.tcl)
 
 power: $(BUILD)/$(DESIGN).v $(BUILD)/$(DESIGN).spef
-	$(call measure_run,power,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
+	$(call measure_run,power,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< --design $(DESIGN_FILE) \
 	    --spef $(BUILD)/$(DESIGN).spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power \
 	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
 # The same table on the synthesized netlist, without parasitics, as soon as it exists
 power-early: $(BUILD)/synth.v
-	$(call measure_run,power_early,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< \
+	$(call measure_run,power_early,OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py $< --design $(DESIGN_FILE) \
 	    --platform $(PLATFORM_DIR) --build $(MEASURE)/power_synth --bench-hook $(BENCH_ACTIVITY) \
 	    --jobs $(MEASURE_THREADS))
 
@@ -96,7 +98,7 @@ power-stage:
 	@test -f $(BUILD)/$(STAGE).odb || { echo "FAIL power-stage: $(BUILD)/$(STAGE).odb is missing"; exit 1; }
 	$(call run_pnr,flow/stage_views.tcl,stage_views_$(STAGE),STAGE=$(STAGE) VIEWS_DIR=$(BUILD)/stage_views)
 	$(call measure_run,power_$(STAGE),OPENROAD=$(OPENROAD) $(MEASURE_PYTHON) scripts/power_ratios.py \
-	    $(BUILD)/stage_views/$(STAGE).v --spef $(BUILD)/stage_views/$(STAGE)_slow.spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power_$(STAGE) \
+	    $(BUILD)/stage_views/$(STAGE).v --design $(DESIGN_FILE) --spef $(BUILD)/stage_views/$(STAGE)_slow.spef --platform $(PLATFORM_DIR) --build $(MEASURE)/power_$(STAGE) \
 	    --bench-hook $(BENCH_ACTIVITY) --jobs $(MEASURE_THREADS))
 
 measure: check-pin-order check-lef cell-mix spare-report clock-report worst-paths power

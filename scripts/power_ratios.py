@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Standard-cell power of gharial_cce at idle, quarter and full load, from the bench's own activity,
-at the slow corner of the targets (SS 0.63 V 100 C) and at the typical corner (TT 0.7 V 25 C)."""
+at the slow corner of the targets (SS 0.63 V 100 C) and at the typical corner (TT 0.7 V 25 C).
+The bench runs at the clock period of the design file, and each run's window must be 2,000 cycles."""
 
 import argparse
 import concurrent.futures
@@ -12,6 +13,7 @@ import sys
 
 import cell_models
 import design_files
+import design_period
 import power_breakdown
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -19,6 +21,8 @@ SCRIPTS = os.path.join(ROOT, "scripts")
 IDLE_RATIO_MAX = 0.15
 QUARTER_RATIO_MAX = 0.40
 ANNOTATED_MIN = 0.95
+WINDOW_CYCLES = 2000
+WINDOW_TOLERANCE_PS = 1
 TESTS = {"idle": "idle", "quarter": "quarter", "workload": "full"}
 COMPONENTS = ("clock tree", "clock gates", "flops", "logic")
 CORNERS = ("SS", "TT")
@@ -33,8 +37,7 @@ def write_filelist(netlist_path, netlist, cells, arguments, folder):
     used = {cell for cell, connections in netlist.instances.values() if cell in cells and not cells[cell].buses}
     models = os.path.join(folder, "cells.sv")
     cell_models.write_models(cells, used, models)
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
+    design = arguments.design_data
     files = [models, netlist_path] + [os.path.join(ROOT, path) for path in arguments.macro_model]
     files += [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     for path in files:
@@ -55,11 +58,28 @@ def run_plusargs(test):
     raise Failure(f"tb/runs.txt has no run +test={test}")
 
 
+def bench_window(text, source, period_ns):
+    """The activity window that a bench log prints, which must be 2,000 cycles of the period."""
+    window = {}
+    for name in ("window_start_ns", "window_end_ns"):
+        match = re.search(rf"^FIGURE {name} ([0-9.]+)$", text, re.M)
+        if not match:
+            raise Failure(f"{source} printed no {name}")
+        window[name] = float(match.group(1))
+    length = window["window_end_ns"] - window["window_start_ns"]
+    expected = WINDOW_CYCLES * period_ns
+    if abs(round(length * 1000) - round(expected * 1000)) > WINDOW_TOLERANCE_PS:
+        raise Failure(f"{source}: the window lasts {length:.3f} ns, not {WINDOW_CYCLES} cycles of "
+                      f"{period_ns:g} ns ({expected:.3f} ns)")
+    return window
+
+
 def simulate(arguments, filelist, top, folder, test):
     """The bench's run as it stands, which must pass, then again for the activity of its steady window."""
-    plusargs = ["+verilator+seed+1"] + run_plusargs(test) + ["+period_ns=1.25"]
+    plusargs = ["+verilator+seed+1"] + run_plusargs(test) + [f"+period_ns={arguments.period_ns:g}"]
     log_path = os.path.join(folder, f"{test}.log")
-    environment = dict(os.environ, BENCH_FILELIST=filelist, BENCH_TOP=top, BENCH_LOG=log_path)
+    environment = dict(os.environ, BENCH_FILELIST=filelist, BENCH_TOP=top, BENCH_LOG=log_path,
+                       BENCH_PRECISION=arguments.precision)
     for name in ("ACTIVITY_FILE", "ACTIVITY_SCOPE", "ACTIVITY_FROM_NS", "ACTIVITY_TO_NS"):
         environment.pop(name, None)
     result = subprocess.run([arguments.bench_hook] + plusargs, env=environment, cwd=ROOT)
@@ -67,20 +87,23 @@ def simulate(arguments, filelist, top, folder, test):
     verdict = [line for line in text.splitlines() if line.startswith("BENCH ")]
     if result.returncode != 0 or verdict[-1:] != ["BENCH PASS"]:
         raise Failure(f"run {test} fails on the netlist; see {log_path}")
-    window = {}
-    for name in ("window_start_ns", "window_end_ns"):
-        match = re.search(rf"^FIGURE {name} ([0-9.]+)$", text, re.M)
-        if not match:
-            raise Failure(f"run {test} printed no {name}")
-        window[name] = float(match.group(1))
+    window = bench_window(text, f"run {test}", arguments.period_ns)
+
+    # The window's ends are clock edges, which lie on multiples of half the period; the bench
+    # prints them to 1 ps, so they are put back on that grid before the activity run
+    half = arguments.period_ns / 2
+    edges = {name: round(value / half) * half for name, value in window.items()}
+    for name, value in edges.items():
+        if abs(value - window[name]) > 0.0006:
+            raise Failure(f"run {test}: {name} {window[name]} is not on a clock edge")
 
     # The second run stops at the end of the window, so its own verdict is not read
     saif_path = os.path.join(folder, f"{test}_window.saif")
     if os.path.exists(saif_path):
         os.remove(saif_path)
     environment.update(BENCH_LOG=os.path.join(folder, f"{test}_window.log"), ACTIVITY_FILE=saif_path,
-                       ACTIVITY_SCOPE=f"{top}.dut", ACTIVITY_FROM_NS=str(window["window_start_ns"]),
-                       ACTIVITY_TO_NS=str(window["window_end_ns"]))
+                       ACTIVITY_SCOPE=f"{top}.dut", ACTIVITY_FROM_NS=f"{edges['window_start_ns']:.6f}",
+                       ACTIVITY_TO_NS=f"{edges['window_end_ns']:.6f}")
     subprocess.run([arguments.bench_hook] + plusargs, env=environment, cwd=ROOT)
     if not os.path.exists(saif_path):
         raise Failure(f"run {test} wrote no activity; see {environment['BENCH_LOG']}")
@@ -91,15 +114,19 @@ def fix_saif(source, target, window):
     """Names as OpenSTA's reader finds them: dots and dollars plain, brackets escaped."""
     expected = round((window["window_end_ns"] - window["window_start_ns"]) * 1000)
     duration = None
+    step_ps = None
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
-            match = re.match(r"\(DURATION (\d+)\)", line)
+            match = re.match(r"\(TIMESCALE (\d+) (ps|fs)\)", line)
             if match:
-                duration = int(match.group(1))
+                step_ps = int(match.group(1)) * (1.0 if match.group(2) == "ps" else 0.001)
+            match = re.match(r"\(DURATION (\d+)\)", line)
+            if match and step_ps is not None:
+                duration = int(match.group(1)) * step_ps
             writer.write(line.replace("\\.", ".").replace("\\$", "$"))
     if duration is None or abs(duration - expected) > 1:
         raise Failure(f"{source} lasts {duration} ps, the window {expected} ps")
-    return duration
+    return round(duration)
 
 
 def power_session(arguments, netlist_path, corner, saif_path, scope, instance_path, log_path):
@@ -204,10 +231,15 @@ def measure(arguments, netlist_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="gate-level Verilog: the final netlist, or the synthesized one")
+    parser.add_argument("netlist", nargs="?", help="gate-level Verilog: the final netlist, or the synthesized one")
+    parser.add_argument("--design", required=True,
+                        help="design file of the part (design.json, or a speed grade's), which gives the bench "
+                             "files, the clock period and the functional SDC")
+    parser.add_argument("--check-window", nargs="+", metavar="LOG",
+                        help="only check the activity window of these bench logs against the design file's period")
     parser.add_argument("--spef", help="parasitics of the final layout")
-    parser.add_argument("--platform", required=True, help="the kit's platform folder")
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "gharial_cce_func.sdc"))
+    parser.add_argument("--platform", help="the kit's platform folder")
+    parser.add_argument("--sdc", help="functional constraints (default: the design file's first SDC)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "measure", "power"))
     parser.add_argument("--bench-hook", default=os.path.join(ROOT, "tools", "bench_activity.sh"),
                         help="runs the bench on the netlist, with activity over a window when asked")
@@ -218,13 +250,45 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS,
                         help="corners to report, each judged against the ratios; the first gives the breakdown")
     arguments = parser.parse_args()
+    try:
+        with open(arguments.design) as handle:
+            arguments.design_data = json.load(handle)
+        arguments.period_ns = design_period.period_ns(arguments.design)
+        arguments.precision = design_period.precision(arguments.period_ns)[0]
+    except (OSError, ValueError, KeyError, SystemExit) as error:
+        print(f"error: {error}")
+        print("FAIL power: no clock period in the design file")
+        return 1
+    print(f"period_ns {arguments.period_ns:g}")
+
+    # The check alone, on logs of bench runs made elsewhere
+    if arguments.check_window:
+        failures = []
+        for log_path in arguments.check_window:
+            try:
+                window = bench_window(open(log_path).read(), log_path, arguments.period_ns)
+                print(f"{log_path}: window {window['window_start_ns']:.3f} to {window['window_end_ns']:.3f} ns")
+            except (Failure, OSError) as error:
+                failures.append(str(error))
+        for failure in failures:
+            print(f"  {failure}")
+        if failures:
+            print(f"FAIL power window: {len(failures)} of {len(arguments.check_window)} logs")
+            return 1
+        print(f"PASS power window: {WINDOW_CYCLES} cycles of {arguments.period_ns:g} ns in every log")
+        return 0
+
+    if not arguments.netlist or not arguments.platform:
+        parser.error("a netlist and --platform are needed for the measurement")
     arguments.macro_model = arguments.macro_model or ["model/fakeram_256x128.sv"]
-    arguments.sdc = os.path.abspath(arguments.sdc)
     arguments.bench_hook = os.path.abspath(arguments.bench_hook)
     arguments.build = os.path.abspath(arguments.build)
     netlist_path = os.path.abspath(arguments.netlist)
 
     try:
+        if not arguments.sdc:
+            arguments.sdc = os.path.join(ROOT, arguments.design_data["flow"]["sdc"][0])
+        arguments.sdc = os.path.abspath(arguments.sdc)
         os.makedirs(arguments.build, exist_ok=True)
         table, failures = measure(arguments, netlist_path)
     except (Failure, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:

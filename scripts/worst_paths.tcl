@@ -1,6 +1,7 @@
 # Worst path of one mode at one corner of the routed layout: setup at SS, hold at FF.
 # Environment: DEF_FILE, SPEF_FILE, PLATFORM_DIR, MODE (func or shift), SDC_FILE, CORNER
-# (SS or FF); REPORT_FILE, if set, receives the worst path of each path group in full.
+# (SS or FF), PERIOD_NS (the clock period of the design file); REPORT_FILE, if set, receives
+# the worst path of each path group in full.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir kit_views.tcl]
@@ -32,6 +33,7 @@ proc worst_path {} {
     set def_file [environment DEF_FILE]
     set spef_file [environment SPEF_FILE]
     set sdc_file [environment SDC_FILE]
+    set period [environment PERIOD_NS]
     foreach file [list $def_file $spef_file $sdc_file] {
         if {![file readable $file]} {
             error "$file is missing"
@@ -48,6 +50,16 @@ proc worst_path {} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     read_spef $spef_file
+
+    # The functional SDC must time clk at the period of the design file; the shift mode has
+    # its own period
+    set sdc_period [expr {[sta::time_ui_sta [get_property [get_clocks clk] period]] * 1e9}]
+    set header [format "clock period %.3f ns in the design file, clk %.3f ns in %s" $period $sdc_period \
+        [file tail $sdc_file]]
+    puts $header
+    if {$mode eq "func" && abs($sdc_period - $period) > 0.0005} {
+        error [format "clk is %.3f ns in %s, the design file gives %.3f ns" $sdc_period $sdc_file $period]
+    }
 
     set worst ""
     foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
@@ -88,8 +100,11 @@ proc worst_path {} {
         [unit $start] [unit $end] [get_full_name $start] [get_full_name $end]]
     puts "worst_${check}_${mode}_${corner}_ps [format %.1f $slack]"
     if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {
+        set file [open $::env(REPORT_FILE) w]
+        puts $file $header
+        close $file
         report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded \
-            -fields {fanout cap slew} -digits 1 > $::env(REPORT_FILE)
+            -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
     }
     return $slack
 }
