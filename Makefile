@@ -234,10 +234,10 @@ model-check:
 	build/model/obj/Vcce_model_check_tb +cases_dir=tests/cases
 
 reset-x:
-	scripts/reset_x/run.sh
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh
 
 reset-x-netlist: $(BUILD)/$(DESIGN).v
-	scripts/reset_x/run.sh $<
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh $<
 
 scan-shift: $(BUILD)/$(DESIGN).v
 	scripts/scan_shift/run.sh $<
@@ -246,7 +246,7 @@ scan-shift: $(BUILD)/$(DESIGN).v
 # tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
 # root's step gate closed once a root has had its eleven steps
 gate-check:
-	FLOW_HOME=$(FLOW_HOME) tests/gate_check/run.sh
+	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(DESIGN_FILE) GATE_BUILD=build/gate_check$(SUFFIX) tests/gate_check/run.sh
 
 # The flop checks that leave the spare flops out (floorplan check, placed design, cell mix),
 # each passing the layout and failing on a copy with one spare flop renamed out of the pattern

@@ -1,14 +1,16 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 // Four-state power-up and single resets at the minimum lengths of the interface specification
 module gharial_cce_reset_x_tb;
 
-  localparam real PERIOD_NS = 1.25;
   localparam int SWEEP_CYCLES = 520;
   localparam int CONTROL_READY_CYCLES = 8;
   localparam int SETTLE_CYCLES = 32;
   localparam int REPORT_LIMIT = 20;
 
+  // Clock period of the design file, from the run script; the precision of 100 fs keeps
+  // half of 1.111 ns whole
+  real          period_ns;
   logic         clk = 1'b0;
   logic         rst_n;
   logic         ctl_rst_n;
@@ -79,7 +81,13 @@ module gharial_cce_reset_x_tb;
     .axi_phase(axi_phase)
   );
 
-  always #(PERIOD_NS / 2) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $fatal(1, "RESET X FAIL: no clock period given (+period_ns)");
+    end
+    $display("clock period %0.3f ns", period_ns);
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   // scan_out is a test output: in functional mode it shows the last flop of each chain,
   // which is datapath state without a reset, so it is not a control output here.

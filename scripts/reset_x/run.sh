@@ -1,13 +1,20 @@
 #!/bin/sh
 # Usage: scripts/reset_x/run.sh [NETLIST.v] [+joint_cycles=N] [+core_cycles=N] [+control_cycles=N]
-# Without a netlist it runs the RTL of design.json. Environment: VERIF_BUILD (build folder),
-# VERIF_THREADS (simulation threads), FLOW_HOME.
+# Without a netlist it runs the RTL of the design file, and either way at its clock period.
+# Environment: DESIGN_FILE (default design.json), VERIF_BUILD (build folder), VERIF_THREADS
+# (simulation threads), FLOW_HOME.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/reset_x
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=${VERIF_THREADS:-3}
+design_file=${DESIGN_FILE:-design.json}
 cd "$root" || exit 2
+period=$(python3 scripts/design_period.py "$design_file")
+if [ -z "$period" ]; then
+  echo "RESET X FAIL: no clock period in $design_file"
+  exit 2
+fi
 
 netlist=
 case "${1:-}" in
@@ -42,7 +49,7 @@ done
   if [ -n "$netlist" ]; then
     realpath "$netlist"
   else
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file" |
       while read -r file; do realpath "$file"; done
   fi
   realpath model/fakeram_256x128.sv
@@ -55,9 +62,10 @@ if [ -n "$netlist" ]; then
   kind=netlist
 fi
 
-tools/simulate.sh "$build/files.f" gharial_cce_reset_x_tb "$threads" "$kind" "$@" > "$build/sim.log" 2>&1
+tools/simulate.sh "$build/files.f" gharial_cce_reset_x_tb "$threads" "$kind" +period_ns="$period" "$@" \
+  > "$build/sim.log" 2>&1
 code=$?
-grep -E '^(ERROR|control outputs|reset lengths|RESET X)|ready after release' "$build/sim.log"
+grep -E '^(ERROR|clock period|control outputs|reset lengths|RESET X)|ready after release' "$build/sim.log"
 if [ $code -ne 0 ] || ! grep -q '^RESET X PASS' "$build/sim.log"; then
   grep -q '^RESET X' "$build/sim.log" || tail -n 5 "$build/sim.log"
   echo "RESET X FAIL (exit $code; log $build/sim.log)"

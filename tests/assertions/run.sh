@@ -4,7 +4,8 @@
 # names, on "# Must fire: TEXT (run RUN)" lines, the assertion that must stop the bench run RUN.
 # The unpatched RTL must pass the same runs without an assertion message.
 # Environment: ASSERT_BUILD (build folder), ASSERT_PARALLEL (builds at once), BENCH_JOBS
-# (compile threads of each build), PERIOD_NS (clock period), FLOW_HOME.
+# (compile threads of each build), DESIGN_FILE (design file whose clock period the runs take,
+# default design.json), FLOW_HOME.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${ASSERT_BUILD:-$root/build/assertions}
@@ -14,6 +15,12 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME
 start=$(pwd)
 cd "$root" || exit 2
+PERIOD_NS=$(python3 scripts/design_period.py "${DESIGN_FILE:-design.json}")
+if [ -z "$PERIOD_NS" ]; then
+  echo "no clock period in ${DESIGN_FILE:-design.json}"
+  exit 2
+fi
+export PERIOD_NS
 mkdir -p "$build" || exit 2
 build=$(cd "$build" && pwd)
 

@@ -4,17 +4,24 @@
 # clock-gate cells, and runs each bench run with +idle_tail=64, so that the bench holds the block
 # idle for 64 cycles after the run has drained.
 # Environment: GATE_BUILD (build folder), GATE_RTL (RTL folder, default rtl), BENCH_JOBS (compile
-# threads), PERIOD_NS (clock period).
+# threads), DESIGN_FILE (design file whose clock period the runs take, default design.json).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${GATE_BUILD:-$root/build/gate_check}
 rtl_dir=${GATE_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
-period=${PERIOD_NS:-1.25}
+design_file=${DESIGN_FILE:-design.json}
 tail_cycles=64
 here=tests/gate_check
 mkdir -p "$build"
 cd "$root" || exit 2
+period=$(python3 scripts/design_period.py "$design_file")
+precision=$(python3 scripts/design_period.py --precision "$design_file")
+if [ -z "$period" ] || [ -z "$precision" ]; then
+  echo "no clock period in $design_file"
+  exit 2
+fi
+echo "clock period $period ns, from $design_file"
 if [ ! -f "$rtl_dir/gharial_cce.sv" ]; then
   echo "no RTL in $rtl_dir"
   exit 2
@@ -39,9 +46,11 @@ if [ $? -ne 0 ]; then
   exit 2
 fi
 
+# The time precision keeps half the period a whole number of steps: at 1 ps a period of
+# 1.111 ns would run as 1.112 ns.
 rtl=$(ls "$rtl_dir"/*.sv | grep -v "/cce_pkg.sv$")
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module gharial_cce_tb \
+  --timescale "1ns/$precision" --x-initial unique --x-assign unique --top-module gharial_cce_tb \
   --Mdir "$build/obj" -j "$jobs" -o bench -CFLAGS -O1 \
   "$rtl_dir/cce_pkg.sv" $rtl model/fakeram_256x128.sv "$build/kit_cells.sv" \
   model/cce_model_pkg.sv tb/cce_tb_pkg.sv tb/cce_tb_scoreboard.sv tb/gharial_cce_tb.sv \

@@ -5,8 +5,9 @@
 # in no chain and on no clock: the floorplan check (placed DEF), the check of the placed
 # design (its database) and the cell mix (final netlist and DEF). The layout must pass
 # each check and the copy must fail it, naming that flop.
-# Environment: BUILD (layout folder, default build/flow), PLATFORM_DIR, OPENROAD, PNR (the
-# layout tool, which reads the flow's database), MEASURE_THREADS.
+# Environment: BUILD (layout folder, default build/flow), DESIGN_FILE (default design.json, whose
+# functional SDC the placed design is checked with), PLATFORM_DIR, OPENROAD, PNR (the layout
+# tool, which reads the flow's database), MEASURE_THREADS.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 2
@@ -17,6 +18,11 @@ openroad=${OPENROAD:-openroad}
 spare=spare_00_00_dff
 renamed=unchained_dff
 here=tests/spare_checks
+sdc=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' "${DESIGN_FILE:-design.json}")
+if [ -z "$sdc" ]; then
+  echo "FAIL spare checks: no functional SDC in ${DESIGN_FILE:-design.json}"
+  exit 1
+fi
 
 for file in "$build/4_global_place.def" "$build/4_global_place.odb" "$build/gharial_cce.v" "$build/final.def"; do
   if [ ! -f "$file" ]; then
@@ -72,7 +78,7 @@ floorplan() {
   DEF_FILE=$1 PLATFORM_DIR=$PLATFORM_DIR $openroad -threads "$threads" -no_splash -exit scripts/check_floorplan.tcl
 }
 placed() {
-  PLATFORM_DIR=$PLATFORM_DIR RESULTS_DIR=$1 REPORTS_DIR=$1/reports SDC_FILE=constraints/gharial_cce_func.sdc \
+  PLATFORM_DIR=$PLATFORM_DIR RESULTS_DIR=$1 REPORTS_DIR=$1/reports SDC_FILE=$sdc \
     PNR_TOOL_TCL= $PNR -threads "$threads" -no_splash -exit flow/check_placed.tcl
 }
 cell_mix() {
