@@ -182,8 +182,9 @@ release-views: handoff handoff-repeat
 # Targets against results, from the last whole sign-off run and the measurement logs
 release-figures:
 	@mkdir -p build/release
-	python3 scripts/release_figures.py --report build/signoff/$(DESIGN)/report.json --measure $(MEASURE) \
-	    --output build/release/figures.rst
+	python3 scripts/release_figures.py --design $(DESIGN_FILE) --report build/signoff/$(DESIGN)$(SUFFIX)/report.json \
+	    --limits signoff/$(DESIGN)$(SUFFIX).limits.toml --config signoff/$(DESIGN)$(SUFFIX).toml --measure $(MEASURE) \
+	    --output build/release/figures$(SUFFIX).rst
 
 # Metal-only ECO on a signed-off layout (BASE, its build folder). The change file maps new or
 # rewired gates onto spare cells; only the nets it touches are routed again, in a session where

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Targets against results for the release notes, from the sign-off report and the logs of the
-project's own measurements, as a reStructuredText table."""
+project's own measurements, as a reStructuredText table. The clock periods and the targets are
+those of the part that the design file and the sign-off run name (the 800 MHz part or a speed
+grade)."""
 
 import argparse
 import json
@@ -8,6 +10,8 @@ import os
 import re
 import sys
 import tomllib
+
+import design_period
 
 
 class Missing(Exception):
@@ -69,29 +73,54 @@ class Sources:
         return values[name]
 
 
-# Target of release 1.1 (specification, section Budgets): full-load standard-cell power at TT on
-# the released workload, in mW
-FULL_LOAD_TT_MW = 12.9
+# Full-load standard-cell power at TT on the released workload, in mW, by sign-off level: the
+# 800 MHz part's target of release 1.1 (specification, section Budgets) and the 900 MHz grade's
+# (architecture, section Release 1.3)
+FULL_LOAD_TT_MW = {"gharial_cce": 12.9, "gharial_cce_900": 14.6}
 
 
-def rows(sources, limits):
+def measured_period(measure):
+    """The period of the power measurement: its workload window is 2,000 cycles."""
+    path = os.path.join(measure, "power.log")
+    with open(path) as handle:
+        match = re.search(r"^workload_window_ns ([0-9.]+) ([0-9.]+) ", handle.read(), re.M)
+    if not match:
+        raise Missing(f"{path} has no workload window")
+    return (float(match.group(2)) - float(match.group(1))) / 2000
+
+
+def clock_limit(limits, name, mode):
+    """The locked limits' entry of one clock in one mode."""
+    for clock in limits.get("timing", {}).get("clock", []):
+        if clock["name"] == name and mode in clock["modes"]:
+            return clock
+    raise Missing(f"the limits have no clock {name} in mode {mode}")
+
+
+def rows(sources, limits, period):
     """(target, limit, result, status) for each target of the specification."""
     ps = lambda name: f"{1000 * sources.figure(name):+.1f} ps"
+    core = clock_limit(limits, "clk", "func")
+    shift = clock_limit(limits, "clk", "shift")
     table = []
-    table.append(("core clock, SS 0.63 V 100 C, 5% OCV", "1.25 ns, 40 ps setup uncertainty",
+    table.append(("core clock, SS 0.63 V 100 C, 5% OCV",
+                  f"{period:g} ns, {1000 * core['uncertainty_ns'][1]:.0f} ps setup uncertainty",
                   f"setup slack {ps('setup_slack_func_SS_ns')}", sources.status("slack")))
     hold = min(sources.figure(f"hold_slack_func_{corner}_ns") for corner in ("SS", "TT", "FF"))
-    table.append(("hold, SS, TT and FF", "10 ps uncertainty", f"hold slack {1000 * hold:+.1f} ps",
-                  sources.status("slack")))
+    table.append(("hold, SS, TT and FF", f"{1000 * core['uncertainty_ns'][0]:.0f} ps uncertainty",
+                  f"hold slack {1000 * hold:+.1f} ps", sources.status("slack")))
     shift_hold = min(sources.figure(f"hold_slack_shift_{corner}_ns") for corner in ("SS", "TT", "FF"))
-    table.append(("scan shift mode", "10 ns",
+    table.append(("scan shift mode", f"{shift['period_ns']:g} ns",
                   f"setup {sources.figure('setup_slack_shift_SS_ns'):+.2f} ns, hold {1000 * shift_hold:+.1f} ps",
                   sources.status("slack")))
     table.append(("ACK to update latency", "at most 30 cycles",
                   f"{sources.figure('bench_latency_max_cycles'):.0f} cycles", sources.status("goals")))
     table.append(("second event on a connection", "at most 26 cycles after the first",
                   f"{sources.figure('bench_repeat_gap_max_cycles'):.0f} cycles", sources.status("goals")))
-    table.append(("throughput", "800 events per us", f"{sources.figure('bench_events_per_us'):.0f} per us",
+    rate = [goal["min"] for goal in limits.get("goal", []) if goal["figure"] == "bench_events_per_us" and "min" in goal]
+    if not rate:
+        raise Missing("the limits have no goal on bench_events_per_us")
+    table.append(("throughput", f"{max(rate):.0f} events per us", f"{sources.figure('bench_events_per_us'):.0f} per us",
                   sources.status("goals")))
 
     clock, clock_status = sources.log("clock_report")
@@ -133,8 +162,12 @@ def rows(sources, limits):
             table.append((label, f"at most {min(bounds):,} um2", f"{sources.figure(figure):,.0f} um2",
                           "met" if sources.figure(figure) <= min(bounds) and sources.status("goals") == "met" else "missed"))
     full_tt = float(sources.value("power", "full_TT_mw"))
-    table.append(("full-load standard-cell power, TT", f"at most {FULL_LOAD_TT_MW} mW", f"{full_tt:.2f} mW",
-                  "met" if full_tt <= FULL_LOAD_TT_MW and power_status == "met" else "missed"))
+    level = sources.report.get("name")
+    if level not in FULL_LOAD_TT_MW:
+        raise Missing(f"no full-load power target for the sign-off level {level}")
+    full_tt_max = FULL_LOAD_TT_MW[level]
+    table.append(("full-load standard-cell power, TT", f"at most {full_tt_max} mW", f"{full_tt:.2f} mW",
+                  "met" if full_tt <= full_tt_max and power_status == "met" else "missed"))
     ceiling = limits["cells"]
     placed = sources.figure("placed_cells")
     table.append(("cells", f"at most {ceiling:,} placed", f"{placed:,.0f} placed, "
@@ -191,6 +224,7 @@ def config_goals(path, seen):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design file of the part, which gives the period")
     parser.add_argument("--report", default="build/signoff/gharial_cce/report.json")
     parser.add_argument("--measure", default="build/measure")
     parser.add_argument("--limits", default="signoff/gharial_cce.limits.toml")
@@ -203,11 +237,24 @@ def main():
         with open(arguments.limits, "rb") as handle:
             limits = tomllib.load(handle)
         limits.setdefault("goal", []).extend(config_goals(arguments.config, {arguments.limits}))
-        table = rows(sources, limits)
+        period = design_period.period_ns(arguments.design)
+        periods = {arguments.limits: clock_limit(limits, "clk", "func")["period_ns"],
+                   arguments.report: sources.figure("period_clk_ns"),
+                   os.path.join(arguments.measure, "power.log"): measured_period(arguments.measure)}
+        table = rows(sources, limits, period)
         verdict = sources.report["verdict"]
-    except (Missing, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+    except (Missing, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError, SystemExit) as error:
         print(f"error: {error}")
         print("FAIL release figures: an input is missing or unreadable")
+        return 1
+
+    # The locked limits, the sign-off run and the power measurement must be of the design
+    # file's period
+    print(f"period_ns {period:g}")
+    mismatched = [f"{value:g} ns in {source}" for source, value in periods.items() if abs(value - period) > 0.0005]
+    if mismatched:
+        print(f"FAIL release figures: the clock period differs from {period:g} ns of {arguments.design} "
+              f"in {'; '.join(mismatched)}")
         return 1
 
     for row in table:
