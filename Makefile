@@ -192,7 +192,8 @@ release-views: handoff handoff-repeat
 # Targets against results, from the last whole sign-off run and the measurement logs
 release-figures:
 	@mkdir -p $(RELEASE)
-	python3 scripts/release_figures.py --report build/signoff/$(CONFIG)/report.json --measure $(MEASURE) \
+	python3 scripts/release_figures.py --design $(DESIGN_FILE) --report build/signoff/$(CONFIG)/report.json \
+	    --limits signoff/$(CONFIG).limits.toml --config signoff/$(CONFIG).toml --measure $(MEASURE) \
 	    --output $(RELEASE)/figures.rst
 
 # Metal-only ECO on a signed-off layout (BASE, its build folder). The change file maps new or
@@ -244,10 +245,10 @@ model-check:
 	build/model/obj/Vcce_model_check_tb +cases_dir=tests/cases
 
 reset-x:
-	scripts/reset_x/run.sh
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh
 
 reset-x-netlist: $(BUILD)/$(DESIGN).v
-	scripts/reset_x/run.sh $<
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh $<
 
 scan-shift: $(BUILD)/$(DESIGN).v
 	scripts/scan_shift/run.sh $<
@@ -256,19 +257,19 @@ scan-shift: $(BUILD)/$(DESIGN).v
 # tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
 # root's step gate closed once a root has had its eleven steps
 gate-check:
-	FLOW_HOME=$(FLOW_HOME) tests/gate_check/run.sh
+	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(DESIGN_FILE) GATE_BUILD=build/gate_check$(SUFFIX) tests/gate_check/run.sh
 
 # The flop checks that leave the spare flops out (floorplan check, placed design, cell mix),
 # each passing the layout and failing on a copy with one spare flop renamed out of the pattern
 spare-checks: $(BUILD)/4_global_place.def $(BUILD)/4_global_place.odb $(BUILD)/$(DESIGN).v $(BUILD)/final.def
-	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) PNR="$(LAYPNR)" \
+	BUILD=$(BUILD) DESIGN_FILE=$(DESIGN_FILE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) PNR="$(LAYPNR)" \
 	    MEASURE_THREADS=$(MEASURE_THREADS) tests/spare_checks/run.sh
 
 # Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
 # RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass
 # those runs without an assertion message
 assertion-check:
-	FLOW_HOME=$(FLOW_HOME) tests/assertions/run.sh
+	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(DESIGN_FILE) tests/assertions/run.sh
 
 # Continuous integration: the sign-off command's lock, design, bench, coverage and
 # mutant checks; the model, reset, clock-gate and assertion checks; the flow through global placement, which
