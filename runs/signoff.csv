@@ -37,3 +37,22 @@ gharial_cce-eco,setup_slack_ns,0.024515
 gharial_cce-eco,synth_cells,68584
 gharial_cce-eco,timed_endpoints,86449
 gharial_cce-eco,wire_length_um,714413
+gharial_cce_900,bench_events_per_us,900.1
+gharial_cce_900,bench_latency_max_cycles,29
+gharial_cce_900,bench_quarter_events_per_us,225
+gharial_cce_900,bench_repeat_gap_max_cycles,22
+gharial_cce_900,bench_window_end_ns,5539.43
+gharial_cce_900,bench_window_start_ns,3315.43
+gharial_cce_900,cell_area_um2,13071.1
+gharial_cce_900,core_area_um2,43953.9
+gharial_cce_900,die_area_um2,45821.3
+gharial_cce_900,excepted_endpoints,8
+gharial_cce_900,exceptions,5
+gharial_cce_900,hold_slack_ns,0.007177
+gharial_cce_900,max_delays_ns,1.111
+gharial_cce_900,period_ns,1.111
+gharial_cce_900,power_mw,59.2765
+gharial_cce_900,setup_slack_ns,0.018151
+gharial_cce_900,synth_cells,68955
+gharial_cce_900,timed_endpoints,86449
+gharial_cce_900,wire_length_um,731297
