@@ -34,7 +34,7 @@ SDC_SHIFT := constraints/gharial_cce_shift.sdc
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff signoff-part gate-check assertion-check spare-checks \
+	reset-x-netlist scan-shift signoff signoff-part signoff-part-800 signoff-part-900 power-window-check gate-check assertion-check spare-checks \
 	drc-draws drc-coverage drc-eco drc-eco-preview eco-metal eco-measure eco-nets eco-signoff
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -251,7 +251,7 @@ reset-x-netlist: $(BUILD)/$(DESIGN).v
 	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh $<
 
 scan-shift: $(BUILD)/$(DESIGN).v
-	scripts/scan_shift/run.sh $<
+	VERIF_BUILD=build/verif$(SUFFIX) scripts/scan_shift/run.sh $<
 
 # The clock gates of the lanes and the cube root, judged by probes bound into the bench from
 # tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
@@ -268,6 +268,10 @@ spare-checks: $(BUILD)/4_global_place.def $(BUILD)/4_global_place.odb $(BUILD)/$
 # Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
 # RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass
 # those runs without an assertion message
+# The power measurement's window check seen to fail on windows of the other part's period
+power-window-check:
+	FLOW_HOME=$(FLOW_HOME) tests/power_window/run.sh
+
 assertion-check:
 	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(DESIGN_FILE) tests/assertions/run.sh
 
@@ -276,11 +280,11 @@ assertion-check:
 # stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
 # or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
 # design held to the floorplan and scan targets; and the sign-off command's early checks
-# on that layout; the 900 MHz grade's lock, design and bench checks (in signoff-ci) and its first
-# placement held to the floorplan check. Every step runs even when an earlier one fails; the
+# on that layout; the power window check; the 900 MHz grade's lock, design and bench checks (in
+# signoff-ci) and its first placement held to the floorplan check. Every step runs even when an earlier one fails; the
 # last line counts them.
-CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check ci-flow check-floorplan signoff-early \
-	check-floorplan-900
+CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check power-window-check ci-flow \
+	check-floorplan signoff-early check-floorplan-900
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -303,7 +307,7 @@ signoff-ci:
 # The whole sign-off of a part's layout built from this checkout, then the project's own
 # checks of what the command does not measure (the pin order and the LEF abstract among
 # them), and for the 800 MHz part its metal-only ECO; the status is the worst of them.
-# 'make signoff' signs off both parts, the 800 MHz part first; 'make signoff-900' the grade.
+# 'make signoff' signs off both parts; 'make signoff-900' the grade alone.
 # SIGNOFF_FLAGS passes more options to the sign-off command, for example --release.
 SIGNOFF_FLAGS ?=
 signoff-part: handoff
@@ -313,12 +317,14 @@ signoff-part: handoff
 	$(if $(GRADE),,$(MAKE) --no-print-directory eco-signoff BASE=$(BUILD) || status=1;) \
 	exit $$status
 
+# The two parts are built in their own folders and signed off side by side (two jobs).
 ifeq ($(GRADE),)
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
-	$(MAKE) --no-print-directory GRADE=900 signoff-part || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 2 signoff-part-800 signoff-part-900
+signoff-part-800:
+	$(MAKE) --no-print-directory signoff-part
+signoff-part-900:
+	$(MAKE) --no-print-directory GRADE=900 signoff-part
 else
 signoff: signoff-part
 endif

@@ -1,7 +1,7 @@
 # Setup slack of every endpoint of a saved stage at SS, the same endpoints with the logic cells
 # in one threshold flavour, and the worst path of each port group against its budget.
 # Environment: as the layout stages (flow/setup.tcl), with STAGE (a saved stage, such as 5_place
-# or 6_cts) and OUT_DIR. The flavour swaps stay in memory: the database is never written.
+# or 6_cts, or final: the routed layout with its SPEF) and OUT_DIR. The flavour swaps stay in memory: the database is never written.
 
 source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
 
@@ -11,11 +11,17 @@ file mkdir $out_dir
 if {![file readable [file join $results $stage.odb]]} {
     error "[file join $results $stage.odb] is missing"
 }
-if {[scan $stage %d number] == 1 && $number >= 6} {
+if {$stage eq "final" || ([scan $stage %d number] == 1 && $number >= 6)} {
     set ::clock_tree_built 1
 }
 load_stage $stage
-estimate_parasitics -placement
+# The routed layout (STAGE=final) is read with its extracted parasitics, every other stage with
+# wires estimated from the placement
+if {$stage eq "final"} {
+    read_spef [file join $results $design.spef]
+} else {
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Endpoints and what each one is. The timer also lists output pins that drive nothing (the
@@ -233,7 +239,7 @@ close $handle
 set handle [open [file join $out_dir $stage.flavours.tsv] w]
 puts $handle "# name\tvalue"
 puts $handle "stage\t$stage"
-puts $handle "corner\tSS (slow), 5% OCV, placement parasitic estimates"
+puts $handle "corner\tSS (slow), 5% OCV, [expr {$stage eq "final" ? "extracted parasitics (SPEF)" : "placement parasitic estimates"}]"
 puts $handle "leakage_margin_ps\t[dict get $leakage_margin cts]"
 puts $handle "swapped_cells\t[dict size $candidates]"
 puts $handle "clock_network_cells\t[dict size $keep]"
