@@ -488,3 +488,101 @@ carry-save form (specification, Arithmetic in carry-save form): the sign-off ``r
 layout run 11 proves all 16,652 registers (1,182 of 51,208 points were undecided in 1.1),
 synthesis grows by 130 um2 (1.2%), and the floorplan check reads 53.60%, within a point of the
 53% of the outline, which is kept.
+
+Release 1.3 plan
+================
+
+The plan of release 1.3, a 900 MHz speed grade of the same RTL (architecture plan, Release 1.3: a
+900 MHz speed grade), was reviewed before the work began. Each finding gives its failing case,
+the fix in the plan and the test or run that covers it, with its result on the trial
+(``runs/trial-900.rst``) and on layout run 1 of the grade (``runs/layout-900-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - S1
+     - Splitting a pipeline stage to buy time does not fit the pipeline: one added cycle moves
+       CUBIC's divider entry from s12 to s13, the parity of BBR's s3, so a CUBIC event issued at
+       cycle 0 and a BBR event issued at cycle 10 meet in the divider at cycle 13, and issue to
+       commit becomes 25 cycles, putting lane 0's writes on its read edges; two added cycles take
+       the latency from 29 to 31 (limit 30) and bring credits back at t+29 (about 840 events per
+       us).
+     - high
+     - No stage is split; issue to commit stays 24 cycles with the divider entries and slot
+       parities as specified; RTL may only move logic between the existing registers of
+       neighbouring stages outside the divider, and a stage that neither flavours nor this close
+       stays listed with its slack.
+     - The trial's endpoint report (``make endpoint-report-900``, ``runs/trial-900.rst``): with
+       every logic cell in RVT 8,087 ends fail at the tree stage, and every one closes with LVT
+       or SLVT on its own cone; no stage stays short, so the RTL is unchanged (commit 9aa0eb6)
+       and no stage moved. The locked bench's assertions and latency run on the grade: the
+       sign-off bench of layout run 1 of the grade passes 15 of 15 with a latency of 29 cycles
+       and a second event 22 cycles after the first, at 900.1 events per us.
+   * - S2
+     - The fixed outline leaves about 1.6% of growth at the first placement: the floorplan
+       check fails above 54.00% of the core (12,499 um2 of cells), and a synthesis at 1.111 ns
+       about 2% larger fails it and CI.
+     - high
+     - The grade's synthesis keeps the first-placement area within the check; the speed comes
+       from flavours and from repair after placement, under the 14,000 um2 ceiling of the
+       placed cells.
+     - The trial's synthesis at the default effort grew by 203 um2 and its first placement read
+       54.06%: the floorplan check failed. The grade synthesizes at the high effort
+       (``SYNTH_OPTIONS`` in the Makefile): 10,971 um2, 12 um2 more than the 800 MHz part, and
+       the first placement reads 53.63% (``make check-floorplan-900``, a CI step: PASS). Placed
+       cells at sign-off: 13,071 um2 (goal 14,000).
+   * - S3
+     - At SS the quarter ratio, not the idle ratio, limits the faster flavours: with the 1.2
+       activity scaled to 900 MHz the quarter ratio reaches 0.40 when the leakage at full load
+       reaches about 0.79 mW; 12% SLVT would pass the SLVT cap and the idle ratio and fail the
+       quarter ratio.
+     - medium
+     - A leakage budget at SS of about 0.75 mW at full load, the threshold plan judged against
+       it, and the quarter ratio at SS read after each stage.
+     - The threshold plan logs the leakage at SS at each stage of layout run 1 of the grade:
+       521.3 uW after the tree, 471.3 after global routing, 429.3 after the final stage (in its
+       own state). ``make power-900`` on the routed layout: leakage at SS 0.499 mW at full load,
+       SLVT 4.22%; ratios 0.124 and 0.391 at SS, 0.092 and 0.369 at TT (limits 0.15 and 0.40).
+       At the trial's tree stage, LVT or SLVT on the whole cones of the failing ends would have
+       cost 617 and 2,735 uW: the plan's cell-by-cell choice is what keeps the budget. The quarter
+       ratio at SS was read on the routed layout only, not after each stage (``make
+       power-stage`` can read it on a saved stage).
+   * - S4
+     - The grade would be measured and signed off at 1.25 ns: the sign-off bench takes its period
+       from the design file's first clock, the common sign-off configuration set the 800 MHz
+       design file and area goal, and the power script appended ``+period_ns=1.25``.
+     - high
+     - One period per grade in the grade's own design file, read by every bench, power, reset,
+       gate and report script; the common configuration split so that each part includes only
+       its own design file, goals and locked limits; the power measurement fails unless its
+       window is 2,000 cycles of the grade's period.
+     - ``design_900.json`` (``clk`` 1.111 ns); ``signoff/gharial_cce.common.toml`` holds no
+       design file, goal, period or limit, ``signoff/gharial_cce.800mhz.toml`` and
+       ``signoff/gharial_cce_900.toml`` each include their own. The grade's sign-off run: period
+       1.111 ns in its timing report, 900.1 events per us, SIGNOFF PASS. ``make power-900``
+       windows are 2,222.000 ns; ``make power-window-check`` (a CI step) passes only when the
+       check fails on windows of 1.25 ns against ``design_900.json``. Limit: the locked bench
+       runs at a time precision of 1 ps, so at 1.111 ns its clock is 1.112 ns and its windows
+       2,224 ns; the sign-off run notes it (``power period/clk``), and the project's power
+       measurement runs the bench at 100 fs.
+   * - S5
+     - Two port-driven paths lie outside the stage plan and fail at 1.111 ns: ``upd_ready`` to
+       lane 0's credit return (537.4 ps of path and setup in layout run 11, about -26 ps), and
+       ``scan_en`` to the scan and clock-gate enables under the 0.625 ns budget (about -126 ps).
+     - high
+     - Both named in the trial; ``upd_ready`` closed by placement, sizing and flavour, or by a
+       register on the egress pop; the grade's functional budget on the scan ports set at a
+       share of its period that the tree meets, with its reason, in the integration notes.
+     - Trial at the tree stage: ``upd_ready`` to the credit return +29.4 ps (373.7 ps), ``scan_en``
+       +30.2 ps. Layout run 1 of the grade, extracted, at SS (``make endpoint-report-900
+       STAGE=final``): ``upd_ready`` to the credit return +54.1 ps (352.1 ps, 6 cells), to the
+       egress count +18.2 ps at sign-off (the grade's worst end); ``scan_en`` to the clock-gate
+       enables +21.5 ps and to the scan flops +35.0 ps under a budget of 40% of the period
+       (integration notes, The 900 MHz grade). No register was added on the egress pop, so the
+       workload run is unchanged.

@@ -6,6 +6,8 @@ Gharial-CCE, the QUIC congestion-control engine of a 400 Gb/s NIC, is a hard blo
 261.09 x 175.50 um on ASAP7 (layout run 11, release 1.2).
 It sits between the transport engine on its west side and the packet scheduler on its east side,
 and all three run on one core clock of 800 MHz.
+Release 1.3 adds a 900 MHz grade of the block with the same outline and pins; section The 900 MHz
+grade gives what differs, and the rest of these notes holds for both parts.
 These notes give what the chip must provide around the block and what the hand-off contains, so
 that the block can be placed, clocked, powered and timed from the hand-off views and this
 document alone.
@@ -545,6 +547,93 @@ The written SDC of each mode holds the budgets with the reference register of th
 comes from ``constraints/gharial_cce_func.sdc`` and ``constraints/gharial_cce_shift.sdc``.
 ``make check-lef`` reads the LEF abstract back alone, places it in a test die and compares its
 size, pins and obstructions with the final DEF.
+
+The 900 MHz grade
+=================
+
+Release 1.3 adds a second part, the 900 MHz grade of the same RTL.
+It drops into the same place on the chip: the outline, the LEF abstract (equal to the 800 MHz
+part's byte for byte), the pin order, the supply grid, the macros, the spare cells, the scan
+chains and the reset sequence are those described above.
+What differs is listed here; the figures come from layout run 1 of the grade
+(``runs/layout-900-1.rst``).
+
+Clocks of the grade
+-------------------
+
+``clk`` runs at 900 MHz (1.111 ns) and ``ctl_clk``, still made inside the block from ``clk``
+by the divider's clock gate, at 450 MHz (2.222 ns).
+The clock uncertainty is 40 ps for setup on ``clk``, 75 ps on ``ctl_clk`` and 10 ps for hold,
+with the same derates as the 800 MHz part.
+The insertion delay at SS from the ``clk`` pin is 252.8 to 302.0 ps at the registers and 248.6
+to 274.4 ps at the SRAM clock pins (skew 53.4 ps), and 252.7 to 269.9 ps on ``ctl_clk`` (skew
+17.2 ps), against limits of 350 ps (420 ps on ``ctl_clk``) and 80 ps.
+As for the 800 MHz part, the written SDC of each mode names the reference register whose arrival
+is nearest to the mean.
+
+Port budgets of the grade
+-------------------------
+
+The neighbours' delays stay in absolute time: the ACK inputs and ``upd_ready`` keep 560 ps of
+input delay, the update outputs and ``ack_ready`` 650 ps of output delay, and the AXI port 1,250
+ps on each side against ``ctl_clk`` (``axi_phase`` also 650 ps against ``clk``), so the block's
+share of each period is shorter by the 139 ps (core) and 278 ps (control) that the periods
+lose.
+At SS with extracted parasitics, the closest port paths are ``upd_ready`` to the egress FIFO's
+count (+18.2 ps at sign-off, the grade's worst end) and to lane 0's credit return (+54.1 ps).
+The reset pins are bounded at 1,111 ps from the pin to the first synchronizer stage.
+
+The scan ports are timed in the functional mode only so that the layout also repairs their
+paths, and ``test_mode`` and ``scan_en`` must be held at 0 in operation.
+In the grade the outside takes 40% of the core period (444.4 ps) on ``scan_en``, ``scan_in`` and
+``scan_out``, and the block 60%: ``scan_en`` fans out through one buffer tree to all 16,644 scan
+flops and 268 clock-gate test enables across the die, which took about 570 ps in the 800 MHz
+layouts and 420 to 469 ps with the grade's faster flavours (+21.5 ps at the clock-gate enables,
++35.0 ps at the scan flops).
+Half the period, as in the 800 MHz part, would leave the tree 516 ps after the uncertainty.
+The shift mode is the same in both parts: 10 ns, a fifth of the period on every port.
+
+Power of the grade
+------------------
+
+``make power-900`` runs the same workloads as above, with the events at one a core cycle at full
+load (900 events per us), over 2,000 cycles of 1.111 ns (2,222 ns); the bench runs at a time
+precision of 100 fs so that its clock is 1.111 ns and not 1.112 ns.
+
+.. table:: Standard-cell power of the grade (layout run 1 of the grade), mW
+
+   ===========  ======  =============  =====  =============  =====
+   workload     SS      share of full  TT     share of full  limit
+                        at SS                 at TT
+   ===========  ======  =============  =====  =============  =====
+   full load    11.81   100%           14.20  100%           14.6 at TT
+   quarter      4.62    39.1%          5.24   36.9%          40%
+   idle         1.46    12.4%          1.31   9.2%           15%
+   ===========  ======  =============  =====  =============  =====
+
+Leakage is 0.499 mW of the full-load figure at SS (0.24 mW of it in the 3,290 SLVT cells) and
+0.06 mW at TT.
+The sign-off run gives 59.3 mW for the whole block at full load at TT, SRAMs included, on the
+locked bench's clock of 1.112 ns.
+
+Views of the grade
+------------------
+
+``make handoff-900`` builds the grade's views into ``build/flow_900/``, and ``make
+handoff-commit-900`` commits the small ones as ``views/gharial_cce_900.lef``,
+``views/gharial_cce_900_slow.lib``, ``views/gharial_cce_900_fast.lib``,
+``views/gharial_cce_900_shift_slow.lib``, ``views/gharial_cce_900_shift_fast.lib``,
+``views/gharial_cce_900_func.sdc``, ``views/gharial_cce_900_shift.sdc`` and
+``views/gharial_cce_900_pins.txt``.
+The Liberty libraries are named ``gharial_cce_900_slow``, ``gharial_cce_900_fast``,
+``gharial_cce_900_shift_slow`` and ``gharial_cce_900_shift_fast``, so that they can stand beside
+the 800 MHz part's; the cell in each is ``gharial_cce``.
+They are written as described in Hand-off: one corner a session, without driving cells, and the
+shift models with arcs on all 32 scan ports.
+The functional models come from ``constraints/gharial_cce_900_func.sdc``; the shift models from
+``constraints/gharial_cce_shift.sdc``, which both parts share.
+The grade's layout carries the same 110 spare groups, but the metal-only ECO stage and its
+sign-off configuration have been built and signed off on the 800 MHz part only.
 
 Estimates
 =========

@@ -12,10 +12,198 @@ quarter-load power targets at the targets' corner, SS 0.63 V 100 C, which releas
 there.
 Release 1.1 kept the function, ports, pin order, modes, clocks and every target of 1.0.1, and
 recovered area and power: new RTL with a third fewer flops, and an outline sized again from it.
-Release 1.2 is the current one. It keeps all of that and the outline of 1.1, and closes what chip
-integration checks before it accepts a block: equivalence with the RTL at every compare point,
-spare cells and a metal-only ECO stage with its own sign-off, the hold margin held to the end,
-timing models of the shift mode, and DRC drawn beyond the default sample.
+Release 1.2 keeps all of that and the outline of 1.1, and closes what chip integration checks
+before it accepts a block: equivalence with the RTL at every compare point, spare cells and a
+metal-only ECO stage with its own sign-off, the hold margin held to the end, timing models of the
+shift mode, and DRC drawn beyond the default sample.
+Release 1.3 is the current one. It holds two parts of the same RTL: the 800 MHz part of release
+1.2, unchanged, and a 900 MHz speed grade of it, with the same function, ports, pin order,
+outline, modes and spare-cell plan, laid out and signed off at a core clock of 1.111 ns.
+
+Release 1.3
+===========
+
+.. table:: What the release is made of
+
+   ========================  ===========================================================
+   item                      release 1.3
+   ========================  ===========================================================
+   commit                    fb73ec3 (release 1.3: code, constraints, configurations and
+                             committed views; later commits add documents and records)
+   RTL                       commit 9aa0eb6, as in release 1.2 (no change for the grade)
+   800 MHz part              layout run 11 of release 1.2; the release 1.3 scripts build it
+                             again byte for byte (netlist, SPEF and DEF), and its
+                             configurations ``signoff/gharial_cce.toml`` and
+                             ``signoff/gharial_cce_eco.toml`` judge it as in release 1.2
+   900 MHz grade             layout run 1 of the grade (``runs/layout-900-1.rst``), built
+                             from commit cde9353 with the grade's design file
+                             ``design_900.json``, constraints
+                             ``constraints/gharial_cce_900_func.sdc`` and high-effort
+                             synthesis; views committed as ``views/gharial_cce_900*``
+   grade sign-off run        ``signoff run signoff/gharial_cce_900.toml -j 4 --record``:
+                             SIGNOFF PASS, 29 passed, every goal met; frozen, antenna,
+                             levels, faults and record not applicable
+                             (``runs/signoff-900-1.txt``)
+   grade DRC draws           the default draw and seeds 1 to 4 on layout run 1 of the
+                             grade: 257 of 486 windows, all passed
+   grade own checks          pass on layout run 1 of the grade: pin order, LEF read-back,
+                             cell mix, spare cells, clock insertion, worst paths, power
+                             ratios at SS and TT, hold cells by cause, the four-state reset
+                             simulation of the netlist and the scan shift of all 16 chains
+                             (``runs/measure-900-1.txt``); 128 of 128 scan-port arcs in the
+                             grade's shift models
+   release run               see Release run of 1.3 below
+   ========================  ===========================================================
+
+What the grade is and how it was closed
+---------------------------------------
+
+The grade runs the core clock ``clk`` at 900 MHz (1.111 ns) and the control clock ``ctl_clk``,
+still ``clk`` divided by two inside the block, at 450 MHz (2.222 ns), for a part that drops into
+the same place on the chip as the 800 MHz part: the same LEF abstract, pin order and outline
+(the two LEF views are equal byte for byte).
+The statement's targets hold with only the two periods changed; its port budgets are kept in
+absolute time (integration notes, The 900 MHz grade), one event per core cycle gives 900 events
+per us, and the cycle counts of latency are those of the architecture.
+It has its own locked limits, design file, functional constraints, build folder
+(``build/flow_900``), sign-off configuration and views; ``make GRADE=900 TARGET`` or
+``make TARGET-900`` selects it, and ``make signoff`` signs off both parts side by side.
+Its work followed the architecture plan, section Release 1.3, and the design review of that
+plan, findings S1 to S5, each with its row in the design review.
+
+#. Trial (``runs/trial-900.rst``): the release 1.2 RTL synthesized at 1.111 ns and laid out in
+   the 1.2 floorplan up to the clock tree met setup by +10.2 ps at the tree stage with 530 uW of
+   leakage at SS; with every logic cell in RVT, 8,087 ends failed, and every one closes with
+   LVT or SLVT on its own cone, so no pipeline stage needed the RTL. The trial's synthesis grew
+   by 203 um2, and its first placement read 54.06% of the core, over the floorplan check's
+   54.00%.
+#. Synthesis: at the high effort the grade's synthesis keeps the 800 MHz part's area
+   (10,971 um2 against 10,959) and still meets 1.111 ns by its estimate; the first placement
+   reads 53.63%.
+#. Layout: the flow's settings, margins and threshold plan are those of the 800 MHz part; the
+   speed comes from the flavours that the threshold plan keeps and from repair after placement.
+   Layout run 1 of the grade met every target at its first sign-off run, so no ECO of the
+   grade was needed and no setting was changed.
+#. Port paths: ``upd_ready`` to lane 0's credit return closes at +54.1 ps and ``scan_en`` to the
+   clock-gate enables at +21.5 ps with extracted parasitics; the scan ports' functional budget
+   is 40% of the period for the neighbour, 60% for the block. No register was added on the
+   egress pop.
+
+Figures of both parts
+---------------------
+
+.. table:: The two parts side by side: layout run 11 (800 MHz) and layout run 1 of the grade (900 MHz)
+
+   ======================================  ==========================  ==========================  ==========================
+   figure                                  800 MHz part                900 MHz grade               grade's target
+   ======================================  ==========================  ==========================  ==========================
+   core clock, SS, 5% OCV                  1.25 ns, setup +24.5 ps     1.111 ns, setup +18.2 ps    at least 0 (40 ps uncert.)
+   control clock                           2.5 ns                      2.222 ns                    included above (75 ps)
+   hold at FF, both modes                  +7.0 ps                     +7.2 ps                     at least 0 (10 ps uncert.)
+   events per us (sign-off bench)          800                         900.1                       at least 900
+   latency, second event                   29, 22 cycles               29, 22 cycles               at most 30, 26
+   placed standard-cell area               13,043 um2                  13,071 um2                  at most 14,000 um2
+   die                                     45,821 um2                  45,821 um2, same LEF        at most 47,000 um2
+   full load, TT                           12.35 mW, 15.4 pJ an event  14.20 mW, 15.8 pJ an event  at most 14.6 mW
+   full load, SS                           10.19 mW                    11.81 mW                    reported
+   idle and quarter ratios, SS             0.112, 0.384                0.124, 0.391                at most 0.15, 0.40
+   idle and quarter ratios, TT             0.081, 0.362                0.092, 0.369                at most 0.15, 0.40
+   leakage at SS, full load                0.395 mW                    0.499 mW                    within about 0.75 mW
+   SLVT share                              2.79%                       4.22%                       at most 25%
+   clk insertion, skew                     up to 289.6 ps, 55.6 ps     up to 302.0 ps, 53.4 ps     at most 350 ps, 80 ps
+   ctl_clk insertion, skew                 up to 251.6 ps, 3.9 ps      up to 269.9 ps, 17.2 ps     at most 420 ps, 80 ps
+   gated flops (spares counted ungated)    99.21% (98.56%)             99.21% (98.56%)             at least 90%
+   static IR drop                          0.70%                       0.72%                       at most 3%
+   placed cells (spares)                   78,024 (1,320)              77,997 (1,320)              at most 100,000
+   hold cells                              849                         798                         reported
+   undecided compare points                none (16,652 proved)        none (16,652 proved)        none
+   spares                                  110 groups, 1.18%           110 groups, 1.18%; at most  the same plan
+                                                                       14.66 um (plan 16), 20.33
+                                                                       um in the pin channels
+                                                                       (plan 22)
+   ======================================  ==========================  ==========================  ==========================
+
+The power figures are standard-cell power from ``make power`` and ``make power-900`` on the
+routed netlists with their parasitics over 2,000 core cycles of each part's period, with the
+SRAMs left out.
+The table of the grade's targets below is written from its sign-off run and measurements by
+``scripts/release_figures.py``.
+
+.. include:: release_900_figures.rst
+
+Hand-off views of the grade
+---------------------------
+
+``make handoff-900`` builds the grade's views into ``build/flow_900``, ``make
+handoff-commit-900`` commits the small ones as ``views/gharial_cce_900*`` (the Liberty libraries
+are named ``gharial_cce_900_slow`` and so on; the cell is ``gharial_cce`` in both parts), and
+``make release-views-900`` builds them a second time from the same database:
+
+.. include:: release_900_views.rst
+
+The grade's shift models have an arc on each of the 32 scan ports (``make scan-arcs-900``):
+
+.. include:: release_900_scan_arcs.rst
+
+DRC of the grade
+----------------
+
+The DRC budget of release 1.2, the default draw and seeds 1 to 4, was drawn on layout run 1 of
+the grade (``make drc-draws-900``), each draw on one core (3,465 to 3,700 s); all five passed
+with no marker beyond the stock rules and together checked 257 of 486 windows.
+
+.. include:: release_900_drc_coverage.rst
+
+Open items and limits of 1.3
+----------------------------
+
+Every target of both parts is met and nothing is pending. The limits of release 1.2 (Open items
+and limits below) stand for both parts: the SRAM model, LVS without devices, equivalence with
+``scan_en`` at 0, the surviving control mutant, zero-delay power, the spare flop not shown in an
+ECO, the cell count against the first estimate and the GDS checksum. Beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - item
+     - limit and reason
+     - where
+   * - bench time precision
+     - The locked bench runs at a time precision of 1 ps, so at 1.111 ns its clock is 1.112 ns
+       and its windows of 2,000 cycles last 2,224 ns; the sign-off run's bench and whole-block
+       power are on that clock (the run notes it), 0.09% slower than the grade's.
+       ``make power-900`` runs the bench at 100 fs, on 1.111 ns.
+     - design review S4
+   * - grade power ratio
+     - The quarter ratio at SS is 0.391 against 0.40: the grade has 2.3% of the full-load power
+       to spare there, less than the 800 MHz part (4%).
+     - runs/layout-900-1.rst
+   * - grade hold margin
+     - As in the 800 MHz part, every repair stage holds 8 ps on the flow's extraction, and the
+       sign-off run reads +7.2 ps at FF at the worst end, a scan link between two slot-buffer
+       registers.
+     - runs/layout-900-1.rst
+   * - grade DRC coverage
+     - 229 windows were drawn by none of the five draws: 32 in the logic strip, 3 in the AXI gap
+       and 194 in the SRAM row.
+     - DRC of the grade above
+   * - grade ECO
+     - The metal-only ECO stage and its configuration serve the 800 MHz part. The grade carries
+       the same 110 spare groups, but no ECO of the grade has been built or signed off.
+     - integration notes, The 900 MHz grade
+   * - older releases
+     - The lock check of an older release's commit compares with the lock of its own time: files
+       locked later, such as ``signoff/gharial_cce_900.limits.toml``, are missing from its
+       commit, so ``signoff run ... --only lock`` on it fails for that reason alone against
+       today's lock.
+     - Making a release
+
+Release run of 1.3
+------------------
+
+The release run of commit fb73ec3, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with
+an empty build folder, is recorded in ``runs/signoff-release-1.3.txt``.
 
 Release 1.2
 ===========
@@ -571,7 +759,14 @@ None of them is a target that is missed, and no item of release 1.2 is pending.
 Making a release
 ================
 
-A release is made in this order, on one machine with the installed tools.
+A release is made in this order, on one machine with the installed tools, for each part: the
+steps below name the 800 MHz part's targets and folders, and the 900 MHz grade's are the same
+targets with ``-900`` (``make handoff-900``) and folders with ``_900`` (``build/flow_900``,
+``build/release_900``, ``build/drc_900``); its tables are ``doc/release_900_*.rst``.
+``make signoff`` signs off both parts side by side, the 800 MHz part with its metal-only ECO.
+An older release is built from its own commit; its lock check compares with the lock of its own
+time, since a file locked later (such as ``signoff/gharial_cce_900.limits.toml``) is missing
+from its commit, and fails against today's lock for that reason alone.
 
 #. ``make handoff`` builds the layout and every view into ``build/flow/``.
 #. ``make handoff-commit`` copies the small views into ``views/``, and the folder is committed.

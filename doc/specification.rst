@@ -8,7 +8,7 @@ congestion window and pacing rate for the packet scheduler.
 Each of 1,024 connections runs either CUBIC or BBR, chosen per connection over the AXI4-Lite
 control port.
 The engine is built on ASAP7 at 800 MHz and handles one event per core cycle across two update
-lanes.
+lanes; a second speed grade of the same RTL runs at 900 MHz (section Speed grades).
 
 This document is the specification and the implementation plan of the block.
 The ports and registers, with every field and timing rule that a testbench needs, are in the
@@ -1233,3 +1233,53 @@ the state word has been read.
 The divider holds a carry-save remainder, the divisor and the partial quotients in each of its
 eight digit stages, and the multipliers register their partial products.
 The placed count of 78,024 cells (layout run 11, 1,320 of them spares) stays within the ceiling of 100,000.
+
+Speed grades
+============
+
+The block is built in two speed grades of one RTL, with the same function, ports, pin order,
+outline, floorplan, clocking structure, modes, scan chains and spare cells: the 800 MHz part,
+which the sections above describe, and a 900 MHz grade (release 1.3).
+The grade runs ``clk`` at 1.111 ns and ``ctl_clk``, made by the same divider, at 2.222 ns; it
+keeps the statement's targets with only the two periods changed, the neighbours' port delays in
+absolute time, and one event per core cycle, so 900 events per us.
+The latency and the gap between two events of a connection are counted in cycles and are the
+same: the pipeline is not changed, so issue to commit stays 24 cycles, CUBIC enters the divider
+at s12 and BBR at s3, and the slot-buffer parities stay.
+
+Each grade has its own design file, which holds its clock period (``design.json``,
+``design_900.json``), its own functional constraints (``constraints/gharial_cce_func.sdc``,
+``constraints/gharial_cce_900_func.sdc``; the shift constraints are shared), its own settings
+over ``flow/settings.tcl`` (``flow/settings_900.tcl``, which changes nothing at present), build
+folder and views.
+The grade's synthesis runs at the high effort, so that its cells keep the 800 MHz part's area
+(10,971 um2 against 10,959) and the first placement stays within a point of the outline's 53%
+(53.63%); the threshold plan, with the same margins, keeps LVT and SLVT only where the shorter
+period needs them.
+
+.. table:: Budgets and results of the 900 MHz grade (layout run 1 of the grade and its sign-off run)
+
+   =========================  ============================  ==================================
+   item                       target                        result
+   =========================  ============================  ==================================
+   setup slack at SS          at least 0 at 1.111 ns with   +18.2 ps (sign-off), +19.5 ps (flow)
+                              40 ps (75 ps on ctl_clk)
+   hold slack                 at least 0 with 10 ps; the    +7.2 ps at FF (sign-off), +8.15 ps
+                              flow repairs to 8 ps          (flow), both modes
+   event rate                 at least 900 per us           900.1 per us (sign-off bench)
+   placed cell area           at most 14,000 um2            13,071 um2
+   die area                   the outline of the 800 MHz    45,821 um2, the same LEF abstract
+                              part, at most 47,000 um2
+   full-load power, TT        at most 14.6 mW               14.20 mW (15.8 pJ an event)
+   idle and quarter power     at most 15% and 40% of full   SS: 12.4%, 39.1%; TT: 9.2%, 36.9%
+   leakage at SS, full load   about 0.75 mW, from the       0.499 mW
+                              quarter ratio
+   SLVT cells                 at most 25%                   4.22%
+   clock insertion, skew      350 ps (420 on ctl_clk),      302.0 ps, 269.9 ps; 53.4 ps
+                              80 ps
+   compare points against     none undecided                16,652 of 16,652 registers proved
+   the RTL
+   =========================  ============================  ==================================
+
+The record of the grade's layout is ``runs/layout-900-1.rst``, and the integration notes,
+section The 900 MHz grade, give its clocks, port budgets, scan budget, power and views.

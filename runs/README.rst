@@ -42,6 +42,27 @@ and the fix that followed.
    eco-2   8bfa234     ECO, sign-off     +24.5      0        +7.0      not read  0             13,043
    ======  ==========  ================  =========  =======  ========  ========  ============  ========================
 
+The 900 MHz grade of release 1.3 has runs of its own, at a core clock of 1.111 ns, on the same
+RTL (commit 9aa0eb6) and outline. The trial (``trial-900.rst``) lays out the RTL synthesized at
+the default effort up to the clock tree and reads every endpoint and port path; run 1 of the
+grade (``layout-900-1.rst``) is the grade's layout in release 1.3, signed off by
+``signoff/gharial_cce_900.toml`` (``signoff-900-1.txt``; own measurements in
+``measure-900-1.txt``; its rows in ``signoff.csv`` are named ``gharial_cce_900``).
+
+.. table:: Layout runs of the 900 MHz grade
+
+   =========  ==========  ================  =========  =======  ========  ============  ========================
+   run        commit      stage reached     WNS (ps)   TNS      hold      DRC markers   standard-cell area (um2)
+                                                                (ps)
+   =========  ==========  ================  =========  =======  ========  ============  ========================
+   trial      969ce3e     clock tree        +10.2      0        +8.0      not run       12,527 at the first
+                                                                                        placement (54.06%)
+   900-1      cde9353     GDS, sign-off     +18.2      0        +7.2      0             13,071
+   =========  ==========  ================  =========  =======  ========  ============  ========================
+
+The trial's figures are the flow's own at the tree stage (placement estimates); run 1's are the
+sign-off run's.
+
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
 design area less the eight SRAMs; run 8's is that of ``make cell-mix``, which counts the same
 cells.

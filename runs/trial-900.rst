@@ -22,6 +22,12 @@ The threshold plan of the tree stage read: 21,571 candidates, swapped L>R 8,253,
 SL>L 1,052, 8,808 kept; cells R 52,651 -> 64,362, L 17,329 -> 10,128, SL 8,987 -> 4,477; leakage
 at SS 829.3 -> 530.3 uW; worst setup 19.1 ps and hold -50.2 ps before the hold repair.
 
+The synthesis at the default effort gave 11,162 um2 of cells (71,107 cells), 203 um2 more than the
+800 MHz part's, and ``make check-floorplan-900`` on the trial's first global placement read
+12,526.9 um2 of cells, 54.06% of the core, and failed the floorplan check's bound of 54.00%
+(design review, Release 1.3 plan, S2); the grade's layout therefore synthesizes at the high
+effort (``runs/layout-900-1.rst``).
+
 What was run
 ============
 
