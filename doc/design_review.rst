@@ -550,9 +550,11 @@ the fix in the plan and the test or run that covers it, with its result on the t
        own state). ``make power-900`` on the routed layout: leakage at SS 0.499 mW at full load,
        SLVT 4.22%; ratios 0.124 and 0.391 at SS, 0.092 and 0.369 at TT (limits 0.15 and 0.40).
        At the trial's tree stage, LVT or SLVT on the whole cones of the failing ends would have
-       cost 617 and 2,735 uW: the plan's cell-by-cell choice is what keeps the budget. The quarter
-       ratio at SS was read on the routed layout only, not after each stage (``make
-       power-stage`` can read it on a saved stage).
+       cost 617 and 2,735 uW: the plan's cell-by-cell choice is what keeps the budget. ``make
+       power-stage-900`` read the ratios at SS on the saved stages, with estimated wires: after
+       the tree 0.133 and 0.397 (leakage 0.60 mW at full load), after global routing 0.128 and
+       0.394 (0.55 mW), and 0.124 and 0.391 (0.50 mW) on the routed layout; the quarter ratio
+       is closest to its limit after the tree, before the later stages' threshold plans.
    * - S4
      - The grade would be measured and signed off at 1.25 ns: the sign-off bench takes its period
        from the design file's first clock, the common sign-off configuration set the 800 MHz

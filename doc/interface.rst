@@ -15,8 +15,8 @@ Clocks and resets
    ============  =====  ============================================================================
    port          dir    function
    ============  =====  ============================================================================
-   clk           in     core clock, 800 MHz (1.25 ns); shared with the transport engine and the
-                        scheduler
+   clk           in     core clock, 800 MHz (1.25 ns), or 900 MHz (1.111 ns) in the 900 MHz
+                        grade; shared with the transport engine and the scheduler
    rst_n         in     core reset, active low, asynchronous assertion
    ctl_rst_n     in     control reset, active low, asynchronous assertion
    test_mode     in     1 in scan test: bypasses the reset synchronizers, so a reset pin acts
@@ -35,7 +35,7 @@ AXI master sees which core edges are control edges: every AXI signal is launched
 the core edges at which ``axi_phase`` changes.
 The master samples ``axi_phase`` on ``clk``.
 Its capturing edge is the first rising edge of ``clk`` after the control edge that toggles the
-pin, one core cycle (1.25 ns) later, and the pin is timed to that edge with the update link's
+pin, one core cycle (1.25 ns, or 1.111 ns in the 900 MHz grade) later, and the pin is timed to that edge with the update link's
 output delay of 650 ps against the mean core clock arrival (0 ps for hold, at the control edge
 itself).
 A change seen at a core edge therefore means that the next core edge is a control edge.

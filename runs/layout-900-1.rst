@@ -90,6 +90,20 @@ The power figures are standard-cell power from ``make power-900`` over 2,000 cyc
 The grade's leakage at SS is 0.50 mW, of which the 3,290 SLVT cells (4.2% of the cells) take
 0.24 mW.
 
+The power ratios were also read on the saved stages before routing (``make power-stage-900``,
+wires estimated from the placement or the global routes), since at SS the quarter ratio limits
+the faster flavours (design review, Release 1.3 plan, S3):
+
+.. table:: Standard-cell power at SS by stage of run 1 (mW; ratios of full load)
+
+   ==================  =========  =====  =======  ==================
+   stage               full load  idle   quarter  leakage, full load
+   ==================  =========  =====  =======  ==================
+   ``6_cts``           12.14      0.133  0.397    0.60
+   ``7_global_route``  12.10      0.128  0.394    0.55
+   routed (``final``)  11.81      0.124  0.391    0.50
+   ==================  =========  =====  =======  ==================
+
 Port paths
 ==========
 
