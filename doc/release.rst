@@ -52,7 +52,15 @@ Release 1.3
                              simulation of the netlist and the scan shift of all 16 chains
                              (``runs/measure-900-1.txt``); 128 of 128 scan-port arcs in the
                              grade's shift models
-   release run               see Release run of 1.3 below
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             fb73ec3 with an empty build folder: both parts and the ECO
+                             rebuilt from synthesis byte for byte (netlists, SPEF, DEF);
+                             ``signoff run --release`` of the three configurations ends in
+                             SIGNOFF PASS (30 passed each, the record among them: 21 of 21
+                             within 2%); the own checks and ``make eco-nets`` pass again;
+                             121 minutes (``runs/signoff-release-1.3.txt``)
+   continuous integration    ``.ci/run`` on a fresh clone of fb73ec3 with an empty HOME:
+                             10 passed, 0 failed, 19.6 minutes
    ========================  ===========================================================
 
 What the grade is and how it was closed
@@ -202,8 +210,19 @@ ECO, the cell count against the first estimate and the GDS checksum. Beside them
 Release run of 1.3
 ------------------
 
-The release run of commit fb73ec3, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with
-an empty build folder, is recorded in ``runs/signoff-release-1.3.txt``.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit fb73ec3 with an empty build
+folder, on the 15 cores of one machine, the two parts side by side (``runs/signoff-release-1.3.txt``).
+It rebuilt the 800 MHz part as layout run 11 (netlist 109c29ec..., SPEF ecce5a3e..., DEF 1a94f1e4...),
+its ECO as ECO run 2 (DEF 38b8f074...) and the grade as its layout run 1 (netlist aafa7f9d...,
+SPEF f90441a4..., DEF 259f984c...), each equal byte for byte to the layouts whose figures this
+document gives.
+``signoff run --release`` ended in SIGNOFF PASS for ``signoff/gharial_cce.toml``,
+``signoff/gharial_cce_900.toml`` and ``signoff/gharial_cce_eco.toml`` (30 passed each; the
+record check compared 21 of 21 figures of each with ``runs/signoff.csv`` within 2%, and
+``frozen`` passed on the ECO), and the own checks passed again on both parts with the same power
+figures, ``make eco-nets`` among them; the run took 121 minutes.
+``.ci/run`` on a fresh clone of fb73ec3 with an empty HOME passed its 10 steps in 19.6 minutes,
+while the release run shared the machine.
 
 Release 1.2
 ===========

@@ -63,6 +63,11 @@ grade (``layout-900-1.rst``) is the grade's layout in release 1.3, signed off by
 The trial's figures are the flow's own at the tree stage (placement estimates); run 1's are the
 sign-off run's.
 
+``runs/signoff-release-1.3.txt`` holds the release run of commit fb73ec3 (release 1.3): a fresh
+clone rebuilt layout run 11, ECO run 2 and run 1 of the grade from synthesis byte for byte
+(netlists, SPEF and DEF), and ``signoff run --release`` of the three configurations ended in
+SIGNOFF PASS with every recorded figure within 2%.
+
 The area is the sign-off run's standard-cell area where one was made, else the flow's final
 design area less the eight SRAMs; run 8's is that of ``make cell-mix``, which counts the same
 cells.

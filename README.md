@@ -74,7 +74,7 @@ record not applicable). Every target of both parts in the table is met and nothi
 the grade's layout the project's own checks pass: pin order against the LEF, LEF read-back, cell
 mix, spare cells, clock levels, worst paths, power ratios at SS and TT, hold cells by cause, the
 four-state reset simulation of the netlist and the scan shift of all 16 chains, and the five
-draws of the DRC budget passed on 257 of the 486 windows. RELEASE_RUN_LINE Later commits add only
+draws of the DRC budget passed on 257 of the 486 windows. On a fresh clone of fb73ec3 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt both parts and the ECO byte for byte (netlists, SPEF and DEF of layout run 11, ECO run 2 and the grade's run 1), all three `signoff run --release` ended in SIGNOFF PASS (30 passed each, the record among them: 21 of 21 figures within 2%), and every own check passed again with the same power figures, in 121 minutes with the two parts side by side (`runs/signoff-release-1.3.txt`); `.ci/run` passed on a fresh clone of fb73ec3 with an empty HOME: 10 passed, 0 failed, 19.6 minutes. Later commits add only
 documents and records. Release 1.2 is commit f675761, release 1.1 commit ae0fcef, release 1.0.1
 commit 7b18a13 and release 1.0 commit 54c1b46; each stays buildable from its commit
 (`doc/release.rst`, Making a release).
