@@ -2,11 +2,14 @@ DESIGN := gharial_cce
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Speed grade: empty for the 800 MHz part, 900 for the 900 MHz grade ('make GRADE=900 TARGET',
-# or 'make TARGET-900'). A grade has its own design file, which holds its clock period and is
-# the one place that the bench, power, reset and gate scripts read it from; its own functional
-# constraints and layout settings over flow/settings.tcl; and its own build, measurement and
-# sign-off folders and committed views, all named with the suffix.
+# Part: empty for the 800 MHz part, 900 for the 900 MHz grade ('make GRADE=900 TARGET', or
+# 'make TARGET-900'), tall for the derivative in a tall outline ('make GRADE=tall TARGET', or
+# 'make TARGET-tall'). A part has its own design file, which holds its clock period and is
+# the one place that the bench, power, reset and gate scripts read it from; its own layout
+# settings over flow/settings.tcl; and its own build, measurement and sign-off folders and
+# committed views, all named with the suffix. The grade has its own functional constraints;
+# the derivative has its own floorplan, pin order and first placement, and is built from the
+# revision-B sources (TALL_SRC).
 GRADE ?=
 SUFFIX := $(if $(GRADE),_$(GRADE))
 DESIGN_FILE := design$(SUFFIX).json
@@ -25,16 +28,24 @@ RELEASE := build/release$(SUFFIX)
 # the 800 MHz part's area (the floorplan check allows the first placement 54% of the fixed
 # core) and still meets 1.111 ns by the estimate; at the default effort the trial's first
 # placement read 54.06%.
-SYNTH_OPTIONS := $(if $(GRADE),-effort high)
+SYNTH_OPTIONS := $(if $(filter 900,$(GRADE)),-effort high)
 
-RTL := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES := rtl/cce_pkg.sv $(filter-out rtl/cce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The derivative's copy of the revision-B sources, made by 'make tall-src' (below)
+TALL_SRC := build/tall_src
+ifeq ($(GRADE),tall)
+RTL := $(patsubst rtl/%,$(TALL_SRC)/rtl/%,$(RTL_SOURCES))
+SDC_FUNC := constraints/gharial_cce_func.sdc
+else
+RTL := $(RTL_SOURCES)
 SDC_FUNC := constraints/gharial_cce$(SUFFIX)_func.sdc
+endif
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
-	reset-x-netlist scan-shift signoff signoff-part signoff-part-800 signoff-part-900 power-window-check gate-check assertion-check spare-checks \
+	reset-x-netlist scan-shift signoff signoff-part signoff-part-800 signoff-part-900 signoff-part-tall power-window-check gate-check assertion-check spare-checks floorplan-checks pin-order-checks \
 	drc-draws drc-coverage drc-eco drc-eco-preview eco-metal eco-measure eco-nets
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
@@ -54,6 +65,12 @@ include tools/tools.mk
 include scripts/measure.mk
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(GRADE_SETTINGS) $(PNR_TOOL_TCL) $(SDC_FUNC)
+# The stages whose scripts a floorplan of its own replaces: the derivative has its own
+# floorplan, pin order and first placement
+LAYOUT_SUFFIX := $(filter _tall,$(SUFFIX))
+FLOORPLAN_TCL := flow/floorplan$(LAYOUT_SUFFIX).tcl
+PIN_ORDER := flow/pin_order$(LAYOUT_SUFFIX).txt
+GLOBAL_PLACE_TCL := flow/global_place$(LAYOUT_SUFFIX).tcl
 
 all: handoff
 
@@ -73,8 +90,8 @@ fill: $(BUILD)/9_fill.odb
 eco: $(BUILD)/10_eco_shift.odb
 final: $(BUILD)/final.def
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(call content,flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON))
-	$(call run_pnr,flow/floorplan.tcl,1_floorplan)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(call content,$(FLOORPLAN_TCL) flow/floorplan_outline.tcl $(PIN_ORDER) $(FLOW_COMMON))
+	$(call run_pnr,$(FLOORPLAN_TCL),1_floorplan)
 
 $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(call content,flow/pdn.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/pdn.tcl,2_pdn)
@@ -82,8 +99,8 @@ $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(call content,flow/pdn.tcl $(FLOW_
 $(BUILD)/3_scan_swap.odb: $(BUILD)/2_pdn.odb $(call content,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/scan_swap.tcl,3_scan_swap)
 
-$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(call content,flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON))
-	$(call run_pnr,flow/global_place.tcl,4_global_place)
+$(BUILD)/4_global_place.odb: $(BUILD)/3_scan_swap.odb $(call content,$(GLOBAL_PLACE_TCL) flow/global_place_common.tcl flow/spares.tcl $(FLOW_COMMON))
+	$(call run_pnr,$(GLOBAL_PLACE_TCL),4_global_place)
 
 $(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(call content,flow/place.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/place.tcl,5_place)
@@ -241,32 +258,56 @@ eco-nets:
 	    $(ECO_BUILD)/removed_nets.txt --base-def $(BASE)/final.def --eco-def $(ECO_BUILD)/final.def \
 	    --eco-change $(ECO_METAL_CHANGE)
 
-# Revision B: the patches in eco/ applied to copies of rtl/ and tb/ in $(ECN_SRC); a patch that
-# does not apply exactly stops here. The revision-B design files (design_ecn.json,
-# design_900_ecn.json) name these copies.
+# $(call source_copy,FOLDER,PATCHES): copies of rtl/ and tb/ in FOLDER with the patches applied
+# in the order given; a patch that does not apply exactly stops here. Each revision's copy names
+# its own patches, so that a patch in eco/ for one revision leaves the others' copies as they are.
+define source_copy
+	rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	@for patch in $(2); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(1) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	        < $$patch || { echo "FAIL source copy $(1): $$patch does not apply to rtl/ and tb/"; rm -rf $(1); exit 1; }; \
+	done
+	@touch $(1)/applied
+endef
+# A stamp rule of a source copy's own, written under a name of the writer's process, so that
+# two parts' runs side by side see one copy
+define copy_stamps
+$(1)/%.sha: FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $$* > $$@.new.$$$$$$$$ && { cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv $$@.new.$$$$$$$$ $$@; }
+endef
+
+# Revision B of the two parts: the revision-B patches applied to copies of rtl/ and tb/ in
+# $(ECN_SRC). The revision-B design files (design_ecn.json, design_900_ecn.json) name these copies.
 ECN_SRC ?= build/ecn
-ECN_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: ecn-src
+ECN_PATCHES := eco/rtl.patch eco/tb.patch
+.PHONY: ecn-src tall-src
 # Its stamps are shared by both parts, so that the two parts' runs side by side see one copy
 ECN_STAMPS := build/ecn_stamps
-$(ECN_STAMPS)/%.sha: FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv $@.new.$$$$ $@; }
+$(eval $(call copy_stamps,$(ECN_STAMPS)))
 ecn-src: $(ECN_SRC)/applied
 $(ECN_SRC)/applied: $(addprefix $(ECN_STAMPS)/,$(addsuffix .sha,$(ECN_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)))
-	rm -rf $(ECN_SRC)
-	@mkdir -p $(ECN_SRC)
-	cp -r rtl tb $(ECN_SRC)/
-	@for patch in $(ECN_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -p1 -d $(ECN_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	        < $$patch || { echo "FAIL ecn-src: $$patch does not apply to rtl/ and tb/"; rm -rf $(ECN_SRC); exit 1; }; \
-	done
-	@touch $@
+	$(call source_copy,$(ECN_SRC),$(ECN_PATCHES))
+
+# The derivative: the revision-B patches named again for its own copy in $(TALL_SRC), with its
+# own stamps; design_tall.json names this copy
+TALL_PATCHES := eco/rtl.patch eco/tb.patch
+TALL_STAMPS := build/tall_src_stamps
+$(eval $(call copy_stamps,$(TALL_STAMPS)))
+tall-src: $(TALL_SRC)/applied
+$(TALL_SRC)/applied: $(addprefix $(TALL_STAMPS)/,$(addsuffix .sha,$(TALL_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*)))
+	$(call source_copy,$(TALL_SRC),$(TALL_PATCHES))
+# The derivative's stages read the copy's RTL through content stamps, which need the copy first
+ifeq ($(GRADE),tall)
+$(addprefix $(STAMPS)/,$(addsuffix .sha,$(RTL))): $(TALL_SRC)/applied
+endif
 
 # The revision-B RTL synthesized at the part's period, as the reference of the revision-B
 # configuration's equivalence check (files.synth)
-ECN_RTL := $(patsubst rtl/%,$(ECN_SRC)/rtl/%,$(RTL))
+ECN_RTL := $(patsubst rtl/%,$(ECN_SRC)/rtl/%,$(RTL_SOURCES))
 ECN_SYNTH := build/ecn_synth$(SUFFIX)
 .PHONY: ecn-synth
 ecn-synth: ecn-src
@@ -356,14 +397,20 @@ model-check:
 	    || (tail -20 build/model/build.log; exit 1)
 	build/model/obj/Vcce_model_check_tb +cases_dir=tests/cases
 
+# Registers that the reset and shift simulations name on their own: the derivative's ECN_OFF,
+# an ordinary scan flop there (the reset simulation requires it known after reset, the shift
+# simulation loads and unloads it through its chain)
+NAMED_FLOPS := $(if $(filter tall,$(GRADE)),u_csr.ecn_off)
+
 reset-x:
-	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) scripts/reset_x/run.sh
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) RESET_FLOPS='$(NAMED_FLOPS)' scripts/reset_x/run.sh
 
 reset-x-netlist: $(BUILD)/$(DESIGN).v
-	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) ECO_CHANGE=$(ECO_CHANGE) scripts/reset_x/run.sh $<
+	DESIGN_FILE=$(DESIGN_FILE) VERIF_BUILD=build/verif$(SUFFIX) ECO_CHANGE=$(ECO_CHANGE) RESET_FLOPS='$(NAMED_FLOPS)' \
+	    scripts/reset_x/run.sh $<
 
 scan-shift: $(BUILD)/$(DESIGN).v
-	VERIF_BUILD=build/verif$(SUFFIX) scripts/scan_shift/run.sh $<
+	VERIF_BUILD=build/verif$(SUFFIX) SCAN_FLOPS='$(NAMED_FLOPS)' scripts/scan_shift/run.sh $<
 
 # The clock gates of the lanes and the cube root, judged by probes bound into the bench from
 # tests/gate_check in every bench run: no gated-clock edge while the block is idle, and the cube
@@ -380,6 +427,19 @@ spare-checks: $(BUILD)/4_global_place.def $(BUILD)/4_global_place.odb $(BUILD)/$
 	BUILD=$(BUILD) DESIGN_FILE=$(DESIGN_FILE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) PNR="$(LAYPNR)" \
 	    MEASURE_THREADS=$(MEASURE_THREADS) FLOW_HOME=$(FLOW_HOME) tests/spare_checks/run.sh
 
+# The floorplan check passing the part's first placement and failing copies of it, of the part's
+# settings and of its pin order with one fault each ('make floorplan-checks-tall' for the derivative)
+floorplan-checks: $(BUILD)/4_global_place.def
+	BUILD=$(BUILD) FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) PIN_ORDER=$(PIN_ORDER) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    OPENROAD=$(OPENROAD) MEASURE_THREADS=$(MEASURE_THREADS) tests/floorplan_checks/run.sh
+
+# The pin-order check passing the part's LEF abstract against its own integration notes, and
+# failing on a copy of the LEF with two pins exchanged, on a pin order that lists a port twice,
+# on the other floorplan's notes and on notes that publish the other pin order file
+pin-order-checks: $(BUILD)/$(DESIGN).lef $(PIN_ORDER_DOC) $(PIN_ORDER)
+	LEF_FILE=$< PIN_ORDER_DOC=$(PIN_ORDER_DOC) PIN_ORDER=$(PIN_ORDER) WORK=build/pin_order_checks$(SUFFIX) \
+	    tests/pin_order_checks/run.sh
+
 # Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
 # RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass
 # those runs without an assertion message
@@ -394,20 +454,47 @@ ecn-mutants: ecn-src
 assertion-check:
 	FLOW_HOME=$(FLOW_HOME) DESIGN_FILE=$(DESIGN_FILE) tests/assertions/run.sh
 
+# The revision-B copies in a scratch copy of the repository (tests/source_copies): the two
+# configurations of the revision-B bench shown equal, and a patch in eco/ taken only by the copy
+# whose list names it, each step also failing once on a wrong input
+.PHONY: source-copy-checks
+source-copy-checks:
+	SYNTH_THREADS=$(SYNTH_THREADS) tests/source_copies/run.sh
+
 # Continuous integration: the sign-off command's lock, design, bench, coverage and
 # mutant checks; the model, reset, clock-gate and assertion checks; the flow through global placement, which
 # stops on an unconstrained endpoint, a constraint that matches nothing, an illegal SRAM
 # or an unconnected supply, and the equivalence of its netlist with the RTL; the placed
 # design held to the floorplan and scan targets; and the sign-off command's early checks
 # on that layout; the power window check; the 900 MHz grade's lock, design and bench checks (in
-# signoff-ci) and its first placement held to the floorplan check. Every step runs even when an earlier one fails; the
-# last line counts them.
+# signoff-ci) and its first placement held to the floorplan check; the derivative's synthesis,
+# first placement and equivalence (ci-flow-tall), its floorplan check and the early checks on its
+# placed DEF, with the floorplan check's own failing cases on that DEF (floorplan-checks-tall) and
+# the independence of the two revision-B source copies (source-copy-checks). Every step runs even
+# when an earlier one fails; the last line counts them.
+# The derivative's steps (CI_STEPS_TALL, about 7 minutes) run from the start beside the others
+# on at most 4 cores, and each one's output is held in $(CI_LANE) and shown after the other
+# steps. The revision-B copies are made first, so that the two lanes never make them together.
 CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check power-window-check ci-flow \
 	check-floorplan signoff-early check-floorplan-900
+CI_STEPS_TALL := ci-flow-tall check-floorplan-tall floorplan-checks-tall signoff-early-tall source-copy-checks
+CI_LANE := build/ci_lane
 ci:
-	@passed=0; failed=0; \
+	@$(MAKE) --no-print-directory ecn-src tall-src || echo "the revision-B copies could not be made"
+	@rm -rf $(CI_LANE); mkdir -p $(CI_LANE); \
+	for step in $(CI_STEPS_TALL); do \
+	    $(MAKE) --no-print-directory PNR_THREADS=4 SIGNOFF_EARLY_CORES=4 $$step > $(CI_LANE)/$$step.log 2>&1; \
+	    echo $$? > $(CI_LANE)/$$step.status; \
+	done & lane=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step: PASS"; \
+	    else failed=$$((failed + 1)); echo "CI step $$step: FAIL"; fi; \
+	done; \
+	wait $$lane; \
+	for step in $(CI_STEPS_TALL); do \
+	    cat $(CI_LANE)/$$step.log; \
+	    if [ "$$(cat $(CI_LANE)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "CI step $$step: PASS"; \
 	    else failed=$$((failed + 1)); echo "CI step $$step: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -417,43 +504,58 @@ ci-flow: $(BUILD)/4_global_place.def $(EQ_PLACE)/pass
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place_eq.v &: $(BUILD)/4_global_place.odb $(call content,flow/check_placed.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/check_placed.tcl,check_placed)
 
-signoff-ci: ecn-src
+# The derivative and the 800 MHz part's revision B run the same bench at the same period on two
+# copies of the same sources, so once same_bench.py shows them equal the bench runs for the
+# derivative alone. If they differ, the step fails and both benches run.
+signoff-ci: ecn-src tall-src
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci || status=1; \
 	signoff run signoff/$(DESIGN)_900.toml --only lock,design,bench -j 4 --out build/signoff/ci_900 || status=1; \
-	signoff run signoff/$(DESIGN)_ecn.toml --only lock,design,bench -j 4 --out build/signoff/ci_ecn || status=1; \
+	signoff run signoff/$(DESIGN)_tall.toml --only lock,design,bench -j 4 --out build/signoff/ci_tall || status=1; \
+	if python3 scripts/same_bench.py signoff/$(DESIGN)_tall.toml signoff/$(DESIGN)_ecn.toml; then \
+	    signoff run signoff/$(DESIGN)_ecn.toml --only lock,design -j 4 --out build/signoff/ci_ecn || status=1; \
+	else \
+	    status=1; \
+	    signoff run signoff/$(DESIGN)_ecn.toml --only lock,design,bench -j 4 --out build/signoff/ci_ecn || status=1; \
+	fi; \
 	signoff run signoff/$(DESIGN)_900_ecn.toml --only lock,design,bench -j 4 --out build/signoff/ci_900_ecn || status=1; \
 	exit $$status
 
 # The whole sign-off of a part's layout built from this checkout, then the project's own
 # checks of what the command does not measure (the pin order and the LEF abstract among
-# them), then its revision-B layout with its own sign-off and checks (ecn-signoff); the status
-# is the worst of them.
-# 'make signoff' signs off both parts; 'make signoff-900' the grade alone.
+# them), then, for the two released parts, the revision-B layout with its own sign-off and
+# checks (ecn-signoff); the status is the worst of them. The derivative is revision B from its
+# synthesis and has no metal-only change.
+# 'make signoff' signs off every part; 'make signoff-900' the grade alone, 'make signoff-tall'
+# the derivative alone.
 # SIGNOFF_FLAGS passes more options to the sign-off command, for example --release.
 SIGNOFF_FLAGS ?=
 signoff-part: handoff
 	@status=0; \
 	signoff run signoff/$(CONFIG).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k measure reset-x-netlist scan-shift || status=1; \
-	$(MAKE) --no-print-directory ecn-signoff || status=1; \
+	$(if $(filter tall,$(GRADE)),,$(MAKE) --no-print-directory ecn-signoff || status=1;) \
 	exit $$status
 
-# The two parts are built in their own folders and signed off side by side (two jobs).
+# The three parts are built in their own folders and signed off side by side (three jobs).
 ifeq ($(GRADE),)
 signoff:
-	$(MAKE) --no-print-directory ecn-src
-	$(MAKE) --no-print-directory -k -j 2 signoff-part-800 signoff-part-900
+	$(MAKE) --no-print-directory ecn-src tall-src
+	$(MAKE) --no-print-directory -k -j 3 signoff-part-800 signoff-part-900 signoff-part-tall
 signoff-part-800:
 	$(MAKE) --no-print-directory signoff-part
 signoff-part-900:
 	$(MAKE) --no-print-directory GRADE=900 signoff-part
+signoff-part-tall:
+	$(MAKE) --no-print-directory GRADE=tall signoff-part
 else
 signoff: signoff-part
 endif
 
+# SIGNOFF_EARLY_CORES, when set, caps the cores of the early checks (by default every core)
+SIGNOFF_EARLY_CORES ?=
 signoff-early: $(BUILD)/4_global_place.def
-	signoff run signoff/$(CONFIG).toml --early $< --out $(BUILD)/signoff_early
+	signoff run signoff/$(CONFIG).toml --early $< --out $(BUILD)/signoff_early $(if $(SIGNOFF_EARLY_CORES),-j $(SIGNOFF_EARLY_CORES))
 
 # Draws of the sign-off drc check beyond its default sample, each in its own folder,
 # then the windows that they covered by region. DRC_LAYOUT names the layout's folder, which
@@ -496,6 +598,9 @@ drc-eco-preview:
 clean-flow:
 	rm -rf $(BUILD)
 
-# Any target of the 900 MHz grade, such as 'make route-900' or 'make signoff-900'
+# Any target of the 900 MHz grade, such as 'make route-900' or 'make signoff-900', or of the
+# derivative, such as 'make global_place-tall'
 %-900:
 	$(MAKE) --no-print-directory GRADE=900 $*
+%-tall:
+	$(MAKE) --no-print-directory GRADE=tall $*

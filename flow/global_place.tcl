@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+source [file join $flow_dir global_place_common.tcl]
+
 load_stage 3_scan_swap
 set block [ord::get_db_block]
-proc microns {dbu} { ord::dbu_to_microns $dbu }
-proc dbu {microns} { ord::microns_to_dbu $microns }
 
 # The logic strip under the SRAM row, and the gap in the middle of the row
 set core [$block getCoreArea]
@@ -25,13 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Cell area of each unit (in database units), by the first part of the instance names
-set unit_area [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isCore]} continue
-    dict incr unit_area [lindex [split [$inst getName] .] 0] [expr {[$master getWidth] * [$master getHeight]}]
-}
+set unit_area [unit_areas]
 
 # Unit regions along the data flow, across the strip from west to east: the ingress
 # beside the ACK pins, lane 0, a channel, lane 1 and the egress beside the update
@@ -53,167 +47,21 @@ set lane_width [expr {($egress_x0 - $ingress_x1 - $region_channel) / 2.0}]
 set lane0_x1 [expr {$ingress_x1 + $lane_width}]
 set lane1_x0 [expr {$lane0_x1 + $region_channel}]
 set regions [list \
-    ingress [list $core_x0 $core_y0 $ingress_x1 $strip_top] {u_ingress.*} \
-    lane0 [list $ingress_x1 $core_y0 $lane0_x1 $strip_top] {u_lane0.* u_credit0.*} \
-    lane1 [list $lane1_x0 $core_y0 $egress_x0 $strip_top] {u_lane1.* u_credit1.*} \
-    egress [list $egress_x0 $core_y0 $core_x1 $strip_top] {u_egress.*} \
-    gap [list $gap_x0 $strip_top $gap_x1 $core_y1] {u_csr.* u_axi.* u_cbrt.*}]
-foreach {name box patterns} $regions {
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    puts [format "Region %s: %d cells in %.1f x %.1f um at %.1f %.1f" $name $members \
-        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}] \
-        [lindex $box 0] [lindex $box 1]]
-}
+    ingress [list [list $core_x0 $core_y0 $ingress_x1 $strip_top]] {u_ingress.*} \
+    lane0 [list [list $ingress_x1 $core_y0 $lane0_x1 $strip_top]] {u_lane0.* u_credit0.*} \
+    lane1 [list [list $lane1_x0 $core_y0 $egress_x0 $strip_top]] {u_lane1.* u_credit1.*} \
+    egress [list [list $egress_x0 $core_y0 $core_x1 $strip_top]] {u_egress.*} \
+    gap [list [list $gap_x0 $strip_top $gap_x1 $core_y1]] {u_csr.* u_axi.* u_cbrt.*}]
+create_regions $regions
 
-# Clock root. A buffer in the middle of the channel, halfway up the strip, takes the
-# clock from the pin and drives the whole tree, and the control clock's divider gate
-# stands beside it. Both are fixed on the first free sites of their row, clear of their
-# neighbours by the placement padding of both.
-proc place_fixed {inst x y} {
-    global cell_padding
-    set block [ord::get_db_block]
-    set width [[$inst getMaster] getWidth]
-    set x [dbu $x]
-    set y [dbu $y]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + $width > [$box xMax]} continue
-        set site [$row getSpacing]
-        set origin [lindex [$row getOrigin] 0]
-        set x [expr {$origin + ($x - $origin) / $site * $site}]
-        set clearance [expr {2 * $cell_padding * $site}]
-        set moved 1
-        while {$moved} {
-            set moved 0
-            foreach other [$block getInsts] {
-                if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} continue
-                set other_box [$other getBBox]
-                if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
-                        [$other_box xMin] < $x + $width + $clearance && [$other_box xMax] + $clearance > $x} {
-                    set x [expr {$origin + ([$other_box xMax] + $clearance - $origin + $site - 1) / $site * $site}]
-                    set moved 1
-                }
-            }
-        }
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus FIRM
-        return
-    }
-    error "no row holds [$inst getName] at [microns $x] [microns $y]"
-}
-set root_x [expr {$lane0_x1 + $region_channel / 2.0}]
-set root_y [expr {($core_y0 + $strip_top) / 2.0}]
-# The root buffer and its net get different names: a netlist that gives an
-# instance and a wire one name cannot be read back.
-set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $clock_root_buffer -buffer_name clock_root_buffer -net_name clock_root]]
-$root rename clock_root_buffer
-[[$root findITerm Y] getNet] rename clock_root
-$root setDoNotTouch 1
-place_fixed $root [expr {$root_x - [microns [[$root getMaster] getWidth]]}] $root_y
-set divider [$block findInst $clock_divider_gate]
-place_fixed $divider [microns [[$root getBBox] xMax]] $root_y
-puts [format "Clock root at %.1f %.1f, divider gate at %.1f %.1f" \
-    [microns [[$root getBBox] xMin]] [microns [[$root getBBox] yMin]] \
-    [microns [[$divider getBBox] xMin]] [microns [[$divider getBBox] yMin]]]
+# Clock root, in the middle of the channel between the lane regions, halfway up the strip
+place_clock_root [expr {$lane0_x1 + $region_channel / 2.0}] [expr {($core_y0 + $strip_top) / 2.0}]
 
-set_placement_padding -global -left $cell_padding -right $cell_padding
-global_placement -density $place_density
+place_in_regions
 
-# The regions bound this first placement only. Timing-driven placement, repair and the
-# clock tree add buffers of no region, which the placer would keep out of all of them.
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
-# Scan chains, stitched by location. The flops are cut into equal vertical strips, one
-# chain each from west to east; a chain runs north through the west half of its strip
-# and back south through the east half, so both ends lie near its pins on the south edge.
-# Within a half strip the flops of one clock net (one gate) follow each other, so that
-# few links cross between gated branches of the clock tree, whose skew needs hold cells.
-proc chain_order {flops direction} {
-    set sum [dict create]
-    set members [dict create]
-    foreach entry $flops {
-        lassign $entry inst x y clock
-        dict incr members $clock
-        dict incr sum $clock $y
-    }
-    set keyed {}
-    foreach entry $flops {
-        set clock [lindex $entry 3]
-        lappend keyed [list [expr {[dict get $sum $clock] / [dict get $members $clock]}] $entry]
-    }
-    set by_place [lsort -integer $direction -index {1 2} $keyed]
-    return [lmap item [lsort -integer $direction -index 0 $by_place] { lindex $item 1 }]
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        set clock [[[$inst findITerm CLK] getNet] getName]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
-    }
-}
-set flops [lsort -integer -index 1 $flops]
-set count [llength $flops]
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set end [expr {($chain + 1) * $count / $scan_chains}]
-    set strip [lrange $flops $start [expr {$end - 1}]]
-    set start $end
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-        [chain_order [lrange $strip 0 [expr {$half - 1}]] -increasing] \
-        [chain_order [lrange $strip $half end] -decreasing]]
-
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach entry $order {
-        set inst [lindex $entry 0]
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_[$inst getName]"]
-            $output connect $previous
-        }
-    }
-
-    # The port's tie-off from the RTL gives way to the chain's last flop
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tie [$port getNet]
-    $port disconnect
-    $port connect $previous
-    while {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
-        set driver [[lindex [$tie getITerms] 0] getInst]
-        set input NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $tie
-        set tie $input
-    }
-    puts "Scan chain $chain: [llength $order] flops"
-}
+# Scan chains in vertical strips from west to east, each running north and back south, so
+# that both ends lie near its pins on the south edge
+stitch_chains x -increasing
 
 source [file join $flow_dir spares.tcl]
 

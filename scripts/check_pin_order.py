@@ -43,10 +43,18 @@ def order_lines(path):
     return found
 
 
-def read_order(path):
+def read_order(path, published=None):
+    """Pins of each edge in the stated order. With published, the order must come from that
+    pin order file alone, as the part's document includes it."""
     order = {edge: [] for edge in EDGES}
     seen = set()
-    for source, number, line in order_lines(path):
+    lines = order_lines(path)
+    if published is not None:
+        sources = {os.path.relpath(source) for source, number, line in lines}
+        if sources != {os.path.relpath(published)}:
+            raise ValueError(f"{path} publishes the pin order of {', '.join(sorted(sources))}, "
+                             f"not the part's {published}")
+    for source, number, line in lines:
         text = line.split("#", 1)[0].strip()
         if not text:
             continue
@@ -174,6 +182,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("order", nargs="?", help="pin order list, or the document that publishes it")
     parser.add_argument("--macro", default="gharial_cce")
+    parser.add_argument("--pin-order", metavar="FILE", help="the part's pin order file, which the document must publish alone")
     parser.add_argument("--write", metavar="FILE", help="write the LEF's pins by edge and order, and check nothing")
     parser.add_argument("--show", type=int, default=10, help="faults listed at most")
     arguments = parser.parse_args()
@@ -189,10 +198,10 @@ def main():
             write_placed(arguments.write, macro, pins, layers, placed)
             print(f"wrote {sum(len(placed[edge]) for edge in EDGES)} pins of {macro} to {arguments.write}")
             return 0
-        order = read_order(arguments.order)
+        order = read_order(arguments.order, arguments.pin_order)
     except (OSError, ValueError, IndexError) as error:
         print(f"error: {error}")
-        print("FAIL pin order: an input is missing or unreadable")
+        print("FAIL pin order: an input is missing, unreadable or not the part's")
         return 1
 
     faults = []

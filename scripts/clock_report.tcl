@@ -9,7 +9,11 @@ source [file join $script_dir kit_views.tcl]
 # Targets of the specification, in ps
 set insertion_max {clk 350 ctl_clk 420}
 set skew_max 80
-set levels {root trunk gate leaf}
+set levels {pin_root root trunk gate leaf}
+# The buffer that the flow fixes where the tree starts (flow/global_place_common.tcl). The run
+# from the clk pin to its output is a row of its own, since the tree builder may put repeaters
+# in that run, and the root row stops at the first of them.
+set root_buffer clock_root_buffer
 
 
 proc load_design {} {
@@ -119,19 +123,25 @@ proc walk_tree {port_name} {
     return [list $sinks $others]
 }
 
-# Delay of each level on the way to one sink: root (port to the first buffer's output),
-# trunk (to the gate's clock pin, or to the input of the last buffer where there is no
-# gate), gate (through it), leaf (from there to the sink)
-proc level_delays {sink chain} {
+# Delay of each level on the way to one sink: pin_root (port to the root buffer's output),
+# root (port to the first buffer's output), trunk (to the gate's clock pin, or to the input of
+# the last buffer where there is no gate), gate (through it), leaf (from there to the sink).
+# root_output is the full name of the root buffer's output pin.
+proc level_delays {sink chain root_output} {
     set inverted 0
     set times {}
+    set pin_root ""
     foreach step $chain {
         lassign $step kind input output inverter
         set time_in [arrival $input $inverted]
         if {$inverter} {
             set inverted [expr {!$inverted}]
         }
-        lappend times [list $kind $time_in [arrival $output $inverted]]
+        set time_out [arrival $output $inverted]
+        lappend times [list $kind $time_in $time_out]
+        if {[get_full_name $output] eq $root_output} {
+            set pin_root $time_out
+        }
     }
     set sink_time [arrival $sink $inverted]
     if {[llength $times] == 0} {
@@ -161,6 +171,9 @@ proc level_delays {sink chain} {
         set trunk_buffers 0
         set leaf_buffers 0
     }
+    if {$pin_root ne ""} {
+        dict set delays pin_root $pin_root
+    }
     return [list $sink_time $delays $trunk_buffers $leaf_buffers]
 }
 
@@ -183,8 +196,13 @@ proc number {value} {
 }
 
 proc report {} {
-    global insertion_max skew_max levels
+    global insertion_max skew_max levels root_buffer
     load_design
+    set root_cell [get_cells -quiet $root_buffer]
+    if {[llength $root_cell] != 1 || [llength [output_pins $root_cell]] != 1} {
+        error "no root buffer $root_buffer with one output in the design"
+    }
+    set root_output [get_full_name [lindex [output_pins $root_cell] 0]]
     lassign [walk_tree clk] sinks others
 
     # Per domain: insertion at each sink, each level's delay, and the macro clock pins apart
@@ -196,7 +214,7 @@ proc report {} {
             error "[get_full_name $sink] has [llength $clocks] clocks"
         }
         set domain [get_property $clocks full_name]
-        lassign [level_delays $sink $chain] insertion delays trunk_buffers leaf_buffers
+        lassign [level_delays $sink $chain $root_output] insertion delays trunk_buffers leaf_buffers
         dict lappend data $domain,insertion $insertion
         dict lappend data $domain,trunk_buffers $trunk_buffers
         dict lappend data $domain,leaf_buffers $leaf_buffers
@@ -233,6 +251,13 @@ proc report {} {
         set trunk_mean [lindex [statistics [dict get $data $domain,trunk_buffers]] 1]
         set leaf_mean [lindex [statistics [dict get $data $domain,leaf_buffers]] 1]
         puts "${domain}_sinks [llength [dict get $data $domain,insertion]]"
+        set behind_root [expr {[dict exists $data $domain,pin_root] ? [llength [dict get $data $domain,pin_root]] : 0}]
+        if {$behind_root < [llength [dict get $data $domain,insertion]]} {
+            lappend failures [format "%d %s sinks are not behind the root buffer %s" \
+                [expr {[llength [dict get $data $domain,insertion]] - $behind_root}] $domain $root_buffer]
+        } else {
+            puts "${domain}_pin_to_root_max_ps [number [lindex [statistics [dict get $data $domain,pin_root]] 2]]"
+        }
         puts "${domain}_insertion_min_ps [number $low]"
         puts "${domain}_insertion_mean_ps [number $mean]"
         puts "${domain}_insertion_max_ps [number $high]"

@@ -179,7 +179,14 @@ def read_def(path):
 
 
 def sram_regions(def_path, platform):
-    """The SRAM row and the AXI gap, from the macros as the DEF places them."""
+    """The regions of the floorplan, from the macros as the DEF places them.
+
+    Two floorplans are known. In the row floorplan every SRAM stands in one row along the north
+    edge, with the AXI gap between the two lanes' macros. In the tall floorplan each lane's SRAMs
+    form a block of two banks in its north corner, with a corridor between the blocks, and the
+    pin channels and the channel between the banks inside each block. Any other placement of
+    the macros is a failure, since its windows would be counted in the wrong regions.
+    """
     _, components, _ = read_def(def_path)
     sizes, classes = design_files.read_lef_sizes(design_files.kit_lefs(platform))
     macros = {}
@@ -195,28 +202,73 @@ def sram_regions(def_path, platform):
     # The row: macros that share the lowest macro's bottom edge
     bottom = min(box[1] for box in macros.values())
     row = {name: box for name, box in macros.items() if abs(box[1] - bottom) < 1.0}
-    if len(row) != len(macros):
-        raise Failure(f"{len(macros) - len(row)} macros lie off the SRAM row at y = {bottom:.2f} um")
+    if len(row) == len(macros):
+        # The AXI gap: between the two lanes' macros, grouped by their first level of hierarchy
+        lanes = {}
+        for name, box in row.items():
+            lanes.setdefault(name.split(".")[0], []).append(box)
+        if len(lanes) != 2:
+            raise Failure(f"the SRAM row holds macros of {len(lanes)} units, not of two lanes")
+        west, east = sorted(lanes.values(), key=lambda boxes: min(box[0] for box in boxes))
+        gap = (max(box[2] for box in west), min(box[0] for box in east))
+        return {"floorplan": "row", "names": ROW_REGIONS, "row_bottom": bottom,
+                "row_top": max(box[3] for box in row.values()), "gap": gap, "macros": len(row)}
+    return block_regions(macros, bottom)
 
-    # The AXI gap: between the two lanes' macros, grouped by their first level of hierarchy
+
+def block_regions(macros, bottom):
+    """The tall floorplan: each lane's macros in two banks of the same count, the two lanes'
+    blocks side by side with a corridor between them, and the logic strip below the lowest macro."""
     lanes = {}
-    for name, box in row.items():
+    for name, box in macros.items():
         lanes.setdefault(name.split(".")[0], []).append(box)
     if len(lanes) != 2:
-        raise Failure(f"the SRAM row holds macros of {len(lanes)} units, not of two lanes")
-    west, east = sorted(lanes.values(), key=lambda boxes: min(box[0] for box in boxes))
-    gap = (max(box[2] for box in west), min(box[0] for box in east))
-    return {"row_bottom": bottom, "row_top": max(box[3] for box in row.values()), "gap": gap, "macros": len(row)}
+        raise Failure(f"the macros lie off one row at y = {bottom:.2f} um and belong to {len(lanes)} units, "
+                      "not to the two lanes' blocks")
+    blocks, faults = [], []
+    for lane, boxes in sorted(lanes.items()):
+        banks = {}
+        for box in boxes:
+            key = min((level for level in banks if abs(level - box[1]) < 1.0), default=box[1])
+            banks.setdefault(key, []).append(box)
+        if len(banks) != 2 or len({len(bank) for bank in banks.values()}) != 1:
+            faults.append(f"{lane} has " + ", ".join(f"{len(banks[level])} at y = {level:.2f} um" for level in sorted(banks)))
+        blocks.append((min(box[0] for box in boxes), min(box[1] for box in boxes),
+                       max(box[2] for box in boxes), max(box[3] for box in boxes)))
+    if faults:
+        raise Failure(f"the macros stand neither in one row nor in two banks of equal count for each lane "
+                      f"(bottom edges: {'; '.join(faults)})")
+    west, east = sorted(blocks)
+    if west[2] >= east[0]:
+        raise Failure(f"the lanes' SRAM blocks overlap from x = {east[0]:.2f} to {west[2]:.2f} um, with no corridor")
+    return {"floorplan": "blocks", "names": BLOCK_REGIONS, "strip_top": bottom, "corridor": (west[2], east[0]),
+            "blocks": [west, east], "macro_boxes": sorted(macros.values()), "macros": len(macros)}
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
 def region_of(grid, window, regions):
-    """By the window's centre: the SRAM row reaches from its macros' bottom edge to the north edge."""
+    """By the window's centre. In the row floorplan the SRAM row reaches from its macros' bottom
+    edge to the north edge; in the tall floorplan a window above the strip and outside the
+    corridor must lie in a lane's block."""
     x, y = grid.centre(window)
-    if y < regions["row_bottom"]:
+    if regions["floorplan"] == "row":
+        if y < regions["row_bottom"]:
+            return "logic strip"
+        if regions["gap"][0] <= x <= regions["gap"][1]:
+            return "AXI gap"
+        return "SRAM row"
+    if y < regions["strip_top"]:
         return "logic strip"
-    if regions["gap"][0] <= x <= regions["gap"][1]:
-        return "AXI gap"
-    return "SRAM row"
+    if regions["corridor"][0] <= x <= regions["corridor"][1]:
+        return "corridor"
+    if any(inside(box, x, y) for box in regions["macro_boxes"]):
+        return "SRAM blocks"
+    if any(inside(box, x, y) for box in regions["blocks"]):
+        return "channels"
+    raise Failure(f"window {window} (centre x = {x:.2f}, y = {y:.2f} um) lies in no region of the floorplan")
 
 
 # Reading a draw's own folder
@@ -308,14 +360,14 @@ def read_draws(args, grid):
 
 # Tables
 
+ROW_REGIONS = ("logic strip", "SRAM row", "AXI gap")
+BLOCK_REGIONS = ("logic strip", "corridor", "SRAM blocks", "channels")
+
 def rst_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
     line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
     return "\n".join([rule, line(header), rule, *map(line, rows), rule])
-
-
-REGIONS = ("logic strip", "SRAM row", "AXI gap")
 
 
 def command_table(args):
@@ -326,14 +378,44 @@ def command_table(args):
     # ECO's wires may be covered by seeded draws alone
     if not any(draw["seed"] == 0 for draw in draws):
         raise Failure("the default draw is not among the draws")
+    text = coverage_text(args, grid, regions, draws)
+    Path(args.write).write_text(text)
+    print(text)
+    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS"]
+    if failed:
+        print(f"FAIL: {len(failed)} draws did not pass: {', '.join(failed)}")
+        return 1
+    union = set().union(*(draw["windows"] for draw in draws))
+    print(f"PASS: {len(draws)} draws read, {len(union)} of {grid.total} windows checked")
+    return 0
+
+
+def region_note(regions):
+    """Where the regions lie, for the text above the table and for the list of unchecked windows."""
+    if regions["floorplan"] == "row":
+        return (f"The SRAM row reaches from the macros' bottom edge (y = {regions['row_bottom']:.2f} um) "
+                f"to the north edge, and the AXI gap is the part of it between the two lanes' macros "
+                f"(x = {regions['gap'][0]:.2f} to {regions['gap'][1]:.2f} um), counted apart from the row. ",
+                f"the AXI gap is x = {regions['gap'][0]:.2f} to {regions['gap'][1]:.2f} um of the SRAM row's lines.")
+    corridor = regions["corridor"]
+    return (f"The logic strip reaches from the south edge to the lowest macro's bottom edge "
+            f"(y = {regions['strip_top']:.2f} um). Above it the corridor lies between the two lanes' SRAM blocks "
+            f"(x = {corridor[0]:.2f} to {corridor[1]:.2f} um), the SRAM blocks region is the macros themselves, "
+            f"and the channels are the rest of each lane's block: the pin channels between its macros and "
+            f"the channel between its two banks. ",
+            f"the corridor is x = {corridor[0]:.2f} to {corridor[1]:.2f} um of the SRAM blocks' lines.")
+
+
+def coverage_text(args, grid, regions, draws):
+    names = regions["names"]
     region = {}
     for column in range(grid.columns):
         for line in range(grid.lines):
             region[column, line] = region_of(grid, (column, line), regions)
-    sizes = {name: sum(1 for value in region.values() if value == name) for name in REGIONS}
+    sizes = {name: sum(1 for value in region.values() if value == name) for name in names}
 
     def by_region(windows):
-        return [sum(1 for window in windows if region[window] == name) for name in REGIONS]
+        return [sum(1 for window in windows if region[window] == name) for name in names]
 
     rows, union = [], set()
     for draw in sorted(draws, key=lambda draw: draw["seed"]):
@@ -342,8 +424,8 @@ def command_table(args):
         rows.append([draw["name"], draw["verdict"], draw["violations"], draw["stock"], len(draw["windows"]),
                      *by_region(draw["windows"]), new, len(union), f"{draw['seconds']:.0f}"])
     rows.append(["union", "", "", "", len(union), *by_region(union), "", len(union), ""])
-    rows.append(["die", "", "", "", grid.total, *(sizes[name] for name in REGIONS), "", "", ""])
-    header = ["draw", "verdict", "violations", "stock markers", "windows", *REGIONS, "new", "union so far", "time (s)"]
+    rows.append(["die", "", "", "", grid.total, *(sizes[name] for name in names), "", "", ""])
+    header = ["draw", "verdict", "violations", "stock markers", "windows", *names, "new", "union so far", "time (s)"]
 
     unchecked = set(region) - union
     listing = [f"{'line':>4}  {'y0':>6}  {'y1':>6}  {'region':<11}  {'count':>5}  unchecked from x0 to x1 (um)"]
@@ -355,20 +437,17 @@ def command_table(args):
                 spans[-1][1] = column
             else:
                 spans.append([column, column])
-        names = {region[column, line] for column in range(grid.columns)} - {"AXI gap"}
-        listing.append(f"{line:4d}  {grid.ys[line]:6.2f}  {grid.ys[line + 1]:6.2f}  {names.pop():<11}  {len(columns):5d}  "
-                       + " ".join(f"{grid.xs[first]:.2f}-{grid.xs[last + 1]:.2f}" for first, last in spans))
-    failed = [draw["name"] for draw in draws if draw["verdict"] != "PASS"]
+        listing.append(f"{line:4d}  {grid.ys[line]:6.2f}  {grid.ys[line + 1]:6.2f}  {line_name(region, grid, line):<11}  "
+                       f"{len(columns):5d}  " + " ".join(f"{grid.xs[first]:.2f}-{grid.xs[last + 1]:.2f}" for first, last in spans))
     seeds = [draw["seed"] for draw in draws if draw["seed"]]
-    text = "\n".join([
+    placement, gap_note = region_note(regions)
+    return "\n".join([
         f".. Generated by scripts/drc_draws.py from the draws' own folders in {args.out}. Do not edit.",
         "",
         f"Draw budget, fixed beforehand: the default draw and the seeded draws {', '.join(map(str, seeds)) or 'none'}, "
         f"of a budget of {len(BUDGET_SEEDS)} (seeds {BUDGET_SEEDS[0]} to {BUDGET_SEEDS[-1]}), {BUDGET_PARALLEL} at a time. "
         f"The die has {grid.total} windows ({grid.columns} columns by {grid.lines} lines). "
-        f"The SRAM row reaches from the macros' bottom edge (y = {regions['row_bottom']:.2f} um) "
-        f"to the north edge, and the AXI gap is the part of it between the two lanes' macros "
-        f"(x = {regions['gap'][0]:.2f} to {regions['gap'][1]:.2f} um), counted apart from the row. "
+        f"{placement}"
         f"A window belongs to the region of its centre. The verdict is the drc check's; violations are markers "
         f"in rules beyond the stock ones, and stock markers, in rules that stock blocks break too, are not judged.",
         "",
@@ -377,22 +456,24 @@ def command_table(args):
         *("   " + line for line in rst_table(header, rows).splitlines()),
         "",
         f"Windows that no draw took: {len(unchecked)} of {grid.total}, "
-        + ", ".join(f"{count} in the {name}" for name, count in zip(REGIONS, by_region(unchecked)))
-        + ". They are listed by line of windows, from south to north, as spans of x; the AXI gap "
-        f"is x = {regions['gap'][0]:.2f} to {regions['gap'][1]:.2f} um of the SRAM row's lines.",
+        + ", ".join(f"{count} in the {name}" for name, count in zip(names, by_region(unchecked)))
+        + f". They are listed by line of windows, from south to north, as spans of x; {gap_note}",
         "",
         "::",
         "",
         *("   " + line for line in listing),
         "",
     ])
-    Path(args.write).write_text(text)
-    print(text)
-    if failed:
-        print(f"FAIL: {len(failed)} draws did not pass: {', '.join(failed)}")
-        return 1
-    print(f"PASS: {len(draws)} draws read, {len(union)} of {grid.total} windows checked")
-    return 0
+
+
+def line_name(region, grid, line):
+    """A line of windows is named after its band: the logic strip, or the SRAM row or blocks above it."""
+    names = {region[column, line] for column in range(grid.columns)}
+    if "logic strip" in names:
+        return "logic strip"
+    if "SRAM row" in names:
+        return "SRAM row"
+    return "SRAM blocks"
 
 
 # ECO: the windows of the changed wires

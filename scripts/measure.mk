@@ -20,12 +20,17 @@ endef
 
 # Floorplan and scan targets on the placed design, in continuous integration
 check-floorplan: $(BUILD)/4_global_place.def
-	$(call measure_run,check_floorplan,$(MEASURE_ENV) DEF_FILE=$< \
+	$(call measure_run,check_floorplan,$(MEASURE_ENV) DEF_FILE=$< FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) PIN_ORDER_FILE=$(PIN_ORDER) \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
 
-# The LEF abstract against the pin order that the integration notes publish
-check-pin-order: $(BUILD)/$(DESIGN).lef doc/integration.rst flow/pin_order.txt
-	$(call measure_run,check_pin_order,$(MEASURE_PYTHON) scripts/check_pin_order.py $< doc/integration.rst)
+# The LEF abstract against the pin order that the part's integration notes publish: the two
+# parts share doc/integration.rst, and the derivative, whose ports have the same names, has its
+# own notes. The document must publish the part's pin order file (PIN_ORDER, set in the Makefile)
+# and no other.
+PIN_ORDER_DOC := doc/integration$(filter _tall,$(SUFFIX)).rst
+check-pin-order: $(BUILD)/$(DESIGN).lef $(PIN_ORDER_DOC)
+	$(call measure_run,check_pin_order,$(MEASURE_PYTHON) scripts/check_pin_order.py $< $(PIN_ORDER_DOC) \
+	    --pin-order $(PIN_ORDER))
 
 # The LEF abstract read back alone and compared with the final DEF, which another session reads
 check-lef: $(BUILD)/$(DESIGN).lef $(BUILD)/final.def

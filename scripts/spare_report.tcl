@@ -8,8 +8,9 @@ set script_dir [file dirname [file normalize [info script]]]
 
 # The plan (the specification, section Spare cells): the cells of a group, the tie net of
 # each input, and the largest distance from a logic cell to the nearest group, in um: in the
-# logic strip and the AXI gap, and apart in the SRAM pin channels, where a group stands on the
-# one grid column that crosses the channel and a cell can lie across the channel from it
+# main logic (the logic strip, and the AXI gap or the corridor between the lanes' SRAMs), and
+# apart in the SRAM channels, where a group stands on the one grid column or row that crosses
+# the channel and a cell can lie across the channel from it
 set spare_cells {
     inv0  INVx1_ASAP7_75t_R    {A lo}
     inv1  INVx2_ASAP7_75t_R    {A lo}
@@ -237,21 +238,34 @@ proc check {} {
     }
 
     # Distance (Manhattan, um) from each logic cell's centre to the nearest cell box of a
-    # group's extent, over the cells of the logic strip and the AXI gap, and apart over the
-    # cells in the SRAM pin channels. The SRAMs give the strip's top and the gap's sides.
+    # group's extent, over the main logic, and apart over the cells in the SRAM channels. The
+    # regions come from the SRAMs' places. The main logic is the strip below the lowest SRAM
+    # and, above it, the span between the two lanes' SRAMs: the AXI gap of the row floorplan,
+    # the corridor of the tall one. The channels are the rest of each lane's SRAM area: the pin
+    # channels, and in the tall floorplan the channels between the banks.
     set strip_top [[$block getCoreArea] yMax]
-    set gap_x0 [[$block getCoreArea] xMin]
-    set gap_x1 [[$block getCoreArea] xMax]
-    set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+    set lanes [dict create]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
         set strip_top [expr {min($strip_top, [$box yMin])}]
-        if {[$box xMax] <= $middle} {
-            set gap_x0 [expr {max($gap_x0, [$box xMax])}]
-        } else {
-            set gap_x1 [expr {min($gap_x1, [$box xMin])}]
+        set lane [lindex [split [plain [$inst getName]] .] 0]
+        set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $lanes $lane]} {
+            lassign [dict get $lanes $lane] x0 y0 x1 y1
+            set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
         }
+        dict set lanes $lane $extent
+    }
+    if {[dict size $lanes] != 2} {
+        error "the SRAMs belong to [dict size $lanes] units ([join [dict keys $lanes] {, }]), not to two lanes"
+    }
+    lassign [lsort -integer -index 0 [dict values $lanes]] west east
+    set gap_x0 [lindex $west 2]
+    set gap_x1 [lindex $east 0]
+    if {$gap_x0 >= $gap_x1} {
+        error "the two lanes' SRAMs overlap from x [format %.2f [microns $gap_x1]] to [format %.2f [microns $gap_x0]] um, with no logic between them"
     }
     set worst 0
     set worst_name ""
@@ -259,6 +273,7 @@ proc check {} {
     set channel_cells 0
     set beyond 0
     set beyond_channel 0
+    set outside 0
     foreach entry $logic {
         lassign $entry name x y
         set nearest 1e12
@@ -270,6 +285,18 @@ proc check {} {
         }
         set nearest [microns $nearest]
         if {$y >= $strip_top && ($x <= $gap_x0 || $x >= $gap_x1)} {
+            set in_lane 0
+            foreach lane_extent [list $west $east] {
+                lassign $lane_extent lane_x0 lane_y0 lane_x1 lane_y1
+                if {$x >= $lane_x0 && $x <= $lane_x1 && $y >= $lane_y0 && $y <= $lane_y1} {
+                    set in_lane 1
+                }
+            }
+            if {!$in_lane} {
+                incr outside
+                set outside_name $name
+                continue
+            }
             incr channel_cells
             set worst_channel [expr {max($worst_channel, $nearest)}]
             if {$nearest > $distance_max_channel} {
@@ -295,11 +322,14 @@ proc check {} {
             $beyond $distance_max $worst $worst_name]
     }
     if {$beyond_channel > 0} {
-        fail [format "%d logic cells in the SRAM pin channels lie farther than %.1f um from a spare group, up to %.2f um" \
+        fail [format "%d logic cells in the SRAM channels lie farther than %.1f um from a spare group, up to %.2f um" \
             $beyond_channel $distance_max_channel $worst_channel]
     }
     if {$channel_cells > 0 && $worst_channel == 0} {
-        fail "no distance measured in the SRAM pin channels"
+        fail "no distance measured in the SRAM channels"
+    }
+    if {$outside > 0} {
+        fail "$outside logic cells lie above the strip, outside the span between the lanes and outside the lanes' SRAM areas ($outside_name among them)"
     }
 
     if {[info exists ::env(REPORT_FILE)] && $::env(REPORT_FILE) ne ""} {

@@ -97,8 +97,8 @@ module gharial_cce_reset_x_tb;
                                                "axi_rresp", "axi_phase"};
   localparam int OUTPUT_WIDTHS [OUTPUTS] = '{1, 1, 1, 1, 1, 2, 1, 1, 2, 1};
 
-  // Spare flops that a metal-only change uses, from the run script: each must be known from
-  // the first release of the resets on, like the control outputs
+  // Spare flops that a metal-only change uses, and named flops, from the run script: each must
+  // be known from the first release of the resets on, like the control outputs
   int used_count;
   logic [15:0] used_values;
   gharial_cce_reset_x_used_flops used_flops (
@@ -173,6 +173,7 @@ module gharial_cce_reset_x_tb;
 
   task automatic report_unknown();
     string value;
+    int spare_count;
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_cycles[index] > 0) begin
         value = "";
@@ -185,12 +186,22 @@ module gharial_cce_reset_x_tb;
     end
     for (int index = 0; index < used_count; index++) begin
       if (used_unknown_cycles[index] > 0) begin
-        fail($sformatf("used spare flop %s unknown in %0d cycles after the first release, first in cycle %0d",
-                       used_flops.name(index), used_unknown_cycles[index], used_first_unknown[index]));
+        fail($sformatf("%s %s unknown in %0d cycles after the first release, first in cycle %0d",
+                       used_flops.kind(index), used_flops.name(index), used_unknown_cycles[index],
+                       used_first_unknown[index]));
       end
     end
-    if (used_count > 0) begin
-      $display("used spare flops observed: %0d", used_count);
+    spare_count = 0;
+    for (int index = 0; index < used_count; index++) begin
+      if (used_flops.kind(index) == "used spare flop") begin
+        spare_count++;
+      end
+    end
+    if (spare_count > 0) begin
+      $display("used spare flops observed: %0d", spare_count);
+    end
+    if (used_count > spare_count) begin
+      $display("named flops observed: %0d", used_count - spare_count);
     end
   endtask
 

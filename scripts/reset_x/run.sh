@@ -4,7 +4,8 @@
 # Environment: DESIGN_FILE (default design.json), VERIF_BUILD (build folder), VERIF_THREADS
 # (simulation threads), FLOW_HOME; ECO_CHANGE, the change file of a metal-only ECO netlist,
 # whose used spare flops must be known from the release of the resets on, as every control
-# output must. Unused spare flops are not observed.
+# output must; RESET_FLOPS, flops (RTL register names, or instances of a netlist, separated
+# by spaces) that must be known from then on too. Unused spare flops are not observed.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/reset_x
@@ -44,25 +45,52 @@ if [ -n "$netlist" ]; then
     exit 1
   fi
 fi
+
+# Named flops, such as a register that no control output shows while no event comes in: in
+# a netlist the flop found for each name, at its QN; in the RTL the register itself
+# (no globbing of names such as value[3] until the bench's list is written)
+named_flops=
+set -f
+if [ -n "${RESET_FLOPS:-}" ]; then
+  if [ -z "$netlist" ]; then
+    named_flops=$RESET_FLOPS
+  # shellcheck disable=SC2086
+  elif ! named_flops=$(python3 "$here/named_flops.py" "$netlist" $RESET_FLOPS); then
+    echo "RESET X FAIL: the named flops are not flops of the netlist"
+    exit 1
+  fi
+fi
+spares=0
+for flop in $used_flops; do
+  spares=$((spares + 1))
+done
+
 count=0
 {
-  echo "// Used spare flops of the netlist under test"
+  echo "// Used spare flops and named flops of the design under test"
   echo "module gharial_cce_reset_x_used_flops ("
   echo "  output int count,"
   echo "  output logic [15:0] values"
   echo ");"
   echo "  function automatic string name(input int index);"
   echo "    case (index)"
-  for flop in $used_flops; do
+  for flop in $used_flops $named_flops; do
     echo "      $count: return \"$flop\";"
     count=$((count + 1))
   done
   echo "      default: return \"\";"
   echo "    endcase"
   echo "  endfunction"
+  echo "  function automatic string kind(input int index);"
+  echo "    return index < $spares ? \"used spare flop\" : \"named flop\";"
+  echo "  endfunction"
   count=0
-  for flop in $used_flops; do
-    echo "  assign values[$count] = gharial_cce_reset_x_tb.dut.$flop.QN;"
+  for flop in $used_flops $named_flops; do
+    if [ -n "$netlist" ]; then
+      printf '  assign values[%d] = gharial_cce_reset_x_tb.dut.\\%s .QN;\n' "$count" "$flop"
+    else
+      printf '  assign values[%d] = gharial_cce_reset_x_tb.dut.%s;\n' "$count" "$flop"
+    fi
     count=$((count + 1))
   done
   if [ $count -lt 16 ]; then
@@ -72,12 +100,16 @@ count=0
   echo "endmodule"
 } > "$build/used_flops.sv"
 if [ $count -gt 16 ]; then
-  echo "RESET X FAIL: $count used spare flops, the bench observes at most 16"
+  echo "RESET X FAIL: $count used spare and named flops, the bench observes at most 16"
   exit 1
 fi
-if [ $count -gt 0 ]; then
+if [ -n "$used_flops" ]; then
   echo "used spare flops:" $used_flops
 fi
+if [ -n "$named_flops" ]; then
+  echo "named flops:" $named_flops
+fi
+set +f
 
 # The kit's cell models carry RVT names only, so each Vt gets a renamed copy
 stdcell=$flow_home/platforms/asap7/verilog/stdcell
@@ -112,7 +144,7 @@ fi
 tools/simulate.sh "$build/files.f" gharial_cce_reset_x_tb "$threads" "$kind" +period_ns="$period" "$@" \
   > "$build/sim.log" 2>&1
 code=$?
-grep -E '^(ERROR|clock period|control outputs|used spare flops|reset lengths|RESET X)|ready after release' "$build/sim.log"
+grep -E '^(ERROR|clock period|control outputs|used spare flops|named flops|reset lengths|RESET X)|ready after release' "$build/sim.log"
 if [ $code -ne 0 ] || ! grep -q '^RESET X PASS' "$build/sim.log"; then
   grep -q '^RESET X' "$build/sim.log" || tail -n 5 "$build/sim.log"
   echo "RESET X FAIL (exit $code; log $build/sim.log)"

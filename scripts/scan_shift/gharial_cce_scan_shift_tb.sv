@@ -87,6 +87,20 @@ module gharial_cce_scan_shift_tb;
   logic [CHAINS-1:0] observed [];
   int errors = 0;
 
+  // Named flops, from the run script: their states, and chain, position and SI parity from the
+  // flop file
+  int named_count;
+  logic [15:0] named_states;
+  gharial_cce_scan_shift_named_flops named_flops (
+    .count(named_count),
+    .states(named_states)
+  );
+
+  int named_chain [16];
+  int named_position [16];
+  bit named_parity [16];
+  string named_instance [16];
+
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     value ^= value << 13;
     value ^= value >> 17;
@@ -134,6 +148,103 @@ module gharial_cce_scan_shift_tb;
       parity[line] = chain_parity[0];
     end
     $fclose(handle);
+  endtask
+
+  // flop file lines: chain, position from scan_in, inversion parity at SI, instance
+  task automatic read_flops(input string file);
+    int handle;
+    int chain;
+    int position;
+    int flop_parity;
+    string flop_name;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      $fatal(1, "cannot open the flop file %s", file);
+    end
+    for (int index = 0; index < named_count; index++) begin
+      if ($fscanf(handle, "%d %d %d %s", chain, position, flop_parity, flop_name) != 4) begin
+        $fatal(1, "flop file %s: line %0d is missing", file, index + 1);
+      end
+      if (flop_name != named_flops.name(index)) begin
+        $fatal(1, "flop file %s: line %0d names %s, expected %s", file, index + 1, flop_name,
+               named_flops.name(index));
+      end
+      named_chain[index] = chain;
+      named_position[index] = position;
+      named_parity[index] = flop_parity[0];
+      named_instance[index] = flop_name;
+    end
+    $fclose(handle);
+  endtask
+
+  // One named flop loaded with a value by shifting: a single bit of that value among its
+  // inverse on the flop's chain, so that the flop holds it after one chain length and
+  // scan_out shows it once, after the flops that follow it
+  task automatic load_and_unload(input int index, input logic value);
+    int chain;
+    int position;
+    int chain_length;
+    int slot;
+    int unload;
+    int mismatches;
+    bit loaded;
+    bit seen;
+    logic slot_bit;
+    logic expected;
+    logic [CHAINS-1:0] bits [];
+    chain = named_chain[index];
+    position = named_position[index];
+    chain_length = length[chain];
+    slot = chain_length - 1 - position;
+    unload = 2 * chain_length - 1 - position;
+    slot_bit = value ^ named_parity[index];
+    mismatches = 0;
+    loaded = 1'b0;
+    seen = 1'b0;
+    bits = new[2 * chain_length + 1];
+    for (int cycle = 0; cycle <= 2 * chain_length; cycle++) begin
+      bits[cycle] = '0;
+      bits[cycle][chain] = (cycle == slot) ? slot_bit : ~slot_bit;
+    end
+
+    // After rising edge n the flop holds the bit shifted in before edge n - position
+    scan_in = bits[0];
+    for (int cycle = 1; cycle <= 2 * chain_length; cycle++) begin
+      @(negedge clk);
+      if (cycle > position) begin
+        expected = bits[cycle - 1 - position][chain] ^ named_parity[index];
+        if (cycle == chain_length) begin
+          loaded = named_states[index] === value;
+        end
+        if (named_states[index] !== expected) begin
+          mismatches++;
+          if (mismatches <= REPORT_LIMIT) begin
+            $display("ERROR flop %s: cycle %0d of loading %b: state %b, expected %b%s",
+                     named_instance[index], cycle, value, named_states[index], expected,
+                     cycle == chain_length ? " (not loaded)" : "");
+          end
+        end
+      end
+      if (cycle >= chain_length) begin
+        expected = bits[cycle - chain_length][chain] ^ parity[chain];
+        if (cycle == unload) begin
+          seen = scan_out[chain] === (slot_bit ^ parity[chain]);
+        end
+        if (scan_out[chain] !== expected) begin
+          mismatches++;
+          if (mismatches <= REPORT_LIMIT) begin
+            $display("ERROR flop %s: cycle %0d of loading %b: scan_out[%0d] %b, expected %b%s",
+                     named_instance[index], cycle, value, chain, scan_out[chain], expected,
+                     cycle == unload ? " (the loaded value not seen)" : "");
+          end
+        end
+      end
+      scan_in = bits[cycle];
+    end
+    $display("flop %s: chain %0d, position %0d of %0d: %b %s after %0d cycles, %s at scan_out[%0d] after %0d more, %0d mismatches",
+             named_instance[index], chain, position, chain_length, value, loaded ? "loaded" : "NOT loaded",
+             chain_length, seen ? "seen" : "NOT seen", chain, unload - chain_length, mismatches);
+    errors += mismatches;
   endtask
 
   task automatic check_chain(input int chain, input int total);
@@ -198,6 +309,18 @@ module gharial_cce_scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       check_chain(chain, total);
+    end
+
+    if (named_count > 0) begin
+      if (!$value$plusargs("flops=%s", file)) begin
+        $fatal(1, "named flops but no flop file given (+flops=FILE)");
+      end
+      read_flops(file);
+      for (int index = 0; index < named_count; index++) begin
+        load_and_unload(index, 1'b1);
+        load_and_unload(index, 1'b0);
+        total += 4 * length[named_chain[index]];
+      end
     end
     $display("%0d shift cycles at %.1f ns", total, PERIOD_NS);
     if (errors == 0) begin

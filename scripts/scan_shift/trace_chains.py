@@ -138,6 +138,7 @@ def trace(netlist, count):
     chains = []
     errors = []
     on_chain = {}
+    places = {}
     for chain in range(count):
         net = f"scan_in[{chain}]"
         flops = []
@@ -159,6 +160,7 @@ def trace(netlist, count):
                 errors.append(f"chain {chain}: {target} is already on chain {on_chain[target]}")
                 break
             on_chain[target] = chain
+            places[target] = (chain, len(flops), inversions % 2)
             flops.append(target)
             inversions += 1
             net = netlist.pins[target].get("QN")
@@ -176,7 +178,37 @@ def trace(netlist, count):
     lengths = [length for _, length, _, _, _ in chains]
     if max(lengths) - min(lengths) > 1:
         errors.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
-    return chains, len(scan_flops), errors
+    return chains, places, len(scan_flops), errors
+
+
+def find_flop(netlist, name):
+    """Instances of a named flop: the instance itself, or the flop of a register named as in the
+    RTL, which synthesis writes with a suffix such as $_DFF_P_."""
+    name = name.lstrip("\\")
+    if name in netlist.cells:
+        return [name]
+    return sorted(instance for instance in netlist.cells if instance.startswith(name + "$"))
+
+
+def place_named(netlist, names, chains, places):
+    """Chain, position from scan_in and inversion parity from scan_in to the SI pin of each
+    named flop, with the faults of those that are not on exactly one chain."""
+    found = []
+    errors = []
+    for name in names:
+        instances = find_flop(netlist, name)
+        if len(instances) != 1:
+            listed = ", ".join(instances[:4]) or "no instance"
+            errors.append(f"named flop {name}: {len(instances)} instances match ({listed})")
+            continue
+        instance = instances[0]
+        if instance not in places:
+            cell = netlist.cells[instance]
+            errors.append(f"named flop {name}: {instance} ({cell}) is on no chain")
+            continue
+        chain, position, parity = places[instance]
+        found.append((name, instance, chain, position, parity, chains[chain][1]))
+    return found, errors
 
 
 def main():
@@ -185,13 +217,18 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", default="gharial_cce")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--flop", action="append", default=[],
+                        help="a flop that must be on a chain (instance or RTL register name), repeatable")
+    parser.add_argument("--flops-output", help="table of the named flops: chain, position, parity, instance")
     arguments = parser.parse_args()
 
     netlist = read_netlist(arguments.netlist, arguments.top)
     if not netlist.cells:
         print(f"no cells of {arguments.top} in {arguments.netlist}")
         return 1
-    chains, scan_flops, errors = trace(netlist, arguments.chains)
+    chains, places, scan_flops, errors = trace(netlist, arguments.chains)
+    named, named_errors = place_named(netlist, arguments.flop, chains, places)
+    errors += named_errors
 
     with open(arguments.output, "w") as handle:
         for chain, length, parity, _, _ in chains:
@@ -200,6 +237,13 @@ def main():
     print("chain  length  inverting  first flop .. last flop")
     for chain, length, parity, first, last in chains:
         print(f"{chain:5d}  {length:6d}  {'yes' if parity else 'no':9s}  {first} .. {last}")
+    if arguments.flops_output:
+        with open(arguments.flops_output, "w") as handle:
+            for _, instance, chain, position, parity, _ in named:
+                handle.write(f"{chain} {position} {parity} {instance}\n")
+    for name, instance, chain, position, parity, length in named:
+        print(f"named flop {name}: {instance} on chain {chain}, position {position} of {length} from scan_in, "
+              f"{'inverted' if parity else 'not inverted'} at SI")
     for error in errors:
         print(f"ERROR {error}")
     return 1 if errors else 0

@@ -10,7 +10,9 @@
 # the leaf net of u_csr.u_control_gate and its data on the D net of u_csr.core_ready, each check
 # must pass with a change file that lists the flop and fail without one, naming the flop or
 # the clock net. The spare report also fails on the layout with a change file that leaves a tie
-# cell's output open while the layout keeps it on its tie net.
+# cell's output open while the layout keeps it on its tie net, and on a copy in which the groups
+# of grid row 01 are renamed out of the spare pattern, which leaves the logic between grid rows
+# 00 and 02 beyond the plan's distance.
 # Environment: BUILD (layout folder, default build/flow), DESIGN_FILE (default design.json, whose
 # functional SDC the placed design is checked with), PLATFORM_DIR, OPENROAD, PNR (the layout
 # tool, which reads the flow's database), MEASURE_THREADS, FLOW_HOME.
@@ -43,7 +45,7 @@ if [ -z "${PNR:-}" ] || [ -z "${PLATFORM_DIR:-}" ]; then
   exit 1
 fi
 rm -rf "$work"
-mkdir -p "$work/renamed/reports" "$work/built/reports" "$work/connected" "$work/unknown" "$work/swapped"
+mkdir -p "$work/renamed/reports" "$work/built/reports" "$work/connected" "$work/unknown" "$work/swapped" "$work/thinned"
 
 # The renamed copies
 for file in 4_global_place.def gharial_cce.v final.def; do
@@ -62,6 +64,13 @@ if [ $? -ne 0 ] || [ ! -f "$work/renamed/4_global_place.odb" ]; then
   exit 1
 fi
 cp "$build/4_global_place.odb" "$work/built/"
+
+# The thinned copy, without the spare groups of grid row 01
+sed -E "s/(^|[^A-Za-z0-9_])spare_([0-9][0-9])_01_/\1retired_\2_01_/g" "$build/final.def" > "$work/thinned/final.def"
+if ! grep -q retired_ "$work/thinned/final.def"; then
+  echo "FAIL spare checks: $build/final.def has no spare group in grid row 01"
+  exit 1
+fi
 
 # The connected copies, with the nets found in the netlist by their pins
 net_of() {
@@ -191,6 +200,8 @@ expect "spare report, connected flop listed" pass "used $used: CLK $clock_net" "
   spare_report "$work/connected" "$work/listed.change"
 expect "spare report, tie output listed open but connected" fail "${used%_dff}_tiehi/H is not open" \
   "$work/spare_report_tie_open.log" spare_report "$build" "$work/tie_open.change"
+expect "spare report, grid row 01 renamed out of the pattern" fail "farther than 16.0 um from a spare group" \
+  "$work/spare_report_thinned.log" spare_report "$work/thinned" ""
 expect "reset simulation, connected flop listed" pass "used spare flops observed: 1" "$work/reset_x_listed.log" \
   reset_x "$work/connected" "$work/listed.change" listed
 expect "reset simulation, connected flop, no change file" fail $used "$work/reset_x_connected.log" \
