@@ -43,7 +43,7 @@ endif
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
-	route fill eco final views scan-arcs sdc gds image pins handoff handoff-commit handoff-repeat \
+	route fill eco final views scan-arcs sdc gds image floorplan-image pins handoff handoff-commit handoff-repeat \
 	release-views release-figures ci ci-flow signoff-early signoff-ci clean-flow model-check reset-x \
 	reset-x-netlist scan-shift signoff signoff-part signoff-part-800 signoff-part-900 signoff-part-tall power-window-check gate-check assertion-check spare-checks floorplan-checks pin-order-checks \
 	drc-draws drc-coverage drc-eco drc-eco-preview eco-metal eco-measure eco-nets
@@ -174,9 +174,18 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/final.def
 
 # Layout picture
 image: $(BUILD)/$(DESIGN).png
-$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl
+$(BUILD)/$(DESIGN).png: $(BUILD)/final.def flow/image.tcl scripts/layout_common.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail -20 $(BUILD)/logs/image.log; exit 1)
+
+# Picture of the derivative's floorplan ('make floorplan-image-tall'): the units, rulers across its
+# pin channels, bank channels and corridor, and a mark at each routing cell that the global
+# route's congestion report lists
+floorplan-image: $(BUILD)/$(DESIGN)_floorplan.png
+$(BUILD)/$(DESIGN)_floorplan.png: $(BUILD)/final.def $(BUILD)/reports/7_congestion.rpt flow/image_floorplan.tcl scripts/layout_common.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$@ \
+	    CONGESTION_FILE=$(BUILD)/reports/7_congestion.rpt $(OPENROAD) -no_splash -exit flow/image_floorplan.tcl \
+	    > $(BUILD)/logs/image_floorplan.log 2>&1 || (tail -20 $(BUILD)/logs/image_floorplan.log; exit 1)
 
 HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_slow.lib \
 	$(DESIGN)_fast.lib $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib $(DESIGN)_func.sdc \

@@ -689,3 +689,90 @@ reset drops may have loaded the bit (the new run cuts writes with a control rese
 around them, and checks that a control reset alone keeps the bit); the new short path from the
 AXI write data into the register is in the endpoint table's hold columns at FF; ``make signoff``
 now builds and signs off the revision-B layout of both parts.
+
+Release 1.5 plan
+================
+
+The plan of release 1.5, a derivative of the 800 MHz part in a tall outline for a second NIC
+(architecture plan, Release 1.5: a derivative in a tall outline for a second NIC), was reviewed
+before the work began. Each finding gives its failing case, the fix in the plan and the test or
+run that covers it, with its result on the derivative's layout run 4 (``runs/trial-tall.rst``,
+``runs/layout-tall.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - test or run, result
+   * - T1
+     - A ``clk`` pin on the east edge below lane 1's block makes the longest run from the pin to a
+       register a third to a half longer than in layout run 11 (about 365 to 415 ps against
+       350 ps), and the clock report's root row stops at the first repeater of the run from the
+       pin.
+     - high
+     - ``clk``, ``scan_en`` and ``test_mode`` enter near y 105 um of the east edge on M6, across
+       lane 1's bank-1 SRAMs; ``scripts/clock_report.tcl`` gives the run from the pin to the root
+       buffer's output as its own row (``pin_root``) for every part; the root buffer stands where
+       the tree starts, at the registers' centroid (layout run 3).
+     - Done. Trial: pin to root 73.8 ps (budget 75 ps), insertion 259.2 to 315.9 ps, skew 56.7 ps.
+       Layout run 2 (spare grid changed, root at the corridor's east edge) missed 350 ps by
+       1.0 ps; with the root at the centroid, layout run 4 reads pin to root 89.5 ps, insertion
+       272.1 to 325.0 ps, skew 52.9 ps, ``ctl_clk`` 284.8 to 292.5 ps, within 350, 420 and 80 ps;
+       the wider routing rule held in reserve is not used. The same row reads 66.4 ps on layout
+       run 11. The report fails on a layout whose root buffer is renamed.
+   * - T2
+     - ``scan_en``, a die-wide port tree, is not in the plan and had 12.6 ps in the 800 MHz layout;
+       from the east edge's south segment it would miss by 65 to 115 ps.
+     - high
+     - ``scan_en`` from the mid-height pin; the trial's port table lists ``scan_en`` to the scan
+       flops and to the clock-gate test enables; a budget of the derivative's own only if the tree
+       misses.
+     - Done. Trial at the clock-tree stage: ``scan_en`` to the scan flops +35.0 ps, to the gate
+       test enables +35.4 ps within half the period; the sign-off run of layout run 4 meets every
+       functional ``scan_en`` end (``runs/signoff-tall.txt``), so the derivative keeps the 800 MHz
+       part's scan-port budget of 625 ps.
+   * - T3
+     - CI would never check the derivative's floorplan, the only new one.
+     - high
+     - CI runs the derivative's synthesis, first placement with the placed-design check and its
+       equivalence, the floorplan check with its failing cases, and the early check on that DEF,
+       beside the other steps on at most 4 cores; the revision-B bench runs once for the
+       derivative and ``gharial_cce-ecn``, after ``scripts/same_bench.py`` shows the two design
+       files' benches equal byte for byte.
+     - Done. ``make floorplan-checks-tall`` fails the floorplan check on 15 faulty copies (a pin on
+       another edge, ``clk`` on another layer or height, a macro in R0 or R90, a channel narrowed,
+       a 3:2 outline among them) and passes the layout; ``same_bench.py`` fails on a changed
+       plusarg and on one changed source byte. CI time alone: see the release notes, section
+       Release 1.5.
+   * - T4
+     - The derivative's RTL would be whatever patches lie in ``eco/``.
+     - high
+     - Each revision copy names its patches: ``ECN_PATCHES`` and ``TALL_PATCHES`` in the Makefile,
+       ``make ecn-src`` into ``build/ecn`` and ``make tall-src`` into ``build/tall_src``, each
+       with its own stamps.
+     - Done. ``make source-copy-checks``: in a scratch copy, a patch added to ``eco/`` and named
+       for the parts changes ``build/ecn`` and leaves ``build/tall_src``, its stamps and the
+       derivative's ``synth.v`` as they were; a patch named for the derivative alone changes only
+       its copy and synthesizes it again; either list made a wildcard fails the test.
+   * - T5
+     - Publishing the derivative's pin order beside the parts' fails the released layouts'
+       pin-order check, which stops on a port listed twice.
+     - medium
+     - The derivative's pin order is published in its own integration notes
+       (``doc/integration_tall.rst``); ``scripts/check_pin_order.py --pin-order FILE`` reads only
+       the part's own document, which must publish that file and no other.
+     - Done. ``make check-pin-order`` passes on the 800 MHz part, the grade, both revision-B
+       layouts and the derivative (378 pins each); ``make pin-order-checks`` fails it on a LEF
+       with two pins exchanged, on a port listed twice, on the other floorplan's notes and on notes
+       that publish the other pin-order file.
+
+Also raised and taken into the plan: the derivative's configuration includes its own locked
+limits and the common part, not the 800 MHz part's configuration, and states its modes, scan-port
+budget and area goal; the trial gives each region's density against the placement density of
+0.60 (at most 0.505 after repair); the chains are stitched so that their ends face the east-edge
+scan pins; full load at TT is given at the trial (12.85 mW) since its margin is small (layout run
+4: 12.855 mW, 0.045 mW within 12.9 mW).

@@ -19,9 +19,138 @@ shift mode, and DRC drawn beyond the default sample.
 Release 1.3 holds two parts of the same RTL: the 800 MHz part of release 1.2, unchanged, and a
 900 MHz speed grade of it, with the same function, ports, pin order, outline, modes and
 spare-cell plan, laid out and signed off at a core clock of 1.111 ns.
-Release 1.4 is the current one. It keeps both parts of 1.3 as revision A and adds revision B of
-each: the ``ECN_OFF`` bit, which turns the block's response to ECN marks off, made on each
-released layout by a metal-only change on its spare cells.
+Release 1.4 kept both parts of 1.3 as revision A and added revision B of each: the ``ECN_OFF``
+bit, which turns the block's response to ECN marks off, made on each released layout by a
+metal-only change on its spare cells.
+Release 1.5 is the current one. It keeps everything of 1.4 and adds a third part: the 800 MHz
+part with the function of revision B, laid out again in a tall outline for a second NIC
+(``gharial_cce_tall``).
+
+Release 1.5
+===========
+
+.. table:: What the release is made of
+
+   ========================  ===========================================================
+   item                      release 1.5
+   ========================  ===========================================================
+   commit                    the commit that adds runs/signoff-tall.txt (release 1.5:
+                             code, configurations and committed views; later commits add
+                             documents and records)
+   released parts            layout run 11, grade run 1 and both revision-B layouts of
+                             release 1.4, rebuilt byte for byte and judged as in 1.4
+   derivative                ``gharial_cce_tall``: the revision-B RTL (``make tall-src``,
+                             ``eco/rtl.patch`` and ``eco/tb.patch`` named for its own
+                             copy) in a 2:3 outline of 175.878 x 261.630 um; layout run
+                             4 of the derivative (``runs/trial-tall.rst``,
+                             ``runs/layout-tall.rst``); views ``views/gharial_cce_tall*``
+   sign-off run              ``signoff run signoff/gharial_cce_tall.toml -j 4 --record``
+                             on layout run 4: SIGNOFF PASS, 29 passed; frozen, antenna, levels,
+                             faults and record (first run) not applicable
+                             (``runs/signoff-tall.txt``)
+   release run               recorded after the run, in ``runs/signoff-release-1.5.txt``
+   continuous integration    recorded after the release run
+   ========================  ===========================================================
+
+What the derivative is
+----------------------
+
+A second NIC places the engine in a slot between its transport engine (south) and its packet
+scheduler (north), with the control bus on the west and clock, reset and test signals arriving
+from the east.
+The derivative keeps the 800 MHz part's ports, clocks, modes, port budgets in absolute time and
+every target, with the function of revision B; its ``ECN_OFF`` register is an ordinary flop
+stitched into scan chain 4, so scan loads and unloads it (``make scan-shift-tall``), unlike on
+revision B of the two parts.
+Its outline is a 2:3 rectangle at 53% (953 rows of 3,177 sites, die 46,015 um2 against at most
+47,000 um2), with ACK pins on the south edge, update pins on the north, AXI on the west and clock,
+reset and scan on the east (``doc/integration_tall.rst``).
+The specification, section Floorplan of the tall derivative, gives the floorplan: each lane's
+four SRAMs as a block in its north corner, bank 0 above bank 1 across a bank channel, a logic
+strip along the south edge and a corridor between the blocks, the units along the data flow, and
+the clock entry at mid-height of the east edge.
+
+How it was laid out and closed
+------------------------------
+
+#. Trial (run 1): the plan's first floorplan with nothing tuned. It routed (31 overflowed routing
+   cells at global route against 23 in layout run 11; 0 violations), every region stayed under
+   the placement density (at most 0.507 after repair), the insertion read 259.2 to 315.9 ps and
+   full load at TT 12.847 mW; the candidate was kept.
+#. Spare grid (runs 2 and 4): the trial's 11 x 15 grid made 125 groups, over the plan's share;
+   10 x 15 left the strip's top 17.12 um from a group; 11 x 13 puts a row of groups near the
+   strip's top: 111 groups, 1.18%, every logic cell within 15.28 um (plan 16 um).
+#. Clock root (run 3): run 2's tree missed 350 ps by 1.0 ps, its latest register reached by a
+   path that ran from the root at the corridor's east edge 42 um back west to where the tree
+   starts; the root now stands there, at the registers' centroid, and run 4's insertion reads
+   272.1 to 325.0 ps.
+#. Not taken: clusters of 60 um (8 ps more latency for 0.06 mW), copies of the clock gates (15.06
+   mW at full load) and a skew aim of 70 ps (no change) (``runs/layout-tall.rst``).
+#. Checks: the floorplan check, pin order, spare report, clock report (with its pin-to-root row),
+   DRC regions, scan shift (with ``ECN_OFF`` named) and reset simulation read the part's own
+   settings, pin order and notes, each seen to fail on a wrong input (design review, Release 1.5
+   plan, T1 to T5).
+
+Figures of the derivative
+-------------------------
+
+.. table:: Targets of the derivative against layout run 4 (own measurements by ``make measure-tall``; power estimates on the abstract SRAM model)
+
+   ==================================  ==============================  =================================
+   figure                              target                          layout run 4
+   ==================================  ==============================  =================================
+   sign-off                            SIGNOFF PASS                    SIGNOFF PASS, 29 passed
+   setup at SS, hold at FF, both       at least 0                      +20.1 ps, +7.0 ps (shift mode:
+   modes                                                               +7.40 ns, +7.0 ps)
+   event rate, latency, repeat gap     800 per us, 30, 26 cycles       800 per us, 29, 22 cycles
+   outline, utilization                2:3 at 53% within a point       175.878 x 261.630 um (46,015
+                                                                       um2), 53.32% at first placement
+   ``cell_area_um2``, spares included  at most 13,400 um2              13,128 um2 (153.7 um2 of spares)
+   full load at TT                     at most 12.9 mW                 12.855 mW (0.045 mW within)
+   full load and leakage at SS         reported                        10.625 mW; leakage 0.410 mW
+   idle and quarter ratios             at most 0.15 and 0.40           SS 0.114 and 0.384; TT 0.083 and
+                                                                       0.363
+   SLVT; flops gated                   at most 25%; at least 90%       2.95%; 98.55% (99.21% without
+                                                                       the spares)
+   ``clk`` insertion, skew             at most 350 ps, 80 ps           272.1 to 325.0 ps, 52.9 ps
+   ``ctl_clk`` insertion, skew         at most 420 ps, 80 ps           284.8 to 292.5 ps, 7.7 ps
+   pin to root buffer output           reported                        89.5 ps
+   static IR drop                      at most 3% per rail             0.73% (5.12 mV)
+   scan                                16 chains at 100 MHz,           16 chains of 1,040 or 1,041,
+                                       ``ECN_OFF`` in one              ``ECN_OFF`` in chain 4; shift
+                                                                       simulation passes
+   spares                              the plan, every logic cell      111 groups, 1.18%; 15.28 um and
+                                       within its distance             12.72 um (plans 16 and 22 um)
+   undecided compare points            none                            none
+   ==================================  ==============================  =================================
+
+Open items and limits of 1.5
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - item
+     - limit and reason
+     - where
+   * - full load at TT
+     - 12.855 mW against 12.9 mW: 0.045 mW of margin against the 800 MHz part's 0.55 mW. Each
+       lane joins two banks whose pin channels open about 100 um apart, so the registers behind
+       a gate spread along the corridor and the tree takes about 230 more buffers, and the
+       wires are longer. A later change of the derivative's layout is to be judged on its power
+       table before sign-off.
+     - ``runs/layout-tall.rst``
+   * - clock tree
+     - The tree builder's result moved by 35 ps with the spare grid alone (runs 1 and 2); run 4
+       keeps 25 ps within 350 ps.
+     - ``runs/layout-tall.rst``
+   * - ``ECN_OFF`` on the released parts
+     - Unchanged from 1.4: on revision B of the two parts ``ECN_OFF`` stays outside the chains;
+       on the derivative it is in chain 4.
+     - release 1.4, Open items
+
+The limits of releases 1.3 and 1.4 stand for the two parts and their revisions.
 
 Release 1.4
 ===========

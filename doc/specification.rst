@@ -1514,3 +1514,189 @@ sign-off runs of ``gharial_cce-ecn`` and ``gharial_cce_900-ecn``, the endpoint t
      - SIGNOFF PASS of the part's revision-B configuration
      - SIGNOFF PASS, setup +24.5 ps, hold +7.0 ps
      - SIGNOFF PASS, setup +20.9 ps, hold +7.2 ps
+
+Floorplan of the tall derivative
+================================
+
+Release 1.5 lays the 800 MHz part out again for a second NIC, whose floorplan gives the engine a
+slot between its transport engine (south) and its packet scheduler (north), with the control bus
+on the west and clock, reset and test signals arriving from the east.
+The derivative, level ``gharial_cce_tall``, has the function of revision B: it is synthesized from
+the revision-B RTL (``make tall-src``, a copy of rtl/ and tb/ with ``eco/rtl.patch`` and
+``eco/tb.patch`` named explicitly, in ``build/tall_src`` with its own stamps) and verified with the
+revision-B bench.
+Its ``ECN_OFF`` register is an ordinary flop behind ``u_csr.u_control_gate``, swapped to its scan
+twin and stitched into chain 4, so it is scan-testable.
+It keeps every port, both clocks, both modes and every target of the 800 MHz part, with the die
+at most 47,000 um2; its settings over ``flow/settings.tcl`` are ``flow/settings_tall.tcl``, its
+floorplan, pin order and first placement ``flow/floorplan_tall.tcl``, ``flow/pin_order_tall.txt``
+and ``flow/global_place_tall.tcl``, and its sign-off configuration
+``signoff/gharial_cce_tall.toml``.
+The figures in this section are from layout run 4 of the derivative (``runs/layout-tall.rst``),
+except where a sentence names the trial (``runs/trial-tall.rst``).
+
+Outline
+-------
+
+The derivative's own synthesis (revision B at 1.25 ns) gives 12,150 um2 of cells with the chained
+flops at the size of their scan twins; with the 11,236 um2 of SRAMs a 2:3 rectangle at 53.0% is
+953 rows of 3,177 sites, 171.558 x 257.310 um, frozen as ``core_size``.
+With the margin of 2.16 um the die is 175.878 x 261.630 um, 46,015 um2.
+At the first global placement the cells, with the 111 spare groups, fill 53.32% of the core
+(``make check-floorplan-tall``: 12,303 um2 of cells).
+Its half-perimeter, 437.5 um, is the 800 MHz part's, so its longest wire is no longer.
+
+SRAM blocks
+-----------
+
+One row of eight SRAMs no longer fits: 8 x 16.72 + 4 x 14 = 189.8 um against 171.6 um of core.
+Each lane's four SRAMs therefore form a block in its north corner, lane 0 in the north-west and
+lane 1 mirrored in the north-east.
+Bank 0 stands along the north edge and bank 1 below it; in each bank the state SRAM stands at the
+outer edge and the filter SRAM faces it across a pin channel of 14.0 um, the narrowest that the
+specification's track count allows (section SRAM row), which leaves the corridor between the
+blocks widest.
+The macros are in S and FS orientation only, so every clock pin is at the south end: bank 1's
+channel opens south onto the logic strip, and bank 0's onto the bank channel of 15.0 um between
+the banks, which leads to the corridor (about 720 tracks on M2, M4 and M6 for bank 0's 524 nets,
+with a quarter held back).
+
+.. table:: Blocks, channels and logic of the derivative (um)
+
+   ==========================  =====================================================
+   item                        size
+   ==========================  =====================================================
+   SRAM block                  47.44 wide (two SRAMs and a pin channel), 183.1 tall
+   pin channel                 14.00 (11.84 of rows between the halos)
+   bank channel                15.02 (11.76 of rows)
+   corridor                    76.68 between the blocks (74.52 between the halos)
+   logic strip                 72.59 high, along the south edge under both blocks
+   rows of strip and corridor  26,220 um2 (12,029 um2 of cells in units: 45.9%)
+   ==========================  =====================================================
+
+Global placement keeps out of the pin and bank channels (soft blockages), as in the row.
+
+Units and pins
+--------------
+
+The units are arranged along the data flow from south to north.
+The first global placement is bounded by regions that share the strip and the corridor in
+proportion to the units' cell area:
+
+.. table:: Regions of the first global placement in layout run 4 (um from the south-west corner; density of the cells in each region at the first placement and after the repair of ``5_place``, ``scripts/region_density.tcl``)
+
+   ========================================  ==========================================  ======  ========
+   region                                    boxes                                       first   repaired
+   ========================================  ==========================================  ======  ========
+   ``cce_ingress``                           66.2 to 109.7, 2.2 to 23.5                  0.472   0.505
+   ``cce_csr``, ``cce_axi``, ``cce_cbrt``    66.2 to 109.7, 23.5 to 74.8                 0.471   0.499
+   lane 0 with its ``cce_credit``            2.2 to 66.2, 2.2 to 74.8; 50.7 to 83.9,     0.491   0.489
+                                             74.8 to 232.6
+   lane 1 with its ``cce_credit``            109.7 to 173.7, 2.2 to 74.8; 91.9 to        0.490   0.487
+                                             125.2, 74.8 to 232.6
+   ``cce_egress``                            50.7 to 125.2, 232.6 to 259.5               0.463   0.487
+   ========================================  ==========================================  ======  ========
+
+Every region stays below the placement density of 0.60.
+The ingress sits above the ACK pins in the middle of the south edge; the control registers, the
+AXI slave and the cube root above it, in the middle of the strip where both lanes reach them;
+each lane in its half of the strip and of the corridor, with bank 1's channel opening onto its
+strip half and bank 0's bank channel onto its corridor half; and the egress at the top of the
+corridor under the update pins.
+The channel of 8 um between the lanes' corridor halves takes the cells of no unit and the clock
+root.
+
+.. table:: Pin groups of the derivative (the derivative's integration notes publish the order)
+
+   ======  ====================================  ====  =====  ==========  ==========================
+   edge    ports                                 pins  layer  pitch (um)  place
+   ======  ====================================  ====  =====  ==========  ==========================
+   south   ACK link                              130   M5     0.192       around the edge's middle
+   north   update link                           98    M5     0.192       around the edge's middle
+   west    AXI4-Lite and ``axi_phase``           113   M4     0.384       around the strip's middle
+   east    ``scan_in``, ``scan_out``             32    M6     0.384       a pair at each chain's
+                                                                          height
+   east    ``rst_n``, ``ctl_rst_n``, ``clk``,    5     M6     0.384       around y 105 um
+           ``test_mode``, ``scan_en``
+   ======  ====================================  ====  =====  ==========  ==========================
+
+The east pins are on M6, which may cross the SRAMs (their obstruction stops at M4), so the clock
+group can enter at mid-height across lane 1's bank-1 SRAMs.
+
+Clock and scan enable
+---------------------
+
+Insertion is set by the longest run from the pin to a register.
+From a pin on the east edge's strip segment the farthest registers (the north-west top of the
+corridor) lie 300 to 345 um away, about 365 to 415 ps at layout run 11's rate; from y 105 um the
+farthest lies about 280 um away.
+``clk``, ``scan_en`` and ``test_mode`` therefore enter near y 105 um, and the clock runs on M6
+across lane 1's SRAMs to the root.
+The tree builder puts its first repeater at the nearest row, in lane 1's bank-1 pin channel
+(154.6, 102.1 um), and the root buffer stands in the channel between the lanes' corridor halves
+at the pin's height (87.8, 104.8 um), with the divider gate east of it.
+In the trial the root stood at the corridor's east edge, 42 um east of the registers' centroid,
+where the tree's first buffer went, so every path crossed back; with the root at the centroid the
+run from the pin to the root is longer (89.5 ps against 73.8), and the longest path shorter.
+The run from the pin to the root buffer's output was budgeted at 75 ps before the trial as its
+own row; it is 89.5 ps in layout run 4 with the root moved, and the insertion stays within
+350 ps, so the wider routing rule that the plan held in reserve for it is not used.
+
+.. table:: Clock arrival by level in layout run 4, SS with derates, late, rising edge (ps; ``make clock-report-tall``)
+
+   ============================  ===================  ===================  ========
+   level                         ``clk`` min, mean,   ``ctl_clk`` min,     target
+                                 max                  mean, max
+   ============================  ===================  ===================  ========
+   pin to root buffer output     89.5                 89.5
+   pin to first repeater output  45.3                 45.3
+   trunk                         94.4, 155.2, 212.4   125.2
+   gate                          26.5, 38.0, 52.1     39.6
+   leaf buffers                  0.1, 60.4, 125.8     74.8, 81.3, 82.4
+   insertion, registers          272.1, 298.8, 325.0  284.8, 291.3, 292.5  350, 420
+   insertion, SRAM clock pins    273.1, 278.4, 284.0
+   skew                          52.9                 7.7                  80
+   ============================  ===================  ===================  ========
+
+The clock report of layout run 11 now gives the same pin-to-root row for the 800 MHz part: 66.4
+ps from the south pin to the root buffer's output, of which 31.9 ps to the first repeater (the
+Clocking table's first row).
+
+``scan_en`` is a port tree to 16,645 scan enables and 267 clock-gate test enables, held in the
+functional mode to the scan ports' budget of half the period, as on the 800 MHz part; from the
+mid-height pin its tree met it in the trial with 35.0 ps to spare after the clock tree.
+
+The chains are stitched after the first placement in horizontal strips of equal flop count from
+south to north; each runs west through the south half of its strip and back east through the north
+half, so that both of its ends face its pins on the east edge.
+The pins of chain ``i`` stand where the rows' length, counted from the south, reaches
+(i + 1/2) / 16 of the total, since the flops spread as the rows do.
+
+Spare cells
+-----------
+
+The 1.2 plan on the derivative's rows: a grid of 11 columns and 13 rows (15.60 x 19.79 um), a
+group where a point falls on a row, 111 groups (44 in the strip, 55 in the corridor, 12 in the
+channels), 153.7 um2, 1.18% of the logic area.
+One row of points lies 9.5 um below the strip's top, so that the strip's top edge under the SRAM
+blocks keeps its groups near; ``make spare-report-tall`` reads at most 15.28 um from a logic cell
+of the strip or the corridor to its nearest group (plan 16 um) and 12.72 um in the channels (plan
+22 um).
+The 10 x 15 grid of layout run 3 had the 800 MHz part's count (110) but no points near the
+strip's top, where 16 cells lay up to 17.12 um away.
+
+Power
+-----
+
+Full load at TT reads 12.855 mW in layout run 4, 0.045 mW within 12.9 mW, against 12.345 mW on the
+800 MHz part.
+The difference lies in the clock tree (about 0.28 mW: about 900 leaf buffers against 693) and in
+longer logic and flop wires (about 0.2 mW): each lane joins two banks whose channels open about
+100 um apart, so the registers behind one gate spread along the corridor (a slot-buffer entry of
+48 registers spans 28 x 130 um against 38 x 12 um in the row), and the tree builder drives them
+with more buffers.
+The idle and quarter ratios stay within their limits (0.114 and 0.384 at SS, 0.083 and 0.363 at
+TT).
+Copying the clock gates to their registers (the tree builder's ``-clone_clock_gates``) made 1,130
+copies whose clock pins toggle at idle, and read 15.06 mW at full load and an idle ratio of 0.22
+on the tree's estimate: it is not used.

@@ -67,9 +67,12 @@ set regions [list \
     egress [list [list $corridor_x0 $egress_y0 $corridor_x1 $core_y1]] {u_egress.*}]
 create_regions $regions
 
-# Clock root at the corridor's east edge, at the height of the clock pin, whose wire crosses
-# lane 1's bank-1 SRAMs on M6; the divider gate stands east of it
-place_clock_root [expr {$corridor_x1 - $clock_root_clearance}] $clock_pin_y
+# Clock root in the channel between the lanes' halves of the corridor, at the height of the clock
+# pin, whose wire crosses lane 1's bank-1 SRAMs on M6 and reaches the root along the pin's row;
+# the divider gate stands east of it. The registers' centroid lies there (the tree builder's
+# first buffer stood at 78.9, 99.9 um in the trial), so no path runs from the root back across
+# the corridor: with the root at the corridor's east edge every path took that 42 um leg first.
+place_clock_root [expr {$corridor_middle + $clock_root_offset}] $clock_pin_y
 
 place_in_regions
 

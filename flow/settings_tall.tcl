@@ -33,13 +33,17 @@ set pin_pitch_east 0.384
 set clock_pins {rst_n ctl_rst_n clk test_mode scan_en}
 set clock_pin_y 105.0
 
-# Spare groups on a grid of 10 columns and 15 rows over the core (17.16 x 17.15 um, against
-# 16.05 x 17.12 um on the 800 MHz part), used where a point falls on a row: 40 groups in the
-# strip, 44 in the corridor and 26 in the pin and bank channels, 110 groups as on the 800 MHz
-# part. An 11-column grid (15.60 um) gave 125 groups, 1.35% of the cell area in the trial.
-set spare_columns 10
-set spare_rows 15
+# Spare groups on a grid of 11 columns and 13 rows over the core (15.60 x 19.79 um, against
+# 16.05 x 17.12 um on the 800 MHz part), used where a point falls on a row: 44 groups in the
+# strip, 55 in the corridor and 12 in the pin and bank channels, 111 groups, 1.19% of the
+# logic area (the plan: 0.8% to 1.2%). A row of points falls 9.5 um below the strip's top, so
+# that the strip's top edge under the SRAM blocks keeps its groups near. Grids tried in layout
+# runs 1 to 3: 11 x 15 gave 125 groups (1.35%, over the plan's share); 10 x 15 gave 110 groups,
+# but no grid row lay near the strip's top, and 16 cells there lay up to 17.12 um from a group
+# against the plan's 16 um.
+set spare_columns 11
+set spare_rows 13
 
-# Clock root: its right edge this far west of the corridor's east edge, which leaves the
-# divider gate room beside it
-set clock_root_clearance 3.0
+# Clock root: its right edge this far east of the corridor's middle, so that the root buffer and
+# the divider gate beside it stand in the channel between the lanes' halves of the corridor
+set clock_root_offset 1.0

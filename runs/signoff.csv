@@ -102,3 +102,26 @@ gharial_cce_900-ecn,setup_slack_ns,0.020862
 gharial_cce_900-ecn,synth_cells,70841
 gharial_cce_900-ecn,timed_endpoints,86451
 gharial_cce_900-ecn,wire_length_um,731738
+gharial_cce_tall,bench_ecn_acks_cleared,1661
+gharial_cce_tall,bench_ecn_acks_either,89
+gharial_cce_tall,bench_ecn_stream_stalls_off,0
+gharial_cce_tall,bench_ecn_stream_stalls_on,920
+gharial_cce_tall,bench_events_per_us,800
+gharial_cce_tall,bench_latency_max_cycles,29
+gharial_cce_tall,bench_quarter_events_per_us,200
+gharial_cce_tall,bench_repeat_gap_max_cycles,22
+gharial_cce_tall,bench_window_end_ns,6226.88
+gharial_cce_tall,bench_window_start_ns,3726.88
+gharial_cce_tall,cell_area_um2,13128.2
+gharial_cce_tall,core_area_um2,44143.6
+gharial_cce_tall,die_area_um2,46015
+gharial_cce_tall,excepted_endpoints,8
+gharial_cce_tall,exceptions,5
+gharial_cce_tall,hold_slack_ns,0.007006
+gharial_cce_tall,max_delays_ns,1.25
+gharial_cce_tall,period_ns,1.25
+gharial_cce_tall,power_mw,55.6534
+gharial_cce_tall,setup_slack_ns,0.020106
+gharial_cce_tall,synth_cells,68359
+gharial_cce_tall,timed_endpoints,86454
+gharial_cce_tall,wire_length_um,763115

@@ -293,13 +293,15 @@ foreach entry $endpoints {
         lappend gate_test_pins $pin
     }
 }
-set credit_return [get_pins -of_objects [get_cells u_credit0.credit_return*] -filter "direction == input"]
+set credit_return0 [get_pins -of_objects [get_cells u_credit0.credit_return*] -filter "direction == input"]
+set credit_return1 [get_pins -of_objects [get_cells u_credit1.credit_return*] -filter "direction == input"]
 
 port_path ack_inputs -from $ack_inputs
 port_path ack_ready -to [get_ports ack_ready]
 port_path upd_outputs -to $upd_outputs
 port_path upd_ready -from [get_ports upd_ready]
-port_path upd_ready_credit0 -from [get_ports upd_ready] -to $credit_return
+port_path upd_ready_credit0 -from [get_ports upd_ready] -to $credit_return0
+port_path upd_ready_credit1 -from [get_ports upd_ready] -to $credit_return1
 port_path axi_inputs -from $axi_inputs
 port_path axi_outputs -to $axi_outputs
 port_path scan_en -from [get_ports scan_en]

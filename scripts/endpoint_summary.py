@@ -16,6 +16,7 @@ PORT_GROUPS = [
     ("upd_outputs", "upd_valid, upd_data outputs"),
     ("upd_ready", "upd_ready input"),
     ("upd_ready_credit0", "upd_ready to lane 0's credit return"),
+    ("upd_ready_credit1", "upd_ready to lane 1's credit return"),
     ("axi_inputs", "AXI inputs"),
     ("axi_outputs", "AXI outputs"),
     ("scan_en", "scan_en"),

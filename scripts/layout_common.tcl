@@ -1,6 +1,7 @@
-# Procedures that the project's layout checks share (scripts/check_floorplan.tcl,
-# scripts/check_lef.tcl, scripts/spare_report.tcl, flow/image_eco.tcl): the list of faults, figure lines, units and
-# names, and the reading of a DEF with the kit's LEFs.
+# Procedures that the project's layout checks and pictures share (scripts/check_floorplan.tcl,
+# scripts/check_lef.tcl, scripts/spare_report.tcl, flow/image.tcl, flow/image_eco.tcl,
+# flow/image_floorplan.tcl): the list of faults, figure lines, units and names, the reading of a
+# DEF with the kit's LEFs, and the colours of the units in a picture.
 
 set failures {}
 proc fail {text} {
@@ -28,3 +29,8 @@ proc read_layout {def_file {sram_master fakeram_256x128}} {
     read_def $def_file
     return [ord::get_db_block]
 }
+
+# Instance name patterns of the units and the viewer's highlight group that colours each in a
+# picture: ingress green, lane 0 yellow, lane 1 cyan, egress magenta, control registers orange,
+# AXI slave dark red, cube root blue
+set unit_colours {u_ingress.* 0 u_lane0.* 1 u_credit0.* 1 u_lane1.* 2 u_credit1.* 2 u_egress.* 3 u_csr.* 4 u_axi.* 6 u_cbrt.* 7}

@@ -38,3 +38,37 @@ layout = "build/flow_tall"
 synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/gharial_cce.gds"
+
+# Views that chip integration reads first, committed by 'make handoff-commit-tall' on the
+# released layout; each run proves them equal to the ones just built from it.
+[[rebuilt]]
+committed = "views/gharial_cce_tall.lef"
+built = "$layout/gharial_cce.lef"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_slow.lib"
+built = "$layout/gharial_cce_slow.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_fast.lib"
+built = "$layout/gharial_cce_fast.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_shift_slow.lib"
+built = "$layout/gharial_cce_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_shift_fast.lib"
+built = "$layout/gharial_cce_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_func.sdc"
+built = "$layout/gharial_cce_func.sdc"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_shift.sdc"
+built = "$layout/gharial_cce_shift.sdc"
+
+[[rebuilt]]
+committed = "views/gharial_cce_tall_pins.txt"
+built = "$layout/gharial_cce_pins.txt"

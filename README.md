@@ -176,15 +176,22 @@ installed flow is used.
   four-state reset simulation; the clock-gate check; the assertion check (each RTL assertion
   that the release relies on fires on a deliberately broken copy); the flow to global placement with its
   equivalence; the floorplan check; the sign-off command's early checks; the power window
-  check; the 900 MHz grade's lock, design and bench checks and its floorplan check; and the lock,
-  design and bench checks of both revision-B configurations on the patched copies. The last line
-  counts the steps that passed and failed.
+  check; the 900 MHz grade's lock, design and bench checks and its floorplan check; the lock,
+  design and bench checks of both revision-B configurations on the patched copies; and, beside
+  these on at most 4 cores, the tall derivative's synthesis, first placement with its equivalence,
+  floorplan check with its failing cases, early checks and the independence of the two revision-B
+  source copies. The derivative and the 800 MHz part's revision B run the same bench on copies
+  of the same sources, so once `scripts/same_bench.py` shows them equal the bench runs once. The
+  last line counts the steps that passed and failed.
 - `make final` builds the 800 MHz part's layout from synthesis; `make handoff` the hand-off
   views. Every target has a grade form: `make final-900`, `make handoff-900`, `make
-  measure-900` (or `make GRADE=900 TARGET`), in `build/flow_900`.
-- `make signoff` builds both parts and runs their whole sign-off side by side, each with its
-  revision-B layout and the project's own measurements (`SIGNOFF_FLAGS=--release` for the
-  release bars); `make signoff-900` the grade alone.
+  measure-900` (or `make GRADE=900 TARGET`), in `build/flow_900`, and a form of the tall
+  derivative: `make final-tall`, `make handoff-tall`, `make measure-tall` (or `make GRADE=tall
+  TARGET`), in `build/flow_tall`, from the revision-B copy that `make tall-src` makes.
+- `make signoff` builds the three parts and runs their whole sign-off side by side, the two
+  released parts each with its revision-B layout, all with the project's own measurements
+  (`SIGNOFF_FLAGS=--release` for the release bars); `make signoff-900` the grade alone, `make
+  signoff-tall` the derivative alone.
 - `make endpoint-report-900 STAGE=6_cts` gives the slack of every endpoint of a saved stage by
   unit and pipeline stage, a threshold-flavour what-if with its leakage, and every port path
   against its budget.
