@@ -10,6 +10,9 @@ Release 1.3 adds a 900 MHz grade of the block with the same outline and pins; se
 grade gives what differs, and the rest of these notes holds for both parts.
 Release 1.4 changes both parts in metal and vias alone into revision B, which adds the control
 bit ``ECN_OFF`` (section ECN_OFF and revision B).
+Release 1.5 adds a derivative of the 800 MHz part in a tall outline for a second NIC, with other
+edges for every pin group; it has integration notes of its own (Gharial-CCE tall derivative:
+integration notes), and these notes do not hold for it.
 These notes give what the chip must provide around the block and what the hand-off contains, so
 that the block can be placed, clocked, powered and timed from the hand-off views and this
 document alone.

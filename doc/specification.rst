@@ -993,7 +993,9 @@ the registers.
    level                        ``clk`` min, mean,   ``ctl_clk`` min,     target
                                 max                  mean, max
    ===========================  ===================  ===================  ========
-   pin to root buffer output    31.9                 31.9
+   pin to root buffer output    66.4                 66.4
+   pin to first repeater        31.9                 31.9
+   output
    trunk                        88.3, 140.7, 198.3   92.1
    gate                         28.7, 39.3, 52.3     39.3
    leaf buffers                 0.0, 51.5, 99.9      84.3, 87.3, 88.3
@@ -1003,6 +1005,10 @@ the registers.
    ===========================  ===================  ===================  ========
 
 Each row is taken over all sinks, so the rows do not add up.
+The tree builder puts a repeater of its own next to the ``clk`` pin, between the pin and the
+root buffer, so the run from the pin to the root buffer's output (66.4 ps, the clock report's
+``pin_root`` row since release 1.5) is longer than the run to that first repeater's output
+(31.9 ps), which earlier releases gave in this table as the run to the root buffer.
 The ``clk`` skew includes the SRAM pins, and the flops alone lie within 48.9 ps.
 Against layout run 7 (282.8 to 336.7 ps at the registers) the insertion is up to 47 ps shorter,
 on the smaller die with fewer sinks (16,555 against 23,707), and 60 ps remain to the target of

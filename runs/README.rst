@@ -63,6 +63,27 @@ grade (``layout-900-1.rst``) is the grade's layout in release 1.3, signed off by
 The trial's figures are the flow's own at the tree stage (placement estimates); run 1's are the
 sign-off run's.
 
+The tall derivative of release 1.5 (``gharial_cce_tall``, the revision-B RTL in a 2:3 outline)
+has runs of its own at 1.25 ns. The trial (``trial-tall.rst``, picture ``trial-tall.png``) is the
+plan's first floorplan with nothing tuned; runs 2 to 4 (``layout-tall.rst``, picture
+``layout-tall.png``) change the spare grid and the clock root's place, and run 4 is the
+derivative's layout in release 1.5, signed off by ``signoff/gharial_cce_tall.toml``
+(``signoff-tall.txt``; its rows in ``signoff.csv`` are named ``gharial_cce_tall``). Each row's
+setup and hold are the flow's own on the routed layout; run 4's sign-off run read +20.1 ps and
++7.0 ps.
+
+.. table:: Layout runs of the tall derivative
+
+   =====  ============================  ================  =========  ========  ============  =============
+   run    scripts                       stage reached     WNS (ps)   hold      DRC markers   ``clk``
+                                                                     (ps)                    insertion (ps)
+   =====  ============================  ================  =========  ========  ============  =============
+   1      45ca844, 11 x 15 grid         routed            +19.2      +8.2      0 (router)    315.9
+   2      45ca844                       routed            +19.3      +8.1      0 (router)    351.0
+   3      45ca844, root at centroid     routed            +19.6      +8.2      0 (router)    323.3
+   4      3173c72                       GDS, sign-off     +11.6      +8.2      0             325.0
+   =====  ============================  ================  =========  ========  ============  =============
+
 ``runs/signoff-release-1.3.txt`` holds the release run of commit fb73ec3 (release 1.3): a fresh
 clone rebuilt layout run 11, ECO run 2 and run 1 of the grade from synthesis byte for byte
 (netlists, SPEF and DEF), and ``signoff run --release`` of the three configurations ended in

@@ -24,46 +24,63 @@ command does not. Power figures rest on the abstract SRAM model and are estimate
 are in `runs/` (`runs/layout-11.rst`, `runs/signoff-run11.txt`, `runs/measure-run11.txt`,
 `runs/eco-2.rst`; `runs/trial-900.rst`, `runs/layout-900-1.rst`, `runs/signoff-900-1.txt`,
 `runs/measure-900-1.txt`). Where the grade's limit differs from the 800 MHz part's, both are given.
+The tall derivative of release 1.5 (the 800 MHz part with the function of revision B, laid out
+again in a 2:3 outline for a second NIC) has the 800 MHz part's limits; its figures are from
+layout run 4 of the derivative, built from commit 3173c72, with its whole sign-off run and `make
+measure-tall` (`runs/trial-tall.rst`, `runs/layout-tall.rst`, `runs/signoff-tall.txt`).
 
-| target | limit: 800 MHz / 900 MHz | 800 MHz part, release 1.2 (layout run 11) | 900 MHz grade, release 1.3 (grade run 1) | |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns / 1.111 ns, 40 ps setup uncertainty | setup +24.5 ps | setup +18.2 ps | met |
-| control clock (core clock / 2) | 2.5 ns / 2.222 ns, 75 ps uncertainty | included above | included above | met |
-| hold, SS, TT and FF, both modes | 10 ps uncertainty; the flow's margin (8 ps) held by every repair stage | +7.0 ps (FF); flow +8.15 ps | +7.2 ps (FF); flow +8.15 ps | met |
-| throughput | 800 / 900 events per us | 800 per us | 900.1 per us | met |
-| ACK to update latency | at most 30 cycles | 29 cycles | 29 cycles | met |
-| second event on a connection | at most 26 cycles after the first | 22 cycles | 22 cycles | met |
-| placed standard-cell area, spares included | at most 13,400 / 14,000 um2 | 13,043 um2 (152 um2 of spares) | 13,071 um2 (152 um2 of spares) | met |
-| die area, outline and pin order | at most 47,000 um2, 3:2 at 53%; the grade in the same outline and pin order | 45,821 um2 (261.09 x 175.50 um); 53.60% at the first placement | 45,821 um2, the same LEF abstract byte for byte; 53.63% at the first placement | met |
-| full-load standard-cell power, TT | at most 12.9 mW / 14.6 mW | 12.35 mW (15.4 pJ an event) | 14.20 mW (15.8 pJ an event) | met |
-| full-load standard-cell power, SS | reported | 10.19 mW | 11.81 mW | |
-| idle power, SS | at most 15% of full load | 1.14 mW, 11.2% | 1.46 mW, 12.4% | met |
-| quarter-load power, SS | at most 40% of full load | 3.91 mW, 38.4% | 4.62 mW, 39.1% | met |
-| idle power, TT 0.7 V 25 C | at most 15% of full load | 1.00 mW, 8.1% | 1.31 mW, 9.2% | met |
-| quarter-load power, TT | at most 40% of full load | 4.47 mW, 36.2% | 5.24 mW, 36.9% | met |
-| standard-cell leakage at SS, full load | reported / within about 0.75 mW (from the quarter ratio) | 0.395 mW | 0.499 mW | met |
-| SLVT share | at most 25% of cells | 2.79% | 4.22% | met |
-| clk insertion, skew | at most 350 ps, 80 ps | 240.7 to 289.6 ps at the flops, 234.0 to 248.9 at the SRAM pins; 55.6 ps | 252.8 to 302.0 ps at the flops, 248.6 to 274.4 at the SRAM pins; 53.4 ps | met |
-| ctl_clk insertion, skew | at most 420 ps, 80 ps | 247.7 to 251.6 ps, 3.9 ps | 252.7 to 269.9 ps, 17.2 ps | met |
-| flops behind clock gates | at least 90% | 99.21% without the spares, 98.56% with them counted as ungated | the same | met |
-| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.70% (4.9 mV) | 0.72% (5.05 mV) | met |
-| undecided compare points against the RTL | none | none: 16,652 of 16,652 registers proved | none: 16,652 of 16,652 registers proved | met |
-| spare cells | about 1%, a group within the plan's distance of every logic cell | 110 groups of 12 cells, 1.18%; at most 14.85 um in the strip and gap (plan 16), 20.57 um in the pin channels (plan 22) | the same plan: 1.18%; at most 14.66 um and 20.33 um | met |
-| metal-only ECO | SIGNOFF PASS of each revision-B configuration, base layers kept, clock nets only those declared | revision B: `ECN_OFF` on 15 spares, SIGNOFF PASS (30 passed), 30 nets rerouted, clock net declared | revision B: `ECN_OFF` on 16 spares, SIGNOFF PASS (30 passed), 33 nets rerouted, clock net declared | met (both parts) |
-| DRC windows checked by the deck | the union of the draw budget (default draw, seeds 1 to 4), by region | 259 of 486: strip 210 of 243, AXI gap 24 of 27, SRAM row 25 of 216; all pass; the ECO's 11 windows all checked | 257 of 486: strip 211, AXI gap 24, SRAM row 22; all pass | met, SRAM row mostly unchecked |
-| Liberty views | both modes, SS and FF, without drivers | functional and shift; 128 of 128 scan-port arcs | functional and shift (`views/gharial_cce_900*`); 128 of 128 scan-port arcs | met |
-| scan shift mode | 10 ns, 16 chains | +7.23 ns, +7.0 ps; 16 chains shift correctly | +7.46 ns, +7.2 ps; 16 chains shift correctly | met |
-| scan ports, functional mode | half the period / 40% of the period for the neighbour | at least +24.5 ps (the worst end is elsewhere) | `scan_en` +21.5 ps to the clock-gate enables | met |
-| cells | about 50,000, ceiling 100,000 | 78,024 placed (1,320 spares), 68,592 synthesized | 77,997 placed (1,320 spares), 68,955 synthesized | above the estimate |
-| hold cells | reported | 849 | 798 | |
-| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used | M2 to M7 used | met |
-| DRC, LVS, routing | no marker | 0 on every window drawn, clean, 0 | 0 on every window drawn, clean, 0 | met |
-| published pin order | equal to the LEF | 378 pins on their edges in order; LEF read back equal to the DEF | the same | met |
+| target | limit: 800 MHz / 900 MHz (the derivative: the 800 MHz part's) | 800 MHz part, release 1.2 (layout run 11) | 900 MHz grade, release 1.3 (grade run 1) | tall derivative, release 1.5 (layout run 4 of the derivative) | |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns / 1.111 ns, 40 ps setup uncertainty | setup +24.5 ps | setup +18.2 ps | setup +20.1 ps | met |
+| control clock (core clock / 2) | 2.5 ns / 2.222 ns, 75 ps uncertainty | included above | included above | included above | met |
+| hold, SS, TT and FF, both modes | 10 ps uncertainty; the flow's margin (8 ps) held by every repair stage | +7.0 ps (FF); flow +8.15 ps | +7.2 ps (FF); flow +8.15 ps | +7.0 ps (FF); flow +8.18 ps | met |
+| throughput | 800 / 900 events per us | 800 per us | 900.1 per us | 800 per us | met |
+| ACK to update latency | at most 30 cycles | 29 cycles | 29 cycles | 29 cycles | met |
+| second event on a connection | at most 26 cycles after the first | 22 cycles | 22 cycles | 22 cycles | met |
+| placed standard-cell area, spares included | at most 13,400 / 14,000 um2 | 13,043 um2 (152 um2 of spares) | 13,071 um2 (152 um2 of spares) | 13,128 um2 (153.7 um2 of spares) | met |
+| die area, outline and pin order | at most 47,000 um2, 3:2 at 53%; the grade in the same outline and pin order | 45,821 um2 (261.09 x 175.50 um); 53.60% at the first placement | 45,821 um2, the same LEF abstract byte for byte; 53.63% at the first placement | 46,015 um2 (175.878 x 261.630 um, 2:3 tall); 53.32% at the first placement; ACK south, update north, AXI west, clock, reset and scan east | met |
+| full-load standard-cell power, TT | at most 12.9 mW / 14.6 mW | 12.35 mW (15.4 pJ an event) | 14.20 mW (15.8 pJ an event) | 12.855 mW (0.045 mW within 12.9) | met |
+| full-load standard-cell power, SS | reported | 10.19 mW | 11.81 mW | 10.62 mW | |
+| idle power, SS | at most 15% of full load | 1.14 mW, 11.2% | 1.46 mW, 12.4% | 1.21 mW, 11.4% | met |
+| quarter-load power, SS | at most 40% of full load | 3.91 mW, 38.4% | 4.62 mW, 39.1% | 4.08 mW, 38.4% | met |
+| idle power, TT 0.7 V 25 C | at most 15% of full load | 1.00 mW, 8.1% | 1.31 mW, 9.2% | 1.06 mW, 8.3% | met |
+| quarter-load power, TT | at most 40% of full load | 4.47 mW, 36.2% | 5.24 mW, 36.9% | 4.66 mW, 36.3% | met |
+| standard-cell leakage at SS, full load | reported / within about 0.75 mW (from the quarter ratio) | 0.395 mW | 0.499 mW | 0.410 mW | met |
+| SLVT share | at most 25% of cells | 2.79% | 4.22% | 2.95% | met |
+| clk insertion, skew | at most 350 ps, 80 ps | 240.7 to 289.6 ps at the flops, 234.0 to 248.9 at the SRAM pins; 55.6 ps | 252.8 to 302.0 ps at the flops, 248.6 to 274.4 at the SRAM pins; 53.4 ps | 272.1 to 325.0 ps at the flops, 273.1 to 284.0 at the SRAM pins; 52.9 ps; pin to root 89.5 ps | met |
+| ctl_clk insertion, skew | at most 420 ps, 80 ps | 247.7 to 251.6 ps, 3.9 ps | 252.7 to 269.9 ps, 17.2 ps | 284.8 to 292.5 ps, 7.7 ps | met |
+| flops behind clock gates | at least 90% | 99.21% without the spares, 98.56% with them counted as ungated | the same | 99.21% without the spares, 98.55% with them counted as ungated | met |
+| static IR drop | at most 3% per rail, 3 mW per SRAM | 0.70% (4.9 mV) | 0.72% (5.05 mV) | 0.73% (5.12 mV) | met |
+| undecided compare points against the RTL | none | none: 16,652 of 16,652 registers proved | none: 16,652 of 16,652 registers proved | none (equiv and rtl against the revision-B RTL) | met |
+| spare cells | about 1%, a group within the plan's distance of every logic cell | 110 groups of 12 cells, 1.18%; at most 14.85 um in the strip and gap (plan 16), 20.57 um in the pin channels (plan 22) | the same plan: 1.18%; at most 14.66 um and 20.33 um | 111 groups of 12 cells, 1.18%; at most 15.28 um in the strip and corridor (plan 16), 12.72 um in the SRAM channels (plan 22) | met |
+| metal-only ECO | SIGNOFF PASS of each revision-B configuration, base layers kept, clock nets only those declared | revision B: `ECN_OFF` on 15 spares, SIGNOFF PASS (30 passed), 30 nets rerouted, clock net declared | revision B: `ECN_OFF` on 16 spares, SIGNOFF PASS (30 passed), 33 nets rerouted, clock net declared | revision B from synthesis: `ECN_OFF` a scan flop (chain 4) | met (both parts) |
+| DRC windows checked by the deck | the union of the draw budget (default draw, seeds 1 to 4), by region | 259 of 486: strip 210 of 243, AXI gap 24 of 27, SRAM row 25 of 216; all pass; the ECO's 11 windows all checked | 257 of 486: strip 211, AXI gap 24, SRAM row 22; all pass | default draw in the sign-off run: pass; draws of seeds 1 to 4 in runs/layout-tall.rst | met, SRAM row mostly unchecked |
+| Liberty views | both modes, SS and FF, without drivers | functional and shift; 128 of 128 scan-port arcs | functional and shift (`views/gharial_cce_900*`); 128 of 128 scan-port arcs | functional and shift (`views/gharial_cce_tall*`) | met |
+| scan shift mode | 10 ns, 16 chains | +7.23 ns, +7.0 ps; 16 chains shift correctly | +7.46 ns, +7.2 ps; 16 chains shift correctly | +7.40 ns, +7.0 ps; 16 chains shift correctly, `ECN_OFF` loaded and unloaded | met |
+| scan ports, functional mode | half the period / 40% of the period for the neighbour | at least +24.5 ps (the worst end is elsewhere) | `scan_en` +21.5 ps to the clock-gate enables | at least +20.1 ps (half the period, as the 800 MHz part) | met |
+| cells | about 50,000, ceiling 100,000 | 78,024 placed (1,320 spares), 68,592 synthesized | 77,997 placed (1,320 spares), 68,955 synthesized | 78,517 placed (1,332 spares), 68,359 synthesized | above the estimate |
+| hold cells | reported | 849 | 798 | 1,020 | |
+| signal layers | M1 to M7, M8 and M9 power | M2 to M7 used | M2 to M7 used | M2 to M7 used | met |
+| DRC, LVS, routing | no marker | 0 on every window drawn, clean, 0 | 0 on every window drawn, clean, 0 | 0 markers in the sign-off draw, clean, 0 | met |
+| published pin order | equal to the LEF | 378 pins on their edges in order; LEF read back equal to the DEF | the same | 378 pins on their edges in order (own notes, `doc/integration_tall.rst`); LEF read back equal to the DEF | met |
 
 The picture at the top is layout run 11 (800 MHz); `runs/layout-900.png` is layout run 1 of the
-900 MHz grade in the same outline.
+900 MHz grade in the same outline, and `runs/layout-tall.png` layout run 4 of the tall derivative.
 
-**Status.** Release 1.4 (`doc/release.rst`) is the current release: commit be85dc3, whose
+**Status.** Release 1.5 (`doc/release.rst`) is the current release: commit 3173c72, whose
+figures come from layout run 4 of the derivative and its sign-off run, built from the same scripts.
+It keeps the four layouts of release 1.4 unchanged and adds the tall derivative
+`gharial_cce_tall`: the 800 MHz part with the function of revision B in a 2:3 outline (175.878 x
+261.630 um) with ACK pins on the south edge, update pins on the north, AXI on the west and clock,
+reset and scan on the east, for a second NIC's slot. Its sign-off run ends in SIGNOFF PASS (29
+passed; setup +20.1 ps, hold +7.0 ps) and every target of the derivative is met, full load at TT
+by the thinnest margin (12.855 mW against 12.9 mW) and `clk` insertion by 25 ps (325.0 ps); the
+release run on a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, three parts side by side)
+and CI alone on the machine are recorded in the release notes, section Release 1.5, once they
+have run. The three parts side by side: the 800 MHz part and the grade in the 3:2 outline with
+their revision-B layouts (below), and the derivative in the tall outline.
+
+**Release 1.4.** Release 1.4 is commit be85dc3, whose
 figures come from the runs named below; later commits add the mutant test `make ecn-mutants`,
 documents and records. It holds the two parts of release 1.3, revision A, unchanged (the RTL of
 commit 9aa0eb6; layout run 11 of the 800 MHz part and grade run 1, rebuilt byte for byte:
@@ -220,6 +237,14 @@ recorded in `doc/design_review.rst` and `doc/release.rst`:
   its place.
 - The random mutant draw of the sign-off command took no mutant in the revision-B logic; `make
   ecn-mutants` plants four there, outside the command, and the new run catches each.
+- Tall derivative: full load at TT is 12.855 mW against 12.9 mW (0.045 mW of margin, against 0.55
+  mW on the 800 MHz part), because each lane's two banks open about 100 um apart and the
+  registers behind a gate spread along the corridor; `clk` insertion is 325.0 ps against 350 ps,
+  and the tree builder's result moved by 35 ps with the spare grid alone (`runs/layout-tall.rst`).
+  A later layout change of the derivative is to be judged on its clock report and power table
+  before sign-off.
+- Tall derivative: hold at FF is +7.0 ps at sign-off, as on the 800 MHz part, and its own DRC
+  draws beyond the default one are recorded in `runs/layout-tall.rst`.
 
 - The cell count, 78,024 (800 MHz) and 77,997 (900 MHz) placed with 1,320 spares, is above the
   estimate of 50,000 (specification, Budgets), within the ceiling of 100,000.
