@@ -732,9 +732,10 @@ run that covers it, with its result on the derivative's layout run 4 (``runs/tri
        flops and to the clock-gate test enables; a budget of the derivative's own only if the tree
        misses.
      - Done. Trial at the clock-tree stage: ``scan_en`` to the scan flops +35.0 ps, to the gate
-       test enables +35.4 ps within half the period; the sign-off run of layout run 4 meets every
-       functional ``scan_en`` end (``runs/signoff-tall.txt``), so the derivative keeps the 800 MHz
-       part's scan-port budget of 625 ps.
+       test enables +35.4 ps within half the period. On the routed layout run 4 (extracted, SS):
+       +25.3 ps to the scan flops and +19.9 ps to the gate test enables (``runs/layout-tall.rst``),
+       and the sign-off run passes every functional end (setup +20.1 ps), so the derivative keeps
+       the 800 MHz part's scan-port budget of 625 ps.
    * - T3
      - CI would never check the derivative's floorplan, the only new one.
      - high

@@ -98,9 +98,9 @@ of the Gharial-CCE integration notes, section Port budgets.
 
 The scan ports keep half the period (625 ps) in the functional mode, as on the 800 MHz part, so
 the derivative needs no budget of its own on them.
-In the trial (``runs/trial-tall.rst``), ``scan_en`` reached its farthest scan enable from the
-mid-height pin with 35.0 ps to spare after the clock tree; the sign-off figure of layout run 4 is
-in ``runs/layout-tall.rst``.
+On layout run 4, extracted at SS, ``scan_en`` reaches its farthest clock-gate test enable from
+the mid-height pin with 19.9 ps to spare and its farthest scan flop with 25.3 ps
+(``runs/layout-tall.rst``).
 ``test_mode`` and ``scan_en`` must be held at 0 in operation.
 
 Reset sequence

@@ -1670,7 +1670,8 @@ Clocking table's first row).
 
 ``scan_en`` is a port tree to 16,645 scan enables and 267 clock-gate test enables, held in the
 functional mode to the scan ports' budget of half the period, as on the 800 MHz part; from the
-mid-height pin its tree met it in the trial with 35.0 ps to spare after the clock tree.
+mid-height pin its tree meets it with 19.9 ps to spare at the farthest gate test enable and 25.3
+ps at the farthest scan flop (layout run 4, extracted, SS; 35.0 ps in the trial after the tree).
 
 The chains are stitched after the first placement in horizontal strips of equal flop count from
 south to north; each runs west through the south half of its strip and back east through the north

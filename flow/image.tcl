@@ -4,11 +4,7 @@ read_layout $::env(DEF_FILE)
 
 # Cells and SRAMs by unit (unit_colours of scripts/layout_common.tcl), wires hidden
 set view {
-    gui::fit
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Misc/Instances/Names" visible false
+    plain_view
     foreach {pattern colour} $::unit_colours {
         select -type Inst -name $pattern -highlight $colour
     }

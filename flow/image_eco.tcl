@@ -44,11 +44,7 @@ puts "picture: [llength $nets] nets, [llength $spares] spares"
 # The cells of the base in the viewer's plain outline, the SRAMs among them; the changed nets
 # and the used spares in yellow (highlight group 1)
 set view {
-    gui::fit
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Misc/Instances/Names" visible false
+    plain_view
     foreach name $nets {
         select -type Net -name $name -highlight 1
     }

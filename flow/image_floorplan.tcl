@@ -63,11 +63,7 @@ if {[info exists ::env(CONGESTION_FILE)] && $::env(CONGESTION_FILE) ne ""} {
 puts "picture: [llength $rulers] rulers, [llength $marks] congested routing cells"
 
 set view {
-    gui::fit
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Misc/Instances/Names" visible false
+    plain_view
     foreach {pattern colour} $::unit_colours {
         select -type Inst -name $pattern -highlight $colour
     }

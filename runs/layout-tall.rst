@@ -65,6 +65,38 @@ The tree read 272.1 to 325.0 ps with 52.9 ps of skew, and full load 12.855 mW at
 The flow's last setup figure is +11.6 ps (runs 1 to 3: +19.2 to +19.6 ps); the sign-off run
 gives the sign-off figure (``runs/signoff-tall.txt``).
 
+Port paths of run 4
+===================
+
+``make endpoint-report-tall STAGE=final``: the routed layout at SS with its extracted parasitics,
+5% OCV, clocks propagated; slack, and the path's delay against its budget (ps).
+
+.. table:: Port paths of layout run 4
+
+   ===================================  =====  ======  =====  =============================================
+   group                                slack  budget  delay  worst end
+   ===================================  =====  ======  =====  =============================================
+   ACK inputs                           356.5  480.8   124.1  ``u_ingress.u_port_gate`` enable
+   ``ack_ready``                        333.2  437.4   104.2
+   update outputs                       337.2  405.1   67.9
+   ``upd_ready``                        102.4  566.8   464.8  ``u_egress.count[3]``
+   ``upd_ready`` to lane 0's credit     145.3  552.8   407.8  ``u_credit0.credit_return``
+   return
+   ``upd_ready`` to lane 1's credit     265.7  540.8   274.8  ``u_credit1.credit_return``
+   return
+   AXI inputs                           610.8  1098.0  487.0  ``u_axi.axi_awready``
+   AXI outputs                          218.1  465.1   247.0  ``axi_phase``
+   ``scan_en`` to the scan flops        25.3   442.8   417.8  ``u_lane1.u_bbr.g_carried[5]`` scan enable
+   ``scan_en`` to the clock-gate test   19.9   340.8   320.8  ``u_lane0.g_slot[3].u_samples_gate`` test
+   enables                                                    enable
+   ``scan_in``                          334.1  516.8   182.8
+   ``scan_out``                         178.0  478.1   300.1
+   ``rst_n``, ``ctl_rst_n``             827.3  907.9   80.7
+   ===================================  =====  ======  =====  =============================================
+
+``scan_en`` keeps +19.9 ps within the scan ports' functional budget of half the period (625 ps),
+so the derivative keeps the 800 MHz part's budget; the sign-off run's worst setup end is +20.1 ps.
+
 Tree settings tried and not taken
 =================================
 

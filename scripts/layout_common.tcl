@@ -34,3 +34,13 @@ proc read_layout {def_file {sram_master fakeram_256x128}} {
 # picture: ingress green, lane 0 yellow, lane 1 cyan, egress magenta, control registers orange,
 # AXI slave dark red, cube root blue
 set unit_colours {u_ingress.* 0 u_lane0.* 1 u_credit0.* 1 u_lane1.* 2 u_credit1.* 2 u_egress.* 3 u_csr.* 4 u_axi.* 6 u_cbrt.* 7}
+
+# The viewer's plain view for a picture: the whole die, with layers, nets, physical cells and
+# instance names hidden, so that only the highlights and the outlines of the cells show
+proc plain_view {} {
+    gui::fit
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+}

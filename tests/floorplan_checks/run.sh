@@ -15,6 +15,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 2
+. tests/lib/judge.sh
 build=${BUILD:-build/flow}
 grade_settings=${FLOW_GRADE_SETTINGS:-}
 pin_order=${PIN_ORDER:-flow/pin_order.txt}
@@ -103,18 +104,7 @@ expect() {
   cases=$((cases + 1))
   DEF_FILE=$5 FLOW_GRADE_SETTINGS=$6 PIN_ORDER_FILE=$7 PLATFORM_DIR=$PLATFORM_DIR \
     $openroad -threads "$threads" -no_splash -exit scripts/check_floorplan.tcl > "$log" 2>&1
-  status=$?
-  if ! grep -q "$pattern" "$log"; then
-    echo "FAIL: $name, exit $status, no line matches '$pattern' (see $log)"
-    failures=$((failures + 1))
-  elif [ "$expected" = pass ] && [ $status -eq 0 ]; then
-    echo "PASS: $name passes"
-  elif [ "$expected" = fail ] && [ $status -ne 0 ]; then
-    echo "PASS: $name fails: $(grep -m1 "$pattern" "$log" | sed 's/^ *//')"
-  else
-    echo "FAIL: $name, $expected expected, exit $status (see $log)"
-    failures=$((failures + 1))
-  fi
+  judge "$name" "$expected" "$pattern" $? "$log"
 }
 # A case on a copy of the DEF, with the part's settings and pin order
 on_copy() {

@@ -9,6 +9,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 2
+. tests/lib/judge.sh
 work=${WORK:-build/pin_order_checks}
 here=tests/pin_order_checks
 pin=clk
@@ -69,18 +70,7 @@ expect() {
   cases=$((cases + 1))
   log=$work/case_$cases.log
   "$@" > "$log" 2>&1
-  status=$?
-  if ! grep -q -- "$pattern" "$log"; then
-    echo "FAIL: $name, exit $status, no line matches '$pattern' (see $log)"
-    failures=$((failures + 1))
-  elif [ "$expected" = pass ] && [ $status -eq 0 ]; then
-    echo "ok: $name passes: $(grep -m1 -- "$pattern" "$log")"
-  elif [ "$expected" = fail ] && [ $status -ne 0 ]; then
-    echo "ok: $name fails: $(grep -m1 -- "$pattern" "$log" | sed 's/^ *//')"
-  else
-    echo "FAIL: $name, $expected expected, exit $status (see $log)"
-    failures=$((failures + 1))
-  fi
+  judge "$name" "$expected" "$pattern" $? "$log"
 }
 check() {
   python3 scripts/check_pin_order.py "$@"

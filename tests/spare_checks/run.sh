@@ -19,6 +19,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 2
+. tests/lib/judge.sh
 build=${BUILD:-build/flow}
 design_file=${DESIGN_FILE:-design.json}
 work=build/spare_checks
@@ -143,18 +144,7 @@ expect() {
   shift 4
   cases=$((cases + 1))
   "$@" > "$log" 2>&1
-  status=$?
-  if [ -n "$pattern" ] && ! grep -q "$pattern" "$log"; then
-    echo "FAIL: $name, exit $status, no line matches '$pattern' (see $log)"
-    failures=$((failures + 1))
-  elif [ "$expected" = pass ] && [ $status -eq 0 ]; then
-    echo "ok: $name passes${pattern:+: $(grep -m1 "$pattern" "$log" | sed 's/^ *//')}"
-  elif [ "$expected" = fail ] && [ $status -ne 0 ]; then
-    echo "ok: $name fails: $(grep -v '^\[' "$log" | grep -m1 "$pattern" | sed 's/^ *//')"
-  else
-    echo "FAIL: $name, $expected expected, exit $status (see $log)"
-    failures=$((failures + 1))
-  fi
+  judge "$name" "$expected" "$pattern" $? "$log"
 }
 
 # Each check takes its change file from ECO_CHANGE, empty for none
