@@ -49,7 +49,10 @@ Release 1.5
                              faults and record (first run) not applicable
                              (``runs/signoff-tall.txt``)
    release run               recorded after the run, in ``runs/signoff-release-1.5.txt``
-   continuous integration    recorded after the release run
+   continuous integration    ``.ci/run`` on a fresh clone of 9470f7e with an empty HOME:
+                             15 passed, 0 failed, 23.0 minutes, while the release run and
+                             five DRC draws shared the machine; the derivative's five steps
+                             ran beside the others on 4 cores
    ========================  ===========================================================
 
 What the derivative is

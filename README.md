@@ -1,7 +1,8 @@
 # Gharial-CCE
 
 Gharial-CCE is the QUIC congestion-control engine of a 400 Gb/s transport-offload NIC, built
-on ASAP7 in two speed grades of one RTL: 800 MHz and 900 MHz.
+on ASAP7 in two speed grades of one RTL, 800 MHz and 900 MHz, and in a derivative of the 800 MHz
+part laid out in a tall outline for a second NIC.
 It takes one ACK event per core cycle from the transport engine, keeps CUBIC or BBR state for
 1,024 connections in eight 256x128 SRAMs, and sends each connection's new congestion window and
 pacing rate to the packet scheduler.
