@@ -747,9 +747,9 @@ run that covers it, with its result on the derivative's layout run 4 (``runs/tri
      - Done. ``make floorplan-checks-tall`` fails the floorplan check on 15 faulty copies (a pin on
        another edge, ``clk`` on another layer or height, a macro in R0 or R90, a channel narrowed,
        a 3:2 outline among them) and passes the layout; ``same_bench.py`` fails on a changed
-       plusarg and on one changed source byte. ``.ci/run`` on a fresh clone of 9470f7e: 15
-       passed, 0 failed, 23.0 minutes with the release run sharing the machine (release 1.4:
-       20.1 minutes alone); the time alone is in the release notes, section Release 1.5.
+       plusarg and on one changed source byte. ``.ci/run`` on a fresh clone of ba9a06b, alone
+       on the machine: 15 passed, 0 failed, 20.0 minutes (release 1.4: 10 steps, 20.1 minutes);
+       23.0 minutes on 9470f7e while the release run shared the machine.
    * - T4
      - The derivative's RTL would be whatever patches lie in ``eco/``.
      - high

@@ -34,9 +34,9 @@ Release 1.5
    ========================  ===========================================================
    item                      release 1.5
    ========================  ===========================================================
-   commit                    the commit that adds runs/signoff-tall.txt (release 1.5:
-                             code, configurations and committed views; later commits add
-                             documents and records)
+   commit                    3173c72 (release 1.5: code, configurations and committed
+                             views; later commits add the shared picture view and test
+                             judgment, documents and records)
    released parts            layout run 11, grade run 1 and both revision-B layouts of
                              release 1.4, rebuilt byte for byte and judged as in 1.4
    derivative                ``gharial_cce_tall``: the revision-B RTL (``make tall-src``,
@@ -48,11 +48,19 @@ Release 1.5
                              on layout run 4: SIGNOFF PASS, 29 passed; frozen, antenna, levels,
                              faults and record (first run) not applicable
                              (``runs/signoff-tall.txt``)
-   release run               recorded after the run, in ``runs/signoff-release-1.5.txt``
-   continuous integration    ``.ci/run`` on a fresh clone of 9470f7e with an empty HOME:
-                             15 passed, 0 failed, 23.0 minutes, while the release run and
-                             five DRC draws shared the machine; the derivative's five steps
-                             ran beside the others on 4 cores
+   release run               ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+                             3173c72 with an empty build folder, the three parts side by
+                             side: both released layouts rebuilt byte for byte, the
+                             derivative's layout equal to layout run 4, both revision-B
+                             layouts as in 1.4; ``signoff run --release`` of the five
+                             configurations ends in SIGNOFF PASS (30, 30, 30, 31 and 31
+                             passed, the record among them); every own check passes; 146
+                             minutes (``runs/signoff-release-1.5.txt``)
+   continuous integration    ``.ci/run`` on a fresh clone of ba9a06b with an empty HOME,
+                             alone on the machine: 15 passed, 0 failed, 20.0 minutes (on
+                             9470f7e, while the release run shared the machine: 23.0
+                             minutes); the derivative's five steps run beside the others
+                             on 4 cores
    ========================  ===========================================================
 
 What the derivative is
@@ -125,7 +133,41 @@ Figures of the derivative
    spares                              the plan, every logic cell      111 groups, 1.18%; 15.28 um and
                                        within its distance             12.72 um (plans 16 and 22 um)
    undecided compare points            none                            none
+   DRC, LVS, routing                   the draw budget by region, 0    266 of 486 windows by five
+                                       markers; clean; 0               draws, 0 markers; clean; 0
    ==================================  ==============================  =================================
+
+Release run of 1.5
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit 3173c72 with an empty build
+folder, on the 15 cores of one machine, the three parts side by side, from 10:54 to 13:20 UTC (146
+minutes), while four DRC draws of the derivative and a CI run shared the machine for part of it
+(``runs/signoff-release-1.5.txt``).
+It rebuilt layout run 11 (netlist 109c29ec..., SPEF ecce5a3e..., DEF 1a94f1e4...) and grade run 1
+(aafa7f9d..., f90441a4..., 259f984c...) byte for byte, built the derivative's layout equal to
+layout run 4 (af79797e..., 5d1aa1d8..., 5922314f...), and built both revision-B layouts with the
+DEFs of release 1.4 (d1d3c701... and db9b8163...).
+``signoff run --release`` ended in SIGNOFF PASS for ``gharial_cce`` and ``gharial_cce_900`` (30
+passed each; setup +24.5 and +18.2 ps, hold +7.0 and +7.2 ps), for ``gharial_cce_tall`` (30
+passed, the record among them; setup +20.1 ps, hold +7.0 ps) and for ``gharial_cce-ecn`` and
+``gharial_cce_900-ecn`` (31 passed each; setup +24.5 and +20.9 ps, hold +7.0 and +7.2 ps), every
+record within 2%.
+The own checks passed on all five layouts: pin order against each part's own notes, LEF read-back,
+cell mix, spares, clock levels, worst paths and power ratios, the reset simulation and scan shift
+of the three released netlists (the derivative's with ``ECN_OFF`` named), and on each revision-B
+layout ``make eco-nets``, the LEF comparison, the reset simulation with the used flop and the
+endpoint table.
+
+DRC of the derivative
+---------------------
+
+``make drc-draws-tall`` ran the draw budget of release 1.2 (the default draw and seeds 1 to 4) on
+the GDS of layout run 4, by the derivative's regions: every draw passed with 0 violations, and
+the five took 266 of the 486 windows (the logic strip 109 of 144, the corridor 132 of 152, the
+SRAM blocks 16 of 144, the channels 9 of 46).
+
+.. include:: release_tall_drc_coverage.rst
 
 Open items and limits of 1.5
 ----------------------------
@@ -148,6 +190,11 @@ Open items and limits of 1.5
      - The tree builder's result moved by 35 ps with the spare grid alone (runs 1 and 2); run 4
        keeps 25 ps within 350 ps.
      - ``runs/layout-tall.rst``
+   * - DRC windows
+     - The five draws took 266 of the 486 windows; the SRAM blocks, whose windows hold little
+       signal wiring besides the M6 and M7 crossings of the east pins, are mostly unchecked (128
+       of their 144 windows drawn by none), as the SRAM row is on the two parts.
+     - DRC of the derivative
    * - ``ECN_OFF`` on the released parts
      - Unchanged from 1.4: on revision B of the two parts ``ECN_OFF`` stays outside the chains;
        on the derivative it is in chain 4.

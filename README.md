@@ -55,14 +55,14 @@ measure-tall` (`runs/trial-tall.rst`, `runs/layout-tall.rst`, `runs/signoff-tall
 | undecided compare points against the RTL | none | none: 16,652 of 16,652 registers proved | none: 16,652 of 16,652 registers proved | none (equiv and rtl against the revision-B RTL) | met |
 | spare cells | about 1%, a group within the plan's distance of every logic cell | 110 groups of 12 cells, 1.18%; at most 14.85 um in the strip and gap (plan 16), 20.57 um in the pin channels (plan 22) | the same plan: 1.18%; at most 14.66 um and 20.33 um | 111 groups of 12 cells, 1.18%; at most 15.28 um in the strip and corridor (plan 16), 12.72 um in the SRAM channels (plan 22) | met |
 | metal-only ECO | SIGNOFF PASS of each revision-B configuration, base layers kept, clock nets only those declared | revision B: `ECN_OFF` on 15 spares, SIGNOFF PASS (30 passed), 30 nets rerouted, clock net declared | revision B: `ECN_OFF` on 16 spares, SIGNOFF PASS (30 passed), 33 nets rerouted, clock net declared | revision B from synthesis: `ECN_OFF` a scan flop (chain 4) | met (both parts) |
-| DRC windows checked by the deck | the union of the draw budget (default draw, seeds 1 to 4), by region | 259 of 486: strip 210 of 243, AXI gap 24 of 27, SRAM row 25 of 216; all pass; the ECO's 11 windows all checked | 257 of 486: strip 211, AXI gap 24, SRAM row 22; all pass | default draw in the sign-off run: pass; draws of seeds 1 to 4 in runs/layout-tall.rst | met, SRAM row mostly unchecked |
+| DRC windows checked by the deck | the union of the draw budget (default draw, seeds 1 to 4), by region | 259 of 486: strip 210 of 243, AXI gap 24 of 27, SRAM row 25 of 216; all pass; the ECO's 11 windows all checked | 257 of 486: strip 211, AXI gap 24, SRAM row 22; all pass | 266 of 486: strip 109 of 144, corridor 132 of 152, SRAM blocks 16 of 144, channels 9 of 46; all pass | met, SRAM row mostly unchecked |
 | Liberty views | both modes, SS and FF, without drivers | functional and shift; 128 of 128 scan-port arcs | functional and shift (`views/gharial_cce_900*`); 128 of 128 scan-port arcs | functional and shift (`views/gharial_cce_tall*`) | met |
 | scan shift mode | 10 ns, 16 chains | +7.23 ns, +7.0 ps; 16 chains shift correctly | +7.46 ns, +7.2 ps; 16 chains shift correctly | +7.40 ns, +7.0 ps; 16 chains shift correctly, `ECN_OFF` loaded and unloaded | met |
 | scan ports, functional mode | half the period / 40% of the period for the neighbour | at least +24.5 ps (the worst end is elsewhere) | `scan_en` +21.5 ps to the clock-gate enables | at least +20.1 ps (half the period, as the 800 MHz part) | met |
 | cells | about 50,000, ceiling 100,000 | 78,024 placed (1,320 spares), 68,592 synthesized | 77,997 placed (1,320 spares), 68,955 synthesized | 78,517 placed (1,332 spares), 68,359 synthesized | above the estimate |
 | hold cells | reported | 849 | 798 | 1,020 | |
 | signal layers | M1 to M7, M8 and M9 power | M2 to M7 used | M2 to M7 used | M2 to M7 used | met |
-| DRC, LVS, routing | no marker | 0 on every window drawn, clean, 0 | 0 on every window drawn, clean, 0 | 0 markers in the sign-off draw, clean, 0 | met |
+| DRC, LVS, routing | no marker | 0 on every window drawn, clean, 0 | 0 on every window drawn, clean, 0 | 0 on every window drawn, clean, 0 | met |
 | published pin order | equal to the LEF | 378 pins on their edges in order; LEF read back equal to the DEF | the same | 378 pins on their edges in order (own notes, `doc/integration_tall.rst`); LEF read back equal to the DEF | met |
 
 The picture at the top is layout run 11 (800 MHz); `runs/layout-900.png` is layout run 1 of the
@@ -75,10 +75,15 @@ It keeps the four layouts of release 1.4 unchanged and adds the tall derivative
 261.630 um) with ACK pins on the south edge, update pins on the north, AXI on the west and clock,
 reset and scan on the east, for a second NIC's slot. Its sign-off run ends in SIGNOFF PASS (29
 passed; setup +20.1 ps, hold +7.0 ps) and every target of the derivative is met, full load at TT
-by the thinnest margin (12.855 mW against 12.9 mW) and `clk` insertion by 25 ps (325.0 ps); the
-release run on a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, three parts side by side)
-and CI alone on the machine are recorded in the release notes, section Release 1.5, once they
-have run. The three parts side by side: the 800 MHz part and the grade in the 3:2 outline with
+by the thinnest margin (12.855 mW against 12.9 mW) and `clk` insertion by 25 ps (325.0 ps). On a
+fresh clone of 3173c72 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` (the
+three parts side by side) rebuilt both released layouts byte for byte, built the derivative's
+layout equal to layout run 4 (netlist af79797e…, SPEF 5d1aa1d8…, DEF 5922314f…) and both
+revision-B layouts as in 1.4, and all five `signoff run --release` ended in SIGNOFF PASS (30, 30,
+30, 31 and 31 passed, the record among them), with every own check passing, in 146 minutes
+(`runs/signoff-release-1.5.txt`). `.ci/run` passed on a fresh clone of ba9a06b with an empty
+HOME, alone on the machine: 15 passed, 0 failed, 20.0 minutes (23.0 minutes on 9470f7e while the
+release run shared the machine). The three parts side by side: the 800 MHz part and the grade in the 3:2 outline with
 their revision-B layouts (below), and the derivative in the tall outline.
 
 **Release 1.4.** Release 1.4 is commit be85dc3, whose
@@ -244,8 +249,9 @@ recorded in `doc/design_review.rst` and `doc/release.rst`:
   and the tree builder's result moved by 35 ps with the spare grid alone (`runs/layout-tall.rst`).
   A later layout change of the derivative is to be judged on its clock report and power table
   before sign-off.
-- Tall derivative: hold at FF is +7.0 ps at sign-off, as on the 800 MHz part, and its own DRC
-  draws beyond the default one are recorded in `runs/layout-tall.rst`.
+- Tall derivative: hold at FF is +7.0 ps at sign-off, as on the 800 MHz part; the five DRC draws
+  took 266 of its 486 windows, and its SRAM blocks are mostly unchecked (128 of 144 windows drawn
+  by none; `doc/release_tall_drc_coverage.rst`).
 
 - The cell count, 78,024 (800 MHz) and 77,997 (900 MHz) placed with 1,320 spares, is above the
   estimate of 50,000 (specification, Budgets), within the ceiling of 100,000.
