@@ -69,7 +69,8 @@ No requirement was eased.
        the next read.
      - high
      - Core reset answers an outstanding request with SLVERR; control reset orphans the pending
-       core access and drops its response; AW and AR ready stay low until no access is pending.
+       core access and drops its response; AW and AR ready stay low until no access or bank swap
+       is pending.
      - bench run ``resets``: passes, both cases
    * - L5
      - CUBIC: cwnd 14,600, bytes 65,536, difference 2^31: quotient 9,639,553,996 truncated to

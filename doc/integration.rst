@@ -213,8 +213,8 @@ The interface specification gives these edges for each reset and for both togeth
                                                        SRAM initialization sweep, within 520 core
                                                        cycles
    ``ctl_rst_n`` alone            8 core cycles        ``axi_awready`` and ``axi_arready`` within
-                                  (4 control cycles)   8 core cycles, once no access is pending in
-                                                       the core
+                                  (4 control cycles)   8 core cycles, once no access or bank swap
+                                                       is pending in the core
    both together (power-up)       18 core cycles       as for ``rst_n``
    =============================  ===================  ==========================================
 
@@ -225,7 +225,7 @@ The block takes no ACK event until ``ack_ready`` rises, and no AXI request until
 While ``rst_n`` is low and during the sweep, ``ack_ready``, ``upd_valid``, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` are 0.
 While ``ctl_rst_n`` is low, the AXI ready and valid outputs are 0.
-No port completes a transfer at an edge at which the logic behind it takes a reset.
+No ACK or AXI transfer completes at an edge at which the logic behind its port takes a reset.
 A core reset alone empties the lanes and loses the events in flight, and an AXI request that it
 interrupts is answered with SLVERR.
 A control reset alone leaves the event traffic running, and a request that the block took

@@ -54,7 +54,8 @@ A change seen at a core edge therefore means that the next core edge is a contro
    ``ctl_rst_n`` alone            8 core cycles (4 control    ``axi_awready`` and
                                   cycles)                     ``axi_arready`` 8 core cycles
                                                               after release at most, once no
-                                                              access is pending in the core
+                                                              access or bank swap is pending
+                                                              in the core
    both together (power-up)       18 core cycles              as for ``rst_n``
    =============================  ==========================  ================================
 
@@ -73,8 +74,9 @@ moves by one.
    ================  ====================================  ====================================
    ``rst_n``         ``ack_ready`` at edge 3;              the core logic at every edge from
                      ``axi_awready``, ``axi_wready`` and   edge 5 to edge 4 after the pin
-                     ``axi_arready`` at the first control  rises; ``upd_valid`` is 0 from
-                     edge from edge 3 on (edge 3 or 4)     edge 5
+                     ``axi_arready`` at the first control  rises; ``upd_valid`` falls at edge
+                     edge from edge 3 on (edge 3 or 4)     5, and an update taken at that
+                                                           edge is valid
    ``ctl_rst_n``     ``axi_awready``, ``axi_wready``,      the control logic at every control
                      ``axi_arready``, ``axi_bvalid`` and   edge after the one at which the
                      ``axi_rvalid`` at the first control   outputs fall, up to the first
@@ -88,7 +90,7 @@ moves by one.
                                                            takes the reset from edge 4 or 5
    ================  ====================================  ====================================
 
-No port completes a transfer at an edge at which the logic behind it takes the reset.
+No ACK or AXI transfer completes at an edge at which the logic behind its port takes the reset.
 The ACK port and the AXI channels AW, W and AR stand in front of the core logic, and all five AXI
 channels stand in front of the control logic.
 Their ready and valid outputs fall at least one edge earlier, and those of the AXI port at least
@@ -125,6 +127,7 @@ ACK link (west edge)
 An event is accepted at a rising edge of ``clk`` at which ``ack_valid`` and ``ack_ready`` are
 both 1.
 ``ack_data`` must be stable while ``ack_valid`` is 1 and ``ack_ready`` is 0.
+``ack_valid`` may fall before the handshake, which withdraws the offer.
 
 .. table:: ACK event fields
 
@@ -186,7 +189,7 @@ updates of one connection leave in ACK order.
 When both lanes have updates waiting, the port takes them from the two lanes in turn.
 Without backpressure and contention, an update leaves at most 30 core cycles after its ACK
 handshake, and the update of a second event on the same connection leaves at most 26 cycles after
-the first one's.
+the first one's, or 30 cycles after its own ACK handshake if that is later.
 
 AXI4-Lite control port (north edge)
 ===================================
@@ -194,6 +197,7 @@ AXI4-Lite control port (north edge)
 The port is an AXI4-Lite slave on ``ctl_clk`` with 12-bit addresses and 32-bit data.
 ``axi_awprot`` and ``axi_arprot`` are ignored, and so are address bits [1:0].
 The slave takes one write and one read at a time.
+The read and write channels do not wait for each other.
 ``axi_awready`` stays 0 from the acceptance of a write address, and ``axi_wready`` from the
 acceptance of write data, until the write's response has been taken.
 ``axi_arready`` stays 0 from the acceptance of a read address until its data has been taken.
@@ -201,19 +205,40 @@ The write address and write data may come in either order or together.
 ``CUBIC_C`` is refused when its value after the byte strobes is 0.
 A write and a read in progress at the same time are performed in a free order; a read of a
 register that a concurrent write changes returns either the old or the new value.
+A write is performed before ``axi_bvalid`` rises with its response, so a read accepted at or after
+that edge returns the new value.
 
-.. table:: Responses
+.. list-table:: Responses
+   :header-rows: 1
+   :widths: 60 12 28
 
-   =============================================================  ===========  ===========
-   case                                                           response     effect
-   =============================================================  ===========  ===========
-   mapped register, allowed access                                OKAY (0)     performed
-   unmapped address                                               SLVERR (2)   none; reads 0
-   write to a read-only register                                  SLVERR       none
-   ``CUBIC_C`` written as 0                                       SLVERR       none
-   ``ACCESS_CMD`` with an unknown command                         SLVERR       none
-   request accepted before a core reset and not yet answered      SLVERR       undefined
-   =============================================================  ===========  ===========
+   * - case
+     - response
+     - effect
+   * - mapped register, allowed access
+     - OKAY (0)
+     - performed
+   * - unmapped address
+     - SLVERR (2)
+     - none; reads 0
+   * - write to a read-only register
+     - SLVERR
+     - none
+   * - read of a write-only register (``ACCESS_CMD``, and ``CONTROL`` in revision A)
+     - OKAY
+     - reads 0
+   * - ``CUBIC_C`` written as 0
+     - SLVERR
+     - none
+   * - ``ACCESS_CMD`` with an unknown command
+     - SLVERR
+     - none
+   * - request accepted before a core reset whose response has not risen by edge 5 of the reset,
+       or a write with only its address or data accepted before it
+     - SLVERR
+     - undefined; the half write is not performed
+
+A response that rises by edge 5 is the normal one.
 
 Byte strobes apply to the read-write registers: a byte whose strobe is 0 keeps its value.
 ``CONTROL`` and ``ACCESS_CMD`` ignore the strobes.
@@ -260,9 +285,9 @@ A core reset sets both banks to their reset values and makes bank 0 active.
 A write of 1 to ``CONTROL.SWAP`` makes the inactive bank active for every event issued after it.
 Its response is given once every event issued under the old bank has committed, and
 ``STATUS.swap pending`` is 1 until then.
-Events issued before the swap use the old bank; the order between a swap and ACK events that are
-accepted around it is free, but within each lane every event issued after the swap uses the new
-bank.
+Events issued before the swap use the old bank; an ACK event accepted before the edge at which
+``axi_bvalid`` rises with the swap's response may use either bank, and one accepted at or after
+that edge uses the new bank; within each lane every event issued after the swap uses the new bank.
 
 ECN response control (revision B)
 ---------------------------------
@@ -308,7 +333,8 @@ changes the bit and is answered OKAY, and the edges are rising edges of ``clk``.
                                        accepted; the new value for an ACK accepted at or after
                                        the edge at which ``axi_bvalid`` rises with the write's
                                        response; either value for an ACK accepted between the
-                                       two (the order is free)
+                                       two (the order is free), and once an ACK has used the
+                                       new value, every later one does
    a read of ``CONTROL`` and a write   the old or the new value
    in progress together
    a read of ``CONTROL`` accepted      the new value
@@ -337,7 +363,9 @@ given when the access has committed.
 An access enters the connection's lane queue and is ordered with the ACK events of that lane by
 its place in the queue: it sees the state left by every event ahead of it and every later event
 sees its result.
-The order between an access and ACK events accepted while the access is pending is free.
+The order between an access and ACK events accepted while the access is pending (from the edge
+at which the last of the ``ACCESS_CMD`` write's address and data is accepted until
+``axi_bvalid`` rises with its response) is free.
 An access produces no update.
 
 Connection words

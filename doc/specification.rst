@@ -600,8 +600,8 @@ would leave the control domain unknown in a four-state simulation.
 The control logic only loads reset values in that time, so its 2.5 ns paths are never exercised
 at the core rate.
 
-The ready and valid registers of the ports are cleared earlier than the logic behind them, so
-that no transfer completes at the edge at which its logic takes the reset.
+The ready and valid registers of the ACK and AXI ports are cleared earlier than the logic behind
+them, so that no transfer completes at the edge at which its logic takes the reset.
 They are cleared by a port reset, which is taken from the synchronizer's output and spans every
 later stage, so it has no gap between its start and the end of the logic's reset.
 The table gives the sequence after a pin falls, with edge 1 the first rising edge of ``clk``.
@@ -657,8 +657,8 @@ control register known values before the release.
                      AXI request outstanding in the core is answered SLVERR by the control side
    control reset     the AXI channels empty; a request already passed to the core is orphaned
                      and its response dropped; after release ``axi_awready`` and
-                     ``axi_arready`` stay low until the core reports no access pending; events
-                     keep flowing
+                     ``axi_arready`` stay low until the core reports no access or swap
+                     pending; events keep flowing
    ================  =======================================================================
 
 The minimum lengths and what each port shows during a reset are in the interface specification.
@@ -956,9 +956,9 @@ SS the trunk buffers take 0.571 mW and the gates 0.084 mW, against 0.612 and 0.0
 
 Clock pins that run at idle, each for a reason:
 
-- the 105 flops of the control domain (``cce_axi``'s 104 and the control reset synchronizer's
-  second stage) on ``ctl_clk``, behind the divider gate and no activity gate, because the AXI
-  port must take a transfer in any cycle;
+- the 105 flops of the control domain (``cce_axi``'s 104 and the control reset's ``ctl_clk``
+  register) on ``ctl_clk``, behind the divider gate and no activity gate, because the AXI port
+  must take a transfer in any cycle;
 - on ``clk``, 27 flops behind no gate: the reset synchronizers with the core reset's two further
   stages (6, which must see a reset in any cycle), the divider's phase register, the issue phase
   of each lane and the one-bit valid registers of the sixteen multipliers (which decide whether
