@@ -41,6 +41,8 @@ RTL := $(RTL_SOURCES)
 SDC_FUNC := constraints/gharial_cce$(SUFFIX)_func.sdc
 endif
 SDC_SHIFT := constraints/gharial_cce_shift.sdc
+# What the shift mode's Liberty views and endpoint reports add to the shift constraints
+SDC_SHIFT_VIEW := constraints/gharial_cce_shift_view.sdc
 
 .PHONY: all synth equiv-synth floorplan pdn scan global_place place cts global_route \
 	route fill eco final views scan-arcs sdc gds image floorplan-image pins handoff handoff-commit handoff-repeat \
@@ -136,8 +138,9 @@ views: $(FUNC_VIEWS) $(SHIFT_VIEWS)
 $(FUNC_VIEWS): $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.def $(call content,flow/views.tcl $(FLOW_COMMON))
 	$(call run_pnr,flow/views.tcl,views_$*,FLOW_CORNERS=$* VIEW_LIBRARY=$(CONFIG))
 $(SHIFT_VIEWS): $(BUILD)/$(DESIGN)_shift_%.lib: $(BUILD)/final.def \
-		$(call content,flow/views.tcl $(SDC_SHIFT) constraints/$(DESIGN)_shift_view.sdc $(FLOW_COMMON))
-	$(call run_pnr,flow/views.tcl,views_shift_$*,FLOW_CORNERS=$* FLOW_MODE=shift SDC_FILE=$(SDC_SHIFT) VIEW_LIBRARY=$(CONFIG))
+		$(call content,flow/views.tcl $(SDC_SHIFT) $(SDC_SHIFT_VIEW) $(FLOW_COMMON))
+	$(call run_pnr,flow/views.tcl,views_shift_$*,FLOW_CORNERS=$* FLOW_MODE=shift SDC_FILE=$(SDC_SHIFT) \
+	    SDC_VIEW_ADDITIONS=$(SDC_SHIFT_VIEW) VIEW_LIBRARY=$(CONFIG))
 
 # The shift views' arcs on the 32 scan ports beside the shift-mode slacks of the last
 # sign-off run of this layout (SCAN_SLACKS: its output folder), as a table for the release
@@ -148,10 +151,13 @@ scan-arcs: $(SHIFT_VIEWS)
 	python3 scripts/scan_arcs.py --slow $(BUILD)/$(DESIGN)_shift_slow.lib --fast $(BUILD)/$(DESIGN)_shift_fast.lib \
 	    --signoff $(SCAN_SLACKS) --output $(RELEASE)/scan_arcs.rst
 
-# Constraints of each mode as timed on the layout
+# Constraints of each mode as timed on the layout, each written from the part's own
+# constraints of that mode
 sdc: $(BUILD)/$(DESIGN)_func.sdc $(BUILD)/$(DESIGN)_shift.sdc
-$(BUILD)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(call content,flow/sdc.tcl $(SDC_SHIFT) $(FLOW_COMMON))
-	$(call run_pnr,flow/sdc.tcl,sdc_$*,SDC_FILE=constraints/$(DESIGN)_$*.sdc FLOW_MODE=$*)
+$(BUILD)/$(DESIGN)_func.sdc: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(call content,flow/sdc.tcl $(SDC_FUNC) $(FLOW_COMMON))
+	$(call run_pnr,flow/sdc.tcl,sdc_func,SDC_FILE=$(SDC_FUNC) FLOW_MODE=func)
+$(BUILD)/$(DESIGN)_shift.sdc: $(BUILD)/final.def $(BUILD)/$(DESIGN).spef $(call content,flow/sdc.tcl $(SDC_SHIFT) $(FLOW_COMMON))
+	$(call run_pnr,flow/sdc.tcl,sdc_shift,SDC_FILE=$(SDC_SHIFT) FLOW_MODE=shift)
 
 # Pins by edge and order, with layer and position, as the LEF abstract places them
 pins: $(BUILD)/$(DESIGN)_pins.txt
@@ -383,7 +389,8 @@ ecn-endpoints:
 	@echo $(ECN_SESSIONS) | tr ' ' '\n' | xargs -P 4 -I{} sh -c 'set -- $$(echo {} | tr . " "); \
 	    folder=$$( [ $$1 = base ] && echo $(BUILD) || echo $(ECN_BUILD) ); \
 	    sdc=$$( [ $$2 = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ); \
-	    $(MEASURE_ENV) DEF_FILE=$$folder/final.def SPEF_FILE=$$folder/$(DESIGN).spef SDC_FILE=$$sdc CORNER=$$3 MODE=$$2 \
+	    $(MEASURE_ENV) DEF_FILE=$$folder/final.def SPEF_FILE=$$folder/$(DESIGN).spef SDC_FILE=$$sdc \
+	        SDC_VIEW_ADDITIONS=$(SDC_SHIFT_VIEW) CORNER=$$3 MODE=$$2 \
 	        CHANGE_FILE=$(ECN_CHANGE) REPORT_FILE=$(ECN_ENDPOINTS)/{}.txt \
 	        $(OPENROAD) -threads 2 -no_splash -exit scripts/eco_endpoints.tcl > $(ECN_ENDPOINTS)/{}.log 2>&1 \
 	        || { echo "FAIL ecn-endpoints: session {}"; tail -5 $(ECN_ENDPOINTS)/{}.log; exit 1; }'
@@ -449,6 +456,19 @@ pin-order-checks: $(BUILD)/$(DESIGN).lef $(PIN_ORDER_DOC) $(PIN_ORDER)
 	LEF_FILE=$< PIN_ORDER_DOC=$(PIN_ORDER_DOC) PIN_ORDER=$(PIN_ORDER) WORK=build/pin_order_checks$(SUFFIX) \
 	    tests/pin_order_checks/run.sh
 
+# Each part's committed SDC views against the constraints of each mode that its sign-off
+# configuration times the layout with: clocks, port budgets, reset bound, case values, derates,
+# drivers and loads
+SDC_VIEW_CONFIGS := $(DESIGN) $(DESIGN)_ecn $(DESIGN)_900 $(DESIGN)_900_ecn $(DESIGN)_tall
+.PHONY: check-sdc-views sdc-view-checks
+check-sdc-views:
+	python3 scripts/check_sdc_view.py $(foreach config,$(SDC_VIEW_CONFIGS),--config signoff/$(config).toml)
+
+# The SDC view check passing a committed view against its own constraints and failing on it
+# against another part's constraints and on copies with one fault each
+sdc-view-checks:
+	WORK=build/sdc_view_checks tests/sdc_view_checks/run.sh
+
 # Each patch in tests/assertions is a deliberate bug, applied to a copy of the RTL, that the
 # RTL assertions named in its header must catch in bench runs; the RTL as it stands must pass
 # those runs without an assertion message
@@ -479,13 +499,14 @@ source-copy-checks:
 # signoff-ci) and its first placement held to the floorplan check; the derivative's synthesis,
 # first placement and equivalence (ci-flow-tall), its floorplan check and the early checks on its
 # placed DEF, with the floorplan check's own failing cases on that DEF (floorplan-checks-tall) and
-# the independence of the two revision-B source copies (source-copy-checks). Every step runs even
-# when an earlier one fails; the last line counts them.
+# the independence of the two revision-B source copies (source-copy-checks); every part's
+# committed SDC views against its constraints, and that check's own failing cases. Every step
+# runs even when an earlier one fails; the last line counts them.
 # The derivative's steps (CI_STEPS_TALL, about 7 minutes) run from the start beside the others
 # on at most 4 cores, and each one's output is held in $(CI_LANE) and shown after the other
 # steps. The revision-B copies are made first, so that the two lanes never make them together.
 CI_STEPS := signoff-ci model-check reset-x gate-check assertion-check power-window-check ci-flow \
-	check-floorplan signoff-early check-floorplan-900
+	check-floorplan signoff-early check-floorplan-900 check-sdc-views sdc-view-checks
 CI_STEPS_TALL := ci-flow-tall check-floorplan-tall floorplan-checks-tall signoff-early-tall source-copy-checks
 CI_LANE := build/ci_lane
 ci:

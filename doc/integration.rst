@@ -549,7 +549,11 @@ The differences thus come from where the budgets are counted from and from the d
 the chip replaces with its own clock arrivals and drivers when it times the model.
 
 The written SDC of each mode holds the budgets with the reference register of this layout, and
-comes from ``constraints/gharial_cce_func.sdc`` and ``constraints/gharial_cce_shift.sdc``.
+comes from the part's constraints of that mode: ``constraints/gharial_cce_func.sdc`` (the 900 MHz
+grade's ``constraints/gharial_cce_900_func.sdc``) and ``constraints/gharial_cce_shift.sdc``.
+``make check-sdc-views`` compares every committed SDC view with the constraints file of its mode
+in the part's sign-off configuration: clocks, port budgets, reset bound, case values, derates,
+drivers and loads.
 ``make check-lef`` reads the LEF abstract back alone, places it in a test die and compares its
 size, pins and obstructions with the final DEF.
 
@@ -635,7 +639,9 @@ The Liberty libraries are named ``gharial_cce_900_slow``, ``gharial_cce_900_fast
 the 800 MHz part's; the cell in each is ``gharial_cce``.
 They are written as described in Hand-off: one corner a session, without driving cells, and the
 shift models with arcs on all 32 scan ports.
-The functional models come from ``constraints/gharial_cce_900_func.sdc``; the shift models from
+The functional models and the functional SDC view come from
+``constraints/gharial_cce_900_func.sdc`` (``clk`` at 1,111 ps, ``ctl_clk`` at 2,222 ps, 444.4 ps
+on the scan ports and a reset bound of 1,111 ps); the shift models and the shift SDC view from
 ``constraints/gharial_cce_shift.sdc``, which both parts share.
 The grade's layout carries the same 110 spare groups.
 In release 1.3 the metal-only ECO stage and its sign-off configuration had been built and signed

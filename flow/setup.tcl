@@ -18,7 +18,7 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set sram_lef $lef_dir/$sram_master.lef
 
-# Liberty by corner: slow SS 0.63 V 100 C, fast FF 0.77 V 25 C; the SRAM has one view
+# Liberty by corner: slow SS 0.63 V 100 C, fast FF 0.77 V 0 C; the SRAM has one view
 proc corner_libs {corner} {
     global lib_dir sram_master
     set files {}

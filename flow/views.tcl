@@ -15,9 +15,14 @@ if {$mode ne "func"} {
 read_db $results/final.odb
 set_wire_values
 
-# The shift view takes its additions right after the line that holds the test-mode ports
-# (constraints/gharial_cce_shift_view.sdc says why).
-set additions [file normalize [file join $flow_dir .. constraints ${design}_${mode}_view.sdc]]
+# The shift view takes its additions (SDC_VIEW_ADDITIONS, the part's shift view constraints,
+# which say why) right after the line that holds the test-mode ports.
+if {$mode eq "shift"} {
+    if {![info exists ::env(SDC_VIEW_ADDITIONS)] || ![file readable $::env(SDC_VIEW_ADDITIONS)]} {
+        error "views: the shift view needs SDC_VIEW_ADDITIONS, a readable constraints file"
+    }
+    set additions [file normalize $::env(SDC_VIEW_ADDITIONS)]
+}
 set held_ports {set_case_analysis 1 [get_ports {test_mode scan_en}]}
 set inserted 0
 set sdc_in [open $::env(SDC_FILE) r]

@@ -5,7 +5,8 @@
 # register the worst slack of the paths that end at it (capture) and of those that start at it
 # (launch) is written as one line: register, role, capture slack, launch slack, in ps.
 # Environment: DEF_FILE, SPEF_FILE, SDC_FILE, PLATFORM_DIR, CORNER (SS or FF), MODE (func or
-# shift), CHANGE_FILE, REPORT_FILE.
+# shift), CHANGE_FILE, REPORT_FILE, and in the shift mode SDC_VIEW_ADDITIONS (the part's shift
+# view constraints).
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir kit_views.tcl]
@@ -29,7 +30,10 @@ set ::clock_tree_built 1
 # why) are read right after the line that holds the test-mode ports, as flow/views.tcl does.
 set sdc_file [environment SDC_FILE]
 if {$mode eq "shift"} {
-    set additions [file join $script_dir .. constraints gharial_cce_shift_view.sdc]
+    set additions [environment SDC_VIEW_ADDITIONS]
+    if {![file readable $additions]} {
+        error "SDC_VIEW_ADDITIONS '$additions' is missing"
+    }
     set held_ports {set_case_analysis 1 [get_ports {test_mode scan_en}]}
     set inserted 0
     set sdc_in [open $sdc_file]

@@ -189,7 +189,7 @@ register at the west edge. Records: `runs/ecn-800.rst`, `runs/ecn-900.rst`.
 
 ## Build and test
 
-Tools, each on `PATH` (`tools/check_installed.sh` lists them): make, python3, verilator, poppy,
+Tools, each on `PATH` (`tools/check_installed.sh` lists them): make, python3, tclsh, verilator, poppy,
 gatesyn (synthesis), laypnr (place and route), eqcheck (equivalence), openroad, klayout, and the
 machine's `signoff` command, which is the project's sign-off. Only the ASAP7 kit of the
 installed flow is used.
@@ -203,9 +203,11 @@ installed flow is used.
   design and bench checks of both revision-B configurations on the patched copies; and, beside
   these on at most 4 cores, the tall derivative's synthesis, first placement with its equivalence,
   floorplan check with its failing cases, early checks and the independence of the two revision-B
-  source copies. The derivative and the 800 MHz part's revision B run the same bench on copies
-  of the same sources, so once `scripts/same_bench.py` shows them equal the bench runs once. The
-  last line counts the steps that passed and failed.
+  source copies; and every part's committed SDC views against the constraints of their modes
+  (`make check-sdc-views`), with that check's own failing cases (`make sdc-view-checks`). The
+  derivative and the 800 MHz part's revision B run the same bench on copies of the same sources,
+  so once `scripts/same_bench.py` shows them equal the bench runs once. The last line counts the
+  steps that passed and failed.
 - `make final` builds the 800 MHz part's layout from synthesis; `make handoff` the hand-off
   views. Every target has a grade form: `make final-900`, `make handoff-900`, `make
   measure-900` (or `make GRADE=900 TARGET`), in `build/flow_900`, and a form of the tall
