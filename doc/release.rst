@@ -22,9 +22,52 @@ spare-cell plan, laid out and signed off at a core clock of 1.111 ns.
 Release 1.4 kept both parts of 1.3 as revision A and added revision B of each: the ``ECN_OFF``
 bit, which turns the block's response to ECN marks off, made on each released layout by a
 metal-only change on its spare cells.
-Release 1.5 is the current one. It keeps everything of 1.4 and adds a third part: the 800 MHz
-part with the function of revision B, laid out again in a tall outline for a second NIC
-(``gharial_cce_tall``).
+Release 1.5 kept everything of 1.4 and added a third part: the 800 MHz part with the function of
+revision B, laid out again in a tall outline for a second NIC (``gharial_cce_tall``).
+Release 1.5.1 is the current one: release 1.5 with the 900 MHz grade's two functional SDC views
+written from the grade's own constraints.
+
+Release 1.5.1
+=============
+
+.. table:: What the release is made of
+
+   ========================  ===========================================================
+   item                      release 1.5.1
+   ========================  ===========================================================
+   commit                    fc17df4 (code and the two views; the next commit adds the
+                             records and documents)
+   changed views             ``views/gharial_cce_900_func.sdc`` and
+                             ``views/gharial_cce_900_ecn_func.sdc``, written from
+                             ``constraints/gharial_cce_900_func.sdc``: ``clk`` at 1,111
+                             ps (``ctl_clk`` 2,222 ps), ``scan_en`` and ``scan_in`` input
+                             and ``scan_out`` output budgets of 444.4 ps, reset bound
+                             1,111 ps; in release 1.5 they carried the 800 MHz part's
+                             1,250 ps, 625 ps and 1,250 ps
+   layouts                   those of release 1.5; grade run 1 and its revision-B layout
+                             rebuilt byte for byte (netlist aafa7f9d, SPEF f90441a4, DEF
+                             259f984c; revision-B DEF db9b8163), and every other view of
+                             both equal byte for byte to release 1.5's
+   sign-off runs             ``make GRADE=900 signoff-part SIGNOFF_FLAGS=--release``
+                             (what ``make signoff-900`` runs) at fc17df4:
+                             ``gharial_cce_900`` SIGNOFF PASS, 30 passed (setup +18.2 ps,
+                             hold +7.2 ps, the record 21 of 21 within 2%);
+                             ``gharial_cce_900-ecn`` SIGNOFF PASS, 31 passed (+20.9 ps,
+                             +7.2 ps, the record 25 of 25); every own check passes
+                             (``runs/signoff-900-1.5.1.txt``)
+   check                     ``make check-sdc-views`` compares every committed SDC view
+                             with the constraints of its mode in its part's sign-off
+                             configuration; it fails on release 1.5's two views (clock
+                             period, 33 scan-port budgets, reset bound) and passes on all
+                             ten views of this release
+   continuous integration    ``.ci/run`` on a fresh clone of fc17df4 with an empty HOME,
+                             while the grade's sign-off shared the machine: 17 passed, 0
+                             failed, 20.1 minutes
+   ========================  ===========================================================
+
+A chip that timed the grade's boundary with release 1.5's functional SDC views timed it at 800
+MHz; it takes the two views of this release in their place.
+The grade's timing models, LEF, netlist, parasitics, shift SDC and pin list are unchanged.
 
 Release 1.5
 ===========

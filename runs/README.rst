@@ -62,6 +62,10 @@ grade (``layout-900-1.rst``) is the grade's layout in release 1.3, signed off by
 
 The trial's figures are the flow's own at the tree stage (placement estimates); run 1's are the
 sign-off run's.
+``signoff-900-1.5.1.txt`` holds the grade's sign-off for release 1.5.1 at commit fc17df4: run 1
+and its revision-B layout rebuilt byte for byte, their functional SDC views written from the
+grade's constraints, the SDC view check before and after, and SIGNOFF PASS of both
+configurations with ``--release``.
 
 The tall derivative of release 1.5 (``gharial_cce_tall``, the revision-B RTL in a 2:3 outline)
 has runs of its own at 1.25 ns. The trial (``trial-tall.rst``, picture ``trial-tall.png``) is the

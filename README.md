@@ -18,7 +18,8 @@ the constants and the gain table.
 
 Figures of the 800 MHz part from layout run 11, the layout of release 1.2 (RTL of commit 9aa0eb6,
 hand-off views of commit 642e2e8), and of the 900 MHz grade from layout run 1 of the grade (the
-same RTL, built from commit cde9353, views committed at its next commit), each with its whole
+same RTL, built from commit cde9353, views committed at its next commit, the functional SDC
+views again at fc17df4), each with its whole
 sign-off run; the power, clock-level, cell-mix and spare-cell figures come from the project's own
 scripts (`make measure`, `make measure-900`) on the same layouts, which measure what the sign-off
 command does not. Power figures rest on the abstract SRAM model and are estimates. The records
@@ -68,7 +69,19 @@ measure-tall` (`runs/trial-tall.rst`, `runs/layout-tall.rst`, `runs/signoff-tall
 The picture at the top is layout run 11 (800 MHz); `runs/layout-900.png` is layout run 1 of the
 900 MHz grade in the same outline, and `runs/layout-tall.png` layout run 4 of the tall derivative.
 
-**Status.** Release 1.5 (`doc/release.rst`) is the current release: commit 3173c72, whose
+**Status.** Release 1.5.1 (`doc/release.rst`) is the current release: release 1.5 with the
+900 MHz grade's two functional SDC views (`views/gharial_cce_900_func.sdc`,
+`views/gharial_cce_900_ecn_func.sdc`) written from the grade's own constraints at commit fc17df4:
+`clk` at 1,111 ps, 444.4 ps on the scan ports and a reset bound of 1,111 ps, where release 1.5's
+carried the 800 MHz part's figures. Every layout and every other view is release 1.5's, rebuilt
+byte for byte. `make GRADE=900 signoff-part SIGNOFF_FLAGS=--release` at fc17df4 ended in SIGNOFF
+PASS for `gharial_cce_900` (30 passed; setup +18.2 ps, hold +7.2 ps) and `gharial_cce_900-ecn`
+(31 passed; +20.9 ps, +7.2 ps), with every own check passing (`runs/signoff-900-1.5.1.txt`);
+`make check-sdc-views` (in CI) compares every committed SDC view with its part's constraints.
+`.ci/run` passed on a fresh clone of fc17df4 with an empty HOME while that sign-off shared the
+machine: 17 passed, 0 failed, 20.1 minutes.
+
+**Release 1.5.** Release 1.5 is commit 3173c72, whose
 figures come from layout run 4 of the derivative and its sign-off run, built from the same scripts.
 It keeps the four layouts of release 1.4 unchanged and adds the tall derivative
 `gharial_cce_tall`: the 800 MHz part with the function of revision B in a 2:3 outline (175.878 x
