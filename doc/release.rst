@@ -47,7 +47,9 @@ Release 1.5.1
    layouts                   those of release 1.5; grade run 1 and its revision-B layout
                              rebuilt byte for byte (netlist aafa7f9d, SPEF f90441a4, DEF
                              259f984c; revision-B DEF db9b8163), and every other view of
-                             both equal byte for byte to release 1.5's
+                             both equal byte for byte to release 1.5's; with the same
+                             scripts the 800 MHz part's and the derivative's layouts and
+                             all their committed views rebuilt byte for byte
    sign-off runs             ``make GRADE=900 signoff-part SIGNOFF_FLAGS=--release``
                              (what ``make signoff-900`` runs) at fc17df4:
                              ``gharial_cce_900`` SIGNOFF PASS, 30 passed (setup +18.2 ps,
